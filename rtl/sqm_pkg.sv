@@ -1,7 +1,7 @@
 package sqm_pkg;
 
   // sizing
-  localparam int CHANNELS_PER_PARTITION = 6;
+  localparam int CHANNELS_PER_PARTITION = 3;
   localparam int PARTITIONS = 4;
   localparam int CHANNELS = PARTITIONS * CHANNELS_PER_PARTITION;
 

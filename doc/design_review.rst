@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was worked through concrete cases against the requirements before design work began: area and pin
+counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the
+design's own hazards. Each row below is a case that failed in the plan, with its fix in this design and the test
+or run that covers it. A second pass over the fixed plan gave R15 to R17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A read of a register in ``u_partition_ne`` never completed and ``hreadyout`` stayed low, because the
+       east partitions' responses had no path west.
+     - serious
+     - The east partitions' ``cfg_rsp_in`` are tied idle, and each east partition's ``cfg_rsp_out`` drives its
+       row partner's ``cfg_rsp_in``.
+     - bench run writing and reading back a register in each partition and in the top
+   * - R2
+     - An AHB write in the first cycle after ``hresetn`` rose ended OKAY with no effect, and TMS on the first two
+       TCK edges after ``trst_n`` rose was lost, because both resets were released through synchronizers.
+     - serious
+     - ``hresetn`` resets the slave and ``trst_n`` the TAP directly. Only ``rst_n`` has a synchronizer, and the
+       first cycle after its release is specified.
+     - bench runs with an AHB write and read, an IDCODE shift and a sample vector in the first cycle after each
+       reset
+   * - R3
+     - BIST started in mid-traffic sent records with March words as taps, solved weights from March words, broke
+       the SRAM's rule on reads near an ``A_BIST_EN`` edge, and left test data in the ring and history.
+     - serious
+     - The core is quiesced before BIST, ``A_MEN`` and ``A_BIST_MEN`` are held low a cycle each side of every
+       ``A_BIST_EN`` edge, and the core is released through its reset afterwards.
+     - bench run starting BIST through the TAP under virus traffic, then normal operation. BIST simulation on
+       the final netlist.
+   * - R4
+     - The dump throughput goal held only for six channels a partition. At five channels the virus run offers
+       78.1 records a kilocycle and could never reach 93.75.
+     - serious
+     - The goal is the ratio of delivered to offered records, at least 0.999, with the channel count printed by
+       the bench and bounded to 12 to 24.
+     - virus run and the top's goals
+   * - R5
+     - After ``m_axis_dump_tready`` was low for 4,100 cycles at the 64-sample interval, a record carried the
+       header and taps 0 to 4 of dump n with taps 5 to 15 of dump n+17.
+     - serious
+     - Record read-out is atomic. A record whose slot is overwritten during read-out is dropped and counted, and
+       the sequence numbers show the gap.
+     - bench run with ``tready`` low for more than 16 dump intervals, checking every record against the model
+       and the lost count against the gaps
+   * - R6
+     - A partition of 1.3 × 0.9 mm at 62% could not hold its six SRAMs (0.297 mm²) and 4,600 to 6,900 scan
+       flip-flops (0.29 to 0.44 mm²) with room for the other cells.
+     - serious
+     - The partition is sized from its flip-flop count and then from the first synthesis, and the growth
+       against the 1.05 mm² estimate is reported.
+     - first synthesis cell and flip-flop counts, utilization check at placement
+   * - R7
+     - A 3.0 × 1.9 mm die left the west block and east strip 0.36 mm of width, too little for the top's cells
+       and four ring SRAMs at 60%.
+     - serious
+     - The top's utilization is taken over its own placeable area and the die is derived from measured areas
+       at 1.6:1. The ring SRAMs may be rotated.
+     - top placement with the utilization check, and the outline goal from RTL freeze
+   * - R8
+     - About 184 signals had to cross a band of SRAMs north to south, with Metal1 to Metal4 blocked, Metal5
+       horizontal and no end gap left by the halos.
+     - serious
+     - The SRAMs sit in two rows along the partition's north and south edges, pins facing the logic between
+       them, so no signal crosses an SRAM row.
+     - partition global route without overflow, floorplan check of macro orientation and keep-outs
+   * - R9
+     - SRAM read data arrived 5.1 to 5.4 ns after the clock at the slow corner, too late for a six-way read
+       multiplexer in the same cycle, and the inputs needed 0.85 ns of hold.
+     - serious
+     - Read data is registered beside each macro, the extra cycle is counted in every budget, and hold buffers
+       at the SRAM inputs are counted in the cell plans.
+     - placed setup at the slow corner and hold at the fast corner with the SRAM's own timing model
+   * - R10
+     - Writing a closed block to the ring took 16 cycles, while the next block's first vector already rewrote
+       the accumulators, so 48 closed words were lost.
+     - minor
+     - A 64-word snapshot register takes the closed block in its last sample period.
+     - bench comparison of every ring snapshot with the model, including the next block's first vector
+   * - R11
+     - A dump between the two writes of a carrier and code pair loaded a new carrier word with an old code word,
+       about one update in eight at the 64-sample interval.
+     - minor
+     - The NCO words load at a dump only while the arm bit, written last, is set.
+     - bench run updating NCO pairs close to dumps at the 64-sample interval, every dump checked against the
+       model
+   * - R12
+     - Sixteen taps centred on prompt left no prompt tap, so neither deformation test could be formed.
+     - minor
+     - The taps lie at −8s to +7s samples, tap 8 is the prompt and seven pairs are symmetric.
+     - bench comparison of taps and flags with the model
+   * - R13
+     - After power-up, scan or a core reset alone, the combine summed thirteen stale snapshots for about
+       0.36 ms, giving a non-definite R and wrong weights. An all-zero block gave a singular R.
+     - minor
+     - A valid-snapshot count limits the combine and is cleared by the core reset, the weights are e₀ after
+       reset, and the diagonal loading has a fixed floor.
+     - bench runs from random start states, a core reset alone in mid-traffic and an all-zero block, weights
+       checked against the model
+   * - R14
+     - Four partition chains of at most 2,000 flip-flops held 8,000, fewer than the partition's flip-flops.
+     - minor
+     - The partition has eight chains.
+     - scan shift simulation through every chain, with chain lengths reported
+   * - R15
+     - Queued records had nowhere to keep their headers. Sixteen dumps of 16 words fill all 256 words of the
+       history SRAM, so with ``tready`` low for 5 ms and 1-ms dumps, older records would leave with a wrong
+       time tag.
+     - serious
+     - Each channel has a header queue of four entries. A dump that finds it full drops the oldest unsent
+       header and counts a lost record.
+     - bench run with ``tready`` low for 5 ms at 1-ms dumps and for more than four intervals at the 64-sample
+       interval, checking each header and its taps against the model and the lost count against the gaps
+   * - R16
+     - An AHB reset in mid-request returned old data or corrupted a core register write. A history read waits
+       more than 200 ns. With ``hresetn`` low for 40 ns, the old completion acknowledged a new read, and
+       clearing the held address and data corrupted the write that the core was copying.
+     - serious
+     - The request's address and data registers are not reset by ``hresetn``. After the release the slave
+       accepts a transfer but holds wait states until the synchronized core-busy clears.
+     - bench runs asserting ``hresetn`` for two ``hclk`` cycles during a history read and during a write, then
+       a transfer in the first cycle after release, checking the read data and the register contents
+   * - R17
+     - A carrier and code pair split when the host updated an armed channel. With pair A armed and carrier B
+       written, a dump before code B loaded carrier B with code A.
+     - minor
+     - A write to either NCO word clears the arm bit, so that dump loads nothing. Pair B loads at the first dump
+       after code B and the arm bit are written.
+     - bench run arming a pair, rewriting one word, letting a dump pass and then completing the pair, every
+       dump checked against the model
+
+The 7-cycle sample latency, the 27-bit block sums, the ring's 224 words a macro, the dump stream at 240 of 256
+cycles, the port budgets' slack and the IR drop shares were recomputed and hold.

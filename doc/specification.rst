@@ -1,0 +1,676 @@
+Aldergrove-SQM specification
+============================
+
+Aldergrove-SQM is the spatial-nulling signal quality monitor of a GBAS ground reference receiver, built in IHP
+SG13G2 at 150 MHz. It steers a null onto interference at an eight-element antenna and checks the nulled C/A-code
+correlation peaks for deformation. Samples enter on the west edge. The top's own logic sums the sample
+covariance, solves for minimum-power weights with the reference element at unit gain, and applies them. Four
+identical hardened partitions track up to six satellites each and test their correlation peaks. Nulled samples and
+correlator records leave on the east edge. The ports, registers and record fields are specified in the
+interface document, and this document gives the design behind them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - SRAMs
+     - first-cut outline
+   * - top
+     - ``sqm_top``
+     - 1
+     - 32,000 of its own
+     - 4 (ring)
+     - die about 3.8 × 2.35 mm
+   * - partition
+     - ``sqm_partition``
+     - ``u_partition_nw``, ``u_partition_ne``, ``u_partition_sw``, ``u_partition_se``
+     - 23,500
+     - one a channel (history)
+     - about 1.6 × 1.1 mm
+
+The partition is instantiated without parameter overrides. Its channel count is ``CHANNELS_PER_PARTITION``
+in ``sqm_pkg``, six as planned, and three to six are accepted. Cells are counted at the first synthesis, and
+the parameter is then set to come nearest to 23,500 cells a partition. The first synthesis gave more than 23,500
+cells even at three channels, so the package sets three, 12 channels in all. The testbench and the sign-off goals
+follow the parameter. Each instance learns its position from ``partition_id``, tied at the top (nw 0, ne 1,
+sw 2, se 3), and its channels are numbered ``partition_id`` × ``CHANNELS_PER_PARTITION`` + channel.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup and hold uncertainty
+     - domain
+   * - ``clk``
+     - 6.666 ns (150 MHz)
+     - 0.2 ns, 0.05 ns
+     - samples, weights, partitions, records, memory BIST
+   * - ``hclk``
+     - 20 ns (50 MHz)
+     - 0.6 ns, 0.05 ns
+     - AHB-Lite slave, asynchronous to ``clk``
+   * - ``tck``
+     - 40 ns (25 MHz)
+     - 0.6 ns, 0.05 ns
+     - test access port, asynchronous to both
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+     - timed paths
+   * - ``func``
+     - 0
+     - 0
+     - as above
+     - every functional path, memory BIST held off
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk``, ``hclk`` and ``tck`` at 40 ns
+     - scan chains
+   * - ``bist``
+     - 0
+     - 0
+     - as in ``func``
+     - the BIST paths into every SRAM at 150 MHz
+
+Every reset is asserted asynchronously. The core reset ``rst_n`` is released through ``reset_sync``, two
+flip-flops in ``clk``, and every core register uses the synchronized ``core_rst_n``. In ``test_mode`` the
+synchronizer is bypassed so that scan controls every reset. ``hresetn`` resets the AHB slave directly, because
+the fabric releases it on an ``hclk`` edge, and ``trst_n`` resets the TAP directly, as IEEE 1149.1 defines.
+Each reset indication that another domain needs is synchronized there with ``sync_2ff``. A reset of one domain
+leaves the other domains running. The outcome of each reset alone, and the first cycle after each, are given in
+the interface document.
+
+The domain crossings are few and each goes through ``sync_2ff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - use
+   * - core in reset
+     - ``clk``
+     - ``hclk``
+     - the slave answers ERROR
+   * - core busy
+     - ``clk``
+     - ``hclk``
+     - the slave holds wait states after ``hresetn``
+   * - request
+     - ``hclk``
+     - ``clk``
+     - starts a register access
+   * - acknowledge
+     - ``clk``
+     - ``hclk``
+     - ends it
+   * - BIST start
+     - ``tck``
+     - ``clk``
+     - starts memory BIST
+   * - BIST status
+     - ``clk``
+     - ``tck``
+     - ``MBIST_STATUS``
+
+The request's address and data, and the response's data, are held in registers that stay unchanged while the
+handshake crosses, so they are sampled without a synchronizer. The request registers are not reset by ``hresetn``
+alone, because the core may copy them at any time while a request is in flight, and they are loaded only while the
+core side is idle.
+
+Data flow
+---------
+
+Sample path
+~~~~~~~~~~~
+
+``sample_ingress`` registers the 128-bit vector at the west pins, numbers the accepted vectors with
+``sample_time``, and drops any vector that comes less than four cycles after the previous one. The accepted
+vector goes both to the covariance accumulator and to the combiner.
+
+The combiner forms y = wᴴx two elements a cycle over the four cycles of a sample, rounds and saturates to 12-bit
+I and Q, and sends the result east through the central channel. The weights are double-buffered. A set from the
+solver loads the shadow set, and the active set takes it between two vectors, so the switch falls on a sample
+boundary. The first sample computed with it is marked with ``tuser``. After a core reset the active set is w = e₀.
+
+The nulled samples also enter the west partition of each row with their ``sample_time``. Each partition
+registers them and passes them east one register later, so the east partition sees every sample two cycles after
+its west partner. Dumps are defined on ``sample_time``, not on cycles, so this cycle does not change any result.
+
+Covariance and ring
+~~~~~~~~~~~~~~~~~~~
+
+``covariance_accumulator`` forms the 36 distinct entries of x·xᴴ for each vector, 64 real words, time-shared
+over the four cycles of a sample period, and sums them over contiguous blocks of 1,024 samples. Block b holds
+``sample_time`` 1024b to 1024b+1023. A 64-word snapshot register takes the closed sums in the block's last sample
+period, so the next block starts at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - snapshot word
+     - content
+   * - 0 to 7
+     - R[i][i], i = 0 to 7
+   * - 8 + 2p
+     - Re R[i][j] of pair p
+   * - 9 + 2p
+     - Im R[i][j] of pair p
+
+The pairs i < j are numbered p = 0 to 27 in the order (0,1), (0,2) to (0,7), (1,2) and so on to (6,7), with
+R[i][j] = Σ xᵢ·conj(xⱼ) over the block. Words are 27 bits signed, sign-extended to 32 bits in the SRAM.
+
+``snapshot_ring`` writes each snapshot into a ring of fourteen slots in four 256×32 SRAMs. SRAM s holds words
+16s to 16s+15 at address slot × 16 + (word − 16s), so the four SRAMs are read in parallel and one address
+returns 128 bits. Slots are written in turn from slot 0 after a core reset. A valid-snapshot count, saturating
+at 14, limits the combine, so no slot written before the reset is ever used. The count is cleared by the core
+reset, and so also by the reset that ends memory BIST.
+
+Weight solver
+~~~~~~~~~~~~~
+
+Each snapshot written starts the solver when ``CONTROL.adapt_enable`` is 1 and the core is not quiesced for
+BIST. A start while the solver is busy is ignored. The solver
+
+#. combines the valid snapshots as R = Σ λᵏ C(n−k) by Horner's rule, newest last, with λ from ``LAMBDA``,
+#. scales R to a block-floating-point format and adds ``DIAG_LOAD`` with a fixed floor on the diagonal, so
+   that an all-zero block gives w = e₀,
+#. factors [R, e₀] by CORDIC Givens rotations into an upper-triangular form,
+#. solves for w by back substitution with the reference weight fixed to one, and
+#. delivers w in signed Q4.12 to the combiner.
+
+Its formats are given at the end of this document.
+
+Tracking channels
+~~~~~~~~~~~~~~~~~
+
+A partition holds ``CHANNELS_PER_PARTITION`` tracking channels. Each channel wipes off the carrier with a 32-bit
+NCO and a 64-entry table, and generates the C/A code of its PRN from a 32-bit code NCO. The code passes through
+a delay line of 121 samples, from which 16 taps at offsets −8s to +7s samples from prompt feed a 16-tap complex
+correlator. Tap 8 is the prompt and the spacing s is set by register. With s = 5, the taps span about −1.09 to
++0.95 chip.
+
+A dump is taken at each code epoch (1 ms) or every ``DUMP_INTERVAL`` samples, 64 or more. Integration never
+pauses. The history SRAM takes one word a cycle, so the four groups of four taps close one sample apart, group g
+at g samples after group 0. Each group's four words are written one a cycle, so at one sample every fourth
+cycle the 16 words of a dump are written in 16 consecutive cycles.
+Every tap integrates the same number of samples. The window of group 3 lies 80 ns (three samples) behind that of
+group 0, and this offset is part of the tap's definition, not an error.
+
+The NCO words are double-buffered and load at a dump only while the channel's arm bit is set. The arm bit is
+written last and cleared by a write to either NCO word and by each load, so a carrier and code pair never splits
+across a dump.
+
+The deformation test checks the 16 tap words against the prompt. The delta test compares the early-minus-late
+differences of the seven symmetric pairs with a threshold times the prompt, and the ratio test compares each tap
+with a threshold times the prompt. Both use multiplication, so no divider is needed.
+
+Records
+~~~~~~~
+
+Each channel's history SRAM is the queue for its tap words. It holds the last sixteen dumps, 16 words each, and
+fills all 256 words. The headers are kept apart in a queue of four entries a channel, because a slot holds only
+taps. A dump that finds the header queue full drops the oldest unsent header and counts a lost record. A header
+waits for at most four more dumps, while its taps are overwritten only by the sixteenth, so the header queue and
+not the SRAM sets how many records wait.
+
+The SRAM port serves tap writes first, record read-out second and register reads last. A record's read-out is
+atomic. If a dump overwrites the slot being read, the record is dropped and counted, and the next header's
+sequence number shows the gap.
+
+``dump_packer`` picks a channel with a pending record in round-robin order, reads its 16 tap words into a
+one-record buffer of nine beats, and offers the record only when the buffer is full, so a record leaves at one
+beat a cycle. ``dump_chain`` merges the upstream partition's records with the packer's, alternating when both
+wait. The west partition of each row feeds the east one, and ``dump_merge`` in the east strip merges the two
+rows into ``m_axis_dump``. Every merge point switches only at ``tlast``.
+
+Register access
+~~~~~~~~~~~~~~~
+
+``ahb_slave`` takes a transfer on ``hclk`` and passes it to ``register_bridge``, which crosses into ``clk`` with
+a four-phase request and acknowledge handshake. The slave holds wait states until the acknowledge returns, five
+for a top register in the usual case, so one request is outstanding at a time and every write is complete before
+the transfer ends. ``config_master`` serves the top's registers itself and sends partition requests as a
+one-cycle pulse into the west partition of both rows. Each partition's ``config_node`` registers every request
+at its west edge, forwards it east through one more register and answers only its own page. A response goes
+west on ``cfg_rsp_out`` one register after it forms, and an east partition's response passes through two
+registers of its west partner. ``config_master`` takes the response from the west partition of each row. History
+reads wait for the SRAM, so a request into a partition has no fixed latency and no time-out.
+
+Derived sizes and margins
+-------------------------
+
+Sample latency
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - west input register
+     - 1
+   * - combiner, two elements a cycle
+     - 4
+   * - round, saturate and register
+     - 1
+   * - central channel and east output register
+     - 1
+   * - pin to pin
+     - 7
+
+The latency is constant, within the 8 cycles allowed, so tracking can calibrate it out as a group delay.
+
+Weight update
+~~~~~~~~~~~~~
+
+A block of 1,024 samples lasts 4,096 cycles. New weights must be in use within 2,048 cycles of the block's last
+sample, switched at a sample boundary. The budget runs from the cycle in which the block's last vector is on
+the sample pins to the cycle in which the first nulled sample with the new weights is on the output pins. The
+solver's steps take a fixed number of cycles, whatever the data, and the table gives them for a full ring of
+fourteen snapshots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - closing vector at the pins to the snapshot written in the ring
+     - 24
+   * - exponential combine, scaling and diagonal loading (40 a snapshot + 16)
+     - 576
+   * - triangularization, 28 Givens rotations with a vectoring latency of 22
+     - 800
+   * - back substitution
+     - 133
+   * - solver sequencing
+     - 1
+   * - switch at the next sample boundary
+     - 4
+   * - first vector with the new set, pins to pins
+     - 7
+   * - total, pins to pins
+     - 1,545
+
+The triangularization is the critical loop. Each Givens rotation in a column needs the diagonal element that
+the previous rotation in that column produced, so the vectoring latency repeats 28 times, once for each element
+below the diagonal of an 8 × 8 matrix, and pipelining cannot hide it. The phase operations of the next column
+are issued between those rotations. Of the 2,048 cycles, 1,545 are used and 503 (25%) are left. The solver is
+busy for 1,510 cycles, 37% of a block, so in normal operation a block never closes while it is busy.
+
+Dump stream
+~~~~~~~~~~~
+
+A record is nine beats, one header and eight beats of two tap words. At the shortest dump interval of 64 samples
+(256 cycles), the largest build of 24 channels offers 216 beats in every 256 cycles, 84.4% of the east stream. The
+east merge may add one idle cycle a record, and the stream would then need 240 of every 256 cycles, leaving 16
+(6.3%). The merge points as built add none, because each switches sources at a record boundary without a gap. With
+three channels a partition, 12 channels offer 108 beats in 256 cycles. Each partition offers only whole records from
+its buffer, so a record never stalls for want of data.
+
+Each history SRAM takes 16 tap writes and at most 16 read-out reads in a dump interval of at least 256 cycles,
+12.5% of its port, so register reads wait a bounded time.
+
+Accumulator widths
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - accumulator
+     - width
+     - reason
+   * - covariance block sum
+     - 27 bits
+     - each product term is at most 2 × 128² = 2¹⁵ in magnitude, and 1,024 = 2¹⁰ of them sum to at most 2²⁵.
+       The value +2²⁵ occurs when every sample of both elements is −128 − 128j, so 26 bits are one short.
+   * - Horner sum
+     - 31 bits
+     - a 27-bit word is at most 2²⁶ in magnitude, λ is below 1 and at most 14 snapshots are combined, so
+       \|S\| < 14 × 2²⁶ < 2³⁰. The sums of real data stay below 14 × 2²⁵.
+   * - correlator
+     - 28 bits
+     - the largest \|cos\| + \|sin\| in the table is 180 (at 45°), so a full-scale 12-bit sample gives
+       \|bb\| ≤ 2,048 × 180 / 128 = 2,880. A 1-ms dump of 37,500 samples sums to at most 108,000,000,
+       below 2²⁷ = 134,217,728 with a margin of 1.24. Intervals above 46,603 samples can saturate at full scale,
+       and the dump's ``saturated`` flag reports it.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macro
+     - count
+     - words used
+   * - ring
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 4
+     - 224 of 256 (fourteen snapshots of 16 words)
+   * - history
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - one a channel, 12 in the present build and 24 at six channels
+     - 256 of 256 (sixteen dumps of 16 words)
+
+Each macro is 416.64 × 118.78 µm with every signal pin on one long edge. At the slow corner its read data arrives
+5.1 to 5.4 ns after the clock, which leaves too little of the 6.666 ns period for a read multiplexer, so the
+wrapper ``sram_256x32`` registers it beside the macro. A read requested at edge t is usable in cycle t+2, and
+every budget above counts that cycle. The macro's inputs need about 0.85 ns of hold, so hold buffers at about
+100 pins a macro are counted in the cell plans. ``A_DLY`` is tied to 1.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget outside
+     - left inside after 0.2 ns uncertainty
+   * - samples
+     - input 2.7 ns
+     - 3.77 ns to the input register
+   * - nulled samples and records
+     - output 3.0 ns
+     - 3.47 ns from the output register
+   * - ``m_axis_dump_tready``
+     - input 3.0 ns
+     - 3.47 ns
+   * - AHB-Lite
+     - 10 ns each way
+     - 9.4 ns after 0.6 ns uncertainty
+
+The scan ports keep 40% of their shift clock's period inside the block, and the TAP ports 10 ns each way. Every
+partition port is registered inside the partition. Each partition keeps 40% of the ``clk`` period on its
+side of a port, and the channel between two partitions takes the remaining 20%.
+
+Area
+~~~~
+
+The figures in this section are first-cut estimates from the flip-flop count. They are replaced by the measured
+cell areas of the first synthesis, and the growth against the planning estimate of 1.05 mm² a partition and
+5.6 mm² in all is reported then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition flip-flops
+     - bits
+   * - 16 complex correlator accumulators of 28 bits, a channel
+     - 896
+   * - carrier and code NCO phases, active and shadow words, a channel
+     - 192
+   * - code delay line, a channel
+     - 121
+   * - header queue, four entries of time and flags, a channel
+     - 160
+   * - code generator, counters, registers and pipeline, a channel (estimate)
+     - about 300
+   * - a channel
+     - about 1,670
+   * - record buffer of nine beats
+     - 576
+   * - port registers
+     - about 420
+   * - partition of six channels
+     - about 11,000
+   * - partition of three channels
+     - about 6,000
+
+At 63.5 µm² a scan flip-flop (``sg13g2_sdfrbpq_1``) the flip-flops of a six-channel partition take about 0.70 mm²,
+and its six SRAMs 0.297 mm². At 62% utilization these two alone need 1.61 mm² of the first-cut 1.76 mm² (1.6 × 1.1
+mm), so the outline is set from the first synthesis. The die is sized the same way at RTL freeze. The partition
+core is (cells + SRAMs) / 0.62, and the top's own placeable area, the die less partitions, channels and halos, is
+(top cells + ring SRAMs) / 0.60. The first cut is about 3.8 × 2.35 mm (8.9 mm²).
+
+The first synthesis of the partition gave 58,904 cells with six channels, and 31,060 cells with 7,927
+flip-flops with three. Both are above the planned 23,500 cells, so ``CHANNELS_PER_PARTITION`` is set to three,
+the lowest accepted value. The flip-flop count at three channels is about a third above the estimate in the
+table. The outlines follow the measured areas from here on.
+
+Scan chains
+~~~~~~~~~~~
+
+Chains hold at most 2,000 flip-flops and one clock domain each. The partition's eight chains hold its flip-flops
+at under 1,400 each, even with six channels. At the top pins chain k (0 to 7) runs through a top segment,
+``u_partition_nw`` chain k and ``u_partition_ne`` chain k, and chain 8+k likewise through the south row. Chain 16
+holds the ``hclk`` flip-flops only. No chain at the top pins is longer than 8,000 flip-flops, 320 µs of shift at
+25 MHz.
+
+IR drop
+~~~~~~~
+
+The static drop limit is 2% per rail at 1.25 times virus power, summed over the levels. Static drop is linear
+in current, so this is 1.6% at the virus power that sign-off measures, shared as 1.0% for the top and 0.6% for
+each partition.
+
+Floorplan and clocking
+----------------------
+
+.. code-block:: text
+
+    north: AHB-Lite, scan and TAP pins over the west block, VDD/VSS taps at W/6, W/2, 5W/6
+   +----------+-----------------------------+---+-----------------------------+---+
+   | west     | [SRAM] [SRAM] [SRAM]        |   | [SRAM] [SRAM] [SRAM]        |   |
+   | block    |  channels   u_partition_nw  |   |  channels   u_partition_ne  | e |
+   | samples, | [SRAM] [SRAM] [SRAM]        |   | [SRAM] [SRAM] [SRAM]        | a |
+   | cov, QR, +----------- central channel: nulled stream east, reset, test -+ s |
+   | combiner,| [SRAM] [SRAM] [SRAM]        |   | [SRAM] [SRAM] [SRAM]        | t |
+   | AHB, TAP |  channels   u_partition_sw  |   |  channels   u_partition_se  |   |
+   |          | [SRAM] [SRAM] [SRAM]        |   | [SRAM] [SRAM] [SRAM]        |   |
+   +----------+-----------------------------+---+-----------------------------+---+
+    south: VDD/VSS taps at W/3, 2W/3                           east: both streams
+
+The diagram shows six channels a partition. The die is a rectangle of about 1.6:1, long west to east, and follows
+the data flow. Samples enter the west block, which holds the ingress, covariance accumulator, ring SRAMs, solver,
+combiner, AHB slave and TAP. The AHB-Lite, scan and TAP pins sit on the north edge over the west block. The
+partitions form two rows of two with a central channel between the rows that carries the nulled stream east and
+the reset and test signals. The east strip holds the record merge, and both streams leave on the east edge.
+Channels between partitions carry wires and repeaters only and are at most 40 µm wide.
+
+Inside a partition the history SRAMs, one a channel, form two rows with halos, one along the north edge (R0, pins
+facing south) and one along the south edge (MX, pins facing north). The north row takes the lower channel numbers,
+west to east, and the larger half, so three channels give two SRAMs north and one south. The channels lie between
+the rows beside their own SRAMs, and nothing crosses an SRAM row. Every signal port lies on the west or east edge
+between the rows. The two partitions of a row form a chain. The west block feeds the west partition, which feeds
+the east partition, which feeds the east strip, and register responses run the other way.
+
+Partitions route Metal1 to Metal5 and have their power grid on Metal5 and TopMetal1. Metal5 runs west to east
+and carries the partition's long traffic (nulled samples, records, register chains) beside the Metal5 straps that
+the SRAMs' Metal4 supply pins need. Over a partition the top has only TopMetal1, which runs north and south, so
+every west-to-east top-level signal uses the chains, the central channel or the west block. The ring SRAMs lie in
+the west block, rotated if its width requires, with their pins facing the combine logic.
+
+VDD and VSS each enter at five TopMetal2 taps, three north and two south. TopMetal2 is power only and carries
+current north and south from the taps over the whole die. The partitions have their own grid on Metal1 rails,
+Metal5 and TopMetal1, with TopMetal1 straps as their supply pins. The correlators toggle hardest and sit farthest
+from the taps. Hot spots are cleared with straps, vias and spread-out clock-buffer clusters, while setup and hold
+stay closed at both corners.
+
+``clk`` enters on the west edge. The top's clock tree drives the west block and the ``clk`` pin of each partition,
+and each partition has its own tree. Skew at the partition port registers is part of the sign-off checks. ``hclk``
+and ``tck`` serve only the AHB slave and the TAP in the west block. Register banks that load rarely are clocked
+through ``clock_gate`` (``sg13g2_slgcp_1``), which is enabled in ``test_mode``.
+
+Weight solver fixed-point formats
+---------------------------------
+
+The solver works in integers throughout, and ``model/solver.py`` (function ``solve``) is its bit-exact
+reference. It takes the elements in reverse order, so element e is solver row and column 7 − e and the
+reference element is the last row. Its weight is fixed to one at the start of back substitution, so the result
+satisfies R w = e₀ / (e₀ᴴ R⁻¹ e₀) up to rounding, and no separate normalization is needed.
+
+``start`` samples the valid-snapshot count, the newest slot, ``LAMBDA`` and ``DIAG_LOAD``, which may change
+afterwards. A count above 14 is taken as 14 and a slot above 13 as 13. With a count of 0 the solver combines one
+snapshot of zeros and returns e₀. The weights are rewritten row by row during the last 133 cycles of an update
+and are taken with ``weights_valid``.
+
+Exponential combine
+~~~~~~~~~~~~~~~~~~~
+
+Each ring word contributes its bits [26:0] as a signed value C. For every word, Horner's rule runs from the
+oldest valid snapshot to the newest, starting from S = 0:
+
+.. code-block:: text
+
+   S = floor((S * lambda + 2^15) / 2^16) + C
+
+λ is unsigned Q0.16. S is a 31-bit signed integer, and it cannot overflow because \|C\| ≤ 2²⁶ and at most 14
+words are combined with λ < 1, so \|S\| < 14 × 2²⁶ < 2³⁰. Two multipliers of four pipeline stages carry the
+sums. The 8 diagonal words of a snapshot are read one a cycle and the other 56 in 16 reads one every second
+cycle, so the combine reads the ring for 40 cycles a snapshot.
+
+Scaling and diagonal loading
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let M be the largest diagonal sum, or 0 if none is positive, and L its bit length. The block shift is
+s = max(L − 16, −15), so that the largest diagonal lands in [2¹⁵, 2¹⁶]. A sum S scales to
+floor((S + 2^(s−1)) / 2^s) for s > 0 and to S × 2^(−s) otherwise, and is saturated to the symmetric range
+±(2¹⁹ − 1). Matrix entries are 20-bit signed integers in each of their real and imaginary parts, and
+``DIAG_LOAD`` counts in units of this format.
+
+.. list-table::
+   :header-rows: 1
+
+   * - matrix entry
+     - value
+   * - A[7−e][7−e]
+     - scaled diagonal + ``DIAG_LOAD`` + 16, saturated to 2¹⁹ − 1
+   * - A[7−i][7−j], i < j
+     - scaled Re R[i][j] + j scaled Im R[i][j]
+   * - A[7−j][7−i], i < j
+     - conjugate of A[7−i][7−j]
+   * - A[7][8]
+     - 2¹⁷, the right-hand side for e₀
+   * - A[r][8], r < 7
+     - 0
+
+The fixed floor of 16 keeps the diagonal positive. An all-zero block gives R = (``DIAG_LOAD`` + 16) I, every
+rotation is skipped, and w = e₀ exactly.
+
+Triangularization
+~~~~~~~~~~~~~~~~~
+
+Every rotation runs through one CORDIC pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - datapath
+     - 24 bits signed, the matrix value × 2⁴ (4 guard bits)
+   * - micro-rotations
+     - 16, shifts 0 to 15, arithmetic right shifts
+   * - vectoring direction
+     - up (x − y 2⁻ˢ, y + x 2⁻ˢ) when y < 0, else down
+   * - gain correction
+     - 2⁻¹ + 2⁻³ − 2⁻⁶ − 2⁻⁹, corrected gain 1.000278
+   * - result
+     - rounded half up to 20 bits, symmetric saturation
+
+A phase operation makes a complex entry real and not negative. Its vectoring pass first turns the entry by −90°
+when its imaginary part is not negative, and by +90° otherwise, and then vectors it. The rotation passes of the
+group apply the same turn and micro-rotation directions to the other entries of the row. A Givens operation
+vectors (pivot, entry to clear), both real, and rotates the real parts and then the imaginary parts of the two
+rows in the following columns with the same directions. Every vectoring pass writes its y entry as exactly 0. A
+phase group is skipped when the entry is already real and not negative, and a Givens group when the entry to
+clear is 0, so untouched entries keep their values exactly.
+
+For column k from 0 to 6, rows k to 7 get a phase operation on column k, and Givens operations with pivot row k
+then clear rows k+1 to 7. Columns k+1 to 8 rotate along in both. Row 7 finally gets a phase operation on its
+right-hand side entry z₇, with column 7 rotating along. T₀₀ to T₆₆ and z₇ are then real and not negative, and
+T₇₇ is complex.
+
+The pipeline takes one pass a cycle. A pass that reads the result of another issues 22 cycles after it (read
+address register, matrix read, pre-rotation, 16 micro-rotations, two correction stages, write). A Givens
+operation that follows another in the same column reads the pivot row in the order it was written, so the
+vectoring latency of 22 cycles repeats 28 times. The phase operations of column k+1 are interleaved with the
+Givens operations of column k, and the triangularization takes 800 cycles.
+
+Back substitution
+~~~~~~~~~~~~~~~~~
+
+Reciprocals are computed by restoring division in 17 iterations. For an entry t, with t' = max(t, 1) and b its
+bit length (1 to 19), m = floor((2³⁶ − 1) / (t' × 2^(20−b))), so that 1/t is m × 2^−(16+b) with m in
+[2¹⁶, 2¹⁷). The reciprocals of T₀₀ to T₆₆ are formed while the triangularization runs, and that of z₇ follows
+it.
+
+With (m₇, b₇) the reciprocal of z₇, the solver forms P = T₇₇ × m₇ in both parts and takes n as the bit length of
+the larger magnitude (one's complement) of the two parts. It then sets sh = min(max(0, n − 17), 4 + b₇),
+mu = floor(P / 2^sh) saturated to 18 bits signed, and rho = 4 + b₇ − sh, so that mu / 2^(16 + b₇ − sh) is
+T₇₇ / z₇. For rows i from 6 down to 0, with w₇ = 4096 + 0j and weights in signed Q4.12:
+
+.. code-block:: text
+
+   acc = floor(z_i * mu / 2^rho) - sum over j = i+1..7 of T_ij * w_j      exact, complex
+   num = floor(acc * 2^(8 - b_i)), saturated to 32 bits signed            each part
+   w_i = floor((num * m_i + 2^23) / 2^24), saturated to 16 bits signed     each part
+
+where (m_i, b_i) is the reciprocal of T_ii. The weight of element e is w₇₋ₑ, so element 0 is exactly 0x1000
+with imaginary part 0. Element e is delivered in bits [32e+31:32e] as {Q[15:0], I[15:0]}.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles, V snapshots
+     - cycles, V = 14
+   * - combine, scaling and loading
+     - 40 V + 16 (84 for V ≤ 1)
+     - 576
+   * - triangularization
+     - 800
+     - 800
+   * - back substitution
+     - 133
+     - 133
+   * - sequencing
+     - 1
+     - 1
+   * - total, ``start`` to ``weights_valid``
+     - 950 + 40 V (1,018 for V ≤ 1)
+     - 1,510
+
+The counts do not depend on the data.
+
+Test
+----
+
+Every flip-flop outside the TAP is a scan flip-flop (``sg13g2_sdfrbpq_1``). Chains are stitched by location
+after global placement, and the RTL declares the scan ports with ``scan_out`` tied to 0. Clock gates are enabled
+in ``test_mode``. The TAP is not scanned.
+
+Memory BIST runs March C- at 150 MHz on every SRAM through its own BIST port, 28 at six channels and 16 in the
+present build, one controller for the ring
+and one in each partition, with the same address and data to every SRAM of a controller. It is started and read
+through the TAP, and its result is also in the top ``STATUS`` register. Before the controllers start,
+``mbist_sequencer`` quiesces the core. Every SRAM client goes idle, both streams stop at a record boundary, the
+solver starts nothing, samples are ignored, and AHB accesses are answered with ERROR. ``A_MEN`` and
+``A_BIST_MEN`` are held low for a cycle on each side of every ``A_BIST_EN`` edge, as the SRAM datasheet
+requires. After BIST the core is released through its reset, which clears the ring count and the history
+queues, so no test data is taken as a snapshot or a record. A run takes about 2,690 ``clk`` cycles (18 µs),
+nearly all of it the March C- test of 2,560 operations. The sequencer itself is reset only by the ``rst_n`` pin,
+so its result survives the release.
+
+The scan shift through every chain and the BIST run through the TAP are simulated on the final netlist.
