@@ -126,7 +126,7 @@ module jtag_tap
     end
   end
 
-  // Test-Logic-Reset also clears the start level, because a TAP held in reset must not leave a run requested
+  // test-Logic-Reset also clears the start level, because a TAP held in reset must not leave a run requested
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_start <= 1'b0;

@@ -39,7 +39,7 @@ module mbist_controller #(
   logic [1:0] compare_stage;
   logic [1:0] expect_stage;
 
-  // March C- elements 0 to 5: (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), (r0)
+  // march C- elements 0 to 5: (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), (r0)
   assign two_ops = (element != 3'd0) & (element != 3'd5);
   assign descending = (element == 3'd3) | (element == 3'd4);
   assign op_read = (element == 3'd5) | (two_ops & ~second_op);

@@ -24,7 +24,7 @@ module solver_backsub (
     OP_DIVIDE
   } op_t;
 
-  // The stream issues the corner product first, then for each row from 6 down to 0 the products of
+  // the stream issues the corner product first, then for each row from 6 down to 0 the products of
   // column 8 (right-hand side) down to column row + 1, each as a real and an imaginary pair.
   logic       streaming;
   logic       corner_pending;
@@ -299,7 +299,7 @@ module solver_backsub (
   assign product_a = product[0][39:0];
   assign product_b = product[1][39:0];
 
-  // The shift keeps mu to 18 bits but never lets the right-hand side shift go negative. The length is
+  // the shift keeps mu to 18 bits but never lets the right-hand side shift go negative. The length is
   // that of the larger one's complement magnitude of the two parts.
   assign corner_magnitude = (corner_re[36] ? ~corner_re : corner_re) | (corner_im[36] ? ~corner_im : corner_im);
   assign length_limit = 6'(length[7]) + 6'd4;
@@ -427,7 +427,7 @@ module solver_backsub (
     end
   end
 
-  // The resolved sum is scaled by 2^(8 - length), so that every quotient is its product shifted down by 24.
+  // the resolved sum is scaled by 2^(8 - length), so that every quotient is its product shifted down by 24.
   assign row_length = length[resolve_row[2]];
   assign aligned_re = $signed({numerator_re, 7'd0}) >>> align_shift;
   assign aligned_im = $signed({numerator_im, 7'd0}) >>> align_shift;

@@ -156,7 +156,7 @@ module solver_combine (
   assign periods = (count == 4'd1) ? 4'd2 : count;
   assign newest_back = 5'(newest_slot) + 5'(SLOTS) - 5'(count - 4'd1);
 
-  // Pass a reads the diagonal words with four offsets interleaved, one read a cycle. Pass b reads the other
+  // pass a reads the diagonal words with four offsets interleaved, one read a cycle. Pass b reads the other
   // words with two offsets interleaved, one read every second cycle. Either way a sum returns to its
   // multiplier exactly four cycles after it left.
   assign read_now = reading && (!pass_b || (!phase[0] && (snapshot < count)));

@@ -11,7 +11,7 @@ module solver_multiplier (
   localparam int DIGITS = 9;
   localparam int ROWS = DIGITS + 2;
 
-  // The partial products and the addend carry inverted sign bits, and this constant removes their bias.
+  // the partial products and the addend carry inverted sign bits, and this constant removes their bias.
   localparam logic [WIDTH-1:0] SIGN_BIAS = 50'h2_a2ab_0000_0000;
 
   logic [2:0]       window [DIGITS];

@@ -149,7 +149,7 @@ module solver_qr_control (
     endcase
   end
 
-  // An item starts when its rows hold their last writes. A rotation that follows another in the same
+  // an item starts when its rows hold their last writes. A rotation that follows another in the same
   // column reads the pivot row in the order it was written, so it only waits the pipeline latency.
   assign continuation = (step == STEP_THETA) && (theta_i != theta_k + 3'd1);
 
