@@ -18,7 +18,13 @@ module reset_sync (
     end
   end
 
-  // scan controls the core reset straight from the pin
-  assign core_rst_n = test_mode ? rst_n : released;
+  // scan controls the core reset straight from the pin. A kit mux is used so that the select
+  // can't glitch the reset when test_mode and rst_n change together
+  sg13g2_mux2_1 u_bypass (
+    .A0 (released),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (core_rst_n)
+  );
 
 endmodule

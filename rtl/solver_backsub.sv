@@ -52,6 +52,8 @@ module solver_backsub (
 
   // weights by solver row
   logic signed [15:0] weight_re [8];
+  logic signed [15:0] quotient_re [7];
+  logic signed [15:0] quotient_im [7];
   logic signed [15:0] weight_im [8];
   logic [7:0]         weight_valid;
 
@@ -488,8 +490,8 @@ module solver_backsub (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int r = 0; r < 7; r++) begin
-        weight_re[r] <= '0;
-        weight_im[r] <= '0;
+        quotient_re[r] <= '0;
+        quotient_im[r] <= '0;
       end
       weight_valid <= 8'h80;
       done <= 1'b0;
@@ -498,9 +500,9 @@ module solver_backsub (
       if (start) begin
         weight_valid <= 8'h80;
       end
-      if (tag_kind[3] == OP_DIVIDE) begin
-        weight_re[tag_row[3]] <= saturate16(product[0][49:24]);
-        weight_im[tag_row[3]] <= saturate16(product[1][49:24]);
+      if ((tag_kind[3] == OP_DIVIDE) && (tag_row[3] != 3'd7)) begin
+        quotient_re[tag_row[3]] <= saturate16(product[0][49:24]);
+        quotient_im[tag_row[3]] <= saturate16(product[1][49:24]);
         weight_valid[tag_row[3]] <= 1'b1;
         if (tag_row[3] == '0) begin
           done <= 1'b1;
@@ -509,6 +511,11 @@ module solver_backsub (
     end
   end
 
+  // the reference row's weight is one by construction
+  for (genvar r = 0; r < 7; r++) begin : g_quotient
+    assign weight_re[r] = quotient_re[r];
+    assign weight_im[r] = quotient_im[r];
+  end
   assign weight_re[7] = 16'sh1000;
   assign weight_im[7] = '0;
 
