@@ -58,6 +58,7 @@ module config_node #(
 
   state_t                  state;
   logic [CHANNEL_BITS-1:0] channel;
+  logic [CHANNEL_BITS-1:0] read_channel;
   logic                    response_valid;
   logic                    response_error;
   logic [31:0]             response_rdata;
@@ -126,6 +127,9 @@ module config_node #(
   assign reg_index = request_addr[5:2];
   assign reg_wdata = request_wdata;
 
+  // codes past the last channel read channel 0, so that no read passes the end of the channel lines
+  assign read_channel = (32'(channel) < CHANNELS) ? channel : '0;
+
   // channel registers are read two cycles after the index is driven, so reg_rdata may be combinational or registered once
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -172,14 +176,14 @@ module config_node #(
           state <= IDLE;
           response_valid <= 1'b1;
           response_error <= 1'b0;
-          response_rdata <= channel_reg_rdata[channel];
+          response_rdata <= channel_reg_rdata[read_channel];
         end
         QUEUE_WAIT: begin
-          if (queue_reg_ack[channel]) begin
+          if (queue_reg_ack[read_channel]) begin
             state <= IDLE;
             response_valid <= 1'b1;
             response_error <= 1'b0;
-            response_rdata <= request_write ? 32'd0 : queue_reg_rdata[channel];
+            response_rdata <= request_write ? 32'd0 : queue_reg_rdata[read_channel];
           end
         end
         default: begin

@@ -42,7 +42,9 @@ module correlator (
   logic signed [27:0] next_i [4];
   logic signed [27:0] next_q [4];
   logic [3:0]         saturation_event;
+  logic [3:0]         window_end;
   logic [3:0]         lane_saturated;
+  logic [3:0]         window_saturated;
   logic               emit_now;
   logic               capture_clock;
   logic signed [27:0] capture_i;
@@ -52,8 +54,8 @@ module correlator (
   logic signed [27:0] closed_i;
   logic signed [27:0] closed_q;
   logic [3:0]         capture_index;
-  logic               capture_flag;
   logic               capture_valid;
+  logic               group_saturated;
   logic signed [27:0] shifted_i;
   logic signed [27:0] shifted_q;
   logic               clamp_i;
@@ -113,14 +115,20 @@ module correlator (
     end
   end
 
-  // saturation seen in each lane's window
+  // saturation seen in each lane's window, and the flag of each lane's last closed window
+  // no lane is selected behind the adders' overflow, so the flag path is no longer than the accumulators' own
+  assign window_end = restart_lanes & {4{phase == 2'd3}};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_saturated <= '0;
+      window_saturated <= '0;
     end else if (clear) begin
       lane_saturated <= '0;
+      window_saturated <= '0;
     end else if (accumulate) begin
-      lane_saturated <= (lane_saturated | saturation_event) & ~(restart_lanes & {4{phase == 2'd3}});
+      lane_saturated <= (lane_saturated | saturation_event) & ~window_end;
+      window_saturated <= (window_saturated & ~window_end) | ((lane_saturated | saturation_event) & window_end);
     end
   end
 
@@ -141,14 +149,12 @@ module correlator (
       capture_overflow <= '0;
       capture_sign <= '0;
       capture_index <= '0;
-      capture_flag <= 1'b0;
     end else begin
       capture_i <= raw_i[close_lane];
       capture_q <= raw_q[close_lane];
       capture_overflow <= {overflow_q[close_lane], overflow_i[close_lane]};
       capture_sign <= {current_q[close_lane][27], current_i[close_lane][27]};
       capture_index <= {close_lane, phase};
-      capture_flag <= lane_saturated[close_lane] | saturation_event[close_lane];
     end
   end
 
@@ -161,6 +167,8 @@ module correlator (
   end
 
   // tap word, scaled and limited to 16 bits
+  // the group's flag, registered as its window closed, goes with its last word
+  assign group_saturated = (capture_index[1:0] == 2'd3) & window_saturated[capture_index[3:2]];
   assign closed_i = capture_overflow[0] ? (capture_sign[0] ? ACCUMULATOR_MINIMUM : ACCUMULATOR_MAXIMUM) : capture_i;
   assign closed_q = capture_overflow[1] ? (capture_sign[1] ? ACCUMULATOR_MINIMUM : ACCUMULATOR_MAXIMUM) : capture_q;
   assign shifted_i = closed_i >>> tap_shift;
@@ -180,7 +188,7 @@ module correlator (
       tap_valid <= capture_valid & ~clear;
       tap_index <= capture_index;
       tap_data <= {limited_q, limited_i};
-      tap_saturated <= capture_flag | clamp_i | clamp_q;
+      tap_saturated <= group_saturated | clamp_i | clamp_q;
     end
   end
 

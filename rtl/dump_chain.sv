@@ -36,6 +36,8 @@ module dump_chain (
   logic        upstream_valid;
   logic        upstream_last;
   logic [63:0] upstream_data;
+  logic        upstream_load;
+  logic        upstream_take;
   logic        local_eligible;
   logic        in_record;
   logic        source;
@@ -48,13 +50,14 @@ module dump_chain (
 
   logic        stage_ready;
   logic        output_free;
+  logic        output_load;
   logic        skid_valid;
   logic        skid_last;
   logic [63:0] skid_data;
 
   // west edge: two-entry buffer, so that dump_in_tready comes from a register at full rate
   assign fifo_push = dump_in_tvalid & dump_in_tready;
-  assign fifo_pop = transfer & (select == UPSTREAM);
+  assign fifo_pop = upstream_load;
 
   always_comb begin
     fifo_count_next = fifo_count;
@@ -102,9 +105,30 @@ module dump_chain (
     end
   end
 
-  assign upstream_valid = (fifo_count != 2'd0);
-  assign upstream_last = fifo_last[fifo_read_pointer];
-  assign upstream_data = fifo_data[fifo_read_pointer];
+  // crossing stage: the buffer head is registered before the merge, so that the merge select comes from
+  // registers only and just the merged beat travels east
+  assign upstream_take = transfer & (select == UPSTREAM);
+  assign upstream_load = (fifo_count != 2'd0) & (~upstream_valid | upstream_take);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upstream_valid <= 1'b0;
+    end else if (upstream_load) begin
+      upstream_valid <= 1'b1;
+    end else if (upstream_take) begin
+      upstream_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upstream_last <= 1'b0;
+      upstream_data <= '0;
+    end else if (upstream_load) begin
+      upstream_last <= fifo_last[fifo_read_pointer];
+      upstream_data <= fifo_data[fifo_read_pointer];
+    end
+  end
 
   // merge: switch only between records, and alternate when both sources wait
   assign local_eligible = local_tvalid & ~hold_local;
@@ -142,42 +166,52 @@ module dump_chain (
   end
 
   // east edge: output register and skid register
-  // dump_out_tready drives only the load enables of these two registers, as the handshake needs
+  // dump_out_tready only frees the output register and empties the skid, as the handshake needs. The skid
+  // takes every merged beat, and the output data registers load whenever the output is free, beat or not
+  // (tdata is free while tvalid is low), so the port reaches them through one gate.
   assign output_free = ~dump_out_tvalid | dump_out_tready;
+  assign output_load = skid_valid | transfer;
   assign stage_ready = ~skid_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_out_tvalid <= 1'b0;
+    end else if (output_free) begin
+      dump_out_tvalid <= output_load;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       dump_out_tlast <= 1'b0;
       dump_out_tdata <= '0;
-    end else if (output_free & skid_valid) begin
-      dump_out_tvalid <= 1'b1;
-      dump_out_tlast <= skid_last;
-      dump_out_tdata <= skid_data;
-    end else if (output_free & transfer) begin
-      dump_out_tvalid <= 1'b1;
-      dump_out_tlast <= beat_last;
-      dump_out_tdata <= beat_data;
     end else if (output_free) begin
-      dump_out_tvalid <= 1'b0;
+      dump_out_tlast <= skid_valid ? skid_last : beat_last;
+      dump_out_tdata <= skid_valid ? skid_data : beat_data;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
-      skid_last <= 1'b0;
-      skid_data <= '0;
     end else if (output_free) begin
       skid_valid <= 1'b0;
     end else if (transfer) begin
       skid_valid <= 1'b1;
+    end
+  end
+
+  // a beat that the output register took as well is never read from here
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_last <= 1'b0;
+      skid_data <= '0;
+    end else if (transfer) begin
       skid_last <= beat_last;
       skid_data <= beat_data;
     end
   end
 
-  assign idle = input_closed & (fifo_count == 2'd0) & ~in_record & ~dump_out_tvalid & ~skid_valid;
+  assign idle = input_closed & (fifo_count == 2'd0) & ~upstream_valid & ~in_record & ~dump_out_tvalid & ~skid_valid;
 
 endmodule

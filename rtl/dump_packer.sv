@@ -28,6 +28,7 @@ module dump_packer #(
 
   state_t                  state;
   logic [CHANNEL_BITS-1:0] channel;
+  logic [CHANNEL_BITS-1:0] read_channel;
   logic [CHANNEL_BITS-1:0] last_channel;
   logic [CHANNEL_BITS-1:0] grant_channel;
   logic                    grant_found;
@@ -44,17 +45,21 @@ module dump_packer #(
 
   // round robin from the channel after the last one served
   always_comb begin
-    int candidate;
+    int wrapped;
+    logic [CHANNEL_BITS-1:0] candidate;
     grant_found = 1'b0;
     grant_channel = '0;
     for (int offset = 1; offset <= CHANNELS; offset++) begin
-      candidate = int'(last_channel) + offset;
-      if (candidate >= CHANNELS) begin
-        candidate = candidate - CHANNELS;
+      wrapped = int'(last_channel) + offset;
+      if (wrapped >= CHANNELS) begin
+        wrapped = wrapped - CHANNELS;
       end
+      candidate = CHANNEL_BITS'(wrapped);
+      // codes past the last channel read channel 0, so that no read passes the end of the channel lines
+      candidate = (32'(candidate) < CHANNELS) ? candidate : '0;
       if (!grant_found && record_pending[candidate]) begin
         grant_found = 1'b1;
-        grant_channel = CHANNEL_BITS'(candidate);
+        grant_channel = candidate;
       end
     end
   end
@@ -63,9 +68,11 @@ module dump_packer #(
   assign send_done = (state == SEND) & out_tready & (beat == 4'd8);
   assign grant = ((state == IDLE) | send_done) & grant_found & ~stop;
 
-  assign word_valid = record_word_valid[channel];
-  assign word_drop = record_drop[channel];
-  assign word_data = record_word[channel];
+  // read-out of the granted channel, guarded as above
+  assign read_channel = (32'(channel) < CHANNELS) ? channel : '0;
+  assign word_valid = record_word_valid[read_channel];
+  assign word_drop = record_drop[read_channel];
+  assign word_data = record_word[read_channel];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,7 +142,7 @@ module dump_packer #(
     if (!rst_n) begin
       header <= '0;
     end else begin
-      header <= record_header[channel];
+      header <= record_header[read_channel];
     end
   end
 
