@@ -1,0 +1,497 @@
+import argparse
+import math
+import os
+import re
+import sys
+
+import numpy as np
+
+import combiner
+import sqm_model
+import stimulus
+from channel import (CARRIER_WORD, CODE_WORD, CONTROL, DELTA_THRESHOLD, DUMP_INTERVAL, RATIO_THRESHOLD,
+                     control_word)
+from sqm_model import BLOCK_SAMPLES, PARTITIONS, TOP_CONTROL, channel_address
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(REPOSITORY, "tests", "cases")
+PACKAGE = os.path.join(REPOSITORY, "rtl", "sqm_pkg.sv")
+FORMAT = 1
+
+# one seed a case, so that every file can be made again exactly
+SEEDS = {"virus": 1, "jammer": 2, "epoch": 3, "all_zero": 4, "nco_arm": 5, "stream": 6, "reset": 7}
+
+# long enough after the last closed block for its weight switch
+TAIL = sqm_model.SWITCH_LAST + 9
+
+L1 = 1575.42e6
+STEP = 1 << stimulus.FRACTION_BITS
+
+
+def package_channels():
+    text = open(PACKAGE).read()
+    match = re.search(r"CHANNELS_PER_PARTITION\s*=\s*(\d+)", text)
+    return int(match.group(1))
+
+
+def code_for(doppler):
+    """Code word of a signal with the given carrier Doppler, code Doppler scaled from L1."""
+    return stimulus.code_word(stimulus.CHIP_RATE * (1 + doppler / L1))
+
+
+class Case:
+    def __init__(self, name, channels_per_partition):
+        self.name = name
+        self.seed = SEEDS[name]
+        self.channels_per_partition = channels_per_partition
+        self.writes = []
+
+    def locate(self, number):
+        return divmod(number, self.channels_per_partition)
+
+    def write(self, sample, address, data):
+        self.writes.append((sample, address, data))
+
+    def channel_write(self, sample, number, index, data):
+        partition, channel = self.locate(number)
+        self.write(sample, channel_address(partition, channel, index), data)
+
+    def setup(self, number, carrier, code, interval=None, **control):
+        """Program a channel before the first vector and restart it with its own NCO words."""
+        self.channel_write(0, number, CONTROL, control_word(enable=0, **control))
+        self.channel_write(0, number, CARRIER_WORD, carrier)
+        self.channel_write(0, number, CODE_WORD, code)
+        if interval is not None:
+            self.channel_write(0, number, DUMP_INTERVAL, interval)
+        self.channel_write(0, number, CONTROL, control_word(enable=1, **control))
+
+    def disable(self, number):
+        self.channel_write(0, number, CONTROL, control_word(enable=0))
+
+    @property
+    def channels(self):
+        return PARTITIONS * self.channels_per_partition
+
+
+def virus(case):
+    samples = 5 * BLOCK_SAMPLES + TAIL
+    sample_i, sample_q = stimulus.full_scale(case.seed, samples)
+    for number in range(case.channels):
+        doppler = -5000 + 417 * number
+        case.setup(number, stimulus.phase_word(doppler), code_for(doppler), interval=64, prn=number % 32 + 1,
+                   tap_shift=1 + number % 2)
+    return sample_i, sample_q, {}
+
+
+def jammer(case):
+    # sixteen blocks, so that the ring fills, its count stops at fourteen and the combine wraps past slot 13
+    samples = 16 * BLOCK_SAMPLES + TAIL
+    # arrival directions 0.75 apart in sine, so the signal lies outside the null
+    jammer_phases = stimulus.line_phases(0.6)
+    signal_phases = stimulus.line_phases(-0.15)
+    doppler = 2500
+    carrier = stimulus.phase_word(doppler)
+    code = code_for(doppler)
+
+    # tone 39 dB above a PRN 5 ranging signal that lies 6 dB below the noise of each element
+    tone_i, tone_q = stimulus.tone(samples, 90 * STEP, stimulus.phase_word(1.234e6), jammer_phases)
+    signal_i, signal_q = stimulus.ranging(samples, STEP, 5, carrier, code, 8 * 5, signal_phases)
+    noise_i, noise_q = stimulus.noise(case.seed, samples, 2.0)
+    sample_i, sample_q = stimulus.quantize(tone_i + signal_i + noise_i, tone_q + signal_q + noise_q)
+
+    case.setup(0, carrier, code, interval=512, prn=5, spacing=5, tap_shift=0)
+    case.setup(1, carrier, code, interval=512, prn=5, spacing=2, tap_shift=0)
+    case.setup(2, carrier, code, interval=512, prn=9, spacing=5, tap_shift=0)
+    case.setup(3, stimulus.phase_word(doppler + 20000), code, interval=512, prn=5, spacing=5, tap_shift=0)
+    return sample_i, sample_q, {"jammer_phases": jammer_phases, "steering": jammer_phases}
+
+
+def epoch(case):
+    samples = 37 * BLOCK_SAMPLES
+    doppler = -1700
+    carrier = stimulus.phase_word(doppler)
+    code = code_for(doppler)
+    signal_i, signal_q = stimulus.ranging(samples, 3 * STEP, 12, carrier, code, 8 * 5,
+                                          stimulus.element_phases(case.seed * 1000 + 2))
+    noise_i, noise_q = stimulus.noise(case.seed, samples, 2.0)
+    sample_i, sample_q = stimulus.quantize(signal_i + noise_i, signal_q + noise_q)
+
+    # weights stay e0, so every record is exact
+    case.write(0, TOP_CONTROL, 0)
+
+    nominal = 0
+    periodic = case.channels_per_partition
+    fast = case.channels - 1
+    case.setup(nominal, carrier, code, epoch_mode=1, prn=12, spacing=5, tap_shift=4)
+    case.setup(periodic, carrier, code, interval=4096, prn=12, spacing=5, tap_shift=2)
+    case.setup(fast, stimulus.phase_word(1000), 0x7FF0_0000, epoch_mode=1, prn=20, spacing=8, tap_shift=6)
+
+    # every other channel dumps every 100 samples until 1999, then takes epoch mode, so that the epoch at 2046,
+    # 47 samples after its last dump, gives no dump
+    guarded = [number for number in range(case.channels) if number not in (nominal, periodic, fast)]
+    for number in guarded:
+        control = {"prn": 20 + number, "spacing": 1 + number % 8, "tap_shift": 6}
+        case.setup(number, stimulus.phase_word(1000 + 100 * number), 0x7FF0_0000, interval=100, **control)
+        case.channel_write(2000, number, CONTROL, control_word(enable=1, epoch_mode=1, **control))
+
+        # stopped after the next epoch's dump, which keeps the long case fast to simulate
+        case.channel_write(4200, number, CONTROL, control_word(enable=0, epoch_mode=1, **control))
+    return sample_i, sample_q, {"nominal": nominal, "guarded": guarded}
+
+
+def all_zero(case):
+    samples = 4 * BLOCK_SAMPLES + TAIL
+    sample_i = np.zeros((samples, 8), dtype=np.int64)
+    sample_q = np.zeros((samples, 8), dtype=np.int64)
+    random_i, random_q = stimulus.full_scale(case.seed, BLOCK_SAMPLES)
+    sample_i[BLOCK_SAMPLES:2 * BLOCK_SAMPLES] = random_i
+    sample_q[BLOCK_SAMPLES:2 * BLOCK_SAMPLES] = random_q
+
+    case.setup(0, 0, stimulus.code_word(), interval=256, prn=1)
+    case.setup(1, stimulus.phase_word(3000), code_for(3000), interval=256, prn=2, tap_shift=3)
+    return sample_i, sample_q, {}
+
+
+def nco_arm(case):
+    samples = 2 * BLOCK_SAMPLES + BLOCK_SAMPLES // 2 + 8
+    doppler = 3000
+    words = {
+        "c0": stimulus.phase_word(doppler),
+        "c1": stimulus.phase_word(doppler + 1500),
+        "c2": stimulus.phase_word(doppler - 2500),
+        "k0": code_for(doppler),
+    }
+    words["k1"] = words["k0"] + 0x0010_0000
+    words["k2"] = words["k0"] - 0x0010_0000
+    signal_i, signal_q = stimulus.ranging(samples, 8 * STEP, 7, words["c0"], words["k0"], 8 * 5,
+                                          stimulus.element_phases(case.seed * 1000 + 2))
+    noise_i, noise_q = stimulus.noise(case.seed, samples, 2.0)
+    sample_i, sample_q = stimulus.quantize(signal_i + noise_i, signal_q + noise_q)
+
+    case.write(0, TOP_CONTROL, 0)
+    base = {"prn": 7, "spacing": 5, "tap_shift": 2}
+    arm = control_word(enable=1, arm=1, **base)
+
+    # dumps of every channel at samples 63, 127, 191 and so on
+    scenarios = 12
+    for number in range(scenarios):
+        code = 0x7FF0_0000 if number == 8 else words["k0"]
+        case.setup(number, words["c0"], code, interval=64, **base)
+
+    def pair(sample, number, carrier, code):
+        case.channel_write(sample, number, CARRIER_WORD, words[carrier])
+        case.channel_write(sample, number, CODE_WORD, words[code])
+
+    # pair split by a dump, armed after it, loads at 191
+    case.channel_write(120, 0, CARRIER_WORD, words["c1"])
+    case.channel_write(130, 0, CODE_WORD, words["k1"])
+    case.channel_write(131, 0, CONTROL, arm)
+
+    # armed before the dump's own sample, loads at 127
+    pair(100, 1, "c1", "k1")
+    case.channel_write(127, 1, CONTROL, arm)
+
+    # armed one sample after the dump, loads at 191
+    pair(100, 2, "c1", "k1")
+    case.channel_write(128, 2, CONTROL, arm)
+
+    # pair A armed, carrier B written before the dump at 127, which loads nothing; code B and arm load pair B at 191
+    pair(100, 3, "c1", "k1")
+    case.channel_write(100, 3, CONTROL, arm)
+    case.channel_write(126, 3, CARRIER_WORD, words["c2"])
+    case.channel_write(140, 3, CODE_WORD, words["k2"])
+    case.channel_write(150, 3, CONTROL, arm)
+
+    # arm with unchanged words at 63, then a new pair armed right after the dump loads at 127
+    case.channel_write(50, 4, CONTROL, arm)
+    pair(64, 4, "c1", "k1")
+    case.channel_write(64, 4, CONTROL, arm)
+
+    # two pairs in turn at 63 and 127
+    pair(60, 5, "c1", "k1")
+    case.channel_write(60, 5, CONTROL, arm)
+    pair(64, 5, "c2", "k0")
+    case.channel_write(64, 5, CONTROL, arm)
+
+    # prn, spacing and tap_shift changed inside a window and back
+    case.channel_write(100, 6, CONTROL, control_word(enable=1, prn=8, spacing=3, tap_shift=3))
+    case.channel_write(300, 6, CONTROL, control_word(enable=1, **base))
+
+    # interval longer, shorter, and below the count already reached, which dumps at once
+    case.channel_write(100, 7, DUMP_INTERVAL, 96)
+    case.channel_write(170, 7, DUMP_INTERVAL, 64)
+    case.channel_write(230, 7, DUMP_INTERVAL, 100)
+    case.channel_write(300, 7, DUMP_INTERVAL, 64)
+
+    # epoch mode for one code period at the highest code rate
+    case.channel_write(500, 8, CONTROL, control_word(enable=1, epoch_mode=1, **base))
+    case.channel_write(2200, 8, CONTROL, control_word(enable=1, **base))
+
+    # disabled, new words, restarted at 400
+    case.channel_write(300, 9, CONTROL, control_word(enable=0, **base))
+    pair(301, 9, "c1", "k1")
+    case.channel_write(400, 9, CONTROL, control_word(enable=1, **base))
+
+    # thresholds changed
+    case.channel_write(700, 10, DELTA_THRESHOLD, 0x0800)
+    case.channel_write(700, 10, RATIO_THRESHOLD, 0x4000)
+
+    # code rewritten while armed, in the sample before the dump
+    pair(100, 11, "c1", "k1")
+    case.channel_write(100, 11, CONTROL, arm)
+    case.channel_write(127, 11, CODE_WORD, words["k2"])
+    case.channel_write(128, 11, CONTROL, arm)
+
+    loads = {
+        0: [(191, "c1", "k1")],
+        1: [(127, "c1", "k1")],
+        2: [(191, "c1", "k1")],
+        3: [(191, "c2", "k2")],
+        4: [(63, "c0", "k0"), (127, "c1", "k1")],
+        5: [(63, "c1", "k1"), (127, "c2", "k0")],
+        11: [(191, "c1", "k2")],
+    }
+    expected = {number: [(sample, words[carrier], words[code]) for sample, carrier, code in pairs]
+                for number, pairs in loads.items()}
+    return sample_i, sample_q, {"loads": expected, "scenarios": scenarios}
+
+
+def stream(case):
+    # about three blocks, ending where no channel is between the closes of its dump's tap groups
+    intervals = [64 + number for number in range(case.channels)]
+    samples = 3 * BLOCK_SAMPLES
+    while any((samples - late) % interval == 0 for interval in intervals for late in (0, 1, 2)):
+        samples += 1
+    signals = {3: 1200, 17: -2600}
+    sample_i, sample_q = stimulus.noise(case.seed, samples, 8.0)
+    for prn, doppler in signals.items():
+        signal_i, signal_q = stimulus.ranging(samples, 6 * STEP, prn, stimulus.phase_word(doppler), code_for(doppler),
+                                              8 * 3, stimulus.element_phases(case.seed * 1000 + prn))
+        sample_i += signal_i
+        sample_q += signal_q
+    sample_i, sample_q = stimulus.quantize(sample_i, sample_q)
+
+    # weights stay e0, so every record is exact; the intervals differ, so the channels dump out of step
+    case.write(0, TOP_CONTROL, 0)
+    for number in range(case.channels):
+        prn = (3, 17, 9)[number % 3]
+        doppler = signals.get(prn, 0)
+        case.setup(number, stimulus.phase_word(doppler), code_for(doppler), interval=intervals[number], prn=prn,
+                   spacing=1 + number % 8, tap_shift=number % 4)
+    return sample_i, sample_q, {}
+
+
+def reset(case):
+    # no register writes, so the block runs on its reset values from the first vector on
+    samples = 2 * BLOCK_SAMPLES + TAIL
+    sample_i, sample_q = stimulus.full_scale(case.seed, samples)
+
+    # element 1 is element 0 times -j/16, so the weight that nulls it, 16j, saturates at the top of Q4.12
+    sample_i[:, 1] = (sample_q[:, 0] + 8) >> 4
+    sample_q[:, 1] = (8 - sample_i[:, 0]) >> 4
+    return sample_i, sample_q, {}
+
+
+BUILDERS = {"virus": virus, "jammer": jammer, "epoch": epoch, "all_zero": all_zero, "nco_arm": nco_arm,
+            "stream": stream, "reset": reset}
+
+
+def header(case, what):
+    return ["// generated by model/make_cases.py for case %s with seed %d, do not edit" % (case.name, case.seed),
+            "// %s" % what]
+
+
+def write_file(folder, name, lines):
+    with open(os.path.join(folder, name), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def hex_word(value, bits):
+    return "%0*x" % (bits // 4, value & ((1 << bits) - 1))
+
+
+def sample_word(sample_i, sample_q):
+    word = 0
+    for e in range(8):
+        word |= (((int(sample_q[e]) & 0xFF) << 8) | (int(sample_i[e]) & 0xFF)) << (16 * e)
+    return word
+
+
+def store(case, sample_i, sample_q, result, extra):
+    folder = os.path.join(CASES, case.name)
+    os.makedirs(folder, exist_ok=True)
+    samples = result.samples
+    records = [record for channel in result.records for record in channel]
+
+    info = [
+        ("format", FORMAT),
+        ("samples", samples),
+        ("closed blocks", len(result.blocks)),
+        ("weight updates", len(result.updates)),
+        ("register writes", len(case.writes)),
+        ("channels per partition", case.channels_per_partition),
+        ("channels", case.channels),
+        ("records", len(records)),
+        ("switch window first offset", result.switch_first),
+        ("switch window last offset", result.switch_last),
+        ("seed", case.seed),
+    ]
+    lines = header(case, "case figures, one 32-bit word each")
+    for label, value in info:
+        lines += ["// %s" % label, hex_word(value, 32)]
+    write_file(folder, "info.hex", lines)
+
+    lines = header(case, "accepted vectors in order, element e in [16e+15:16e], I low byte")
+    lines += [hex_word(sample_word(sample_i[n], sample_q[n]), 128) for n in range(samples)]
+    write_file(folder, "samples.hex", lines)
+
+    lines = header(case, "register writes {sample[31:0], address[31:0], data[31:0]}, done before that vector")
+    lines += [hex_word((sample << 64) | (address << 32) | data, 96) for sample, address, data in case.writes]
+    write_file(folder, "writes.hex", lines)
+
+    lines = header(case, "nulled samples {2'b0, pending, window, 4'b0, new[23:0], 8'b0, old[23:0]}")
+    for n in range(samples):
+        word = (int(result.pending[n]) << 61) | (int(result.window[n]) << 60)
+        word |= (int(result.nulled_new[n]) << 32) | int(result.nulled_old[n])
+        lines.append(hex_word(word, 64))
+    write_file(folder, "nulled.hex", lines)
+
+    lines = header(case, "covariance snapshots, 64 words a closed block in snapshot order")
+    for words in result.snapshots:
+        lines += [hex_word(word, 32) for word in words]
+    write_file(folder, "snapshots.hex", lines)
+
+    lines = header(case, "closed blocks {23'b0, update started, valid count[3:0], ring slot[3:0]}")
+    lines += [hex_word((int(started) << 8) | (count << 4) | slot, 32) for slot, count, started in result.blocks]
+    write_file(folder, "blocks.hex", lines)
+
+    lines = header(case, "weight updates {lambda[15:0], diag_load[15:0], valid count[3:0], block[27:0]}")
+    lines += [hex_word((update.lam << 48) | (update.diag_load << 32) | (update.valid_count << 28) | update.block, 64)
+              for update in result.updates]
+    write_file(folder, "updates.hex", lines)
+
+    lines = header(case, "weights of each update, element e in [32e+31:32e] as {Q, I}, Q4.12")
+    lines += [hex_word(combiner.weight_word(update.weights), 256) for update in result.updates]
+    write_file(folder, "weights.hex", lines)
+
+    lines = header(case, "records by channel, each {channel[7:0], 8'b0, sequence[15:0], 31'b0, exact} and 9 beats")
+    index = header(case, "records of each channel {count[31:0], first record[31:0]}")
+    first = 0
+    for channel in result.records:
+        index.append(hex_word((len(channel) << 32) | first, 64))
+        first += len(channel)
+        for record in channel:
+            descriptor = (record.global_channel << 56) | (record.dump.sequence << 32) | int(record.exact)
+            lines.append(hex_word(descriptor, 64))
+            lines += [hex_word(beat, 64) for beat in record.beats]
+    write_file(folder, "records.hex", lines)
+    write_file(folder, "record_index.hex", index)
+
+    if "steering" in extra:
+        lines = header(case, "interferer phase at each element, 2^32 = one cycle, element 0 first")
+        lines += [hex_word(phase, 32) for phase in extra["steering"]]
+        write_file(folder, "steering.hex", lines)
+    return folder
+
+
+def power(values):
+    data = np.asarray(values, dtype=np.int64)
+    nulled_i = ((data & 0xFFF) ^ 0x800) - 0x800
+    nulled_q = (((data >> 12) & 0xFFF) ^ 0x800) - 0x800
+    return float(np.mean(nulled_i.astype(float) ** 2 + nulled_q.astype(float) ** 2))
+
+
+def peaked(dump):
+    """Correlation peak near the prompt tap and well above the taps more than a chip away."""
+    magnitude = [abs(i) + abs(q) for i, q in dump.words]
+    far = (magnitude[0] + magnitude[1] + magnitude[15]) / 3
+    return magnitude.index(max(magnitude)) in (7, 8, 9) and magnitude[8] > 3 * far
+
+
+def prompt_magnitudes(records):
+    return [abs(record.dump.words[8][0]) + abs(record.dump.words[8][1])
+            for record in records if record.exact and record.dump.sample > 2 * BLOCK_SAMPLES]
+
+
+def check(case, result, extra):
+    """Plausibility of each case, so that a changed model or solver can't silently make a useless case."""
+    records = [record for channel in result.records for record in channel]
+
+    # a dump still closing at the end would leave the newest sequence in STATUS undecided
+    assert all(channel.closing is None for channel in result.channels)
+    if case.name == "virus":
+        assert len(result.updates) == len(result.blocks)
+        dumps = (result.samples - 3) // 64
+        assert all(len(channel) == dumps for channel in result.records)
+    if case.name == "jammer":
+        phases = extra["jammer_phases"]
+        steering = np.exp(2j * np.pi * np.array(phases) / 2 ** 32)
+        weights = np.array([complex(wi, wq) for wi, wq in result.updates[-1].weights]) / 4096
+        depth = 10 * math.log10(abs(np.vdot(weights, steering)) ** 2)
+        before = power(result.nulled_old[:BLOCK_SAMPLES])
+        after = power(result.nulled_new[-BLOCK_SAMPLES // 2:])
+        print("  null depth %.1f dB, output power %.1f dB below the unnulled output" %
+              (depth, 10 * math.log10(before / after)))
+        assert depth < -30
+        assert 10 * math.log10(before / after) > 20
+
+        # the tracked PRN against an absent one on the same nulled stream, once the weights have settled
+        tracked = prompt_magnitudes(result.records[0])
+        absent = prompt_magnitudes(result.records[2])
+        print("  prompt of the tracked PRN %.1f times that of an absent PRN" % (np.mean(tracked) / np.mean(absent)))
+        assert len(tracked) >= 3 and np.mean(tracked) > 3 * np.mean(absent)
+        assert [slot for slot, _, _ in result.blocks][13:16] == [13, 0, 1] and result.blocks[-1][1] == 14
+    if case.name == "epoch":
+        nominal = result.records[extra["nominal"]]
+        assert len(nominal) == 1 and nominal[0].dump.epoch_dump
+        assert peaked(nominal[0].dump)
+        print("  code epoch dump at sample %d" % nominal[0].dump.sample)
+    if case.name == "all_zero":
+        assert result.updates[0].weights == combiner.UNIT_WEIGHTS
+    if case.name == "stream":
+        intervals = [record.dump.sample for record in (channel[0] for channel in result.records)]
+        assert len(set(intervals)) == case.channels
+        assert all(len(channel) >= 30 for channel in result.records)
+    if case.name == "reset":
+        assert not records and len(result.updates) == 2 and not case.writes
+        assert all(update.weights[1][1] == 0x7FFF for update in result.updates)
+    if case.name == "epoch":
+        for number in extra["guarded"]:
+            guarded = [record.dump.sample for record in result.records[number]]
+            assert guarded == list(range(99, 2000, 100)) + [4093]
+    if case.name in ("epoch", "nco_arm", "stream"):
+        assert not result.updates and all(record.exact for record in records)
+    if case.name == "nco_arm":
+        for number in range(extra["scenarios"]):
+            assert result.channels[number].loads == extra["loads"].get(number, []), number
+        samples = [[record.dump.sample for record in result.records[number]] for number in (7, 8, 9)]
+        assert samples[0][:4] == [63, 159, 223, 300]
+        assert samples[1][7] > 2000 and samples[1][8] == 2200
+        assert samples[2][3:6] == [255, 463, 527]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the bench's cases into tests/cases.")
+    parser.add_argument("cases", nargs="*", default=list(BUILDERS), help="cases to write (default all)")
+    parser.add_argument("--channels", type=int, default=None,
+                        help="channels per partition (default from rtl/sqm_pkg.sv)")
+    arguments = parser.parse_args()
+    channels_per_partition = arguments.channels or package_channels()
+    assert 3 <= channels_per_partition <= 6
+
+    for name in arguments.cases:
+        case = Case(name, channels_per_partition)
+        sample_i, sample_q, extra = BUILDERS[name](case)
+        case.writes.sort(key=lambda write: write[0])
+        result = sqm_model.run(sample_i, sample_q, case.writes, channels_per_partition)
+        print("%s: %d samples, %d blocks, %d updates, %d writes, %d records (%d exact)" % (
+            name, result.samples, len(result.blocks), len(result.updates), len(case.writes),
+            sum(len(channel) for channel in result.records),
+            sum(record.exact for channel in result.records for record in channel)))
+        check(case, result, extra)
+        store(case, sample_i, sample_q, result, extra)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

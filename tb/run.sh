@@ -1,0 +1,43 @@
+#!/bin/sh
+# usage: tb/run.sh [test ...]   (every run of design.json by default)
+set -e
+cd "$(dirname "$0")/.."
+build=build/bench
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p $build
+
+# sign-off models the kit cells of the RTL from Liberty; these models serve the bench's own runs
+cat > $build/cells.v <<'MODELS'
+module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
+  reg enable_latch;
+  always @(CLK or GATE or SCE) if (!CLK) enable_latch = GATE | SCE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+module sg13g2_mux2_1 (output X, input A0, input A1, input S);
+  assign X = S ? A1 : A0;
+endmodule
+MODELS
+for cell in $(grep -ho "sg13g2_[a-z0-9_]* u_" rtl/*.sv | cut -d' ' -f1 | sort -u); do
+  grep -q "module $cell " $build/cells.v || { echo "no model for the kit cell $cell in $build/cells.v"; exit 1; }
+done
+
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb +define+FUNCTIONAL \
+  --top-module sqm_top_tb --Mdir $build/obj -o sqm_top_tb \
+  $rtl $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $build/cells.v $bench > $build/build.log 2>&1 || { tail -30 $build/build.log; exit 1; }
+
+if [ $# -eq 0 ]; then
+  set -- $(python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+fi
+status=0
+for test in "$@"; do
+  start=$(date +%s.%N)
+  $build/obj/sqm_top_tb +test=$test +period_ns=6.666 > $build/$test.log 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  result=$(grep -E "^BENCH (PASS|FAIL)" $build/$test.log | tail -1)
+  printf "%-14s %-11s %6.1f s\n" "$test" "${result:-no result}" "$seconds"
+  [ "$(grep -E "^BENCH (PASS|FAIL)|^ERROR" $build/$test.log | tail -1)" = "BENCH PASS" ] || status=1
+done
+exit $status

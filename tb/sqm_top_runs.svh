@@ -1,0 +1,1079 @@
+  // history reads in the background of a run
+  bit history_running = 1'b0;
+  bit history_stopped = 1'b1;
+
+  task automatic background_history(input int spacing);
+    int i;
+
+    history_running = 1'b1;
+    history_stopped = 1'b0;
+    i = 0;
+    while (history_running) begin
+      repeat (spacing) begin
+        @(negedge hclk);
+      end
+      if (history_running) begin
+        read_history((i * 7 + 3) % case_channels, int'($urandom % 256), 2);
+        i++;
+      end
+    end
+    history_stopped = 1'b1;
+  endtask
+
+  task automatic stop_history();
+    history_running = 1'b0;
+    wait (history_stopped);
+  endtask
+
+  // records of every channel per dump instant, over 40 whole intervals of 64 samples
+  task automatic throughput_figure();
+    int     count;
+    int     first;
+    int     time_from;
+    int     time_to;
+    longint edge_from;
+    longint edge_to;
+    int     counted;
+    real    figure;
+
+    count = int'(record_index[0][63:32]);
+    first = int'(record_index[0][31:0]);
+    if (count < 57) begin
+      fail("the virus case has too few dumps for the throughput window");
+      return;
+    end
+    time_from = int'(records[(first + 16) * (RECORD_BEATS + 1) + 1][31:0]);
+    time_to = int'(records[(first + 56) * (RECORD_BEATS + 1) + 1][31:0]);
+    if (time_to - time_from != 40 * 64) begin
+      fail("the virus case does not dump every 64 samples");
+      return;
+    end
+    if (!time_complete.exists(time_from) || !time_complete.exists(time_to)) begin
+      fail($sformatf("the records of the dumps at samples %0d and %0d did not all arrive", time_from, time_to));
+      return;
+    end
+    edge_from = time_complete[time_from];
+    edge_to = time_complete[time_to];
+    counted = 0;
+    foreach (record_edges[i]) begin
+      if (record_edges[i] > edge_from && record_edges[i] <= edge_to) begin
+        counted++;
+      end
+    end
+    figure = counted * 1000.0 / real'(edge_to - edge_from);
+    $display("throughput window: dumps at samples %0d to %0d, %0d records in %0d cycles (40 intervals of 256)",
+             time_from, time_to, counted, edge_to - edge_from);
+    $display("FIGURE dumps_per_kcycle %0.3f", figure);
+    $display("FIGURE power_from_ns %0.1f", time_complete_ns[time_from]);
+    $display("FIGURE power_to_ns %0.1f", time_complete_ns[time_to]);
+  endtask
+
+  task automatic run_virus();
+    watchdog_cycles = 90000;
+    load_case("virus");
+    if (!case_loaded) begin
+      return;
+    end
+    start_block();
+    fork
+      background_history(120);
+    join_none
+    play(0, case_samples);
+    stop_history();
+    finish_case(1'b1);
+    throughput_figure();
+    if (records_total == 0 || weight_sets_checked != case_updates) begin
+      fail($sformatf("%0d records and %0d weight sets seen", records_total, weight_sets_checked));
+    end
+  endtask
+
+  // null depth of the weights in use toward the interferer
+  task automatic null_depth();
+    logic [31:0] data;
+    real         sum_i;
+    real         sum_q;
+    real         weight_i;
+    real         weight_q;
+    real         angle;
+    real         depth;
+
+    sum_i = 0.0;
+    sum_q = 0.0;
+    for (int e = 0; e < 8; e++) begin
+      read_register(WEIGHT_0 + 16'(4 * e), data);
+      weight_i = real'($signed(data[15:0])) / 4096.0;
+      weight_q = real'($signed(data[31:16])) / 4096.0;
+      angle = 2.0 * 3.141592653589793 * real'(steering[e]) / 4294967296.0;
+
+      // conj(w) times the steering phase
+      sum_i += weight_i * $cos(angle) + weight_q * $sin(angle);
+      sum_q += weight_i * $sin(angle) - weight_q * $cos(angle);
+    end
+    depth = 10.0 * $log10(sum_i * sum_i + sum_q * sum_q + 1.0e-30);
+    $display("null depth toward the interferer %0.1f dB (weights read from WEIGHT_0 to WEIGHT_7)", depth);
+    if (depth > -30.0) begin
+      fail($sformatf("null depth %0.1f dB, above -30 dB", depth));
+    end
+  endtask
+
+  // output power of the first block against the last half block
+  real power_first = 0.0;
+  real power_last = 0.0;
+  int  power_first_count = 0;
+  int  power_last_count = 0;
+
+  always @(negedge clk) begin
+    if (test_name == "jammer" && m_axis_nulled_tvalid) begin
+      if (power_first_count < BLOCK) begin
+        power_first += real'($signed(m_axis_nulled_tdata[11:0])) ** 2 + real'($signed(m_axis_nulled_tdata[23:12])) ** 2;
+        power_first_count++;
+      end else if (accepted_since_reset > case_samples - BLOCK / 2) begin
+        power_last += real'($signed(m_axis_nulled_tdata[11:0])) ** 2 + real'($signed(m_axis_nulled_tdata[23:12])) ** 2;
+        power_last_count++;
+      end
+    end
+  end
+
+  task automatic run_jammer();
+    real suppression;
+
+    watchdog_cycles = 120000;
+    load_case("jammer");
+    if (!case_loaded) begin
+      return;
+    end
+    start_block();
+    tready_mode = RANDOM;
+    play_case();
+    null_depth();
+    if (power_first_count == 0 || power_last_count == 0 || power_last == 0.0) begin
+      fail("no nulled samples for the power comparison");
+      return;
+    end
+    suppression = 10.0 * $log10((power_first / power_first_count) / (power_last / power_last_count));
+    $display("nulled output power %0.1f dB below the reference element's (first block against the last %0d samples)",
+             suppression, power_last_count);
+    if (suppression < 20.0) begin
+      fail($sformatf("output power only %0.1f dB below the unnulled output", suppression));
+    end
+  endtask
+
+  task automatic run_epoch();
+    logic [63:0] header;
+
+    watchdog_cycles = 240000;
+    load_case("epoch");
+    if (!case_loaded) begin
+      return;
+    end
+    start_block();
+    play_case();
+
+    // the nominal channel's first dump is its code epoch
+    if (record_index[0][63:32] == 0) begin
+      fail("the epoch case has no dump on channel 0");
+      return;
+    end
+    header = records[int'(record_index[0][31:0]) * (RECORD_BEATS + 1) + 1];
+    if (!header[51]) begin
+      fail("the model's first dump of channel 0 is not an epoch dump");
+    end
+    if (delivered[0] == 0) begin
+      fail("the code epoch record of channel 0 was not delivered");
+    end
+    $display("code epoch record of channel 0 at sample %0d checked, flags 0x%02x", header[31:0], header[55:48]);
+  endtask
+
+  task automatic run_all_zero();
+    watchdog_cycles = 60000;
+    load_case("all_zero");
+    if (!case_loaded) begin
+      return;
+    end
+    if (weights[0] != 256'h1000 || blocks[0][8] != 1'b1) begin
+      fail("the all_zero case no longer starts with an update from one all-zero snapshot");
+    end
+    start_block();
+    play_case();
+  endtask
+
+  task automatic run_nco_arm();
+    watchdog_cycles = 60000;
+    load_case("nco_arm");
+    if (!case_loaded) begin
+      return;
+    end
+    start_block();
+    tready_mode = RANDOM;
+    play_case();
+  endtask
+
+  // registers right after a core reset
+  task automatic expect_reset_registers(input logic [1:0] bist_bits);
+    outstanding++;
+    expect_register(CONTROL, 32'hFFFF_FFFF, 32'h0000_0001, "CONTROL after reset");
+    expect_register(LAMBDA, 32'hFFFF_FFFF, 32'h0000_E000, "LAMBDA after reset");
+    expect_register(DIAG_LOAD, 32'hFFFF_FFFF, 32'h0000_0010, "DIAG_LOAD after reset");
+    expect_register(STATUS, 32'hFFFF_FFFF, {14'b0, bist_bits, 16'b0}, "STATUS after reset");
+    expect_register(UPDATE_COUNT, 32'hFFFF_FFFF, 32'h0, "UPDATE_COUNT after reset");
+    expect_register(UPDATE_CYCLES, 32'hFFFF_FFFF, 32'h0, "UPDATE_CYCLES after reset");
+    for (int e = 0; e < 8; e++) begin
+      expect_register(WEIGHT_0 + 16'(4 * e), 32'hFFFF_FFFF, e == 0 ? 32'h0000_1000 : 32'h0,
+                      $sformatf("WEIGHT_%0d after reset", e));
+    end
+    for (int p = 0; p < 4; p++) begin
+      int number;
+
+      number = p * case_per_partition + p % case_per_partition;
+      expect_register(channel_address(number, CARRIER_WORD), 32'hFFFF_FFFF, 32'h0, "CARRIER_WORD after reset");
+      expect_register(channel_address(number, CODE_WORD), 32'hFFFF_FFFF, CODE_WORD_RESET, "CODE_WORD after reset");
+      expect_register(channel_address(number, CHANNEL_CONTROL), 32'hFFFF_FFFF, CHANNEL_CONTROL_RESET,
+                      "channel CONTROL after reset");
+      expect_register(channel_address(number, DUMP_INTERVAL), 32'hFFFF_FFFF, DUMP_INTERVAL_RESET,
+                      "DUMP_INTERVAL after reset");
+      expect_register(channel_address(number, DELTA_THRESHOLD), 32'hFFFF_FFFF, 32'h2000,
+                      "DELTA_THRESHOLD after reset");
+      expect_register(channel_address(number, RATIO_THRESHOLD), 32'hFFFF_FFFF, 32'h8000,
+                      "RATIO_THRESHOLD after reset");
+      expect_register(channel_address(number, HISTORY_INDEX), 32'hFFFF_FFFF, 32'h0, "HISTORY_INDEX after reset");
+    end
+    for (int c = 0; c < case_channels; c++) begin
+      expect_register(channel_address(c, CHANNEL_STATUS), 32'hFFFF_FFFF, 32'h0, "channel STATUS after reset");
+    end
+    outstanding--;
+  endtask
+
+  // an instant a little after a falling hclk edge and in the middle half of a clk cycle
+  task automatic hclk_fall_mid_clk();
+    real phase;
+
+    forever begin
+      @(negedge hclk);
+      phase = $realtime + 2.0 - last_clk_rise;
+      while (phase >= clk_period) begin
+        phase -= clk_period;
+      end
+      if (phase > 0.3 * clk_period && phase < 0.7 * clk_period) begin
+        break;
+      end
+    end
+  endtask
+
+  task automatic run_core_reset();
+    logic        error;
+    logic        aborted;
+    logic [31:0] data;
+    logic [3:0]  ir;
+    int          id;
+    logic [63:0] captured;
+    longint      release_cycle;
+    int          sets_before;
+
+    watchdog_cycles = 80000;
+    load_case("virus");
+    if (!case_loaded) begin
+      return;
+    end
+    start_block();
+    tready_mode = RANDOM;
+    play(0, 2100);
+
+    // a slow register read waits when rst_n falls
+    id = u_ahb.submit(u_ahb.TRANSFER, 1'b0, channel_address(3, HISTORY_DATA), 32'h0, 3'd2, 1'b0, 1'b0);
+    u_ahb.wait_taken(id);
+    @(negedge hclk);
+    #3.0;
+    assert_core_reset();
+    flood_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    $display("core reset asserted at cycle %0d with records, a weight update and a register read in flight", cycle);
+    u_ahb.wait_done(id);
+    register_checks++;
+    if (!u_ahb.result_error[id] || u_ahb.result_aborted[id]) begin
+      fail("a transfer waiting when the core reset asserted did not end with ERROR");
+    end
+
+    // the slave and the TAP run on
+    u_ahb.access(1'b0, ID, 32'h0, 3'd2, 1'b0, error, data, aborted);
+    register_checks++;
+    if (!error) begin
+      fail("a transfer while the core is in reset ended OKAY");
+    end
+    u_jtag.reset_by_tms();
+    u_jtag.scan_ir(IR_IDCODE, ir);
+    u_jtag.scan_dr(64'h0, 32, captured);
+    if (captured[31:0] != IDCODE_VALUE || ir[1:0] != 2'b01) begin
+      fail($sformatf("the TAP gave IDCODE 0x%08x while the core was in reset", captured[31:0]));
+    end
+    load_case("reset");
+    if (!case_loaded) begin
+      return;
+    end
+
+    // release: a transfer at the first hclk edge after it, and vectors at the first three clk edges
+    hclk_fall_mid_clk();
+    fork
+      begin
+        logic        first_error;
+        logic        first_aborted;
+        logic [31:0] first_data;
+
+        u_ahb.access(1'b1, LAMBDA, 32'h0000_1234, 3'd2, 1'b1, first_error, first_data, first_aborted);
+        register_checks++;
+        if (!first_error || first_aborted) begin
+          fail("the transfer at the first hclk edge after the core reset did not end with ERROR");
+        end
+      end
+    join_none
+    #2.0;
+    rst_n = 1'b1;
+    core_reset_active = 1'b0;
+    release_cycle = cycle;
+    flood_until = release_cycle + 2;
+    scheduled_data = samples[0];
+    scheduled_index = 0;
+    scheduled_kind = MUST;
+    scheduled_edge = release_cycle + 3;
+    next_send_edge = release_cycle + 3 + 4;
+    $display("core reset released at cycle %0d: vectors at edges %0d and %0d must be ignored, %0d is sample 0",
+             release_cycle, release_cycle + 1, release_cycle + 2, release_cycle + 3);
+    while (cycle < release_cycle + 3) begin
+      clk_step();
+    end
+
+    // registers back at reset, weights e0, while the reset case streams
+    fork
+      begin
+        repeat (12) begin
+          @(negedge hclk);
+        end
+        expect_reset_registers(2'b00);
+      end
+    join_none
+    sets_before = weight_sets_checked;
+    play(1, case_samples);
+    finish_case(1'b1);
+    if (weight_sets_checked - sets_before != case_updates) begin
+      fail("no weight set checked after the core reset");
+    end
+
+    // a transfer taken just after rst_n falls, before the reset has crossed into hclk
+    @(negedge hclk);
+    id = u_ahb.submit(u_ahb.TRANSFER, 1'b0, ID, 32'h0, 3'd2, 1'b0, 1'b1);
+    #1.0;
+    assert_core_reset();
+    u_ahb.wait_done(id);
+    register_checks++;
+    if (!u_ahb.result_error[id] || u_ahb.result_aborted[id]) begin
+      fail("a transfer taken as the core reset asserted did not end with ERROR");
+    end
+    clk_wait(20);
+    release_core_reset();
+
+    // in test_mode rst_n resets the core directly, without the synchronizer
+    clk_wait(20);
+    test_mode = 1'b1;
+    clk_wait(4);
+    assert_core_reset();
+    clk_wait(20);
+    u_ahb.access(1'b0, ID, 32'h0, 3'd2, 1'b0, error, data, aborted);
+    register_checks++;
+    if (!error) begin
+      fail("a transfer in test_mode with rst_n low ended OKAY");
+    end
+    release_core_reset();
+    e0_expected = 1'b1;
+    clk_wait(4);
+    for (int k = 0; k < 8; k++) begin
+      send_vector({$urandom, $urandom, $urandom, $urandom}, -1, MUST, 4);
+    end
+    repeat (12) begin
+      @(negedge hclk);
+    end
+    expect_register(ID, 32'hFFFF_FFFF, ID_VALUE, "ID in test_mode after rst_n");
+    clk_wait(16);
+    test_mode = 1'b0;
+  endtask
+
+  // hresetn alone in mid-traffic
+  int ahb_reset_scenarios = 0;
+  int old_completed = 0;
+  int old_cut = 0;
+
+  task automatic ahb_reset_sequence();
+    logic        error;
+    logic        aborted;
+    logic [31:0] data;
+    logic [31:0] value;
+    bit          quiet;
+    int          channel;
+    int          id;
+    int          first_id;
+    logic [15:0] info_address;
+    bit          new_done;
+
+    wait (vectors_sent - segment_offset >= 600);
+    for (int i = 0; i < 8; i++) begin
+      channel = (i * 5 + 2) % case_channels;
+      value = 32'h0000_4100 + 32'(i);
+      info_address = 16'hF00 | 16'((channel / case_per_partition + 1) << 12);
+
+      // the old request: a history read, slow while the SRAM is busy
+      write_register(channel_address(channel, HISTORY_INDEX), 32'(16 * i));
+      id = u_ahb.submit(u_ahb.TRANSFER, 1'b0, channel_address(channel, HISTORY_DATA), 32'h0, 3'd2, 1'b0, 1'b0);
+      u_ahb.wait_taken(id);
+      repeat (i % 3) begin
+        @(negedge hclk);
+      end
+      #3.0;
+      hresetn = 1'b0;
+      u_ahb.wait_done(id);
+      if (u_ahb.result_aborted[id]) begin
+        old_cut++;
+      end
+
+      // nothing is taken in reset
+      u_ahb.check(u_ahb.IN_RESET, LAMBDA, 32'h0000_DEAD, quiet);
+      register_checks++;
+      if (!quiet) begin
+        fail("the slave answered a transfer while hresetn was low");
+      end
+
+      // release on an hclk edge with the next transfer already on the bus
+      @(negedge hclk);
+      new_done = 1'b0;
+      fork
+        begin
+          first_id = u_ahb.submit(u_ahb.TRANSFER, i % 2 == 0, i % 2 == 0 ? LAMBDA : info_address, value, 3'd2, 1'b0,
+                                  1'b1);
+          u_ahb.wait_done(first_id);
+          error = u_ahb.result_error[first_id];
+          data = u_ahb.result_rdata[first_id];
+          aborted = u_ahb.result_aborted[first_id];
+          if (!aborted && u_ahb.result_waits[first_id] < 2) begin
+            fail($sformatf("scenario %0d: the first transfer after hresetn had %0d wait states, at least 2 expected", i,
+                           u_ahb.result_waits[first_id]));
+          end
+          register_checks++;
+          if (error || aborted) begin
+            fail($sformatf("scenario %0d: the transfer in the first cycle after hresetn ended with %s", i,
+                           aborted ? "no response" : "ERROR"));
+          end else if (i % 2 == 1
+                       && data != {16'b0, 8'(case_per_partition), 6'b0, 2'(channel / case_per_partition)}) begin
+            fail($sformatf("scenario %0d: INFO read in the first cycle after hresetn gave 0x%08x", i, data));
+          end
+          new_done = 1'b1;
+        end
+      join_none
+      @(posedge hclk);
+      #1.0;
+      hresetn = 1'b1;
+      wait (new_done);
+      if (i % 2 == 0) begin
+        expect_register(LAMBDA, 32'hFFFF_FFFF, value, "LAMBDA written in the first cycle after hresetn");
+      end
+      read_register(channel_address(channel, HISTORY_INDEX), data);
+      register_checks++;
+      if (data != 32'(16 * i) && data != 32'(16 * i + 1)) begin
+        fail($sformatf("scenario %0d: HISTORY_INDEX 0x%08x after a cut history read from %0d", i, data, 16 * i));
+      end
+      if (data == 32'(16 * i + 1)) begin
+        old_completed++;
+      end
+      ahb_reset_scenarios++;
+    end
+
+    // a write cut by hresetn takes effect whole or not at all
+    write_register(DIAG_LOAD, 32'h0000_0123);
+    id = u_ahb.submit(u_ahb.TRANSFER, 1'b1, DIAG_LOAD, 32'h0000_4567, 3'd2, 1'b0, 1'b0);
+    u_ahb.wait_taken(id);
+    @(negedge hclk);
+    #3.0;
+    hresetn = 1'b0;
+    u_ahb.wait_done(id);
+    @(posedge hclk);
+    #1.0;
+    hresetn = 1'b1;
+    read_register(DIAG_LOAD, data);
+    register_checks++;
+    if (data != 32'h0000_0123 && data != 32'h0000_4567) begin
+      fail($sformatf("DIAG_LOAD 0x%08x after a write cut by hresetn", data));
+    end
+    $display("%0d hresetn scenarios: %0d history reads cut at the bus, %0d of them completed in the core",
+             ahb_reset_scenarios, old_cut, old_completed);
+    if (old_cut == 0 || old_completed == 0) begin
+      fail("no hresetn scenario had a cut request still in the core at the release");
+    end
+  endtask
+
+  task automatic run_ahb_reset();
+    int id;
+
+    watchdog_cycles = 80000;
+    load_case("stream");
+    if (!case_loaded) begin
+      return;
+    end
+    start_block();
+    fork
+      ahb_reset_sequence();
+    join_none
+    play(0, case_samples);
+    wait (ahb_reset_scenarios == 8);
+    finish_case(1'b1);
+
+    // the first transfer after hresetn waits for the core, and the core reset asserts meanwhile
+    write_register(channel_address(1, HISTORY_INDEX), 32'h0);
+    id = u_ahb.submit(u_ahb.TRANSFER, 1'b0, channel_address(1, HISTORY_DATA), 32'h0, 3'd2, 1'b0, 1'b0);
+    u_ahb.wait_taken(id);
+    #3.0;
+    hresetn = 1'b0;
+    u_ahb.wait_done(id);
+    @(negedge hclk);
+    id = u_ahb.submit(u_ahb.TRANSFER, 1'b1, LAMBDA, 32'h0000_0777, 3'd2, 1'b0, 1'b1);
+    @(posedge hclk);
+    #1.0;
+    hresetn = 1'b1;
+    u_ahb.wait_taken(id);
+    #1.0;
+    assert_core_reset();
+    u_ahb.wait_done(id);
+    register_checks++;
+    if (!u_ahb.result_error[id] || u_ahb.result_aborted[id]) begin
+      fail("a transfer waiting for the core after hresetn did not end with ERROR when the core reset asserted");
+    end
+    clk_wait(20);
+    release_core_reset();
+    repeat (12) begin
+      @(negedge hclk);
+    end
+    expect_register(LAMBDA, 32'hFFFF_FFFF, 32'h0000_E000, "LAMBDA after a write cut by the core reset");
+  endtask
+
+  // the test access port, with trst_n alone in mid-traffic
+  int tap_checks = 0;
+  bit tap_done = 1'b0;
+
+  task automatic expect_bypass(input string what);
+    logic [63:0] captured;
+
+    u_jtag.scan_dr(64'h0000_0000_0000_00B3, 9, captured);
+    tap_checks++;
+    if (captured[8:0] != 9'h166) begin
+      fail($sformatf("%s: bypass gave 0x%03x, expected 0x166", what, captured[8:0]));
+    end
+  endtask
+
+  task automatic expect_idcode(input string what);
+    logic [63:0] captured;
+
+    u_jtag.scan_dr(64'h0000_0000_5555_AAAA, 32, captured);
+    tap_checks++;
+    if (captured[31:0] != IDCODE_VALUE) begin
+      fail($sformatf("%s: IDCODE 0x%08x", what, captured[31:0]));
+    end
+  endtask
+
+  task automatic tap_sequence();
+    logic [3:0]  ir;
+    logic [63:0] captured;
+    logic [3:0]  codes [5];
+
+    wait (vectors_sent - segment_offset >= 800);
+    u_jtag.reset_by_tms();
+    expect_idcode("IDCODE selected by Test-Logic-Reset");
+    u_jtag.scan_ir(IR_BYPASS, ir);
+    tap_checks++;
+    if (ir[1:0] != 2'b01) begin
+      fail($sformatf("Capture-IR loaded 0x%01x", ir));
+    end
+    expect_bypass("BYPASS");
+    codes = '{4'h0, 4'h2, 4'h7, 4'hA, 4'hE};
+    foreach (codes[i]) begin
+      u_jtag.scan_ir(codes[i], ir);
+      expect_bypass($sformatf("instruction 0x%01x", codes[i]));
+    end
+    u_jtag.scan_ir(IR_MBIST_STATUS, ir);
+    u_jtag.scan_dr(64'h7FF, 11, captured);
+    tap_checks++;
+    if (captured[10:0] != 11'h0) begin
+      fail($sformatf("MBIST_STATUS 0x%03x before any BIST run", captured[10:0]));
+    end
+    u_jtag.scan_ir(IR_IDCODE, ir);
+    expect_idcode("IDCODE instruction");
+
+    // five TMS ones select IDCODE
+    u_jtag.scan_ir(IR_BYPASS, ir);
+    u_jtag.reset_by_tms();
+    expect_idcode("IDCODE after a TMS reset");
+
+    // trst_n in the middle of a shift
+    u_jtag.scan_ir(IR_BYPASS, ir);
+    fork
+      begin
+        logic [63:0] ignored;
+
+        u_jtag.scan_dr(64'hFFFF_0000_FFFF_0000, 48, ignored);
+      end
+    join_none
+    repeat (20) begin
+      @(posedge tck);
+    end
+    #7.0;
+    trst_n = 1'b0;
+    wait (!u_jtag.busy);
+    repeat (3) begin
+      @(posedge tck);
+    end
+
+    // release between edges, tms low, and shift IDCODE from the first edge on
+    @(negedge tck);
+    u_jtag.tms = 1'b0;
+    #5.0;
+    trst_n = 1'b1;
+    expect_idcode("IDCODE shifted from the first TCK edges after trst_n");
+    u_jtag.scan_ir(IR_BYPASS, ir);
+    expect_bypass("BYPASS after trst_n");
+    tap_done = 1'b1;
+  endtask
+
+  task automatic run_tap();
+    watchdog_cycles = 80000;
+    load_case("stream");
+    if (!case_loaded) begin
+      return;
+    end
+    start_block();
+    fork
+      tap_sequence();
+    join_none
+    play(0, case_samples);
+    wait (tap_done);
+    finish_case(1'b1);
+    $display("%0d TAP checks", tap_checks);
+    if (tap_checks < 12) begin
+      fail("too few TAP checks");
+    end
+  endtask
+
+  // long backpressure
+  bit delivered_sequence [int];
+
+  always @(negedge clk) begin
+    if (m_axis_dump_tvalid && m_axis_dump_tready && beat_count == 0 && test_name == "backpressure") begin
+      delivered_sequence[int'(m_axis_dump_tdata[63:56]) * 65536 + int'(m_axis_dump_tdata[47:32])] = 1'b1;
+    end
+  end
+
+  task automatic run_backpressure();
+    int stall_from;
+    int stall_to;
+    int count;
+    int first;
+    int kept;
+    int found;
+    int newest_four [0:MAX_CHANNELS-1][0:3];
+
+    watchdog_cycles = 80000;
+    load_case("stream");
+    if (!case_loaded) begin
+      return;
+    end
+    start_block();
+    loss_allowed = 1'b1;
+    stall_from = 700;
+    stall_to = 2300;
+    tready_mode = RANDOM;
+    play(0, stall_from);
+
+    // the stall starts inside a record, two beats after its header
+    tready_mode = READY;
+    while (beat_count != 2) begin
+      @(negedge clk);
+    end
+    tready_mode = STALL;
+    $display("tready low from sample %0d to %0d (%0d cycles)", stall_from, stall_to, 4 * (stall_to - stall_from));
+    play(stall_from, stall_to);
+
+    // the newest four dumps of every channel, complete when the stream pauses, must leave
+    for (int c = 0; c < case_channels; c++) begin
+      count = int'(record_index[c][63:32]);
+      first = int'(record_index[c][31:0]);
+      kept = 0;
+      for (int r = count - 1; r >= 0 && kept < 4; r--) begin
+        if (int'(records[(first + r) * (RECORD_BEATS + 1) + 1][31:0]) + 3 <= stall_to - 1) begin
+          newest_four[c][kept] = r;
+          kept++;
+        end
+      end
+    end
+    tready_mode = READY;
+    clk_wait(16);
+    while (cycle < last_dump_valid + 600) begin
+      clk_step();
+    end
+    found = 0;
+    for (int c = 0; c < case_channels; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (delivered_sequence.exists(c * 65536 + newest_four[c][k])) begin
+          found++;
+        end else begin
+          fail($sformatf("channel %0d: record %0d, one of the four newest when tready rose, was not delivered", c,
+                         newest_four[c][k]));
+        end
+      end
+    end
+    $display("%0d of the newest four records of each channel delivered after the stall", found);
+    play(stall_to, case_samples);
+    finish_case(1'b1);
+    for (int c = 0; c < case_channels; c++) begin
+      if (gaps[c] == 0) begin
+        fail($sformatf("channel %0d lost no record in a stall of more than 16 intervals", c));
+      end
+    end
+  endtask
+
+  // registers: reset values, every page, field masks, errors and bus cases
+  task automatic run_registers();
+    bit          okay;
+    bit          quiet;
+    logic        error;
+    logic [31:0] data;
+    int          number;
+    int          ids [6];
+
+    watchdog_cycles = 80000;
+    load_case("stream");
+    if (!case_loaded) begin
+      return;
+    end
+    start_block();
+
+    // reset values
+    expect_register(ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    expect_register(CHANNELS, 32'hFFFF_FFFF, {16'b0, 8'(case_channels), 8'(case_per_partition)}, "CHANNELS");
+    expect_register(SAMPLE_COUNT, 32'hFFFF_FFFF, 32'h0, "SAMPLE_COUNT after reset");
+    expect_reset_registers(2'b00);
+    for (int p = 0; p < 4; p++) begin
+      expect_register(16'((p + 1) << 12) | 16'hF00, 32'hFFFF_FFFF, {16'b0, 8'(case_per_partition), 6'b0, 2'(p)},
+                      $sformatf("INFO of partition %0d", p));
+    end
+    number = case_channels - 1;
+    expect_register(channel_address(number, CHANNEL_CONTROL), 32'hFFFF_FFFF, CHANNEL_CONTROL_RESET,
+                    "CONTROL of the last channel");
+
+    // a register in every partition and in the top, each write seen only where it is addressed
+    for (int p = 0; p < 4; p++) begin
+      number = p * case_per_partition + (p + 1) % case_per_partition;
+      write_register(channel_address(number, DELTA_THRESHOLD), 32'h0000_1100 + 32'(p));
+    end
+    for (int p = 0; p < 4; p++) begin
+      number = p * case_per_partition + (p + 1) % case_per_partition;
+      expect_register(channel_address(number, DELTA_THRESHOLD), 32'hFFFF_FFFF, 32'h0000_1100 + 32'(p),
+                      $sformatf("DELTA_THRESHOLD written in partition %0d", p));
+      expect_register(channel_address(number + (number % case_per_partition == 0 ? 1 : -1), DELTA_THRESHOLD),
+                      32'hFFFF_FFFF, 32'h2000, "DELTA_THRESHOLD of a neighbour");
+      write_register(channel_address(number, DELTA_THRESHOLD), 32'h2000);
+    end
+    write_register(LAMBDA, 32'hFFFF_1234);
+    expect_register(LAMBDA, 32'hFFFF_FFFF, 32'h0000_1234, "LAMBDA, 16 bits");
+    write_register(LAMBDA, 32'h0000_E000);
+    write_register(DIAG_LOAD, 32'hABCD_0077);
+    expect_register(DIAG_LOAD, 32'hFFFF_FFFF, 32'h0000_0077, "DIAG_LOAD, 16 bits");
+    write_register(DIAG_LOAD, 32'h0000_0010);
+    write_register(CONTROL, 32'hFFFF_FFFE);
+    expect_register(CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL, one bit");
+    write_register(CONTROL, 32'h0000_0001);
+
+    // channel fields
+    number = case_per_partition + 1;
+    write_register(channel_address(number, RATIO_THRESHOLD), 32'hFFFF_FFFF);
+    expect_register(channel_address(number, RATIO_THRESHOLD), 32'hFFFF_FFFF, 32'h0000_FFFF, "RATIO_THRESHOLD mask");
+    write_register(channel_address(number, RATIO_THRESHOLD), 32'h8000);
+    write_register(channel_address(number, DUMP_INTERVAL), 32'd10);
+    expect_register(channel_address(number, DUMP_INTERVAL), 32'hFFFF_FFFF, 32'd64, "DUMP_INTERVAL below 64");
+    write_register(channel_address(number, DUMP_INTERVAL), 32'h0001_2345);
+    expect_register(channel_address(number, DUMP_INTERVAL), 32'hFFFF_FFFF, 32'h0000_2345, "DUMP_INTERVAL mask");
+    write_register(channel_address(number, DUMP_INTERVAL), DUMP_INTERVAL_RESET);
+    write_register(channel_address(number, CHANNEL_CONTROL), 32'hFFF7_FFFD);
+    expect_register(channel_address(number, CHANNEL_CONTROL), 32'hFFFF_FFFF, 32'h0F07_1F05, "channel CONTROL fields");
+    write_register(channel_address(number, CHANNEL_CONTROL), 32'h0500_0301);
+    expect_register(channel_address(number, CHANNEL_CONTROL), 32'hFFFF_FFFF, 32'h0501_0301, "spacing 0 reads 1");
+    write_register(channel_address(number, CHANNEL_CONTROL), CHANNEL_CONTROL_RESET | 32'h2);
+    expect_register(channel_address(number, CHANNEL_CONTROL), 32'h2, 32'h2, "arm set");
+    write_register(channel_address(number, CARRIER_WORD), 32'h1234_5678);
+    expect_register(channel_address(number, CHANNEL_CONTROL), 32'h2, 32'h0, "arm cleared by CARRIER_WORD");
+    expect_register(channel_address(number, CARRIER_WORD), 32'hFFFF_FFFF, 32'h1234_5678, "CARRIER_WORD");
+    write_register(channel_address(number, CHANNEL_CONTROL), CHANNEL_CONTROL_RESET | 32'h2);
+    write_register(channel_address(number, CODE_WORD), 32'h0765_4321);
+    expect_register(channel_address(number, CHANNEL_CONTROL), 32'hFFFF_FFFF, CHANNEL_CONTROL_RESET,
+                    "arm cleared by CODE_WORD");
+    expect_register(channel_address(number, CODE_WORD), 32'hFFFF_FFFF, 32'h0765_4321, "CODE_WORD");
+    write_register(channel_address(number, CARRIER_WORD), 32'h0);
+    write_register(channel_address(number, CODE_WORD), CODE_WORD_RESET);
+
+    // read-only registers ignore writes
+    write_register(ID, 32'h0);
+    write_register(UPDATE_COUNT, 32'hFFFF_FFFF);
+    write_register(UPDATE_CYCLES, 32'hFFFF_FFFF);
+    write_register(SAMPLE_COUNT, 32'hFFFF_FFFF);
+    write_register(WEIGHT_0 + 16'd12, 32'h1234_5678);
+    write_register(CHANNELS, 32'h0);
+    write_register(16'h3F00, 32'hFFFF_FFFF);
+    write_register(channel_address(number, CHANNEL_STATUS), 32'hFFFF_FFFF);
+    expect_register(ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    expect_register(UPDATE_COUNT, 32'hFFFF_FFFF, 32'h0, "UPDATE_COUNT after a write");
+    expect_register(UPDATE_CYCLES, 32'hFFFF_FFFF, 32'h0, "UPDATE_CYCLES after a write");
+    expect_register(SAMPLE_COUNT, 32'hFFFF_FFFF, 32'h0, "SAMPLE_COUNT after a write");
+    expect_register(WEIGHT_0 + 16'd12, 32'hFFFF_FFFF, 32'h0, "WEIGHT_3 after a write");
+    expect_register(CHANNELS, 32'hFFFF_FFFF, {16'b0, 8'(case_channels), 8'(case_per_partition)},
+                    "CHANNELS after a write");
+    expect_register(16'h3F00, 32'hFFFF_FFFF, {16'b0, 8'(case_per_partition), 6'b0, 2'd2}, "INFO after a write");
+    expect_register(channel_address(number, CHANNEL_STATUS), 32'hFFFF_FFFF, 32'h0, "channel STATUS after a write");
+    write_register(STATUS, 32'h0);
+    expect_register(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a write of 0");
+
+    // unmapped addresses and other sizes end with ERROR and no effect
+    expect_error(1'b0, 16'h0044, 3'd2, "top offset 0x044");
+    expect_error(1'b1, 16'h0044, 3'd2, "top offset 0x044");
+    expect_error(1'b0, 16'h0FFC, 3'd2, "top offset 0xFFC");
+    expect_error(1'b0, 16'h5000, 3'd2, "page 5");
+    expect_error(1'b1, 16'h9010, 3'd2, "page 9");
+    expect_error(1'b0, 16'hF000, 3'd2, "page 15");
+    expect_error(1'b0, 16'h1000 | 16'(case_per_partition << 8), 3'd2, "channel CHANNELS_PER_PARTITION");
+    expect_error(1'b0, 16'h4E00, 3'd2, "channel 14");
+    expect_error(1'b0, 16'h2024, 3'd2, "channel index 9");
+    expect_error(1'b1, 16'h20FC, 3'd2, "channel index 63");
+    expect_error(1'b0, 16'h1F04, 3'd2, "partition page offset 0xF04");
+    expect_error(1'b0, 16'h4FFC, 3'd2, "partition page offset 0xFFC");
+    expect_error(1'b1, LAMBDA, 3'd0, "byte write");
+    expect_error(1'b0, LAMBDA, 3'd1, "halfword read");
+    expect_error(1'b1, LAMBDA, 3'd3, "doubleword write");
+    expect_error(1'b1, LAMBDA + 16'd2, 3'd2, "misaligned write");
+    expect_error(1'b0, ID + 16'd1, 3'd2, "misaligned read");
+    expect_error(1'b1, channel_address(1, DELTA_THRESHOLD) + 16'd2, 3'd1, "halfword write in a partition");
+    expect_register(LAMBDA, 32'hFFFF_FFFF, 32'h0000_E000, "LAMBDA after ERROR writes");
+    expect_register(CONTROL, 32'hFFFF_FFFF, 32'h0000_0001, "CONTROL after an ERROR write to 0x044");
+    expect_register(channel_address(1, DELTA_THRESHOLD), 32'hFFFF_FFFF, 32'h2000, "DELTA_THRESHOLD after ERROR");
+
+    // IDLE and BUSY, an address phase without hready, back-to-back transfers
+    u_ahb.check(u_ahb.IDLE_CHECK, 16'h0004, 32'h0, okay);
+    register_checks++;
+    if (!okay) begin
+      fail("an IDLE transfer did not get a zero-wait OKAY");
+    end
+    u_ahb.check(u_ahb.BUSY_CHECK, 16'h0004, 32'h0, okay);
+    register_checks++;
+    if (!okay) begin
+      fail("a BUSY transfer did not get a zero-wait OKAY");
+    end
+    u_ahb.check(u_ahb.NO_READY, LAMBDA, 32'h0000_0BAD, quiet);
+    register_checks++;
+    if (!quiet) begin
+      fail("the slave took an address phase while hready was low");
+    end
+    expect_register(LAMBDA, 32'hFFFF_FFFF, 32'h0000_E000, "LAMBDA after an address phase without hready");
+    ids[0] = u_ahb.submit(u_ahb.TRANSFER, 1'b1, LAMBDA, 32'h0000_1111, 3'd2, 1'b0, 1'b0);
+    ids[1] = u_ahb.submit(u_ahb.TRANSFER, 1'b0, LAMBDA, 32'h0, 3'd2, 1'b1, 1'b0);
+    ids[2] = u_ahb.submit(u_ahb.TRANSFER, 1'b1, DIAG_LOAD, 32'h0000_0022, 3'd2, 1'b1, 1'b0);
+    ids[3] = u_ahb.submit(u_ahb.TRANSFER, 1'b0, 16'h5000, 32'h0, 3'd2, 1'b1, 1'b0);
+    ids[4] = u_ahb.submit(u_ahb.TRANSFER, 1'b0, DIAG_LOAD, 32'h0, 3'd2, 1'b1, 1'b0);
+    ids[5] = u_ahb.submit(u_ahb.TRANSFER, 1'b0, 16'h4F00, 32'h0, 3'd2, 1'b1, 1'b0);
+    u_ahb.wait_done(ids[5]);
+    register_checks++;
+    if (u_ahb.result_error[ids[0]] || u_ahb.result_error[ids[1]] || u_ahb.result_rdata[ids[1]] != 32'h0000_1111
+        || u_ahb.result_error[ids[2]] || !u_ahb.result_error[ids[3]] || u_ahb.result_error[ids[4]]
+        || u_ahb.result_rdata[ids[4]] != 32'h0000_0022 || u_ahb.result_error[ids[5]]
+        || u_ahb.result_rdata[ids[5]] != {16'b0, 8'(case_per_partition), 6'b0, 2'd3}) begin
+      fail("back-to-back transfers gave wrong responses");
+    end
+    write_register(LAMBDA, 32'h0000_E000);
+    write_register(DIAG_LOAD, 32'h0000_0010);
+
+    // the case, with history reads while it streams
+    fork
+      background_history(150);
+    join_none
+    play(0, case_samples);
+    stop_history();
+    finish_case(1'b1);
+
+    // the newest slot of a channel in every partition, and HISTORY_INDEX wrapping
+    for (int p = 0; p < 4; p++) begin
+      number = p * case_per_partition + (2 * p + 1) % case_per_partition;
+      read_history(number, 16 * ((int'(record_index[number][63:32]) - 1) % 16), 16);
+    end
+    read_history(5, 254, 4);
+
+    // an overrun is sticky until written with 1
+    e0_expected = 1'b1;
+    send_vector({4{$urandom}}, -1, MUST, 2);
+    send_vector({4{$urandom}}, -1, NEVER, 2);
+    send_vector({4{$urandom}}, -1, MUST, 4);
+    clk_wait(20);
+    expect_register(STATUS, 32'h0000_0100, 32'h0000_0100, "STATUS overrun after a vector two cycles early");
+    expect_register(SAMPLE_COUNT, 32'hFFFF_FFFF, 32'(case_samples + 1), "SAMPLE_COUNT after the overrun vectors");
+    write_register(STATUS, 32'h0000_0000);
+    expect_register(STATUS, 32'h0000_0100, 32'h0000_0100, "STATUS overrun after a write of 0");
+    write_register(STATUS, 32'h0000_0100);
+    expect_register(STATUS, 32'h0000_0100, 32'h0000_0000, "STATUS overrun after a write of 1");
+    if (history_checked < 64) begin
+      fail($sformatf("only %0d history words checked", history_checked));
+    end
+  endtask
+
+  // memory BIST started through the TAP during virus traffic
+  int  bist_bus_phase = 0;
+  int  bist_errors_seen = 0;
+  bit  bist_polling = 1'b0;
+
+  task automatic poll_bus_during_bist();
+    logic        error;
+    logic        aborted;
+    logic [31:0] data;
+
+    bist_polling = 1'b1;
+    while (bist_polling) begin
+      u_ahb.access(1'b0, ID, 32'h0, 3'd2, 1'b0, error, data, aborted);
+      register_checks++;
+      if (error) begin
+        bist_errors_seen++;
+        if (bist_bus_phase == 2) begin
+          fail("ERROR response after the core came back from BIST");
+        end
+        bist_bus_phase = 1;
+      end else begin
+        if (data != ID_VALUE) begin
+          fail($sformatf("ID read 0x%08x around BIST", data));
+        end
+        if (bist_bus_phase == 1) begin
+          bist_bus_phase = 2;
+        end
+      end
+      repeat (6) begin
+        @(negedge hclk);
+      end
+    end
+  endtask
+
+  task automatic run_mbist();
+    logic [3:0]  ir;
+    logic [63:0] captured;
+    logic [10:0] status;
+    bit          running_seen;
+    int          polls;
+    int          index;
+    longint      quiet_from;
+    int          sets_before;
+
+    watchdog_cycles = 90000;
+    load_case("virus");
+    if (!case_loaded) begin
+      return;
+    end
+    start_block();
+    play(0, BLOCK * 2 + 40);
+
+    // start through the TAP while the solver works on block 1
+    stream_kind = MAYBE;
+    stream_cut = 1'b1;
+    probes_on = 1'b0;
+    fork
+      poll_bus_during_bist();
+    join_none
+    u_jtag.reset_by_tms();
+    u_jtag.scan_ir(IR_MBIST_CTRL, ir);
+    u_jtag.scan_dr(64'h1, 1, captured);
+    $display("BIST start set through the TAP at cycle %0d, sample %0d", cycle, last_index_sent);
+
+    // vectors go on until the core has been quiesced for a while
+    index = BLOCK * 2 + 40;
+    quiet_from = -1;
+    while (index < case_samples && (quiet_from < 0 || cycle < quiet_from + 200)) begin
+      send_vector(samples[index], index, MAYBE, 4);
+      index++;
+      if (quiet_from < 0 && bist_bus_phase == 1) begin
+        quiet_from = cycle;
+      end
+    end
+    if (!maybe_dropped) begin
+      fail("no vector was ignored while BIST ran");
+    end
+
+    // status through the TAP until done
+    u_jtag.scan_ir(IR_MBIST_STATUS, ir);
+    running_seen = 1'b0;
+    polls = 0;
+    status = '0;
+    while (!status[0] && polls < 400) begin
+      u_jtag.scan_dr(64'h0, 11, captured);
+      status = captured[10:0];
+      running_seen = running_seen | status[2];
+      polls++;
+    end
+    $display("MBIST_STATUS 0x%03x after %0d polls", status, polls);
+    if (!status[0]) begin
+      fail("BIST never reported done");
+    end
+    if (status[1] || status[10:3] != 0) begin
+      fail($sformatf("BIST failed: MBIST_STATUS 0x%03x", status));
+    end
+    if (!running_seen) begin
+      fail("MBIST_STATUS never showed running");
+    end
+    u_jtag.scan_ir(IR_MBIST_CTRL, ir);
+    u_jtag.scan_dr(64'h0, 1, captured);
+
+    // back from the release reset
+    wait (bist_bus_phase == 2);
+    bist_polling = 1'b0;
+    if (bist_errors_seen == 0) begin
+      fail("no transfer ended with ERROR while BIST ran");
+    end
+    $display("%0d transfers ended with ERROR while BIST ran", bist_errors_seen);
+    begin_segment();
+    stream_kind = MUST;
+    probes_on = 1'b1;
+    expected_bist_bits = 2'b01;
+    load_case("reset");
+    if (!case_loaded) begin
+      return;
+    end
+    expect_register(SAMPLE_COUNT, 32'hFFFF_FFFF, 32'h0, "SAMPLE_COUNT after BIST");
+    expect_reset_registers(2'b01);
+
+    // normal operation from sample 0
+    sets_before = weight_sets_checked;
+    play(0, case_samples);
+    finish_case(1'b1);
+    if (weight_sets_checked - sets_before != case_updates) begin
+      fail("weight sets after BIST not all checked");
+    end
+
+    // only rst_n clears the BIST result
+    clk_step();
+    assert_core_reset();
+    clk_wait(20);
+    release_core_reset();
+    repeat (12) begin
+      @(negedge hclk);
+    end
+    expect_register(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after rst_n");
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "virus": run_virus();
+      "jammer": run_jammer();
+      "epoch": run_epoch();
+      "all_zero": run_all_zero();
+      "nco_arm": run_nco_arm();
+      "core_reset": run_core_reset();
+      "ahb_reset": run_ahb_reset();
+      "tap": run_tap();
+      "backpressure": run_backpressure();
+      "registers": run_registers();
+      "mbist": run_mbist();
+      default: fail({"unknown test ", name});
+    endcase
+    print_stream_figures();
+  endtask
