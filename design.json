@@ -115,9 +115,7 @@
   "flow": {
     "config": "flow/top/setup.tcl",
     "sdc": [
-      "constraints/sqm_top_func.sdc",
-      "constraints/sqm_top_bist.sdc",
-      "constraints/sqm_top_shift.sdc"
+      "constraints/sqm_top_func.sdc"
     ]
   },
   "goal": null,

@@ -94,9 +94,7 @@
   "flow": {
     "config": "flow/partition/setup.tcl",
     "sdc": [
-      "constraints/sqm_partition_func.sdc",
-      "constraints/sqm_partition_bist.sdc",
-      "constraints/sqm_partition_shift.sdc"
+      "constraints/sqm_partition_func.sdc"
     ]
   },
   "goal": null,

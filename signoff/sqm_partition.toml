@@ -7,6 +7,19 @@ synth = "build/sqm_partition/synth.v"
 def = "build/sqm_partition/final.def"
 gds = "build/sqm_partition/final.gds"
 
+# port budgets: every port is registered inside the partition and keeps 40% of the period there, and the
+# synchronized core reset 65%, since its tree reaches every flip-flop
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 35]
+output_pct = [0, 60]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["nulled_in_*", "cfg_req_in_*", "cfg_rsp_in_*", "dump_in_*", "dump_out_tready", "partition_id*", "bist_start", "scan_en", "test_mode", "scan_in*"]
+input_pct = [0, 60]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

@@ -1,0 +1,23 @@
+set clock_tree_built 1
+source flow/partition/setup.tcl
+
+# global routing
+# Metal2 and Metal3 carry most cell pins, so less of them is offered to global routing
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$top_routing_layer 0.15
+# a congestion report is written only where congestion is left, so an old one goes first
+file delete -force $build_dir/reports/5_route_congestion.rpt $build_dir/reports/5_route_congestion_incremental.rpt
+global_route -congestion_report_file $build_dir/reports/5_route_congestion.rpt
+
+# repair on routed estimates: the routes that go round the macros are longer than placement foresaw
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_route_congestion_incremental.rpt
+estimate_parasitics -global_routing
+
+report_stage
+save_stage

@@ -1,0 +1,119 @@
+source flow/top/setup.tcl
+source flow/common/fences.tcl
+source flow/common/scan.tcl
+set block [ord::get_db_block]
+
+# placement, timed
+set density 0.68
+global_placement -skip_io -density $density -routability_driven -timing_driven
+
+# chains 0 to 15: a top segment of clk flip-flops from scan_in[k] into the west partition of its row
+# (north row k, south row k - 8); chain 16: the hclk flip-flops from scan_in[16] to scan_out[16]
+set bus_flops {}
+foreach inst [clock_sinks hclk] {
+  if {[is_scan_flop $inst]} {
+    lappend bus_flops $inst
+  }
+}
+set bus_names [lmap inst $bus_flops {$inst getName}]
+set west_flops {}
+set east_flops {}
+set east_edge [expr {[[[$block findInst u_partition_ne] getBBox] xMax]}]
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst] || [$inst getName] in $bus_names} continue
+  if {[lindex [center $inst] 0] > $east_edge} {
+    lappend east_flops $inst
+  } else {
+    lappend west_flops $inst
+  }
+}
+
+# the east strip's flip-flops ride at the end of one segment in the middle of the north row, so that only
+# one chain crosses the die and back
+set east_segment 7
+set east_order [lmap item [lsort -integer -decreasing -index 1 [lmap inst $east_flops {list $inst [lindex [center $inst] 1]}]] {lindex $item 0}]
+set chains {}
+set index 0
+foreach segment [order_bands $west_flops 16 east] {
+  if {$index == $east_segment} {
+    set segment [concat $segment $east_order]
+  }
+  set row [expr {$index < 8 ? "nw" : "sw"}]
+  set partition [$block findInst u_partition_$row]
+  set source [[$block findBTerm "scan_in\[$index\]"] getNet]
+  connect_chain $source $segment [$partition findITerm "scan_in\[[expr {$index % 8}]\]"]
+  dict set chains $index $segment
+  incr index
+}
+set bus_chain [lindex [order_bands $bus_flops 1 west] 0]
+connect_chain [[$block findBTerm "scan_in\[16\]"] getNet] $bus_chain [$block findBTerm "scan_out\[16\]"]
+dict set chains 16 $bus_chain
+write_chains $build_dir/reports/scan_chains.txt $chains
+
+# core reset distribution
+# buffered as one net, the core reset's tree follows a Steiner route out along the central channel and back
+# into the west block, 10 ns deep; so its loads are first split into eight parts of the west block, the
+# east partitions' pins and the east strip, each behind its own buffer at the centre of its loads
+set reset_net [[[$block findInst u_partition_nw] findITerm rst_n] getNet]
+set die_box [$block getDieArea]
+set west_edge [ord::microns_to_dbu [expr {[ord::dbu_to_microns [[[$block findInst u_partition_nw] getBBox] xMin]]}]]
+set channel_edge [[[$block findInst u_partition_ne] getBBox] xMin]
+set core_box [$block getCoreArea]
+set row_height [expr {([$core_box yMax] - [$core_box yMin]) / 4}]
+set column_width [expr {($west_edge - [$core_box xMin]) / 2}]
+set parts {}
+foreach iterm [$reset_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  } else {
+    set box [$inst getBBox]
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x > $east_edge} {
+    set part east_strip
+  } elseif {$x >= $channel_edge - 1000 && $x > $west_edge + 1000} {
+    set part east_partitions
+  } else {
+    set column [expr {min(1, max(0, ($x - [$core_box xMin]) / $column_width))}]
+    set row [expr {min(3, max(0, ($y - [$core_box yMin]) / $row_height))}]
+    set part west_${column}_$row
+  }
+  dict lappend parts $part [list "[$inst getName]/[[$iterm getMTerm] getName]" $x $y]
+}
+dict for {part loads} $parts {
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [$reset_net getName] -load_pins [get_pins [lmap load $loads {lindex $load 0}]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name core_reset_$part
+  puts "core reset: [llength $loads] loads behind core_reset_$part"
+}
+
+# repair and legalize
+# every port that switches gets a buffer; scan_en, test_mode and the resets reach every flip-flop, and repair
+# buffers them as trees, which it does for a port only while no case analysis holds it
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+read_mode func
+repair_timing -setup
+join_fences
+detailed_placement
+
+# a second round on the legal placement: cells that legalizing took back into their fence, some of them far,
+# get their wires repaired again
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+join_fences
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+write_settings [dict create density $density chains [dict size $chains]]
+report_stage
+save_stage

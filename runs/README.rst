@@ -1,0 +1,25 @@
+Runs
+====
+
+``runs.csv`` holds one line for each run of the flow that decided something. Slack is the slow corner's
+(1.08 V, 125 C) with 5% derates, from the flow's own timer on estimated wires: ideal clocks up to placement,
+the built tree after. Hold before the clock tree is against ideal clocks and is repaired with the tree.
+Utilization is the floorplan check's figure: cells and SRAMs over the partition's core, or over the top's own
+placeable area (the die less the partitions and their 20 um halos). The columns overflow and drc are empty
+where the run did not reach global or detailed routing. No run has reached detailed routing yet.
+
+The top-level runs named t rest on a local copy of ``rtl/solver_backsub.sv`` in which the always_ff writes
+rows 0 to 6 of the weights only, because the file as committed then drove row 7 twice and synthesis stopped;
+that copy was never part of the repository. After the fix (commit 81efd96) the runs named p3r and tr build
+both levels from the repository's RTL, the partition sized together with the top.
+
+Records
+-------
+
+=============================== ===========================================================================
+record                          decided
+=============================== ===========================================================================
+partition-first-synthesis.rst   the cells and flip-flops by unit, at six channels and at three
+partition-placement.rst         the reset budget of the partition and setup repair at placement
+top-placement.rst               fences for the west block and east strip, the reset split, and what remains
+=============================== ===========================================================================
