@@ -29,7 +29,7 @@ FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 .PHONY: all partition top synth-partition synth-top sizes \
 	floorplan-partition power-partition place-partition clock-partition route-partition eco-partition \
 	views-partition floorplan-top power-top place-top clock-top route-top eco-top \
-	images check-floorplan test-check-floorplan early-partition early-top flow-ci ci clean FORCE
+	images check-floorplan test-check-floorplan early-partition early-top flow-ci ci function-partition function-top bench cases clean FORCE
 .SECONDARY:
 
 all: place-partition place-top images check-floorplan
@@ -151,7 +151,21 @@ early-top: $(T)/3_place.def
 # the flow's part of continuous integration
 flow-ci: place-partition place-top check-floorplan test-check-floorplan early-partition early-top
 
-ci: flow-ci
+# the function checks of each level: lock, design, testbench on the RTL, mutants and coverage
+function-partition:
+	signoff run signoff/sqm_partition.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/function/sqm_partition
+
+function-top:
+	signoff run signoff/sqm_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/function/sqm_top
+
+bench:
+	tb/run.sh
+
+cases:
+	python3 model/test_model.py
+	python3 model/make_cases.py
+
+ci: function-top function-partition flow-ci
 
 clean:
 	rm -rf $(P) $(T) $(BUILD)/floorplan_sizes.*

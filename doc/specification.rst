@@ -448,6 +448,36 @@ flip-flops with three. Both are above the planned 23,500 cells, so ``CHANNELS_PE
 the lowest accepted value. The flip-flop count at three channels is about a third above the estimate in the
 table. The outlines follow the measured areas from here on.
 
+.. list-table:: Measured areas, synthesis at the slow corner (runs p3r and tr of the run table)
+   :header-rows: 1
+
+   * - level
+     - cells
+     - flip-flops
+     - cell area
+     - SRAMs
+     - outline
+     - estimate
+   * - partition (three channels)
+     - 31,046
+     - 8,002
+     - 0.614 mm²
+     - 3, 0.148 mm²
+     - core 1,282.08 × 1,152.90 µm, 1.478 mm²
+     - 1.05 mm²
+   * - top's own logic
+     - 62,851
+     - 13,258
+     - 1.135 mm²
+     - 4, 0.198 mm²
+     - die 3,816.48 × 2,385.18 µm, 9.10 mm² (1.60:1)
+     - 5.6 mm² in all
+
+A partition core is 41% above the planning estimate and the die 63% above it. The weight solver (32,646 cells)
+and the covariance accumulator (17,691 cells) make up most of the top's own logic, against 32,000 cells planned
+for all of it. The solver's size follows from its cycle budget: two pipelined multipliers, a CORDIC that
+accepts one operation a cycle, and the 8 × 9 complex matrix in flip-flops.
+
 Scan chains
 ~~~~~~~~~~~
 
