@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/netlist_sim.mk
 
 BUILD ?= build
 STAMP := python3 scripts/content_stamp.py

@@ -1,0 +1,64 @@
+Memory BIST simulation through the TAP
+======================================
+
+``make netlist-mbist`` runs the memory test on the top's newest layout netlist with the partition's netlist in
+each of its four instances, so all 16 SRAMs are tested: the four ring SRAMs at the top and the three history
+SRAMs of each partition. The SRAMs use the kit's functional model, and the cells the kit's models with 100 ps on
+every flip-flop output (see the scan shift record).
+
+After the three resets the testbench reads ``IDCODE`` and ``MBIST_STATUS``, sets the start bit through
+``MBIST_CTRL`` and polls ``MBIST_STATUS`` until ``done``, one poll in about 110 ``clk`` cycles. It then reads
+``STATUS`` through AHB. Random sample vectors stream every fourth cycle throughout. One run is clean. Each of the
+other 16 places a stuck bit in one SRAM, in a copy of the kit's model made at run time under
+``build/netlist_sim``: the copy holds the stuck bit in every instance, and the testbench enables it in one.
+
+Results
+-------
+
+Netlists of the global-route stage (``5_route.def``): top ``dfe012317a40`` and partition ``ca86133ba7aa``
+(SHA-256 prefixes of the Verilog written from them). ``IDCODE`` read 0x1A5D0001 and ``running`` was seen in
+every run.
+
+================ ========================== ============ ============== =============== ==========
+run              stuck bit                  expected     MBIST_STATUS   STATUS[17:16]   done by
+================ ========================== ============ ============== =============== ==========
+clean            none                       0x001        0x001          01              2,868
+ring SRAM 0      0x00 bit 0 at 1            0x00B        0x00B          11              2,868
+ring SRAM 1      0x3C bit 31 at 0           0x013        0x013          11              2,868
+ring SRAM 2      0x5A bit 7 at 1            0x023        0x023          11              2,868
+ring SRAM 3      0xFF bit 16 at 0           0x043        0x043          11              2,868
+nw channel 0     0x01 bit 5 at 0            0x083        0x083          11              2,868
+nw channel 1     0x80 bit 12 at 1           0x083        0x083          11              2,868
+nw channel 2     0xFE bit 30 at 0           0x083        0x083          11              2,868
+ne channel 0     0x10 bit 1 at 1            0x103        0x103          11              2,868
+ne channel 1     0x7F bit 19 at 0           0x103        0x103          11              2,868
+ne channel 2     0xC3 bit 26 at 1           0x103        0x103          11              2,868
+sw channel 0     0x02 bit 8 at 0            0x203        0x203          11              2,868
+sw channel 1     0x40 bit 23 at 1           0x203        0x203          11              2,868
+sw channel 2     0xA5 bit 2 at 0            0x203        0x203          11              2,868
+se channel 0     0x20 bit 14 at 1           0x403        0x403          11              2,868
+se channel 1     0x33 bit 20 at 0           0x403        0x403          11              2,868
+se channel 2     0xF0 bit 29 at 1           0x403        0x403          11              2,868
+================ ========================== ============ ============== =============== ==========
+
+Every run passed. Each fault set ``fail`` and exactly the bit of its ring SRAM or partition, and the clean run
+ended with ``done`` alone. ``done`` was read 2,868 cycles after the start bit was set, in every run. The
+specification gives about 2,690 cycles for the test itself, and the rest is the status synchronizer, the
+interval between polls and the shift of each poll after its capture. The 17 runs took about a minute.
+
+Bad input
+---------
+
+``make test-netlist-sim`` runs the stuck bit in channel 1's SRAM of ``u_partition_se`` judged as a clean run,
+and the script failed as it must::
+
+    FAIL fault_se.1: MBIST_STATUS 0x403, expected 0x001
+    FAIL fault_se.1: STATUS[17:16] read 11 with error 0, expected 01
+
+Not checked
+-----------
+
+The models have no timing, so the test at 150 MHz into the SRAMs' own timing (about 0.85 ns of hold at their
+inputs) rests on the timing sign-off of the ``bist`` mode. No record was in flight and no weight update was
+running when the test started, so the quiesce steps ran at their shortest. Faults other than single stuck bits
+were not injected.

@@ -1,0 +1,62 @@
+Scan shift simulation
+=====================
+
+The layout flow swaps in scan flip-flops after the floorplan and stitches the chains by location after global
+placement, and the sign-off does not trace chains. ``make netlist-scan-partition`` and ``make netlist-scan-top``
+(``tools/netlist_sim.mk``, scripts in ``scripts/netlist_sim``) therefore shift a random pattern through every
+chain of the newest stitched layout of each level and compare each length with the flow's chain report
+(``reports/scan_chains.txt``). The DEF is written out as a Verilog netlist, which runs with the kit's cell models
+in four states. The models carry no delay once their specify blocks are off, so the run-time copy gives every
+flip-flop and latch output 100 ps, and the zero-delay clock tree and clock gates settle before data moves.
+
+Both levels run in shift mode (``test_mode`` and ``scan_en`` high, 25 MHz) from an unknown state, with no reset.
+Each chain's length is the single delay at which its output repeats its input's random bits, over at least 64
+known bits, so a broken chain or an unknown output shows as no length at all. The top runs with
+the partition's netlist in each of its four instances. Its testbench also watches the partitions' scan pins, so
+each chain at the top pins is split into its top segment and the chains of its two partitions.
+
+Results
+-------
+
+Netlists of the global-route stage (``5_route.def``), with the SHA-256 prefix of the Verilog written from them:
+partition ``ca86133ba7aa`` (8,002 flip-flops), top ``dfe012317a40`` (13,190 flip-flops of its own and the
+partition's netlist in each instance). Shift ran for 2,100 cycles at the partition and 8,100 at the top.
+
+=========== ========== ======== ======== ========== ========= ========== =======
+level       chains     top      west     east       at pins   report     limit
+=========== ========== ======== ======== ========== ========= ========== =======
+partition   0, 1, 2,                                1,000     1,000      2,000
+            4, 5, 6
+partition   3, 7                                    1,001     1,001      2,000
+top         0, 1, 4,   807      1,000    1,000      2,807     2,807      8,000
+            6, 8, 9,
+            12, 14
+top         2, 5, 10,  808      1,000    1,000      2,808     2,808      8,000
+            13
+top         3, 11      807      1,001    1,001      2,809     2,809      8,000
+top         15         808      1,001    1,001      2,810     2,810      8,000
+top         7          970      1,001    1,001      2,972     2,972      8,000
+top         16 (hclk)                               110       110        2,000
+=========== ========== ======== ======== ========== ========= ========== =======
+
+Every chain passed at both levels: 8,002 flip-flops in eight chains at the partition and 45,198 in seventeen
+chains at the top pins, the longest 2,972 (chain 7, whose top segment also carries the east strip). The run took
+about half a minute at the top and a few seconds at the partition. The same check also passed on placed
+netlists (``3_place``) of both levels and on a partition netlist after the clock tree (``4_clock``) of earlier
+builds.
+
+Bad input
+---------
+
+``make test-netlist-sim`` ties the scan data input of chain 3's first flip-flop (named in the chain report) to 0
+in a copy of the partition's netlist. The run failed as it must, on that chain alone::
+
+    3    broken     1001   2000  broken: no single shift delay repeats the pattern
+    FAIL chain 3: broken: no single shift delay repeats the pattern
+
+Not checked
+-----------
+
+The simulation shows connectivity and length only. Shift timing (hold between flip-flops on different clock
+branches) is the timing sign-off's, capture cycles and fault coverage were not simulated, and the TAP, which is
+not scanned, was held in reset. That each chain holds flip-flops of one clock domain was not checked here.

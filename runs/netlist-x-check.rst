@@ -1,0 +1,64 @@
+Unknown control outputs after reset
+===================================
+
+``make netlist-x-check`` runs a short four-state simulation of each level, on the RTL and on the synthesized
+netlist, and fails if a control output is unknown (X or Z) in any cycle after reset. The netlists start from X
+with the kit's cell models (100 ps on every flip-flop output, as in the scan shift record) and the SRAMs' kit
+model. Each run lasts 6,000 ``clk`` cycles after the resets. The outputs are judged at every falling edge of
+their clock, and ``tdo`` at every rising ``tck`` edge while the TAP shifts.
+
+The top's testbench streams a random sample vector every fourth cycle, so one block closes and one weight
+update switches, sets one channel in each partition to dump every 64 samples, makes seven AHB transfers and
+shifts ``IDCODE``, ``MBIST_STATUS`` and ``BYPASS`` through the TAP. ``m_axis_dump_tready`` is low one cycle in
+four. The partition's testbench sends a nulled sample every fourth cycle, sets all its channels to dump every
+64 samples, sends two upstream records and runs the memory test while records flow. A run also fails when its
+register transfers or its memory test did not complete.
+
+Results
+-------
+
+Synthesized netlists: top ``9f9a123f7faa`` with partition ``e3f774999b68`` inside, and the partition alone
+(SHA-256 prefixes of ``synth.v``). The RTL is the list of ``design.json``.
+
+====================================== ========== =========== ============= =================
+output                                 top RTL    top netlist partition RTL partition netlist
+====================================== ========== =========== ============= =================
+hreadyout, hresp                       0 of 2,000 0 of 2,000
+m_axis_nulled_tvalid, tuser            0 of 6,000 0 of 6,000
+m_axis_dump_tvalid, tlast              0 of 6,000 0 of 6,000
+tdo while shifting                     0 of 59    0 of 59
+nulled_out_valid                                              0 of 6,000    0 of 6,000
+cfg_req_out_valid, cfg_rsp_out_valid                          0 of 6,000    0 of 6,000
+dump_in_tready, dump_out_tvalid, tlast                        0 of 6,000    0 of 6,000
+bist_done, bist_fail                                          0 of 6,000    0 of 6,000
+records delivered                      92         92          39            39
+====================================== ========== =========== ============= =================
+
+No control output was unknown in any of the four runs, and RTL and netlist delivered the same number of records.
+All AHB transfers and partition requests ended OKAY, one nulled sample carried ``tuser`` at the top, and the
+partition's memory test ended without a fail. The four runs took about ten seconds together.
+
+Bad input
+---------
+
+``make test-netlist-sim`` runs the top's netlist with ``hresetn`` never asserted. The AHB slave then starts and
+stays unknown, no transfer completes, the control outputs of both streams become unknown as well, and the check
+failed as it must::
+
+    FAIL 0 register transfers completed, fewer than the testbench's 7
+    FAIL hreadyout unknown in 2000 of 2000 checks
+    FAIL hresp unknown in 2000 of 2000 checks
+    FAIL m_axis_nulled_tuser unknown in 461 of 6000 checks
+    FAIL m_axis_dump_tvalid unknown in 5961 of 6000 checks
+    FAIL m_axis_dump_tlast unknown in 5957 of 6000 checks
+
+On the RTL the same input leaves ``hreadyout`` known, because an unknown condition takes one branch in RTL
+simulation, and the run fails only because the first transfer never completes. The netlist run is the one that
+shows the unknowns.
+
+Not checked
+-----------
+
+Data outputs (``hrdata``, ``m_axis_*_tdata``) were not judged. The runs start from X with every reset applied,
+and random start states, a reset of one domain alone in mid-traffic and the layout netlists were not run in
+this check.
