@@ -6,6 +6,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/sample_ingress.sv",
     "rtl/covariance_accumulator.sv",
     "rtl/snapshot_ring.sv",

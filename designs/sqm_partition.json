@@ -37,6 +37,7 @@
     "files": [
       "rtl/sync_2ff.sv",
       "rtl/reset_sync.sv",
+      "rtl/reset_stage.sv",
       "rtl/sample_ingress.sv",
       "rtl/covariance_accumulator.sv",
       "rtl/snapshot_ring.sv",

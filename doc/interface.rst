@@ -320,7 +320,8 @@ The wait states depend on the phase between ``hclk`` and ``clk`` and can vary by
    * - top register read or write
      - 5
    * - partition register
-     - 7, plus the partition's response time in ``clk`` cycles divided by 3
+     - 5 + ⌈(t + 1) / 3⌉, where t is the partition's response time in ``clk`` cycles, given under History
+       SRAM
    * - unmapped address, or the core quiesced for BIST
      - 5, then the two ERROR cycles
    * - ``hsize`` or alignment error, or the core in reset
@@ -877,8 +878,10 @@ First cycle after each reset
 ``rst_n`` is released through a two-stage synchronizer in ``clk``. When ``rst_n`` rises between two ``clk``
 edges, the first vector accepted is the one sampled at the third rising edge after the release, and it has
 ``sample_time`` 0. Its nulled sample is sampled by the receiver at the tenth edge. A release within the
-synchronizer's setup window can take one edge more. In ``test_mode`` the synchronizer is bypassed and ``rst_n``
-resets the core directly.
+synchronizer's setup window can take one edge more. The partitions leave reset one edge after the top's own
+logic, which no port shows, because the first nulled sample and the first register request reach them later. In
+``test_mode`` the synchronizer and the partitions' reset registers are bypassed and ``rst_n`` resets the core
+directly.
 
 The end of the core reset reaches the AHB slave through a two-stage synchronizer in ``hclk``. Counting the
 rising ``hclk`` edges after ``rst_n`` rises, a transfer accepted at the first or second edge ends with ERROR, one
@@ -960,7 +963,7 @@ start level falling has no effect on it. Only ``rst_n`` abandons a run.
    * - test
      - each partition halts its channels, lets the record in flight leave and closes its stream at a record
        boundary, then every SRAM is tested with March C- over 256 words
-     - about 2,605
+     - about 2,606
    * - result
      - latches the fail maps and waits until the east merge is idle
      - 1
@@ -993,7 +996,7 @@ partition before use, and every output comes from a register.
      - in
      - 1, 1
      - west
-     - core clock and the top's synchronized core reset
+     - core clock and the core reset, released one ``clk`` cycle after the top's own logic
    * - ``partition_id``
      - in
      - 2

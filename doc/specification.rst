@@ -88,13 +88,16 @@ Clocks, resets and modes
      - as in ``func``
      - the BIST paths into every SRAM at 150 MHz
 
-Every reset is asserted asynchronously. The core reset ``rst_n`` is released through ``reset_sync``, two
-flip-flops in ``clk``, and every core register uses the synchronized ``core_rst_n``. In ``test_mode`` the
-synchronizer is bypassed so that scan controls every reset. ``hresetn`` resets the AHB slave directly, because
-the fabric releases it on an ``hclk`` edge, and ``trst_n`` resets the TAP directly, as IEEE 1149.1 defines.
-Each reset indication that another domain needs is synchronized there with ``sync_2ff``. A reset of one domain
-leaves the other domains running. The outcome of each reset alone, and the first cycle after each, are given in
-the interface document.
+Every reset is asserted asynchronously. The core reset ``rst_n`` is released through ``reset_sync``, two flip-flops
+in ``clk``, and every register of the top's own logic uses the synchronized ``core_rst_n``. Each partition takes it
+through a reset register of its own (``reset_stage``, one flip-flop) placed by its west edge, so that the
+partition's reset tree starts there and the wire from the synchronizer has a cycle to itself. The partitions
+therefore leave reset one ``clk`` cycle after the top's own logic, and they enter it at the same time. In
+``test_mode`` the synchronizer and the reset registers are bypassed so that scan controls every reset. ``hresetn``
+resets the AHB slave directly, because the fabric releases it on an ``hclk`` edge, and ``trst_n`` resets the TAP
+directly, as IEEE 1149.1 defines. Each reset indication that another domain needs is synchronized there with
+``sync_2ff``. A reset of one domain leaves the other domains running. The outcome of each reset alone, and the
+first cycle after each, are given in the interface document.
 
 The domain crossings are few and each goes through ``sync_2ff``:
 
@@ -244,15 +247,17 @@ rows into ``m_axis_dump``. Every merge point switches only at ``tlast``.
 Register access
 ~~~~~~~~~~~~~~~
 
-``ahb_slave`` takes a transfer on ``hclk`` and passes it to ``register_bridge``, which crosses into ``clk`` with
-a four-phase request and acknowledge handshake. The slave holds wait states until the acknowledge returns, five
-for a top register in the usual case, so one request is outstanding at a time and every write is complete before
-the transfer ends. ``config_master`` serves the top's registers itself and sends partition requests as a
-one-cycle pulse into the west partition of both rows. Each partition's ``config_node`` registers every request
-at its west edge, forwards it east through one more register and answers only its own page. A response goes
-west on ``cfg_rsp_out`` one register after it forms, and an east partition's response passes through two
-registers of its west partner. ``config_master`` takes the response from the west partition of each row. History
-reads wait for the SRAM, so a request into a partition has no fixed latency and no time-out.
+``ahb_slave`` takes a transfer on ``hclk`` and passes it to ``register_bridge``, which crosses into ``clk`` with a
+four-phase request and acknowledge handshake. The slave holds wait states until the acknowledge returns, five for a
+top register in the usual case, so one request is outstanding at a time and every write is complete before the
+transfer ends. ``config_master`` serves the top's registers itself and sends partition requests as a one-cycle
+pulse into the west partition of both rows. Each partition's ``config_node`` registers every request at its west
+edge, forwards it east through one more register and answers only its own page. A response goes west on
+``cfg_rsp_out`` one register after it forms, and an east partition's response passes through two registers of its
+west partner. ``config_master`` takes the response from the west partition of each row through one register at the
+top, because the partitions lie far from it. The test results of the four partitions are registered in the same way
+before ``mbist_sequencer``. History reads wait for the SRAM, so a request into a partition has no fixed latency and
+no time-out.
 
 Derived sizes and margins
 -------------------------

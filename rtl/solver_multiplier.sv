@@ -14,6 +14,10 @@ module solver_multiplier (
   // the partial products and the addend carry inverted sign bits, and this constant removes their bias.
   localparam logic [WIDTH-1:0] SIGN_BIAS = 50'h2_a2ab_0000_0000;
 
+  logic signed [31:0] held_multiplicand;
+  logic signed [17:0] held_multiplier;
+  logic signed [43:0] held_addend;
+
   logic [2:0]       window [DIGITS];
   logic [DIGITS-1:0] select_one;
   logic [DIGITS-1:0] select_two;
@@ -39,8 +43,6 @@ module solver_multiplier (
   logic [24:0] high_a;
   logic [24:0] high_b;
 
-  logic [WIDTH-1:0] resolved;
-
   function automatic logic [WIDTH-1:0] sum3(logic [WIDTH-1:0] a, logic [WIDTH-1:0] b, logic [WIDTH-1:0] c);
     return a ^ b ^ c;
   endfunction
@@ -49,13 +51,28 @@ module solver_multiplier (
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
+  // stage 1, operands
+  // both callers select their operands through wide multiplexers, which is why the operands are registered
+  // ahead of the partial products. The four stages match the four-cycle combine loop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_multiplicand <= '0;
+      held_multiplier <= '0;
+      held_addend <= '0;
+    end else begin
+      held_multiplicand <= multiplicand;
+      held_multiplier <= multiplier;
+      held_addend <= addend;
+    end
+  end
+
   // radix-4 booth digits of the multiplier
   always_comb begin
     for (int k = 0; k < DIGITS; k++) begin
       if (k == 0) begin
-        window[k] = {multiplier[1:0], 1'b0};
+        window[k] = {held_multiplier[1:0], 1'b0};
       end else begin
-        window[k] = multiplier[2*k+1 -: 3];
+        window[k] = held_multiplier[2*k+1 -: 3];
       end
       select_one[k] = window[k][0] ^ window[k][1];
       select_two[k] = (window[k] == 3'b011) || (window[k] == 3'b100);
@@ -68,9 +85,9 @@ module solver_multiplier (
     negate_bits = '0;
     for (int k = 0; k < DIGITS; k++) begin
       if (select_one[k]) begin
-        magnitude[k] = {multiplicand[31], multiplicand};
+        magnitude[k] = {held_multiplicand[31], held_multiplicand};
       end else if (select_two[k]) begin
-        magnitude[k] = {multiplicand, 1'b0};
+        magnitude[k] = {held_multiplicand, 1'b0};
       end else begin
         magnitude[k] = '0;
       end
@@ -78,11 +95,11 @@ module solver_multiplier (
       row[k] = WIDTH'({~partial[k][32], partial[k][31:0]}) << (2 * k);
       negate_bits[2*k] = negate[k];
     end
-    row[DIGITS] = WIDTH'({~addend[43], addend[42:0]});
+    row[DIGITS] = WIDTH'({~held_addend[43], held_addend[42:0]});
     row[DIGITS+1] = SIGN_BIAS | negate_bits;
   end
 
-  // carry-save tree, eleven rows to four in the first stage
+  // carry-save tree, eleven rows to four in the second stage
   always_comb begin
     level1[0] = sum3(row[0], row[1], row[2]);
     level1[1] = carry3(row[0], row[1], row[2]);
@@ -106,7 +123,7 @@ module solver_multiplier (
     level3[3] = carry3(level2[3], level2[4], level2[5]);
   end
 
-  // stage 1
+  // stage 2
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int r = 0; r < 4; r++) begin
@@ -119,7 +136,7 @@ module solver_multiplier (
     end
   end
 
-  // stage 2, four rows to two and the low half of the adder
+  // stage 3, four rows to two and the low half of the adder
   assign level4[0] = sum3(tree[0], tree[1], tree[2]);
   assign level4[1] = carry3(tree[0], tree[1], tree[2]);
   assign level4[2] = tree[3];
@@ -141,21 +158,12 @@ module solver_multiplier (
     end
   end
 
-  // stage 3, high half
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      resolved <= '0;
-    end else begin
-      resolved <= {high_a + high_b + 25'(low_carry), low_result};
-    end
-  end
-
-  // stage 4, so that the latency matches the four-cycle combine loop
+  // stage 4, high half
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
     end else begin
-      product <= signed'(resolved);
+      product <= signed'({high_a + high_b + 25'(low_carry), low_result});
     end
   end
 

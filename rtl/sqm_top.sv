@@ -37,6 +37,10 @@ module sqm_top (
   logic         system_rst_n;
   logic         core_reset_request_n;
   logic         core_rst_n;
+  logic         nw_rst_n;
+  logic         ne_rst_n;
+  logic         sw_rst_n;
+  logic         se_rst_n;
 
   // register path
   logic         request;
@@ -121,6 +125,12 @@ module sqm_top (
   logic         se_rsp_valid;
   logic         se_rsp_error;
   logic [31:0]  se_rsp_rdata;
+  logic         north_rsp_valid;
+  logic         north_rsp_error;
+  logic [31:0]  north_rsp_rdata;
+  logic         south_rsp_valid;
+  logic         south_rsp_error;
+  logic [31:0]  south_rsp_rdata;
   logic [63:0]  nw_dump_tdata;
   logic         nw_dump_tvalid;
   logic         nw_dump_tlast;
@@ -151,6 +161,8 @@ module sqm_top (
   logic [3:0]   ring_fail_map;
   logic [3:0]   partition_done;
   logic [3:0]   partition_fail;
+  logic [3:0]   held_partition_done;
+  logic [3:0]   held_partition_fail;
   logic         ring_bist_enable;
   logic         ring_bist_men;
   logic         ring_bist_wen;
@@ -175,6 +187,37 @@ module sqm_top (
     .rst_n      (core_reset_request_n),
     .test_mode  (test_mode),
     .core_rst_n (core_rst_n)
+  );
+
+  // partition resets
+  // each partition's reset tree starts at its own register by the partition's west edge, so that the wire
+  // from the core synchronizer has a cycle to itself. The partitions leave reset one cycle after the top.
+  reset_stage u_partition_nw_reset (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
+    .local_rst_n (nw_rst_n)
+  );
+
+  reset_stage u_partition_ne_reset (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
+    .local_rst_n (ne_rst_n)
+  );
+
+  reset_stage u_partition_sw_reset (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
+    .local_rst_n (sw_rst_n)
+  );
+
+  reset_stage u_partition_se_reset (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
+    .local_rst_n (se_rst_n)
   );
 
   // register access
@@ -254,13 +297,45 @@ module sqm_top (
     .cfg_req_write    (cfg_req_write),
     .cfg_req_addr     (cfg_req_addr),
     .cfg_req_wdata    (cfg_req_wdata),
-    .north_rsp_valid  (nw_rsp_valid),
-    .north_rsp_error  (nw_rsp_error),
-    .north_rsp_rdata  (nw_rsp_rdata),
-    .south_rsp_valid  (sw_rsp_valid),
-    .south_rsp_error  (sw_rsp_error),
-    .south_rsp_rdata  (sw_rsp_rdata)
+    .north_rsp_valid  (north_rsp_valid),
+    .north_rsp_error  (north_rsp_error),
+    .north_rsp_rdata  (north_rsp_rdata),
+    .south_rsp_valid  (south_rsp_valid),
+    .south_rsp_error  (south_rsp_error),
+    .south_rsp_rdata  (south_rsp_rdata)
   );
+
+  // partition responses
+  // registered once on the long way from the partitions to the config master
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      north_rsp_valid <= 1'b0;
+      north_rsp_error <= 1'b0;
+      south_rsp_valid <= 1'b0;
+      south_rsp_error <= 1'b0;
+    end else begin
+      north_rsp_valid <= nw_rsp_valid;
+      north_rsp_error <= nw_rsp_error;
+      south_rsp_valid <= sw_rsp_valid;
+      south_rsp_error <= sw_rsp_error;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      north_rsp_rdata <= '0;
+    end else if (nw_rsp_valid) begin
+      north_rsp_rdata <= nw_rsp_rdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      south_rsp_rdata <= '0;
+    end else if (sw_rsp_valid) begin
+      south_rsp_rdata <= sw_rsp_rdata;
+    end
+  end
 
   // sample path
   sample_ingress u_sample_ingress (
@@ -371,7 +446,7 @@ module sqm_top (
   // north row
   sqm_partition u_partition_nw (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (nw_rst_n),
     .partition_id      (2'd0),
     .nulled_in_valid   (nulled_valid),
     .nulled_in_i       (nulled_i),
@@ -414,7 +489,7 @@ module sqm_top (
 
   sqm_partition u_partition_ne (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (ne_rst_n),
     .partition_id      (2'd1),
     .nulled_in_valid   (nw_nulled_valid),
     .nulled_in_i       (nw_nulled_i),
@@ -458,7 +533,7 @@ module sqm_top (
   // south row
   sqm_partition u_partition_sw (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (sw_rst_n),
     .partition_id      (2'd2),
     .nulled_in_valid   (nulled_valid),
     .nulled_in_i       (nulled_i),
@@ -501,7 +576,7 @@ module sqm_top (
 
   sqm_partition u_partition_se (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (se_rst_n),
     .partition_id      (2'd3),
     .nulled_in_valid   (sw_nulled_valid),
     .nulled_in_i       (sw_nulled_i),
@@ -583,6 +658,18 @@ module sqm_top (
     .bist_rdata  (ring_bist_rdata)
   );
 
+  // partition test results
+  // registered once on the long way from the east partitions to the sequencer
+  always_ff @(posedge clk or negedge system_rst_n) begin
+    if (!system_rst_n) begin
+      held_partition_done <= '0;
+      held_partition_fail <= '0;
+    end else begin
+      held_partition_done <= partition_done;
+      held_partition_fail <= partition_fail;
+    end
+  end
+
   mbist_sequencer u_mbist_sequencer (
     .clk             (clk),
     .rst_n           (system_rst_n),
@@ -595,8 +682,8 @@ module sqm_top (
     .test_start      (test_start),
     .ring_done       (ring_done),
     .ring_fail_map   (ring_fail_map),
-    .partition_done  (partition_done),
-    .partition_fail  (partition_fail),
+    .partition_done  (held_partition_done),
+    .partition_fail  (held_partition_fail),
     .core_reset      (bist_core_reset),
     .status          (mbist_status)
   );

@@ -54,7 +54,8 @@ write_chains $build_dir/reports/scan_chains.txt $chains
 # buffered as one net, the core reset's tree follows a Steiner route out along the central channel and back
 # into the west block, 10 ns deep; so its loads are first split into eight parts of the west block, the
 # east partitions' pins and the east strip, each behind its own buffer at the centre of its loads
-set reset_net [[[$block findInst u_partition_nw] findITerm rst_n] getNet]
+# the core reset leaves the synchronizer's bypass mux; each partition has its own reset register on it
+set reset_net [[[$block findInst u_core_reset_sync.u_bypass] findITerm X] getNet]
 set die_box [$block getDieArea]
 set west_edge [ord::microns_to_dbu [expr {[ord::dbu_to_microns [[[$block findInst u_partition_nw] getBBox] xMin]]}]]
 set channel_edge [[[$block findInst u_partition_ne] getBBox] xMin]
