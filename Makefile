@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/netlist_sim.mk
+include tools/equivalence.mk
 
 BUILD ?= build
 STAMP := python3 scripts/content_stamp.py
@@ -17,36 +18,46 @@ export SRAM_LIB_SLOW := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_s
 export SRAM_LIB_FAST := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 export SRAM_LIB_TYP := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 export RC_SETUP := $(PLATFORM)/setRC.tcl
+export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export THREADS
+LAYOUT_TECH := $(PLATFORM)/sg13g2.lyt
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 
-# sources, the package first
+# sources, the package first; the partition reads only its own, as its design file lists them
 RTL_FILES ?= rtl/sqm_pkg.sv $(filter-out rtl/sqm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-export RTL_FILES
+rtl_sqm_top := $(RTL_FILES)
+rtl_sqm_partition := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/sqm_partition.json'))['files']))")
 
 P := $(BUILD)/sqm_partition
 T := $(BUILD)/sqm_top
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 .PHONY: all partition top synth-partition synth-top sizes \
-	floorplan-partition power-partition place-partition clock-partition route-partition eco-partition \
-	views-partition floorplan-top power-top place-top clock-top route-top eco-top \
-	images check-floorplan test-check-floorplan early-partition early-top flow-ci ci function-partition function-top bench cases clean FORCE
+	floorplan-partition power-partition place-partition clock-partition route-partition detail-partition \
+	eco-partition final-partition gds-partition views-partition \
+	floorplan-top power-top place-top clock-top route-top detail-top eco-top final-top gds-top \
+	images check-floorplan test-check-floorplan gate test-gate early-partition early-top \
+	flow-ci ci function-partition function-top bench cases clean FORCE
 .SECONDARY:
 
-all: place-partition place-top images check-floorplan
+all: gds-partition gds-top views-partition images check-floorplan
 
-partition: route-partition
-top: route-top
+partition: gds-partition views-partition
+top: gds-top
 
 synth-partition: $(P)/synth.v
 synth-top: $(T)/synth.v
-sizes: $(BUILD)/floorplan_sizes.json
+sizes: $(P)/sizes.json $(T)/sizes.json
 floorplan-partition: $(P)/1_floorplan.odb
 power-partition: $(P)/2_power.odb
 place-partition: $(P)/3_place.odb
 clock-partition: $(P)/4_clock.odb
 route-partition: $(P)/5_route.odb
-eco-partition: $(P)/6_eco.odb
+detail-partition: $(P)/6_detail.odb
+eco-partition: $(P)/7_eco.odb
+final-partition: $(P)/final.def
+gds-partition: $(P)/final.gds
 PARTITION_VIEW_FILES := $(addprefix $(P)/views/,sqm_partition.lef sqm_partition_slow.lib sqm_partition_typ.lib sqm_partition_fast.lib)
 views-partition: $(PARTITION_VIEW_FILES)
 floorplan-top: $(T)/1_floorplan.odb
@@ -54,24 +65,37 @@ power-top: $(T)/2_power.odb
 place-top: $(T)/3_place.odb
 clock-top: $(T)/4_clock.odb
 route-top: $(T)/5_route.odb
-eco-top: $(T)/6_eco.odb
+detail-top: $(T)/6_detail.odb
+eco-top: $(T)/7_eco.odb
+final-top: $(T)/final.def
+gds-top: $(T)/final.gds
 
 # synthesis at the slow corner
 $(BUILD)/%/synth.stamp: FORCE
 	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
-	@$(STAMP) $@ $(RTL_FILES) constraints/$*.sdc constraints/$*_func.sdc $(SYNTHESIS_FILES) -- $(RTL_FILES)
+	@$(STAMP) $@ $(rtl_$*) constraints/$*.sdc constraints/$*_func.sdc $(SYNTHESIS_FILES) -- $(rtl_$*)
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
-	SDC_FILE=constraints/$*_func.sdc $(call synthesize,$*,$(BUILD)/$*)
+	RTL_FILES="$(rtl_$*)" SDC_FILE=constraints/$*_func.sdc $(call synthesize,$*,$(BUILD)/$*)
 	python3 scripts/unit_cells.py $@ $(CELL_LIB_SLOW) > $(BUILD)/$*/reports/synth_units.txt
 
-# core and die sizes from the measured areas; TOP_SIZING= sizes the partition alone, at the plan's aspect
-TOP_SIZING ?= $(T)/synth.v
-$(BUILD)/floorplan_sizes.stamp: $(P)/synth.v $(TOP_SIZING) FORCE
-	@$(STAMP) $@ $(P)/synth.v $(TOP_SIZING) scripts/size_floorplan.py scripts/liberty_area.py
+# core and die sizes from the measured areas
+# the partition's core height was found together with the top's die (1.6:1, the top's own logic at 60%) in
+# run p3r and is fixed since the partition's RTL froze, so that changes of the top leave the partition be
+PARTITION_CORE_HEIGHT ?= 1152.90
+size_inputs = scripts/size_floorplan.py scripts/liberty_area.py
+$(P)/sizes.stamp: $(P)/synth.v FORCE
+	@$(STAMP) $@ $(P)/synth.v $(size_inputs) -- $(PARTITION_CORE_HEIGHT)
 
-$(BUILD)/floorplan_sizes.json: $(BUILD)/floorplan_sizes.stamp
-	python3 scripts/size_floorplan.py --partition $(P)/synth.v $(if $(TOP_SIZING),--top $(TOP_SIZING)) \
+$(P)/sizes.json: $(P)/sizes.stamp
+	python3 scripts/size_floorplan.py --partition $(P)/synth.v --core-height $(PARTITION_CORE_HEIGHT) \
+		--liberty $(CELL_LIB_SLOW) --sram-lef $(SRAM_LEF) -o $@
+
+$(T)/sizes.stamp: $(P)/synth.v $(T)/synth.v FORCE
+	@$(STAMP) $@ $(P)/synth.v $(T)/synth.v $(size_inputs) -- $(PARTITION_CORE_HEIGHT)
+
+$(T)/sizes.json: $(T)/sizes.stamp
+	python3 scripts/size_floorplan.py --partition $(P)/synth.v --top $(T)/synth.v --core-height $(PARTITION_CORE_HEIGHT) \
 		--liberty $(CELL_LIB_SLOW) --sram-lef $(SRAM_LEF) -o $@
 
 # layout stages, each from the one before
@@ -87,28 +111,44 @@ $(BUILD)/%/$(2).stamp: $(BUILD)/%/$(1) $(3) FORCE
 
 $(BUILD)/%/$(2).odb: $(BUILD)/%/$(2).stamp
 	DESIGN=$$* LEVEL=$$(level_$$*) BUILD_DIR=$(BUILD)/$$* INPUT=$(BUILD)/$$*/$(1) STAGE=$(2) \
-	SIZES=$(BUILD)/floorplan_sizes.tcl PARTITION_VIEWS=$(P)/views \
+	SIZES=$(BUILD)/$$*/sizes.tcl PARTITION_VIEWS=$(P)/views \
 		$$(call lay_out,flow/$$(level_$$*)/$(4).tcl,$(BUILD)/$$*/logs/$(2).log)
 endef
 
-$(eval $(call layout_stage,synth.v,1_floorplan,$(BUILD)/floorplan_sizes.json,floorplan))
+$(eval $(call layout_stage,synth.v,1_floorplan,$(BUILD)/%/sizes.json,floorplan))
 $(eval $(call layout_stage,1_floorplan.odb,2_power,,power))
 $(eval $(call layout_stage,2_power.odb,3_place,,place))
 $(eval $(call layout_stage,3_place.odb,4_clock,,clock))
 $(eval $(call layout_stage,4_clock.odb,5_route,,route))
-$(eval $(call layout_stage,5_route.odb,6_eco,$(wildcard eco/*/*.tcl),eco))
+$(eval $(call layout_stage,5_route.odb,6_detail,,detail))
+$(eval $(call layout_stage,6_detail.odb,7_eco,$(wildcard eco/*/*.tcl),eco))
+$(eval $(call layout_stage,7_eco.odb,8_final,,final))
+
+# the final stage writes the database and DEF that the sign-off reads
+$(BUILD)/%/final.def: $(BUILD)/%/8_final.odb
+	@test -f $@
+
+# GDS: the final DEF with the cells', SRAMs' and partitions' own layouts merged in
+gds_lefs_sqm_partition := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+gds_cells_sqm_partition := $(CELL_GDS) $(SRAM_GDS)
+gds_lefs_sqm_top := $(gds_lefs_sqm_partition) $(P)/views/sqm_partition.lef
+gds_cells_sqm_top := $(gds_cells_sqm_partition) $(P)/final.gds
+$(T)/final.gds: $(P)/final.gds $(P)/views/sqm_partition.lef
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def scripts/def_to_gds.py
+	klayout -b -r scripts/def_to_gds.py -rd def_file=$< -rd output=$@ -rd tech_file=$(LAYOUT_TECH) \
+		-rd lef_files="$(gds_lefs_$*)" -rd gds_files="$(gds_cells_$*)" > $(BUILD)/$*/logs/gds.log 2>&1
 
 # the top places the partition as a hard macro
 $(T)/1_floorplan.stamp: $(P)/views/sqm_partition.lef
 $(T)/3_place.stamp: $(PARTITION_VIEW_FILES)
 
-# partition views for the top, one corner a session, from the partition with its clock tree, so that its clk
-# pin shows the tree's first buffer and not every flip-flop; PARTITION_VIEW_STAGE=2_power gives an abstract
-# of the floorplan before the partition is placed
-PARTITION_VIEW_STAGE ?= 4_clock
+# partition views for the top, one corner a session, from the routed partition; PARTITION_VIEW_STAGE=4_clock
+# lets the top start from the partition with its clock tree, whose clk pin then shows the tree's first buffer
+PARTITION_VIEW_STAGE ?= 8_final
 $(P)/views.stamp: $(P)/$(PARTITION_VIEW_STAGE).odb FORCE
 	@$(STAMP) $@ $(P)/$(PARTITION_VIEW_STAGE).odb flow/partition/views.tcl constraints/sqm_partition.sdc \
-		constraints/sqm_partition_func.sdc $(LAYOUT_FILES)
+		constraints/sqm_partition_func.sdc $(LAYOUT_FILES) -- $(PARTITION_VIEW_STAGE)
 
 $(PARTITION_VIEW_FILES) &: $(P)/views.stamp
 	@mkdir -p $(P)/views
@@ -117,11 +157,15 @@ $(PARTITION_VIEW_FILES) &: $(P)/views.stamp
 			$(call lay_out,flow/partition/views.tcl,$(P)/logs/views_$$corner.log) || exit 1; \
 	done
 
-images: doc/images/sqm_partition_placed.png doc/images/sqm_top_placed.png
+images: $(foreach level,sqm_partition sqm_top,doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
 
-# pictures of the placed levels, cut to 16 colours to stay small
+# pictures of the placed and routed levels, cut to 16 colours to stay small
 doc/images/%_placed.png: $(BUILD)/%/3_place.def flow/common/picture.tcl
 	DESIGN=$* DEF=$< IMAGE=$@ PARTITION_VIEWS=$(P)/views $(call draw,flow/common/picture.tcl,$(BUILD)/$*/logs/picture.log)
+	convert $@ -colors 16 $@
+
+doc/images/%_routed.png: $(BUILD)/%/final.def flow/common/picture.tcl
+	DESIGN=$* DEF=$< IMAGE=$@ PARTITION_VIEWS=$(P)/views $(call draw,flow/common/picture.tcl,$(BUILD)/$*/logs/picture_routed.log)
 	convert $@ -colors 16 $@
 
 $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.odb
@@ -142,6 +186,25 @@ test-check-floorplan:
 	grep -q "^FAIL sram_orientation: history_1 in the north row is MX" $(BUILD)/check_floorplan_case.txt
 	test "$$(grep -c '^FAIL' $(BUILD)/check_floorplan_case.txt)" -eq 1
 
+# the flow's gate on each level's last stage: timed endpoints, constraints that match, legal macros, supplies,
+# routed nets, and slack and router markers unless signoff/pending lists them
+gate: final-partition final-top
+	python3 scripts/flow_gate.py --level sqm_partition=$(P) --level sqm_top=$(T) --pending signoff/pending
+
+# the gate must fail on a hold miss that the pending list does not name, pass the router markers that it
+# names, and fail on a report that it can't read
+GATE_CASES := tests/cases/flow_gate
+test-gate:
+	@mkdir -p $(BUILD)
+	python3 scripts/flow_gate.py --level sqm_partition=$(GATE_CASES)/missed --pending $(GATE_CASES)/pending \
+		> $(BUILD)/flow_gate_missed.txt; test $$? -eq 1
+	grep -q "^FAIL sqm_partition:slack:hold/func/fast: -0.012" $(BUILD)/flow_gate_missed.txt
+	grep -q "^PASS sqm_partition:routing: 3 markers" $(BUILD)/flow_gate_missed.txt
+	test "$$(grep -c '^FAIL' $(BUILD)/flow_gate_missed.txt)" -eq 2
+	python3 scripts/flow_gate.py --level sqm_partition=$(GATE_CASES)/garbled --pending $(GATE_CASES)/pending \
+		> $(BUILD)/flow_gate_garbled.txt; test $$? -eq 1
+	grep -q "^FAIL sqm_partition:metrics: .*unreadable line" $(BUILD)/flow_gate_garbled.txt
+
 # the sign-off's early check of each level's constraints and taps, on its placed DEF
 early-partition: $(P)/3_place.def
 	signoff run signoff/sqm_partition.toml --early $(P)/3_place.def
@@ -149,8 +212,9 @@ early-partition: $(P)/3_place.def
 early-top: $(T)/3_place.def
 	signoff run signoff/sqm_top.toml --early $(T)/3_place.def
 
-# the flow's part of continuous integration
-flow-ci: place-partition place-top check-floorplan test-check-floorplan early-partition early-top
+# the flow's part of continuous integration: both levels at full size through detailed routing and the
+# routed ECO to the final database, the gate, the floorplan check and the early sign-off of each level
+flow-ci: gate test-gate check-floorplan test-check-floorplan early-partition early-top
 
 # the function checks of each level: lock, design, testbench on the RTL, mutants and coverage
 function-partition:
@@ -168,5 +232,11 @@ cases:
 
 ci: function-top function-partition flow-ci
 
+# the newest layout of each level against the RTL, after the flow
+equivalence: equivalence-sqm_partition equivalence-sqm_top
+
 clean:
-	rm -rf $(P) $(T) $(BUILD)/floorplan_sizes.*
+	rm -rf $(P) $(T)
+
+# checks across the levels
+include scripts/levels/levels.mk
