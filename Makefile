@@ -191,16 +191,17 @@ test-check-floorplan:
 gate: final-partition final-top
 	python3 scripts/flow_gate.py --level sqm_partition=$(P) --level sqm_top=$(T) --pending signoff/pending
 
-# the gate must fail on a hold miss that the pending list does not name, pass the router markers that it
-# names, and fail on a report that it can't read
+# the gate must fail on a hold miss that the pending list does not name and on an unconstrained endpoint,
+# pass the router markers that the list names, and fail on a report that it can't read
 GATE_CASES := tests/cases/flow_gate
 test-gate:
 	@mkdir -p $(BUILD)
 	python3 scripts/flow_gate.py --level sqm_partition=$(GATE_CASES)/missed --pending $(GATE_CASES)/pending \
 		> $(BUILD)/flow_gate_missed.txt; test $$? -eq 1
 	grep -q "^FAIL sqm_partition:slack:hold/func/fast: -0.012" $(BUILD)/flow_gate_missed.txt
+	grep -q "^FAIL sqm_partition:constrained: 8_final_unconstrained.txt: u_dump_chain" $(BUILD)/flow_gate_missed.txt
 	grep -q "^PASS sqm_partition:routing: 3 markers" $(BUILD)/flow_gate_missed.txt
-	test "$$(grep -c '^FAIL' $(BUILD)/flow_gate_missed.txt)" -eq 2
+	test "$$(grep -c '^FAIL' $(BUILD)/flow_gate_missed.txt)" -eq 3
 	python3 scripts/flow_gate.py --level sqm_partition=$(GATE_CASES)/garbled --pending $(GATE_CASES)/pending \
 		> $(BUILD)/flow_gate_garbled.txt; test $$? -eq 1
 	grep -q "^FAIL sqm_partition:metrics: .*unreadable line" $(BUILD)/flow_gate_garbled.txt
@@ -230,7 +231,7 @@ cases:
 	python3 model/test_model.py
 	python3 model/make_cases.py
 
-ci: function-top function-partition flow-ci
+ci: function-top function-partition flow-ci equivalence test-equivalence
 
 # the newest layout of each level against the RTL, after the flow
 equivalence: equivalence-sqm_partition equivalence-sqm_top

@@ -6,12 +6,18 @@ Runs
 the built tree after. Hold before the clock tree is against ideal clocks and is repaired with the tree.
 Utilization is the floorplan check's figure: cells and SRAMs over the partition's core, or over the top's own
 placeable area (the die less the partitions and their 20 um halos). The columns overflow and drc are empty
-where the run did not reach global or detailed routing. No run has reached detailed routing yet.
+where the run did not reach global or detailed routing.
 
 The top-level runs named t rest on a local copy of ``rtl/solver_backsub.sv`` in which the always_ff writes
 rows 0 to 6 of the weights only, because the file as committed then drove row 7 twice and synthesis stopped;
 that copy was never part of the repository. After the fix (commit 81efd96) the runs named p3r and tr build
 both levels from the repository's RTL, the partition sized together with the top.
+
+From the runs named p3d and td on, every stage is repaired and timed at both corners: slow with the wire
+capacitance 12% over the platform's values, and fast (1.32 V, -40 C) with it 12% under. Routed stages are
+timed on extracted parasitics. The hold column then gives the worse of the two corners, overflow counts the
+gcell edges over their adjusted capacity after global routing, and drc the markers of the router's own
+check on the routed database. The figures of a stage stand in ``build/LEVEL/reports/STAGE.metrics``.
 
 Records
 -------
@@ -22,4 +28,7 @@ record                          decided
 partition-first-synthesis.rst   the cells and flip-flops by unit, at six channels and at three
 partition-placement.rst         the reset budget of the partition and setup repair at placement
 top-placement.rst               fences for the west block and east strip, the reset split, and what remains
+partition-routing.rst           the partition to GDS: Metal2's share at global routing, antennas, the abstract
+top-routing.rst                 the top to GDS: the abstract's pins, the reset split, fences for the tree and
+                                for repair's buffers, global routing adjustments
 =============================== ===========================================================================

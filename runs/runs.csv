@@ -28,3 +28,34 @@ tr-synth,top,3 channels after 81efd96,synthesis,62851,13258,1134980,,,,,,,top-pl
 tr-place,top,3 channels after 81efd96,placement,,,,0.601,0.41,0.00,-0.53,,,top-placement.rst
 tr-clock,top,3 channels after 81efd96,clock tree,,,,,-0.11,-0.11,0.05,,,top-placement.rst
 tr-groute,top,3 channels after 81efd96,global route,,,,,0.26,0.00,0.05,0,,top-placement.rst
+p3d-groute-m2-065,partition,3 channels after d58b629,global route,39885,,830690,,0.31,0.00,0.08,1,,partition-routing.rst
+p3d-place,partition,3 channels after d58b629,placement,36449,8002,773628,0.625,0.48,0.00,-0.52,,,partition-routing.rst
+p3d-clock,partition,3 channels after d58b629,clock tree,38934,,821938,,0.39,0.00,0.10,,,partition-routing.rst
+p3d-groute,partition,3 channels after d58b629,global route,39781,,828245,,0.28,0.00,0.08,0,,partition-routing.rst
+p3d-detail,partition,3 channels after d58b629,detailed route,39781,,828245,,0.40,0.00,0.04,,0,partition-routing.rst
+p3d-eco,partition,3 channels after d58b629,routed ECO,39973,,829571,,0.40,0.00,0.09,,0,partition-routing.rst
+p3d-final,partition,3 channels after d58b629,fill and GDS,39973,,829571,0.663,0.40,0.00,0.09,0,0,partition-routing.rst
+td1-groute,top,after d58b629,global route,,,,,,,,stopped,,top-routing.rst
+td2-clock,top,after d58b629,clock tree,80443,,1526342,,0.15,0.00,0.10,,,top-routing.rst
+td2-groute,top,after d58b629,global route,82840,,1539983,,-3.30,-2140.5,0.05,266,,top-routing.rst
+td3-clock,top,after d58b629,clock tree,97260,,1777453,,-8.94,-17331.4,0.06,,,top-routing.rst
+td3-groute,top,after d58b629,global route,,,,,,,,stopped,,top-routing.rst
+td4-clock,top,after d58b629,clock tree,79123,,1513551,,0.15,0.00,0.10,,,top-routing.rst
+td4-groute,top,after d58b629,global route,,,,,,,,stopped,,top-routing.rst
+td5-groute,top,after d58b629,global route,83684,,1551982,,-0.01,,0.08,54,,top-routing.rst
+td5-detail,top,after d58b629,detailed route,83684,,1551982,,-0.08,,0.03,,0,top-routing.rst
+td5-eco,top,after d58b629,routed ECO,83698,,1552442,,0.20,0.00,0.05,,0,top-routing.rst
+td6-place,top,after d58b629,placement,73929,13358,1424086,0.604,0.19,0.00,-0.51,,,top-routing.rst
+td6-clock,top,after d58b629,clock tree,79123,,1513551,,0.15,0.00,0.10,,,top-routing.rst
+td6-groute,top,after d58b629,global route,83056,,1558183,,-0.12,-1.16,0.08,8,,top-routing.rst
+td6-detail,top,after d58b629,detailed route,83056,,1558183,,-0.15,-0.40,0.01,,0,top-routing.rst
+td6-eco,top,after d58b629,routed ECO,83090,,1559074,,0.06,0.00,0.06,,0,top-routing.rst
+td6-final,top,after d58b629,fill and GDS,83090,,1559074,0.654,0.06,0.00,0.06,8,0,top-routing.rst
+td7-place,top,after d58b629,placement,74807,13358,1436335,0.608,0.55,0.00,-0.51,,,top-routing.rst
+td7-clock,top,after d58b629,clock tree,79737,,1520854,,-1.46,-2.85,0.05,,,top-routing.rst
+td7-groute,top,after d58b629,global route,83165,,1546905,,-0.07,,0.06,22,,top-routing.rst
+td7-eco,top,after d58b629,routed ECO,83196,,1547338,,0.23,0.00,0.06,,0,top-routing.rst
+td8-groute,top,after d58b629,global route,81590,,1531455,,0.02,0.00,0.06,1,,top-routing.rst
+td8-detail,top,after d58b629,detailed route,81590,,1531455,,0.22,0.00,0.05,,0,top-routing.rst
+td8-eco,top,after d58b629,routed ECO,81629,,1532018,,0.22,0.00,0.06,,0,top-routing.rst
+td8-final,top,after d58b629,fill and GDS,81629,,1532018,0.644,0.22,0.00,0.06,1,0,top-routing.rst

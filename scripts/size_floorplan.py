@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--sram-lef", required=True)
     parser.add_argument("--growth", type=float, default=1.05,
                         help="cell area added by placement repair, as a factor on the scan netlist")
+    parser.add_argument("--core-height", type=float,
+                        help="partition core height in um, fixed once the partition's RTL is frozen")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -101,11 +103,11 @@ def main():
                 low = middle
             else:
                 high = middle
-        core_height = high
+        core_height = arguments.core_height or high
         top["own_area_target_um2"] = round(top_area, 1)
     else:
         top = None
-        core_height = math.sqrt(partition_area / aspect * 1.1)
+        core_height = arguments.core_height or math.sqrt(partition_area / aspect * 1.1)
     core_width = max(partition_area / core_height, least_width)
     core_width = snap(core_width, SITE_WIDTH)
     core_height = snap(core_height, ROW_HEIGHT)

@@ -14,36 +14,68 @@ proc fence_of_point {fences x y {reach 0}} {
 }
 
 # the one fence that holds every other cell on the cell's nets, or nothing
+# repair strings buffers and delay cells in chains, and a chain that has strayed into a channel would keep
+# itself free there, so the search goes on through free buffers in channels to the cells at a chain's ends
 proc fence_of_neighbours {fences inst} {
   set found ""
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[llength [$net getBTerms]]} {
-      return ""
-    }
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {$neighbour eq $inst} continue
-      # a macro's pin counts with the fence that it faces across a halo
-      set reach 0
-      if {[[$neighbour getMaster] isBlock]} {
-        set box [$other getBBox]
-        set reach [expr {25 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-      } else {
-        set box [$neighbour getBBox]
-      }
-      set group [fence_of_point $fences [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $reach]
-      if {$group eq "" || ($found ne "" && $group ne $found)} {
+  set queue [list $inst]
+  set seen [dict create [$inst getName] 1]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[llength [$net getBTerms]]} {
         return ""
       }
-      set found $group
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {[dict exists $seen [$neighbour getName]]} continue
+        dict set seen [$neighbour getName] 1
+        # a macro's pin counts with the fence that it faces across a halo
+        set reach 0
+        if {[[$neighbour getMaster] isBlock]} {
+          set box [$other getBBox]
+          set reach [expr {25 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+        } else {
+          set box [$neighbour getBBox]
+        }
+        set group [fence_of_point $fences [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $reach]
+        if {$group eq "" && ![[$neighbour getMaster] isBlock] && [regexp {^sg13g2_(buf|inv|dlygate)} [[$neighbour getMaster] getName]] && [dict size $seen] < 200} {
+          lappend queue $neighbour
+          continue
+        }
+        if {$group eq "" || ($found ne "" && $group ne $found)} {
+          return ""
+        }
+        set found $group
+      }
     }
   }
   return $found
 }
 
+# repair puts new tie cells outside the fences too, and a tie left at a fence's edge drove an SRAM's pin
+# over a millimetre of wire, past the pin's slew limit; so a tie with one load first moves to that load
+proc place_ties_at_loads {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+      if {[llength $loads] != 1} continue
+      set box [[lindex $loads 0] getBBox]
+      $inst setLocation [$box xMin] [$box yMin]
+      incr moved
+    }
+  }
+  puts "fences: $moved tie cells moved to their loads"
+}
+
 proc join_fences {} {
+  place_ties_at_loads
   set block [ord::get_db_block]
   set fences {}
   foreach region [$block getRegions] {

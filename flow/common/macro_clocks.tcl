@@ -61,7 +61,8 @@ proc attach_macro_clocks {macros} {
       if {$buffer eq "" || [$buffer findITerm A] eq "NULL"} continue
       set parent [[$buffer findITerm A] getNet]
       if {[llength [$parent getITerms]] > 8} continue
-      set copy [odb::dbInst_create $block [$buffer getMaster] "[$inst getName]_clock"]
+      # the buffer and its net need different names, or the written netlist declares one name twice
+      set copy [odb::dbInst_create $block [$buffer getMaster] "[$inst getName]_clock_buffer"]
       set box [[$inst findITerm A_CLK] getBBox]
       $copy setLocation [$box xMin] [$box yMin]
       $copy setPlacementStatus PLACED

@@ -1,20 +1,15 @@
 set clock_tree_built 1
 source flow/partition/setup.tcl
+source flow/common/finish.tcl
 
-# edits in the order of their file names, then repair on routed estimates
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$top_routing_layer 0.15
-global_route -start_incremental
+# edits in the order of their file names
 foreach edit [lsort [glob -nocomplain eco/$design/*.tcl]] {
   puts "eco: $edit"
   source $edit
 }
-estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 0.05
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
 
-report_stage
+# last violations on the routed wires
+routed_eco
+
+report_stage [routed_figures]
 save_stage

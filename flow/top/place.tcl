@@ -52,13 +52,26 @@ write_chains $build_dir/reports/scan_chains.txt $chains
 
 # core reset distribution
 # buffered as one net, the core reset's tree follows a Steiner route out along the central channel and back
-# into the west block, 10 ns deep; so its loads are first split into eight parts of the west block, the
-# east partitions' pins and the east strip, each behind its own buffer at the centre of its loads
-# the core reset leaves the synchronizer's bypass mux; each partition has its own reset register on it
+# into the west block, 10 ns deep; so its loads are first split into eight parts of the west block and the
+# east strip, each behind its own buffer at the centre of its loads
+# the core reset leaves the synchronizer's bypass mux; each partition has its own reset register on it, and
+# synthesis may put a buffer behind the mux, so the net split is the one with the most loads behind it
 set reset_net [[[$block findInst u_core_reset_sync.u_bypass] findITerm X] getNet]
+set nets [list $reset_net]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  if {[llength [$net getITerms]] > [llength [$reset_net getITerms]]} {
+    set reset_net $net
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+      lappend nets [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+}
 set die_box [$block getDieArea]
 set west_edge [ord::microns_to_dbu [expr {[ord::dbu_to_microns [[[$block findInst u_partition_nw] getBBox] xMin]]}]]
-set channel_edge [[[$block findInst u_partition_ne] getBBox] xMin]
 set core_box [$block getCoreArea]
 set row_height [expr {([$core_box yMax] - [$core_box yMin]) / 4}]
 set column_width [expr {($west_edge - [$core_box xMin]) / 2}]
@@ -75,8 +88,6 @@ foreach iterm [$reset_net getITerms] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {$x > $east_edge} {
     set part east_strip
-  } elseif {$x >= $channel_edge - 1000 && $x > $west_edge + 1000} {
-    set part east_partitions
   } else {
     set column [expr {min(1, max(0, ($x - [$core_box xMin]) / $column_width))}]
     set row [expr {min(3, max(0, ($y - [$core_box yMin]) / $row_height))}]

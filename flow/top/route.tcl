@@ -1,13 +1,21 @@
 set clock_tree_built 1
 source flow/top/setup.tcl
 source flow/common/fences.tcl
+source flow/common/antennas.tcl
+
+# antenna diodes beside the gates that the partitions drive, before the wires are planned
+protect_block_loads sqm_partition
+connect_supplies
+join_fences
+detailed_placement
 
 # global routing
-# Metal2 and Metal3 carry most cell pins, so less of them is offered to global routing; the top keeps more
-# of Metal3 than the partition, as every wire into the central channel has to pass its mouth
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-$top_routing_layer 0.1
+# Metal2 and Metal3 carry most cell pins, so less of them is offered to global routing. The top offers more
+# of them than the partition, since with less its gcells overflowed along the west block's east edge and
+# beside the via stacks under the TopMetal1 straps, where Metal2 carries the vertical wires
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4-$top_routing_layer 0.05
 # a congestion report is written only where congestion is left, so an old one goes first
 file delete -force $build_dir/reports/5_route_congestion.rpt $build_dir/reports/5_route_congestion_incremental.rpt
 global_route -congestion_report_file $build_dir/reports/5_route_congestion.rpt
@@ -20,7 +28,8 @@ repair_timing -setup -hold -hold_margin 0.05
 join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_route_congestion_incremental.rpt
+connect_supplies
 estimate_parasitics -global_routing
 
-report_stage
+report_stage [dict create overflow [global_route_overflow]]
 save_stage
