@@ -89,7 +89,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 25,
+    "seconds": 36,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=virus",
@@ -102,7 +102,8 @@
       "+test=tap",
       "+test=backpressure",
       "+test=registers",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

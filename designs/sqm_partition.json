@@ -68,7 +68,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 25,
+    "seconds": 36,
     "timescale": "1ns/1ps",
     "instance": "dut.u_partition_nw",
     "plusargs": [
@@ -82,7 +82,8 @@
       "+test=tap",
       "+test=backpressure",
       "+test=registers",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,8 +9,9 @@ import numpy as np
 import combiner
 import sqm_model
 import stimulus
-from channel import (CARRIER_WORD, CODE_WORD, CONTROL, DELTA_THRESHOLD, DUMP_INTERVAL, RATIO_THRESHOLD,
-                     control_word)
+from ca_code import CHIPS, CODES
+from channel import (CARRIER_TABLE, CARRIER_WORD, CODE_WORD, CONTROL, DELTA_THRESHOLD, DUMP_INTERVAL,
+                     RATIO_THRESHOLD, control_word)
 from sqm_model import BLOCK_SAMPLES, PARTITIONS, TOP_CONTROL, channel_address
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -19,7 +20,7 @@ PACKAGE = os.path.join(REPOSITORY, "rtl", "sqm_pkg.sv")
 FORMAT = 1
 
 # one seed a case, so that every file can be made again exactly
-SEEDS = {"virus": 1, "jammer": 2, "epoch": 3, "all_zero": 4, "nco_arm": 5, "stream": 6, "reset": 7}
+SEEDS = {"virus": 1, "jammer": 2, "epoch": 3, "all_zero": 4, "nco_arm": 5, "stream": 6, "reset": 7, "saturation": 8}
 
 # long enough after the last closed block for its weight switch
 TAIL = sqm_model.SWITCH_LAST + 9
@@ -242,6 +243,13 @@ def nco_arm(case):
     case.channel_write(127, 11, CODE_WORD, words["k2"])
     case.channel_write(128, 11, CONTROL, arm)
 
+    # stopped and restarted in the pause right after the last tap group of a dump closed, before another sample
+    restarts = {number: 1091 for number in (0, 1, 2, 3, 4, 5, 6, 10, 11)}
+    restarts.update({7: 1072, 9: 1171})
+    for number, sample in restarts.items():
+        case.channel_write(sample, number, CONTROL, control_word(enable=0, **base))
+        case.channel_write(sample, number, CONTROL, control_word(enable=1, **base))
+
     loads = {
         0: [(191, "c1", "k1")],
         1: [(127, "c1", "k1")],
@@ -253,7 +261,7 @@ def nco_arm(case):
     }
     expected = {number: [(sample, words[carrier], words[code]) for sample, carrier, code in pairs]
                 for number, pairs in loads.items()}
-    return sample_i, sample_q, {"loads": expected, "scenarios": scenarios}
+    return sample_i, sample_q, {"loads": expected, "scenarios": scenarios, "restarts": restarts}
 
 
 def stream(case):
@@ -292,8 +300,65 @@ def reset(case):
     return sample_i, sample_q, {}
 
 
+# saturation case: samples from the restart until the prompt's Q sum of the long windows has saturated, and the
+# delta threshold of the other channels, 1/32 of the prompt
+SATURATED = 51900
+SATURATING = 5
+RECOVERED = 1
+TIGHT_DELTA = 0x0400
+
+
+def saturation(case):
+    # block 0 trains a weight set that amplifies element 1 about eight times, as in the reset case, and no update
+    # follows
+    start = BLOCK_SAMPLES + sqm_model.SWITCH_LAST + 1
+    sample_i, sample_q = stimulus.full_scale(case.seed, BLOCK_SAMPLES)
+    sample_i[:, 1] = (sample_q[:, 0] + 8) >> 4
+    sample_q[:, 1] = (8 - sample_i[:, 0]) >> 4
+    case.write(BLOCK_SAMPLES, TOP_CONTROL, 0)
+
+    # from start element 1 alone carries the code at 64 samples a chip, delayed to the prompt, at full scale and in
+    # the corner that drives the prompt's Q sum up fastest; the code is reversed after the first long window
+    prn = 9
+    spacing = 5
+    carrier = 0x0BAD_F00D
+    code = 1 << 26
+    reversed_from = SATURATED + 3
+    length = SATURATED + 46
+    bits = CODES[prn - 1]
+    segment_i = np.zeros((length, 8), dtype=np.int64)
+    segment_q = np.zeros((length, 8), dtype=np.int64)
+    for m in range(length):
+        cosine, sine = CARRIER_TABLE[((m * carrier) & 0xFFFFFFFF) >> 26]
+        chip = 1 if m < 8 * spacing else 1 - 2 * bits[((m - 8 * spacing) >> 6) % CHIPS]
+        if m >= reversed_from:
+            chip = -chip
+
+        # nulled I follows Q of element 1, and nulled Q follows minus I of element 1, both saturating
+        wanted_i = -chip if sine >= 0 else chip
+        wanted_q = chip if cosine >= 0 else -chip
+        segment_q[m, 1] = 127 if wanted_i > 0 else -128
+        segment_i[m, 1] = -128 if wanted_q > 0 else 127
+    pause = np.zeros((start - BLOCK_SAMPLES, 8), dtype=np.int64)
+    sample_i = np.concatenate([sample_i, pause, segment_i])
+    sample_q = np.concatenate([sample_q, pause, segment_q])
+
+    # one long window closes while its sum is held at the limit, the other 40 samples into the reversed code, so
+    # that only its flag keeps the saturation; the other channels dump every 4096 samples with a tight delta test
+    for number in range(case.channels):
+        interval = {SATURATING: SATURATED, RECOVERED: SATURATED + 43}.get(number, 4096)
+        control = {"prn": prn, "spacing": spacing, "tap_shift": 15 if interval > 4096 else 12}
+        case.channel_write(start, number, CONTROL, control_word(enable=0, **control))
+        case.channel_write(start, number, CARRIER_WORD, carrier)
+        case.channel_write(start, number, CODE_WORD, code)
+        case.channel_write(start, number, DUMP_INTERVAL, interval)
+        case.channel_write(start, number, DELTA_THRESHOLD, TIGHT_DELTA)
+        case.channel_write(start, number, CONTROL, control_word(enable=1, **control))
+    return sample_i, sample_q, {}
+
+
 BUILDERS = {"virus": virus, "jammer": jammer, "epoch": epoch, "all_zero": all_zero, "nco_arm": nco_arm,
-            "stream": stream, "reset": reset}
+            "stream": stream, "reset": reset, "saturation": saturation}
 
 
 def header(case, what):
@@ -459,6 +524,25 @@ def check(case, result, extra):
         for number in extra["guarded"]:
             guarded = [record.dump.sample for record in result.records[number]]
             assert guarded == list(range(99, 2000, 100)) + [4093]
+    if case.name == "saturation":
+        assert len(result.updates) == 1 and all(record.exact for record in records)
+
+        # the prompt's Q sum saturated in both long windows, and came off the limit again only in the second
+        for number, pinned in ((SATURATING, True), (RECOVERED, False)):
+            dumps = [record.dump for record in result.records[number]]
+            assert len(dumps) == 1 and dumps[0].saturated, number
+            assert (dumps[0].words[8][1] == ((1 << 27) - 1) >> 15) == pinned, number
+
+        # clean peaks that pass the tight delta test, which each late tap would fail if it were compared with its
+        # late neighbour instead of its early partner
+        for number in range(case.channels):
+            if number in (SATURATING, RECOVERED):
+                continue
+            for record in result.records[number]:
+                magnitude = [abs(tap_i) + abs(tap_q) for tap_i, tap_q in record.dump.words]
+                assert not record.dump.saturated and not record.dump.delta_fail, number
+                assert all(abs(magnitude[16 - tap] - magnitude[15 - tap]) * 32768 > TIGHT_DELTA * magnitude[8]
+                           for tap in range(1, 8)), number
     if case.name in ("epoch", "nco_arm", "stream"):
         assert not result.updates and all(record.exact for record in records)
     if case.name == "nco_arm":
@@ -468,6 +552,11 @@ def check(case, result, extra):
         assert samples[0][:4] == [63, 159, 223, 300]
         assert samples[1][7] > 2000 and samples[1][8] == 2200
         assert samples[2][3:6] == [255, 463, 527]
+
+        # each restart follows the close of a dump's last group at once, and the next dump's slot has been written
+        for number, sample in extra["restarts"].items():
+            before = [record.dump.sample for record in result.records[number] if record.dump.sample < sample]
+            assert len(before) >= 16 and before[-1] + 4 == sample, number
 
 
 def main():

@@ -197,7 +197,48 @@
     play_case();
   endtask
 
+  // a CONTROL write of enable 0 followed at the same sample by one of enable 1 restarts a stopped channel
+  function automatic bit restart_at(input int position);
+    logic [95:0] stop;
+    logic [95:0] start;
+
+    if (position + 1 >= case_writes) begin
+      return 1'b0;
+    end
+    stop = writes[position];
+    start = writes[position + 1];
+    return stop[95:64] == start[95:64] && stop[47:32] == start[47:32] && stop[47:44] >= 4'd1 && stop[47:44] <= 4'd4
+           && int'(stop[43:40]) < case_per_partition && stop[39:34] == 6'(CHANNEL_CONTROL) && !stop[0] && start[0];
+  endfunction
+
+  // the slot of the channel's next dump keeps the words of its dump sixteen sequences back
+  task automatic check_slot_after_restart(input int channel, input int sample);
+    int count;
+    int first;
+    int written;
+    int checked;
+
+    count = int'(record_index[channel][63:32]);
+    first = int'(record_index[channel][31:0]);
+    written = 0;
+    for (int r = 0; r < count; r++) begin
+      if (int'(records[(first + r) * (RECORD_BEATS + 1) + 1][31:0]) < sample) begin
+        written++;
+      end
+    end
+    checked = history_checked;
+    read_history(channel, 16 * (written % 16) + 15, 1);
+    if (written < 16 || history_checked != checked + 1) begin
+      fail($sformatf("channel %0d: history word %0d not checked after the restart at sample %0d", channel,
+                     16 * (written % 16) + 15, sample));
+    end
+  endtask
+
   task automatic run_nco_arm();
+    int first;
+    int sample;
+    int restarts;
+
     watchdog_cycles = 60000;
     load_case("nco_arm");
     if (!case_loaded) begin
@@ -205,7 +246,54 @@
     end
     start_block();
     tready_mode = RANDOM;
+
+    // after each sample with restarts, the history word that a restart must not write
+    first = 0;
+    restarts = 0;
+    for (int i = 0; i < case_writes; i++) begin
+      if (restart_at(i)) begin
+        sample = int'(writes[i][95:64]);
+        if (sample >= first) begin
+          play(first, sample + 1);
+          first = sample + 1;
+        end
+        check_slot_after_restart((int'(writes[i][47:44]) - 1) * case_per_partition + int'(writes[i][43:40]), sample);
+        restarts++;
+      end
+    end
+    if (restarts == 0) begin
+      fail("the nco_arm case has no restart of a stopped channel");
+    end
+    play(first, case_samples);
+    finish_case(1'b1);
+  endtask
+
+  // correlator sums driven into saturation by a full-scale nulled stream
+  task automatic run_saturation();
+    int saturated;
+    int first;
+
+    watchdog_cycles = 260000;
+    load_case("saturation");
+    if (!case_loaded) begin
+      return;
+    end
+    start_block();
+    tready_mode = RANDOM;
     play_case();
+    saturated = 0;
+    for (int c = 0; c < case_channels; c++) begin
+      first = int'(record_index[c][31:0]);
+      for (int r = 0; r < int'(record_index[c][63:32]); r++) begin
+        if (records[(first + r) * (RECORD_BEATS + 1) + 1][50]) begin
+          saturated++;
+        end
+      end
+    end
+    $display("%0d records with the saturated flag", saturated);
+    if (saturated < 2) begin
+      fail("the saturation case has fewer than two saturated windows");
+    end
   endtask
 
   // registers right after a core reset
@@ -811,6 +899,19 @@
     write_register(channel_address(number, CARRIER_WORD), 32'h0);
     write_register(channel_address(number, CODE_WORD), CODE_WORD_RESET);
 
+    // a stopped channel keeps arm through writes that neither restart it nor touch its words
+    write_register(channel_address(0, CHANNEL_CONTROL), CHANNEL_CONTROL_RESET & ~32'h1);
+    write_register(channel_address(0, CHANNEL_CONTROL), (CHANNEL_CONTROL_RESET & ~32'h1) | 32'h2);
+    write_register(channel_address(0, DUMP_INTERVAL), 32'd65);
+    write_register(channel_address(1, DELTA_THRESHOLD), 32'h0000_2001);
+    expect_register(channel_address(0, CHANNEL_CONTROL), 32'hFFFF_FFFF, (CHANNEL_CONTROL_RESET & ~32'h1) | 32'h2,
+                    "CONTROL of a stopped and armed channel after writes with bit 0 set");
+    write_register(channel_address(0, DUMP_INTERVAL), DUMP_INTERVAL_RESET);
+    write_register(channel_address(1, DELTA_THRESHOLD), 32'h0000_2000);
+    write_register(channel_address(0, CHANNEL_CONTROL), CHANNEL_CONTROL_RESET);
+    expect_register(channel_address(0, CHANNEL_CONTROL), 32'hFFFF_FFFF, CHANNEL_CONTROL_RESET,
+                    "CONTROL after the restart, which clears arm");
+
     // read-only registers ignore writes
     write_register(ID, 32'h0);
     write_register(UPDATE_COUNT, 32'hFFFF_FFFF);
@@ -964,6 +1065,9 @@
     int          index;
     longint      quiet_from;
     int          sets_before;
+    longint      stall_from;
+    longint      release_cycle;
+    longint      scan_start;
 
     watchdog_cycles = 90000;
     load_case("virus");
@@ -971,7 +1075,17 @@
       return;
     end
     start_block();
+    tready_mode = RANDOM;
     play(0, BLOCK * 2 + 40);
+
+    // a record stops two beats after its header and waits for tready from before the start until long after
+    // the memory test could have ended, had it not waited for that record
+    tready_mode = READY;
+    while (beat_count != 2) begin
+      @(negedge clk);
+    end
+    tready_mode = STALL;
+    stall_from = cycle;
 
     // start through the TAP while the solver works on block 1
     stream_kind = MAYBE;
@@ -999,18 +1113,38 @@
       fail("no vector was ignored while BIST ran");
     end
 
-    // status through the TAP until done
+    // status through the TAP, first while the record waits
     u_jtag.scan_ir(IR_MBIST_STATUS, ir);
     running_seen = 1'b0;
     polls = 0;
     status = '0;
+    while (cycle < stall_from + 4800) begin
+      u_jtag.scan_dr(64'h0, 11, captured);
+      status = captured[10:0];
+      running_seen = running_seen | status[2];
+      if (status[0]) begin
+        fail("BIST reported done while a record waited for tready");
+      end
+    end
+    tready_mode = RANDOM;
+    release_cycle = cycle;
+    $display("tready low from cycle %0d to %0d with a record in flight", stall_from, release_cycle);
+
+    // then until done, which needs the 2,560 operations of March C- after the record has left
+    // a scan captures the status three tck cycles after it starts, 18 clk cycles, so 20 bounds the capture
+    scan_start = cycle;
     while (!status[0] && polls < 400) begin
+      scan_start = cycle;
       u_jtag.scan_dr(64'h0, 11, captured);
       status = captured[10:0];
       running_seen = running_seen | status[2];
       polls++;
     end
-    $display("MBIST_STATUS 0x%03x after %0d polls", status, polls);
+    $display("MBIST_STATUS 0x%03x after %0d polls, done seen in a scan from cycle %0d", status, polls, scan_start);
+    if (status[0] && scan_start + 20 < release_cycle + 2560) begin
+      fail($sformatf("BIST done within %0d cycles of tready rising, before a test of the memories could end",
+                     scan_start + 20 - release_cycle));
+    end
     if (!status[0]) begin
       fail("BIST never reported done");
     end
@@ -1067,6 +1201,7 @@
       "epoch": run_epoch();
       "all_zero": run_all_zero();
       "nco_arm": run_nco_arm();
+      "saturation": run_saturation();
       "core_reset": run_core_reset();
       "ahb_reset": run_ahb_reset();
       "tap": run_tap();
