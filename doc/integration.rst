@@ -76,7 +76,8 @@ Scan
 ----
 
 The block has 17 scan chains on ``scan_in[16:0]`` and ``scan_out[16:0]``. Chains 0 to 7 run through the north
-row of partitions and chains 8 to 15 through the south row, each with a segment of the top's ``clk`` flip-flops.
+row of partitions and chains 8 to 15 through the south row, each followed by a segment of the top's ``clk``
+flip-flops.
 Chain 16 holds the ``hclk`` flip-flops. No chain is longer than 8,000 flip-flops. Shift with ``scan_en`` and
 ``test_mode`` high at 25 MHz on ``clk`` and ``hclk``, and capture with ``scan_en`` low and ``test_mode`` high. In
 ``test_mode`` every clock gate is enabled and ``rst_n`` resets the core directly. The TAP and the SRAMs are not

@@ -487,9 +487,10 @@ Scan chains
 ~~~~~~~~~~~
 
 Chains hold at most 2,000 flip-flops and one clock domain each. The partition's eight chains hold its flip-flops
-at under 1,400 each, even with six channels. At the top pins chain k (0 to 7) runs through a top segment,
-``u_partition_nw`` chain k and ``u_partition_ne`` chain k, and chain 8+k likewise through the south row. Chain 16
-holds the ``hclk`` flip-flops only. No chain at the top pins is longer than 8,000 flip-flops, 320 µs of shift at
+at under 1,400 each, even with six channels. At the top pins chain k (0 to 7) runs from ``scan_in[k]`` through
+``u_partition_nw`` chain k and ``u_partition_ne`` chain k, then through a segment of the top's ``clk`` flip-flops
+to ``scan_out[k]``, and chain 8+k likewise through the south row. The top's segment comes last, so every
+partition input is driven as in the RTL. Chain 16 holds the ``hclk`` flip-flops only. No chain at the top pins is longer than 8,000 flip-flops, 320 µs of shift at
 25 MHz.
 
 IR drop

@@ -80,3 +80,44 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 workload = "test=virus"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite slaves treat BUSY as IDLE, so htrans[1] alone tells whether a transfer is requested"
+
+# crossings between clk, hclk and tck
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_jtag_tap.mbist_start", "u_mbist_sequencer.done", "u_mbist_sequencer.fail", "u_mbist_sequencer.partition_fails", "u_mbist_sequencer.quiesce", "u_mbist_sequencer.ring_fails", "u_register_bridge.core_acknowledge", "u_register_bridge.core_idle", "u_register_bridge.core_down"]
+reason = "request and acknowledge levels of the register bridge, the core state seen by the slave, and the memory test's start and results, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_write", "u_ahb_slave.request_wdata", "u_ahb_slave.request_addr"]
+to = ["u_register_bridge.req_write", "u_register_bridge.req_wdata", "u_register_bridge.req_addr"]
+reason = "the request payload is held while the request level crosses, and the bridge takes it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.response_error", "u_register_bridge.response_rdata"]
+to = ["u_ahb_slave.hrdata", "u_ahb_slave.hreadyout", "u_ahb_slave.hresp", "u_ahb_slave.state"]
+reason = "the response is held while the acknowledge level crosses, and the slave takes it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.released", "u_reset_sync.meta", "u_reset_sync.released"]
+reason = "the core reset pin is released through the two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset_sync.released"]
+to = ["u_ahb_slave.request_addr", "u_ahb_slave.request_wdata", "u_ahb_slave.request_write"]
+reason = "the payload registers reset only while both hresetn and the core reset are low, and load only on an accepted transfer, which needs hresetn high, so the release of the core reset never meets a load"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n resets the TAP directly, as IEEE 1149.1 defines. The controller stays in Test-Logic-Reset while tms is high, so its release needs no synchronizer"

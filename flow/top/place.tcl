@@ -7,8 +7,10 @@ set block [ord::get_db_block]
 set density 0.68
 global_placement -skip_io -density $density -routability_driven -timing_driven
 
-# chains 0 to 15: a top segment of clk flip-flops from scan_in[k] into the west partition of its row
-# (north row k, south row k - 8); chain 16: the hclk flip-flops from scan_in[16] to scan_out[16]
+# chains 0 to 15: the two partitions of a row (north row k, south row k - 8) from scan_in[k], then a top
+# segment of clk flip-flops to scan_out[k]. The partitions' scan inputs stay on the pins as in the RTL, so
+# every input of a partition compares equal to the RTL with scan held off. Chain 16: the hclk flip-flops
+# from scan_in[16] to scan_out[16]
 set bus_flops {}
 foreach inst [clock_sinks hclk] {
   if {[is_scan_flop $inst]} {
@@ -38,10 +40,10 @@ foreach segment [order_bands $west_flops 16 east] {
   if {$index == $east_segment} {
     set segment [concat $segment $east_order]
   }
-  set row [expr {$index < 8 ? "nw" : "sw"}]
+  set row [expr {$index < 8 ? "ne" : "se"}]
   set partition [$block findInst u_partition_$row]
-  set source [[$block findBTerm "scan_in\[$index\]"] getNet]
-  connect_chain $source $segment [$partition findITerm "scan_in\[[expr {$index % 8}]\]"]
+  set source [[$partition findITerm "scan_out\[[expr {$index % 8}]\]"] getNet]
+  connect_chain $source $segment [$block findBTerm "scan_out\[$index\]"]
   dict set chains $index $segment
   incr index
 }

@@ -128,7 +128,7 @@ def run(arguments):
                 failures.append(f"chain {chain}: {verdict}")
             results.append(length)
     else:
-        print(f"{'chain':>5} {'top':>6} {'west':>6} {'east':>6} {'pins':>6} {'report':>7} {'limit':>6}  verdict")
+        print(f"{'chain':>5} {'west':>6} {'east':>6} {'top':>6} {'pins':>6} {'report':>7} {'limit':>6}  verdict")
         for chain in range(TOP_CHAINS):
             pins = delay(column(rows, 0, chain, 17), column(rows, 7, chain, 17))
             parts = ["", "", ""]
@@ -143,13 +143,13 @@ def run(arguments):
                 east_out = column(rows, first + 2, lane, 8)
                 lane_flops = partition_chains[lane]["flops"]
                 segments = {
-                    "top segment": (delay(column(rows, 0, chain, 17), west_in), chains[chain]["flops"]),
+                    "pin to west partition": (delay(column(rows, 0, chain, 17), west_in), 0),
                     "west partition": (delay(west_in, west_out), lane_flops),
                     "east partition": (delay(west_out, east_out), lane_flops),
-                    "east partition to pin": (delay(east_out, column(rows, 7, chain, 17)), 0),
+                    "top segment": (delay(east_out, column(rows, 7, chain, 17)), chains[chain]["flops"]),
                 }
                 expected = chains[chain]["flops"] + 2 * lane_flops
-                parts = [show(length) for length, _ in list(segments.values())[:3]]
+                parts = [show(length) for length, _ in list(segments.values())[1:]]
             for name, (length, report) in segments.items():
                 if length != report:
                     failures.append(f"chain {chain}: {name} measured {show(length)}, report {report}")
