@@ -59,3 +59,12 @@ td8-groute,top,after d58b629,global route,81590,,1531455,,0.02,0.00,0.06,1,,top-
 td8-detail,top,after d58b629,detailed route,81590,,1531455,,0.22,0.00,0.05,,0,top-routing.rst
 td8-eco,top,after d58b629,routed ECO,81629,,1532018,,0.22,0.00,0.06,,0,top-routing.rst
 td8-final,top,after d58b629,fill and GDS,81629,,1532018,0.644,0.22,0.00,0.06,1,0,top-routing.rst
+td9-clock,top,after d58b629,clock tree,79737,,1520854,,0.19,0.00,-0.47,,,top-routing.rst
+td9-groute,top,after d58b629,global route,80522,,1525166,,-1.04,,0.06,3,,top-routing.rst
+td9-final,top,after d58b629,fill and GDS,80523,,1524905,,0.03,0.00,0.03,3,0,top-routing.rst
+td10-place,top,after 64b3baa,placement,73756,13358,1432474,0.607,0.51,0.00,-0.50,,,top-routing.rst
+td10-clock,top,after 64b3baa,clock tree,79068,,1524990,,-2.60,,0.05,,,top-routing.rst
+td10-groute,top,after 64b3baa,global route,85496,,1583940,,-0.03,,0.06,13,,top-routing.rst
+td10-detail,top,after 64b3baa,detailed route,85496,,1583940,,0.11,0.00,0.06,,0,top-routing.rst
+td10-eco,top,after 64b3baa,routed ECO,85525,,1584563,,0.11,0.00,0.06,,0,top-routing.rst
+td10-final,top,after 64b3baa,fill and GDS,85525,,1584563,0.664,0.11,0.00,0.06,13,0,top-routing.rst

@@ -123,15 +123,38 @@ data inputs (A_DIN[19] of bank 0), where hold repair at a margin of 0.1 ns strin
 routing's repair takes that back to +0.02 ns. Before the RTL's registered partition outputs and reset
 registers, run tr missed by 0.11 ns after the tree on other paths; those paths now meet.
 
-Run td8 is the one that stands: 1.532 mm2 of cells, 64.4% of the top's own placeable area with the ring
-SRAMs (60.8% at placement), no router marker, no antenna violation, no unrouted net, no pin over its slew
+The sign-off's layout checks on td8 (``--only placement,macros,grid,routing,antenna``) passed placement,
+macros, routing and antenna, and failed the grid::
+
+    fail connected/VSS: 4 pins and shapes are cut off: TopMetal1 (1254.480um, 2369.780um) -
+         (1258.480um, 2374.060um), TopMetal1 (1894.080um, 2369.780um) - ...
+
+These are 4 um pieces of the top's VSS straps in the strip between the north partitions and the core's
+edge, under the VDD trunks: a trunk takes the other rail's TopMetal2 vias where it passes, and these pieces
+had no other connection. The power stage now removes a short TopMetal1 piece that has no via, and the grid
+and macros checks then passed; slack, wires and every other figure of td8 stayed as they were.
+
+Scan segments after the partitions (td10)
+-----------------------------------------
+
+Commit 64b3baa moved each top scan segment behind the two partitions of its row, so that the west
+partitions' scan inputs come from the pins as in the RTL. With that placement the clock tree stage missed
+by 2.60 ns on the ring SRAMs' data inputs (A_DIN[13] of bank 0, the same hold cells as in td7), global
+routing left 13 edges over by a track and -0.03 ns, and the final database met with +0.11 ns of setup and
++0.06 ns of hold. The sign-off's slack, electrical and grid checks (``--only slack,electrical,grid``) passed
+on it, with 0.179 ns of setup slack and 0.032 ns of hold slack.
+
+Run td10 is the one that stands: 1.585 mm2 of cells, 66.4% of the top's own placeable area with the ring
+SRAMs (60.7% at placement), no router marker, no antenna violation, no unrouted net, no pin over its slew
 limit, no unconnected supply pin and no unconstrained endpoint in any mode. Both levels, from synthesis to
 both GDS files and the partition's views, take about five minutes on 8 threads.
 
-The sign-off's extraction and timing on td8's final DEF (``--only slack,electrical``) passed both checks
-in every mode and corner, with 0.293 ns of setup slack and 0.058 ns of hold slack, the partitions timed by
-their Liberty views. On td6 and td7 the same run had failed the electrical check on the slew limits above.
+Moving repair's buffers to the middle of their chain's ends as they join a fence (run td9, on td8's
+placement) was tried and dropped. It took the clock tree stage to +0.19 ns, but hold there to -0.47 ns, global routing to -1.04 ns
+with 3 edges over, and the final setup and hold to +0.03 ns each.
 
-Still open: one gcell edge one track over its adjusted capacity at global routing (detailed routing is
-clean there), and the clock tree stage's miss on the ring SRAMs' inputs, which later stages repair. Not
-checked here: IR drop, the kit's DRC and LVS decks, and flat timing across the levels.
+Still open: 13 gcell edges one track over their adjusted capacity at global routing in td10 (detailed
+routing is clean there), the clock tree stage's miss on the ring SRAMs' inputs, which later stages repair,
+and the cause behind both: repair places its new cells outside the fences, and legalizing leaves them at
+the west block's edge, far from their loads. The hold slack of 0.032 ns at sign-off is thin. Not checked
+here: IR drop, the kit's DRC and LVS decks, and flat timing across the levels.

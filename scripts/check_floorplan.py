@@ -238,10 +238,15 @@ def trace_chains(layout):
                     queue.append((pins_of[instance].get("Y"), not inverted))
         return found, ends
 
+    # a top-level chain may pass through partitions, so a segment also starts at a partition's scan output
     chains = []
     for net, connections in layout["nets"].items():
-        for instance, start in connections:
-            if instance != "PIN" or not start.startswith("scan_in"):
+        for instance, pin in connections:
+            if instance == "PIN" and pin.startswith("scan_in"):
+                start = pin
+            elif components.get(instance, ("",))[0] == PARTITION and pin.startswith("scan_out"):
+                start = f"{instance}/{pin}"
+            else:
                 continue
             flops = []
             taken = set()
@@ -311,10 +316,11 @@ def check_chains(layout, settings, results, directions=None):
     open_ends = [start for start, flops, end in chains if end is None]
     too_long = [(start, len(flops)) for start, flops, _ in chains if len(flops) > limit]
     first_stage = [start for start, flops, _ in chains if flops and re.search(r"\.meta\\?\[", flops[-1])]
-    results.check("scan_chains", len(chains) == wanted and not open_ends and chained == scan_flops,
-                  f"{len(chains)} chains of {wanted}, {chained} of {scan_flops} scan flip-flops, "
-                  f"{len(open_ends)} without an end")
-    lengths = sorted(len(flops) for _, flops, _ in chains)
+    from_pins = [start for start, _, _ in chains if "/" not in start]
+    results.check("scan_chains", len(from_pins) == wanted and not open_ends and chained == scan_flops,
+                  f"{len(from_pins)} chains of {wanted} ({len(chains)} segments), {chained} of {scan_flops} "
+                  f"scan flip-flops, {len(open_ends)} segments without an end")
+    lengths = sorted(len(flops) for _, flops, _ in chains if flops)
     results.check("chain_length", not too_long and bool(lengths),
                   f"longest {lengths[-1] if lengths else 0}, shortest {lengths[0] if lengths else 0}, limit {limit}")
     results.check("chain_ends", not first_stage,

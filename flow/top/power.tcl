@@ -117,5 +117,44 @@ foreach {edge center} $taps {
   }
 }
 
+# the trunks took the vias of some of the other rail's short TopMetal1 pieces in the strip between the north
+# partitions and the core's edge, which then joined nothing; such a piece without a via goes
+proc remove_loose_pieces {net} {
+  set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set short [expr {round(10.0 * $::dbu)}]
+  set removed 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_metal1} continue
+      if {max([$box yMax] - [$box yMin], [$box xMax] - [$box xMin]) >= $short} continue
+      set joined 0
+      foreach via $vias {
+        lassign $via x_min y_min x_max y_max
+        if {$x_min < [$box xMax] && [$box xMin] < $x_max && $y_min < [$box yMax] && [$box yMin] < $y_max} {
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  puts "grid: $removed loose TopMetal1 pieces of [$net getName] removed"
+}
+
+foreach net $nets {
+  remove_loose_pieces $net
+}
+
 report_stage
 save_stage
