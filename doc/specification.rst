@@ -483,6 +483,37 @@ and the covariance accumulator (17,691 cells) make up most of the top's own logi
 for all of it. The solver's size follows from its cycle budget: two pipelined multipliers, a CORDIC that
 accepts one operation a cycle, and the 8 × 9 complex matrix in flip-flops.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit d58b629, the last commit that changed ``rtl/``. A later RTL change needs a reason
+from a report, a review or a failing test. The areas below come from the whole sign-off runs of the routed
+levels (``runs/signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core
+     - cell area
+     - utilization
+   * - partition
+     - 1,289.76 × 1,160.46 µm, 1.497 mm²
+     - 1,280.16 × 1,152.90 µm, 1.476 mm²
+     - 0.830 mm² and three SRAMs of 0.049 mm²
+     - 62.1% placed, 66.3% routed
+   * - top
+     - 3,816.48 × 2,385.18 µm, 9.103 mm² (1.60:1)
+     - 3,796.32 × 2,362.50 µm, 8.969 mm²
+     - 1.532 mm² of its own and four ring SRAMs
+     - 60.1% of its placeable area, placed
+
+The utilization targets give these outlines directly: each partition core is (cells + SRAMs) / 0.62 at
+placement, and the die holds the four partitions, two channels of at most 40 µm, and a west block and east
+strip sized to 60% for the top's own logic, at 1.60:1. The outline proposed as a goal is a die of at most
+9.2 mm² (``die_area_um2`` at most 9,200,000) at the top and 1.5 mm² for the partition.
+
 Scan chains
 ~~~~~~~~~~~
 
