@@ -1,0 +1,103 @@
+# checks across the levels that the sign-off does not make: flat timing, IR maps and the floorplan, clock and
+# summed IR targets, each read from the sign-off's folders of the two levels
+levels_goal := $(.DEFAULT_GOAL)
+LEVELS_TOP_OUT ?= $(BUILD)/signoff/sqm_top
+LEVELS_PARTITION_OUT ?= $(BUILD)/signoff/sqm_partition
+LEVELS_WORK ?= $(BUILD)/levels
+LEVELS_PARTITION_LEF ?= $(BUILD)/sqm_partition/views/sqm_partition.lef
+LEVELS_SETTINGS ?= $(BUILD)/sqm_top/1_floorplan.settings
+LEVELS_IMAGES ?= doc/images
+# sessions of the flat timing side by side, one thread each
+LEVELS_JOBS ?= 4
+PARTITION_INSTANCES := u_partition_nw u_partition_ne u_partition_sw u_partition_se
+LEVELS_TESTS := tests/cases
+
+# the kit's corners as the sign-off times them: the SRAM has no -40 C view, so its fast corner is at -55 C
+FLAT_LIBERTY := --liberty slow=$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) --liberty fast=$(CELL_LIB_FAST) $(SRAM_LIB_FAST)
+FLAT_CORNERS := $(FLAT_LIBERTY) --spef slow=slow_1p08V_125C fast=fast_1p32V_m40C
+
+.PHONY: levels flat-timing ir-maps check-levels test-levels test-flat-timing test-ir-maps test-check-levels
+
+# every check runs, and the target fails if any of them failed
+levels:
+	@status=0; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory ir-maps || status=1; \
+	$(MAKE) --no-print-directory check-levels || status=1; \
+	exit $$status
+
+# setup and hold of the whole hierarchy in every mode at both corners
+flat-timing:
+	@mkdir -p $(LEVELS_WORK)/flat
+	python3 scripts/levels/flat_timing.py --top-out $(LEVELS_TOP_OUT) --block-out $(LEVELS_PARTITION_OUT) \
+		--instances $(PARTITION_INSTANCES) --modes func shift bist --sdc 'constraints/sqm_top_{mode}.sdc' \
+		$(FLAT_CORNERS) --work $(LEVELS_WORK)/flat --jobs $(LEVELS_JOBS) > $(LEVELS_WORK)/flat.txt; \
+		status=$$?; cat $(LEVELS_WORK)/flat.txt; exit $$status
+
+# the static drop of each rail at virus load, one picture a rail and level; drops are shares of the typical
+# corner's supply, at which the sign-off measures power
+ir-maps:
+	@status=0; \
+	python3 scripts/levels/ir_map.py --out $(LEVELS_PARTITION_OUT) --level sqm_partition \
+		--lef $(SRAM_LEF) --liberty $(CELL_LIB_TYP) --images $(LEVELS_IMAGES) || status=1; \
+	python3 scripts/levels/ir_map.py --out $(LEVELS_TOP_OUT) --level sqm_top --lef $(SRAM_LEF) $(LEVELS_PARTITION_LEF) \
+		--liberty $(CELL_LIB_TYP) --images $(LEVELS_IMAGES) --named sqm_partition || status=1; \
+	exit $$status
+
+# utilization, channels, outline, clock arrival across the levels and the summed drop
+check-levels:
+	@mkdir -p $(LEVELS_WORK)
+	python3 scripts/levels/check_targets.py --top-out $(LEVELS_TOP_OUT) --block-out $(LEVELS_PARTITION_OUT) \
+		--instances $(PARTITION_INSTANCES) --lef $(SRAM_LEF) $(LEVELS_PARTITION_LEF) \
+		--floorplan-settings $(LEVELS_SETTINGS) --flat $(LEVELS_WORK)/flat/flat_timing.json --liberty $(CELL_LIB_TYP) \
+		> $(LEVELS_WORK)/targets.txt; \
+		status=$$?; cat $(LEVELS_WORK)/targets.txt; exit $$status
+
+# each check must fail on its bad input in tests/cases
+test-levels: test-flat-timing test-ir-maps test-check-levels
+
+FLAT_CASE := $(LEVELS_TESTS)/flat_timing
+FLAT_CASE_LEVELS := $(LEVELS_WORK)/cases/flat_timing_levels
+test-flat-timing:
+	@mkdir -p $(LEVELS_WORK)/cases
+	python3 $(FLAT_CASE)/make_case.py $(FLAT_CASE_LEVELS)
+	python3 scripts/levels/flat_timing.py --top small_top --top-out $(FLAT_CASE_LEVELS)/small_top --block small_block \
+		--block-out $(FLAT_CASE_LEVELS)/small_block --instances u_block_west u_block_east --modes func \
+		--sdc '$(FLAT_CASE)/small_top_{mode}.sdc' $(FLAT_CORNERS) --pending $(FLAT_CASE)/pending \
+		--work $(LEVELS_WORK)/cases/flat_timing --jobs 2 > $(LEVELS_WORK)/cases/flat_timing.txt; test $$? -eq 1
+	grep -q "^FAIL flat/setup/func/slow: WNS -.*the worst from small_top to u_block_east" $(LEVELS_WORK)/cases/flat_timing.txt
+	grep -q "^OPEN flat/hold/func/slow: WNS -" $(LEVELS_WORK)/cases/flat_timing.txt
+	test "$$(grep -c '^FAIL' $(LEVELS_WORK)/cases/flat_timing.txt)" -eq 2
+	python3 scripts/levels/flat_timing.py --top small_top --top-out $(FLAT_CASE_LEVELS)/small_top --block small_block \
+		--block-out $(FLAT_CASE_LEVELS)/small_block --instances u_block_west u_block_east --modes func \
+		--sdc '$(FLAT_CASE)/small_top_{mode}.sdc' $(FLAT_LIBERTY) --spef slow=slow_1p08V_125C fast=typ_1p20V_25C \
+		--pending $(FLAT_CASE)/pending --work $(LEVELS_WORK)/cases/flat_timing_missing \
+		> $(LEVELS_WORK)/cases/flat_timing_missing.txt; test $$? -eq 1
+	grep -q "^FAIL flat/session/func/fast: can't run: no .*typ_1p20V_25C.spef" $(LEVELS_WORK)/cases/flat_timing_missing.txt
+
+IR_CASE := $(LEVELS_TESTS)/ir_map
+test-ir-maps:
+	@mkdir -p $(LEVELS_WORK)/cases/ir_map
+	python3 scripts/levels/ir_map.py --out $(IR_CASE) --level small_block --lef $(SRAM_LEF) --liberty $(CELL_LIB_TYP) \
+		--images $(LEVELS_WORK)/cases/ir_map > $(LEVELS_WORK)/cases/ir_map.txt; test $$? -eq 1
+	grep -q "^PASS ir_map/small_block/VDD: " $(LEVELS_WORK)/cases/ir_map.txt
+	grep -q "^FAIL ir_map/small_block/VSS: can't run: .*VSS.voltage.csv:7: unparsed line" $(LEVELS_WORK)/cases/ir_map.txt
+	test -s $(LEVELS_WORK)/cases/ir_map/small_block_ir_VDD.png
+
+TARGETS_CASE := $(LEVELS_TESTS)/check_levels
+test-check-levels:
+	@mkdir -p $(LEVELS_WORK)/cases
+	python3 scripts/levels/check_targets.py --top-out $(TARGETS_CASE)/small_top --block-out $(TARGETS_CASE)/small_block \
+		--block small_block --instances $(PARTITION_INSTANCES) --lef $(SRAM_LEF) $(TARGETS_CASE)/small_block.lef \
+		--floorplan-settings $(TARGETS_CASE)/floorplan.settings --flat $(TARGETS_CASE)/flat_timing.json --liberty $(CELL_LIB_TYP) \
+		--pending $(TARGETS_CASE)/pending > $(LEVELS_WORK)/cases/check_levels.txt; test $$? -eq 1
+	grep -q "^FAIL levels/channels: " $(LEVELS_WORK)/cases/check_levels.txt
+	grep -q "^FAIL levels/skew/clk/func/slow/u_partition_se: " $(LEVELS_WORK)/cases/check_levels.txt
+	grep -q "^FAIL levels/ir/VDD/u_partition_ne: " $(LEVELS_WORK)/cases/check_levels.txt
+	grep -q "^OPEN levels/utilization/small_block: " $(LEVELS_WORK)/cases/check_levels.txt
+	grep -q "^PASS levels/outline: " $(LEVELS_WORK)/cases/check_levels.txt
+	grep -q "^PASS levels/utilization/small_top: " $(LEVELS_WORK)/cases/check_levels.txt
+	test "$$(grep -c '^FAIL' $(LEVELS_WORK)/cases/check_levels.txt)" -eq 4
+
+# an include leaves the including Makefile's default goal as it was
+.DEFAULT_GOAL := $(levels_goal)
