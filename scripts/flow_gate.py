@@ -36,9 +36,13 @@ def read_pending(path):
         if not line.strip() or line.lstrip().startswith("#"):
             continue
         words = line.split(None, 1)
-        parts = words[0].split(":", 2)
-        if len(parts) < 2 or len(words) < 2:
+        if len(words) < 2:
             raise ValueError(f"{path}:{number}: not a row of key and reason: {line!r}")
+
+        # a key without a colon belongs to one of the project's own checks, not to the sign-off or this gate
+        parts = words[0].split(":", 2)
+        if len(parts) < 2:
+            continue
         rows.append((words[0], parts[0], parts[1], parts[2] if len(parts) == 3 else None, words[1].strip()))
     return rows
 
