@@ -43,6 +43,10 @@ foreach segment [order_bands $west_flops 16 east] {
   set row [expr {$index < 8 ? "ne" : "se"}]
   set partition [$block findInst u_partition_$row]
   set source [[$partition findITerm "scan_out\[[expr {$index % 8}]\]"] getNet]
+
+  # the partition's output net carries the port's name, which would give the port two drivers once the
+  # segment drives it, so it is renamed first
+  $source rename "scan_partition_out_$index"
   connect_chain $source $segment [$block findBTerm "scan_out\[$index\]"]
   dict set chains $index $segment
   incr index
