@@ -31,4 +31,11 @@ top-placement.rst               fences for the west block and east strip, the re
 partition-routing.rst           the partition to GDS: Metal2's share at global routing, antennas, the abstract
 top-routing.rst                 the top to GDS: the abstract's pins, the reset split, fences for the tree and
                                 for repair's buffers, global routing adjustments
+equivalence.rst                 each level's newest layout proved equal to the RTL
+netlist-scan-shift.rst          every scan chain shifted on the netlists, with its length
+netlist-mbist.rst               the memory test through the TAP on the netlists, clean and with stuck bits
+netlist-x-check.rst             no control output unknown after reset, on RTL and netlists
+mutants.rst                     the mutant draws, the tests added for survivors, and the survivors left
+signoff-partition.rst           the partition's sign-off, failed on a netlist name clash, then passed
+levels-checks.rst               flat timing, IR maps and the targets that the sign-off does not measure
 =============================== ===========================================================================
