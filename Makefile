@@ -231,7 +231,7 @@ cases:
 	python3 model/test_model.py
 	python3 model/make_cases.py
 
-ci: function-top function-partition flow-ci equivalence test-equivalence
+ci: function-top function-partition flow-ci equivalence test-equivalence netlist-sim test-netlist-sim test-levels
 
 # the newest layout of each level against the RTL, after the flow
 equivalence: equivalence-sqm_partition equivalence-sqm_top
