@@ -68,3 +68,14 @@ td10-groute,top,after 64b3baa,global route,85496,,1583940,,-0.03,,0.06,13,,top-r
 td10-detail,top,after 64b3baa,detailed route,85496,,1583940,,0.11,0.00,0.06,,0,top-routing.rst
 td10-eco,top,after 64b3baa,routed ECO,85525,,1584563,,0.11,0.00,0.06,,0,top-routing.rst
 td10-final,top,after 64b3baa,fill and GDS,85525,,1584563,0.664,0.11,0.00,0.06,13,0,top-routing.rst
+ti1-final,top,after 64b3baa,fill and GDS,81537,,1546105,,0.21,0.00,0.06,,1264,top-ir.rst
+ti3-final,top,after 64b3baa,fill and GDS,82829,,1545990,,0.25,0.00,0.05,2,0,top-ir.rst
+ti4-groute,top,after 64b3baa,global route,85002,,1581554,,-1.08,-495.2,0.06,5,,top-ir.rst
+ti4-detail,top,after 64b3baa,detailed route,85002,,1581554,,-0.53,-108.9,0.04,,0,top-ir.rst
+ti4-eco,top,after 64b3baa,routed ECO,85251,,1579963,,-0.45,-125.7,0.06,,0,top-ir.rst
+ti4-final,top,after 64b3baa,fill and GDS,85251,,1579963,,-0.45,-125.7,0.06,5,0,top-ir.rst
+ti5-clock,top,after 64b3baa,clock tree,78919,,1525970,,-1.72,-7.52,0.05,,,top-ir.rst
+ti5-groute,top,after 64b3baa,global route,80965,,1538110,,-0.94,-115.2,0.05,25,,top-ir.rst
+ti5-detail,top,after 64b3baa,detailed route,80965,,1538110,,-0.34,-5.86,0.05,,0,top-ir.rst
+ti5-eco,top,after 64b3baa,routed ECO,81004,,1538822,,0.01,0.00,0.06,,0,top-ir.rst
+ti5-final,top,after 64b3baa,fill and GDS,81004,,1538822,,0.01,0.00,0.06,25,0,top-ir.rst

@@ -36,23 +36,34 @@ pdngen
 # supply taps: VDD and VSS each enter at three points on the north edge (W/6, W/2, 5W/6) and two on the
 # south edge (W/3, 2W/3); a TopMetal2 trunk runs north to south across the die from each tap, and the
 # other rail's west-to-east straps stop short of it
+# the trunks are three times as wide as their 16 um taps and grow away from each other; at 16 um a tap's
+# 40 to 50 mA left its trunk within 300 um and went on south in the 4 um TopMetal1 straps
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
-set trunk_width 16.0
+set tap_width 16.0
+set tap_gap 16.0
+set trunk_width 48.0
 set trunk_gap 10.0
 set taps [list north [expr {$die_width / 6}] south [expr {$die_width / 3}] north [expr {$die_width / 2}] \
   south [expr {2 * $die_width / 3}] north [expr {5 * $die_width / 6}]]
 set layer [[ord::get_db_tech] findLayer TopMetal2]
+set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
 set dbu [$block getDbUnitsPerMicron]
 
-proc trunk_box {center} {
-  set half [expr {$::trunk_width / 2}]
-  list [expr {round(($center - $half) * $::dbu)}] [expr {round(($center + $half) * $::dbu)}]
+proc to_dbu {microns} {
+  expr {round($microns * $::dbu)}
+}
+
+# VDD west of the tap's center, VSS east of it; side is -1 or 1
+proc tap_span {center side width} {
+  set inner [expr {$center + $side * $::tap_gap / 2}]
+  set outer [expr {$inner + $side * $width}]
+  list [to_dbu [expr {min($inner, $outer)}]] [to_dbu [expr {max($inner, $outer)}]]
 }
 
 # cut the other rail's TopMetal2 straps and vias where a trunk passes
 proc clear_for_trunk {net x_min x_max} {
-  set keep [expr {round($::trunk_gap * $::dbu)}]
+  set keep [to_dbu $::trunk_gap]
   set low [expr {$x_min - $keep}]
   set high [expr {$x_max + $keep}]
   foreach swire [$net getSWires] {
@@ -83,6 +94,7 @@ proc clear_for_trunk {net x_min x_max} {
       }
     }
   }
+  list $low $high
 }
 
 # the taps are the only supply pins
@@ -99,14 +111,16 @@ foreach net $nets {
   $bterm setIoType INOUT
   $bterm setSpecial
 }
-set pin_depth [expr {round(2.0 * $dbu)}]
-set height [expr {round($die_height * $dbu)}]
+set pin_depth [to_dbu 2.0]
+set height [to_dbu $die_height]
+set cuts {}
 foreach {edge center} $taps {
-  foreach net $nets other [lreverse $nets] offset [list [expr {-$trunk_width}] $trunk_width] {
-    lassign [trunk_box [expr {$center + $offset}]] x_min x_max
-    clear_for_trunk $other $x_min $x_max
+  foreach net $nets other [lreverse $nets] side {-1 1} {
+    lassign [tap_span $center $side $::trunk_width] x_min x_max
+    lappend cuts [list $other {*}[clear_for_trunk $other $x_min $x_max]]
     set swire [odb::dbSWire_create $net ROUTED]
     odb::dbSBox_create $swire $layer $x_min 0 $x_max $height STRIPE
+    lassign [tap_span $center $side $::tap_width] x_min x_max
     set pin [odb::dbBPin_create [$block findBTerm [$net getName]]]
     if {$edge eq "north"} {
       odb::dbBox_create $pin $layer $x_min [expr {$height - $pin_depth}] $x_max $height
@@ -116,6 +130,161 @@ foreach {edge center} $taps {
     $pin setPlacementStatus FIRM
   }
 }
+
+# a trunk parts the other rail's straps, and west of the westmost tap's VDD trunk the west block's VSS
+# straps reached no VSS trunk at all; where a trunk runs over the top's own cells, the parted straps of
+# every second row are joined across it again by TopMetal1 bridges, and the other rail's TopMetal1 straps
+# and via stacks give way under each bridge; every second row is enough for the drop, and the TopMetal1
+# tracks between the bridges stay free for signals
+set bridge_overlap [to_dbu 12.0]
+set bridge_keep [to_dbu 2.0]
+set bridge_via [$block findVia via6_7_4000_8000_4_2_1960_1960]
+set partition_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sqm_partition"} continue
+  set box [$inst getBBox]
+  lappend partition_spans [list [$box xMin] [$box xMax]]
+}
+
+proc over_partition {x_min x_max} {
+  foreach span $::partition_spans {
+    lassign $span low high
+    if {$x_min < $high && $low < $x_max} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc strap_ends {net low high} {
+  set west {}
+  set east {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $::layer} continue
+      if {[$box yMax] - [$box yMin] > [to_dbu 20.0]} continue
+      if {[$box xMax] == $low} {
+        dict set west [list [$box yMin] [$box yMax]] 1
+      }
+      if {[$box xMin] == $high} {
+        dict set east [list [$box yMin] [$box yMax]] 1
+      }
+    }
+  }
+  set rows {}
+  foreach row [dict keys $west] {
+    if {[dict exists $east $row]} {
+      lappend rows $row
+    }
+  }
+  return $rows
+}
+
+# the other rail's TopMetal1 straps are cut around the bridge, and the via stacks under the cut go whole,
+# with their small metal patches, by their centers, so that no part of a stack is left cut off
+proc clear_under_bridge {net x_min y_min x_max y_max} {
+  set low [expr {$y_min - $::bridge_keep}]
+  set high [expr {$y_max + $::bridge_keep}]
+  set margin [to_dbu 1.0]
+  set left [expr {$x_min - $::bridge_keep}]
+  set right [expr {$x_max + $::bridge_keep}]
+  set columns {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $::top_metal1} continue
+      if {[$box xMax] <= $left || [$box xMin] >= $right} continue
+      if {[$box yMax] <= $low || [$box yMin] >= $high} continue
+      set x_left [$box xMin]
+      set x_right [$box xMax]
+      set y_bottom [$box yMin]
+      set y_top [$box yMax]
+      set shape [$box getWireShapeType]
+      lappend columns [list $x_left $x_right]
+      odb::dbSBox_destroy $box
+      if {$y_bottom < $low} {
+        odb::dbSBox_create $swire $::top_metal1 $x_left $y_bottom $x_right $low $shape
+      }
+      if {$y_top > $high} {
+        odb::dbSBox_create $swire $::top_metal1 $x_left $high $x_right $y_top $shape
+      }
+    }
+  }
+  set short [to_dbu 10.0]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        if {[$box getTechLayer] eq $::top_metal1 || [[$box getTechLayer] getName] eq "Metal1"} continue
+        if {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) >= $short} continue
+      }
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$y < $low - $margin || $y > $high + $margin} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      foreach column $columns {
+        lassign $column x_left x_right
+        if {$x > $x_left && $x < $x_right} {
+          odb::dbSBox_destroy $box
+          break
+        }
+      }
+    }
+  }
+}
+
+# the grid's own TopMetal2 vias where the bridge meets a strap keep their place, and a bridge via keeps
+# the cut spacing to them
+proc top_vias {net y_min y_max} {
+  set spans {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box yMax] <= $y_min || [$box yMin] >= $y_max} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[$via getTopLayer] eq $::layer} {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  return $spans
+}
+
+proc via_free {spans x} {
+  set reach [to_dbu 4.5]
+  foreach span $spans {
+    lassign $span x_min x_max
+    if {$x_min < $x + $reach && $x - $reach < $x_max} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set bridges 0
+foreach cut $cuts {
+  lassign $cut net low high
+  if {[over_partition [expr {$low - $bridge_overlap}] [expr {$high + $bridge_overlap}]]} continue
+  set other [expr {[$net getName] eq "VDD" ? [$block findNet VSS] : [$block findNet VDD]}]
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach {row skip} [lsort -integer -index 0 [strap_ends $net $low $high]] {
+    lassign $row y_min y_max
+    set x_min [expr {$low - $bridge_overlap}]
+    set x_max [expr {$high + $bridge_overlap}]
+    clear_under_bridge $other $x_min $y_min $x_max $y_max
+    odb::dbSBox_create $swire $top_metal1 $x_min $y_min $x_max $y_max STRIPE
+    set y [expr {($y_min + $y_max) / 2}]
+    set taken [top_vias $net $y_min $y_max]
+    foreach x [list [expr {$x_min + [to_dbu 2.0]}] [expr {$x_min + [to_dbu 6.0]}] \
+      [expr {$x_min + [to_dbu 10.0]}] [expr {$x_max - [to_dbu 2.0]}] [expr {$x_max - [to_dbu 6.0]}] \
+      [expr {$x_max - [to_dbu 10.0]}]] {
+      if {[via_free $taken $x]} {
+        odb::dbSBox_create $swire $bridge_via $x $y STRIPE
+      }
+    }
+    incr bridges
+  }
+}
+puts "grid: $bridges TopMetal1 bridges across trunks"
 
 # the trunks took the vias of some of the other rail's short TopMetal1 pieces in the strip between the north
 # partitions and the core's edge, which then joined nothing; such a piece without a via goes
