@@ -38,4 +38,5 @@ netlist-x-check.rst             no control output unknown after reset, on RTL an
 mutants.rst                     the mutant draws, the tests added for survivors, and the survivors left
 signoff-partition.rst           the partition's sign-off, failed on a netlist name clash, then passed
 levels-checks.rst               flat timing, IR maps and the targets that the sign-off does not measure
+top-ir.rst                      the top's supply trunks and bridges, from 1.45% of drop to 0.86%
 =============================== ===========================================================================
