@@ -38,7 +38,7 @@ FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 	eco-partition final-partition gds-partition views-partition \
 	floorplan-top power-top place-top clock-top route-top detail-top eco-top final-top gds-top \
 	images check-floorplan test-check-floorplan gate test-gate early-partition early-top \
-	flow-ci ci function-partition function-top bench cases clean FORCE
+	flow-ci ci function-partition function-top bench cases signoff clean FORCE
 .SECONDARY:
 
 all: gds-partition gds-top views-partition images check-floorplan
@@ -241,3 +241,10 @@ clean:
 
 # checks across the levels
 include scripts/levels/levels.mk
+
+# every level from its sources to GDS, each level's whole sign-off run, partition first, and the project's own
+# checks on the results
+signoff: gds-partition views-partition gds-top
+	signoff run signoff/sqm_partition.toml
+	signoff run signoff/sqm_top.toml
+	$(MAKE) netlist-sim levels
