@@ -119,8 +119,10 @@ or run that covers it. A second pass over the fixed plan gave R15 to R17.
      - serious
      - Each channel has a header queue of four entries. A dump that finds it full drops the oldest unsent
        header and counts a lost record.
-     - bench run with ``tready`` low for 5 ms at 1-ms dumps and for more than four intervals at the 64-sample
-       interval, checking each header and its taps against the model and the lost count against the gaps
+     - bench run with ``tready`` low for 1,600 samples, more than 16 dump intervals, starting inside a record,
+       checking every delivered header and its taps against the model, the four newest records of each
+       channel delivered after the stall, and the lost count against the sequence gaps. The 5 ms case itself
+       is too long for the bench and was not run
    * - R16
      - An AHB reset in mid-request returned old data or corrupted a core register write. A history read waits
        more than 200 ns. With ``hresetn`` low for 40 ns, the old completion acknowledged a new read, and
