@@ -23,17 +23,17 @@ sqm_top,bench_power_from_ns,47251.9
 sqm_top,bench_power_to_ns,115512
 sqm_top,bench_sample_latency_cycles,7
 sqm_top,bench_weight_update_cycles,1183
-sqm_top,cell_area_um2,1.53202e+06
+sqm_top,cell_area_um2,1.53882e+06
 sqm_top,core_area_um2,8.96881e+06
 sqm_top,die_area_um2,9.10299e+06
 sqm_top,dump_throughput_ratio,1
 sqm_top,excepted_endpoints,27890
 sqm_top,exceptions,17
-sqm_top,hold_slack_ns,0.057886
+sqm_top,hold_slack_ns,0.055483
 sqm_top,max_delays_ns,46.666
 sqm_top,period_ns,6.666
-sqm_top,power_mw,257.068
-sqm_top,setup_slack_ns,0.293166
+sqm_top,power_mw,257.542
+sqm_top,setup_slack_ns,0.057837
 sqm_top,synth_cells,63500
 sqm_top,timed_endpoints,124158
-sqm_top,wire_length_um,5.10755e+06
+sqm_top,wire_length_um,5.15328e+06
