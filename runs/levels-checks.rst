@@ -149,3 +149,13 @@ The top's VSS, as above. The drop at a partition is the top's voltage at the one
 each of its supply pins. The insertion delay is reported but has no target. The flat timing uses the top's
 constraints alone, so a partition's inside is held to the top's clocks and not to the partition's own port
 budgets, which its own run judges.
+
+Second run
+----------
+
+``make levels`` on the second whole sign-off of the top (layout of commit 510ad1f) and the partition's passing
+run: flat timing passed in every mode and corner (setup +0.058 ns at the slow corner and hold +0.056 ns at the
+fast corner, func and bist, 240,916 instances), the maps of both rails of both levels were drawn, and the
+summed drop at 1.25 times virus power is at most 1.104% (VDD, through ``u_partition_se``) and 0.997% (VSS, the
+top's own worst pin), against 2%. Channels, outline and clock arrival passed as before. Utilization stays open
+at 66.3% (partition) and 64.7% (top) on the routed layouts.

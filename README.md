@@ -19,14 +19,14 @@ its 30 checks and fails DRC on ten TopMetal2 width markers (Slt.c.TM2) of its su
 |---|---|---|---|
 | core clock, partition | 150 MHz at the slow corner with 5% OCV, hold at the fast corner | setup +0.390 ns, hold +0.088 ns, every mode | sign-off of the partition |
 | core clock, top | as above | setup +0.058 ns, hold +0.055 ns, every mode | second sign-off of the top |
-| core clock, flat across the levels | as above | setup +0.293 ns, hold +0.058 ns (func and bist), +1.255 ns setup across partition boundaries | flat timing, on the top's first sign-off layout |
+| core clock, flat across the levels | as above | setup +0.058 ns, hold +0.056 ns in every mode, 240,916 instances | flat timing on both levels' sign-off netlists and parasitics |
 | sample latency, pins to pins | constant, at most 8 cycles | 7 cycles in every run | testbench, every run |
 | weight update | new weights in use within 2,048 cycles of a block closing | 1,543 cycles at most | testbench, jammer run |
 | record throughput | every offered record arrives (ratio at least 0.999) | 46.875 records a kilocycle for 12 channels, ratio 1.000 | testbench, virus run |
 | channels | 12 to 24 | 12 (three a partition) | testbench |
-| static IR drop at virus power | 1.0% at the top, 0.6% in a partition (2% at 1.25 times virus power, summed) | top 0.855% (VDD), 0.797% (VSS); partition 0.035% | sign-off |
+| static IR drop at virus power | 1.0% at the top, 0.6% in a partition (2% at 1.25 times virus power, summed) | top 0.855% (VDD), 0.797% (VSS); partition 0.035%; summed at 1.25 times, 1.104% at worst (VDD, `u_partition_se`) | sign-off, cross-level check |
 | power at virus load | | 257.5 mW at the top, 155.0 mW of it in the partitions (each partition 38.75 mW) | sign-off |
-| utilization | 62% in partitions, 60% of the top's placeable area | 62.5% and 60.8% placed, 66.3% and 64.4% routed (open) | floorplan check, cross-level check |
+| utilization | 62% in partitions, 60% of the top's placeable area | 62.5% and 60.8% placed, 66.3% and 64.7% routed (open) | floorplan check, cross-level check |
 | channels between partitions | at most 40 µm | 39.8 µm and 37.8 µm | cross-level check |
 | outline | about 1.6:1, long west to east | 3,816.48 × 2,385.18 µm, 1.600:1 | cross-level check |
 | clock arrival across levels | | partitions within 0.128 ns of the top's registers | cross-level check |
@@ -51,7 +51,7 @@ Open, each listed with its figure in `signoff/pending` or the records:
   0.86% need slits above 30 µm. Each trunk is to be drawn as two straps of at most 30 µm. This keeps the top
   from SIGNOFF PASS.
 - Utilization: the cores are sized to 62% and 60% for the placed cells (62.5% and 60.8%), and the clock tree,
-  hold buffers and repair take them to 66.3% and 64.4% when routed.
+  hold buffers and repair take them to 66.3% and 64.7% when routed.
 - The top's setup margin at the slow corner is thin (+0.058 ns), and small grid changes have tipped it either
   way. The core reset reaches the back substitution's registers through about 50 buffers.
 - The top's global route leaves 25 gcell edges one track over capacity beside the TopMetal1 via stacks;
