@@ -29,12 +29,12 @@ its 30 checks and fails DRC on ten TopMetal2 width markers (Slt.c.TM2) of its su
 | utilization | 62% in partitions, 60% of the top's placeable area | 62.5% and 60.8% placed, 66.3% and 64.7% routed (open) | floorplan check, cross-level check |
 | channels between partitions | at most 40 µm | 39.8 µm and 37.8 µm | cross-level check |
 | outline | about 1.6:1, long west to east | 3,816.48 × 2,385.18 µm, 1.600:1 | cross-level check |
-| clock arrival across levels | | partitions within 0.128 ns of the top's registers | cross-level check |
+| clock arrival across levels | | partitions within 0.041 ns of the top's registers (insertion 3.03 ns at the slow corner) | cross-level check |
 | scan chains | at most 2,000 flip-flops a chain, 8,000 at the top pins | 1,001 in the partition, 2,982 at the top pins, all 17 shift | scan shift simulation |
 | memory test | March C- on every SRAM, through the TAP | 16 of 16 pass, each injected stuck bit caught | memory test simulation |
-| DRC and LVS | clean, no waiver | clean at both levels (density not checked by the deck) | sign-off |
+| DRC and LVS | clean, no waiver | partition clean; top LVS clean, DRC ten Slt.c.TM2 markers (open); density not checked by the deck | sign-off |
 
-Figures come from commit bc42c60 (layouts of 510ad1f), the sign-off runs in `runs/signoff.csv` and the records in `runs/`.
+Figures come from commit 0d47c7a (layouts of 510ad1f), the sign-off runs in `runs/signoff.csv` and the records in `runs/`.
 
 ## Status
 
