@@ -13,7 +13,7 @@ NETLIST_SIMULATOR := poppy sim --threads $(THREADS) -nospecify +define+FUNCTIONA
 write_netlist = DEF=$(1) NETLIST=$(2) MACRO_LEFS="$(3)" openroad -exit -no_init $(NETLIST_SIM_SCRIPTS)/def_to_verilog.tcl > $(2:.v=.log) 2>&1
 
 # the newest stitched layout of a level: placed now, routed once the flow gets there
-newest_layout = $(firstword $(shell ls -t $(wildcard $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/4_clock.def $(BUILD)/$(1)/5_route.def $(BUILD)/$(1)/6_eco.def) 2>/dev/null))
+newest_layout = $(firstword $(shell ls -t $(wildcard $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/4_clock.def $(BUILD)/$(1)/5_route.def $(BUILD)/$(1)/6_detail.def $(BUILD)/$(1)/7_eco.def $(BUILD)/$(1)/8_final.def) 2>/dev/null))
 PARTITION_LAYOUT = $(call newest_layout,sqm_partition)
 TOP_LAYOUT = $(call newest_layout,sqm_top)
 PARTITION_NETLIST = $(NETLIST_SIM)/sqm_partition/$(basename $(notdir $(PARTITION_LAYOUT))).v
