@@ -62,3 +62,13 @@ The models have no timing, so the test at 150 MHz into the SRAMs' own timing (ab
 inputs) rests on the timing sign-off of the ``bist`` mode. No record was in flight and no weight update was
 running when the test started, so the quiesce steps ran at their shortest. Faults other than single stuck bits
 were not injected.
+
+On the final netlists
+---------------------
+
+``make netlist-sim`` was run again on the final routed netlists of both levels (stage 8_final; top
+``6024231f7eae``, partition ``67f46b7736bb``), with each top chain running through its row's partitions first
+and the top's segment last. The scan shift passed through all 8 partition chains (longest 1,001) and all 17 top
+chains (45,366 flip-flops, longest 2,982 at the pins). The memory test passed clean and caught a stuck bit in
+each of the 16 SRAMs with its own status bit, done 2,868 clk cycles after the start, and the unknown-output
+check passed on RTL and netlists.
