@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 47000                  # ceiling: twice the planned 23,500 cells
+cells = 47000                  # planned size for the structure check: twice the estimate of 23,500 cells
 
 [limits]
 # 0.75% at 1.25 times virus power, the partition's share of 2%; 0.6% at the virus power that is measured
@@ -24,3 +24,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# outline at 62% utilization of the routed layout, 2% added for row and site rounding
+[[goal]]
+figure = "die_area_um2"
+max = 1630000

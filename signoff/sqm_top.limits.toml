@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                  # ceiling: twice the planned 32,000 cells of the top's own logic
+cells = 64000                  # planned size for the structure check: twice the estimate of 32,000 cells of the top's own logic
 
 [limits]
 # 2% per rail at 1.25 times virus power, shared between the levels as 1.25% top and 0.75% partition.
@@ -76,3 +76,9 @@ max = 2048
 [[goal]]
 figure = "bench_max_sample_latency_cycles"
 max = 8
+
+# outline at 60% utilization of the top's own placeable area and 62% in the partitions, both on the routed
+# layouts, at 1.6:1, 2% added for row and site rounding
+[[goal]]
+figure = "die_area_um2"
+max = 9950000
