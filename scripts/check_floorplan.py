@@ -150,11 +150,13 @@ def check_utilization(layout, sizes, classes, settings, results, placeable, labe
             macros += width * height
         elif not master.startswith(("sg13g2_fill", "sg13g2_decap")):
             std += width * height
+    # the target holds on the routed layout, at most the target and at least 3 points below it; the clock
+    # tree and repairs after placement add about 3 points, so the placed layout may lie up to 6 points below
     target = float(settings["utilization"][0])
     value = (std + macros) / placeable
-    results.check("utilization", abs(value - target) <= 0.03,
+    results.check("utilization", target - 0.06 <= value <= target,
                   f"{value:.3f} of the {label} ({std:.0f} um2 of cells, {macros:.0f} um2 of SRAMs, "
-                  f"{placeable:.0f} um2), target {target:.2f} within 0.03")
+                  f"{placeable:.0f} um2), at most {target:.2f} and at least {target - 0.06:.2f} when placed")
 
 
 def check_keepouts(layout, sizes, classes, halo_x, halo_y, results):

@@ -11,7 +11,7 @@ from signoff_out import (CannotRun, Results, box, drop_item, figure, file_stem, 
 # the specification's targets that the sign-off does not judge
 BLOCK_UTILIZATION = 0.62
 TOP_UTILIZATION = 0.60
-# the same margin as the floorplan check gives the placed levels
+# the routed layouts hold at most the target and at least 3 points below it
 UTILIZATION_MARGIN = 0.03
 CHANNEL_UM = 40.0
 ASPECT = 1.6
@@ -30,9 +30,17 @@ def block_utilization(results, block):
     macros = figure(block, "macro_area_um2")
     core = figure(block, "core_area_um2")
     value = (cells + macros) / core
-    results.check(f"levels/utilization/{block['name']}", abs(value - BLOCK_UTILIZATION) <= UTILIZATION_MARGIN,
+    results.check(f"levels/utilization/{block['name']}", in_band(value, BLOCK_UTILIZATION),
                   f"{100 * value:.1f}% ({cells:.0f} um2 of cells and {macros:.0f} um2 of SRAMs over a core of {core:.0f} um2), "
-                  f"target {100 * BLOCK_UTILIZATION:.0f}% within {100 * UTILIZATION_MARGIN:.0f} points")
+                  f"{band(BLOCK_UTILIZATION)}")
+
+
+def in_band(value, target):
+    return target - UTILIZATION_MARGIN <= value <= target
+
+
+def band(target):
+    return f"at most {100 * target:.0f}% and at least {100 * (target - UTILIZATION_MARGIN):.0f}%"
 
 
 def partitions_of(layout, sizes, block, instances):
@@ -95,10 +103,9 @@ def top_floorplan(results, top, layout, sizes, block, instances, halo):
     if abs(srams + blocks - macros) > 0.005 * macros:
         raise CannotRun(f"the report's macros cover {macros:.0f} um2, the final DEF's SRAMs and partitions {srams + blocks:.0f} um2")
     value = (cells + srams) / placeable
-    results.check(f"levels/utilization/{top['name']}", abs(value - TOP_UTILIZATION) <= UTILIZATION_MARGIN,
+    results.check(f"levels/utilization/{top['name']}", in_band(value, TOP_UTILIZATION),
                   f"{100 * value:.1f}% ({cells:.0f} um2 of cells and {srams:.0f} um2 of SRAMs over {placeable:.0f} um2, "
-                  f"the core less partitions, {halo:g} um halos and channels), target {100 * TOP_UTILIZATION:.0f}% "
-                  f"within {100 * UTILIZATION_MARGIN:.0f} points")
+                  f"the core less partitions, {halo:g} um halos and channels), {band(TOP_UTILIZATION)}")
 
 
 def skew(results, flat, instances, top_name):

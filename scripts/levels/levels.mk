@@ -98,6 +98,11 @@ test-check-levels:
 	grep -q "^PASS levels/outline: " $(LEVELS_WORK)/cases/check_levels.txt
 	grep -q "^PASS levels/utilization/small_top: " $(LEVELS_WORK)/cases/check_levels.txt
 	test "$$(grep -c '^FAIL' $(LEVELS_WORK)/cases/check_levels.txt)" -eq 4
+	python3 scripts/levels/check_targets.py --top-out $(TARGETS_CASE)/small_top --block-out $(TARGETS_CASE)/small_block_sparse \
+		--block small_block --instances $(PARTITION_INSTANCES) --lef $(SRAM_LEF) $(TARGETS_CASE)/small_block.lef \
+		--floorplan-settings $(TARGETS_CASE)/floorplan.settings --flat $(TARGETS_CASE)/flat_timing.json --liberty $(CELL_LIB_TYP) \
+		--pending /dev/null > $(LEVELS_WORK)/cases/check_levels_sparse.txt; test $$? -eq 1
+	grep -q "^FAIL levels/utilization/small_block: 55.0% .* at most 62% and at least 59%" $(LEVELS_WORK)/cases/check_levels_sparse.txt
 
 # an include leaves the including Makefile's default goal as it was
 .DEFAULT_GOAL := $(levels_goal)
