@@ -80,23 +80,27 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	python3 scripts/unit_cells.py $@ $(CELL_LIB_SLOW) > $(BUILD)/$*/reports/synth_units.txt
 
 # core and die sizes from the measured areas
-# the partition's core height was found together with the top's die (1.6:1, the top's own logic at 60%) in
-# run p3r and is fixed since the partition's RTL froze, so that changes of the top leave the partition be
-PARTITION_CORE_HEIGHT ?= 1152.90
+# the routed layouts of runs p3d and ti5 hold 1.136 and 1.146 times the scan netlists' cell area, less about
+# 0.02 that the clock tree no longer takes; each core is sized one point under its utilization target, which
+# holds on the routed layout
+SIZE_GROWTH := --partition-growth 1.12 --top-growth 1.13 --partition-utilization 0.61 --top-utilization 0.59
+# the partition's core height was found together with the top's die (1.6:1) from those growths and is fixed, so
+# that changes of the top leave the partition be
+PARTITION_CORE_HEIGHT ?= 1198.26
 size_inputs = scripts/size_floorplan.py scripts/liberty_area.py
 $(P)/sizes.stamp: $(P)/synth.v FORCE
-	@$(STAMP) $@ $(P)/synth.v $(size_inputs) -- $(PARTITION_CORE_HEIGHT)
+	@$(STAMP) $@ $(P)/synth.v $(size_inputs) -- $(PARTITION_CORE_HEIGHT) $(SIZE_GROWTH)
 
 $(P)/sizes.json: $(P)/sizes.stamp
-	python3 scripts/size_floorplan.py --partition $(P)/synth.v --core-height $(PARTITION_CORE_HEIGHT) \
+	python3 scripts/size_floorplan.py --partition $(P)/synth.v --core-height $(PARTITION_CORE_HEIGHT) $(SIZE_GROWTH) \
 		--liberty $(CELL_LIB_SLOW) --sram-lef $(SRAM_LEF) -o $@
 
 $(T)/sizes.stamp: $(P)/synth.v $(T)/synth.v FORCE
-	@$(STAMP) $@ $(P)/synth.v $(T)/synth.v $(size_inputs) -- $(PARTITION_CORE_HEIGHT)
+	@$(STAMP) $@ $(P)/synth.v $(T)/synth.v $(size_inputs) -- $(PARTITION_CORE_HEIGHT) $(SIZE_GROWTH)
 
 $(T)/sizes.json: $(T)/sizes.stamp
 	python3 scripts/size_floorplan.py --partition $(P)/synth.v --top $(T)/synth.v --core-height $(PARTITION_CORE_HEIGHT) \
-		--liberty $(CELL_LIB_SLOW) --sram-lef $(SRAM_LEF) -o $@
+		$(SIZE_GROWTH) --liberty $(CELL_LIB_SLOW) --sram-lef $(SRAM_LEF) -o $@
 
 # layout stages, each from the one before
 # $(call stage_inputs,DESIGN,STAGE) lists what a stage reads besides the database before it

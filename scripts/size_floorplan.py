@@ -54,8 +54,12 @@ def main():
     parser.add_argument("--top")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--sram-lef", required=True)
-    parser.add_argument("--growth", type=float, default=1.05,
-                        help="cell area added by placement repair, as a factor on the scan netlist")
+    parser.add_argument("--partition-growth", type=float, required=True,
+                        help="routed cell area over the scan netlist's in the partition")
+    parser.add_argument("--top-growth", type=float, required=True,
+                        help="routed cell area over the scan netlist's in the top's own logic")
+    parser.add_argument("--partition-utilization", type=float, required=True)
+    parser.add_argument("--top-utilization", type=float, required=True)
     parser.add_argument("--core-height", type=float,
                         help="partition core height in um, fixed once the partition's RTL is frozen")
     parser.add_argument("-o", "--output", required=True)
@@ -65,18 +69,18 @@ def main():
     sram_width, sram_height = macro_size(arguments.sram_lef)
     sram_area = sram_width * sram_height
 
-    # partition core at 62%
+    # partition core from its routed area
     partition = measure(arguments.partition, areas)
     partition_srams = partition["srams"]
-    partition_area = ((partition["cell_area_um2"] + partition["scan_area_um2"]) * arguments.growth
-                      + partition_srams * sram_area) / 0.62
+    partition_area = ((partition["cell_area_um2"] + partition["scan_area_um2"]) * arguments.partition_growth
+                      + partition_srams * sram_area) / arguments.partition_utilization
     # one history SRAM a channel, the larger half in the north row, with room for logic between them and at
     # both ends of a row
     per_row = math.ceil(partition_srams / 2)
     least_width = per_row * sram_width + (per_row + 1) * 40.0
     partition_margin = {"x": 4.8, "y": ROW_HEIGHT}
 
-    # top die at 1.6:1, its own placeable area at 60%
+    # top die at 1.6:1, its own placeable area from its routed area
     aspect = 1.6
     halo = 20.0
     east_strip = 80.0
@@ -85,7 +89,8 @@ def main():
     if arguments.top and Path(arguments.top).is_file():
         top = measure(arguments.top, areas)
         ring_srams = 4
-        top_area = ((top["cell_area_um2"] + top["scan_area_um2"]) * arguments.growth + ring_srams * sram_area) / 0.60
+        top_area = ((top["cell_area_um2"] + top["scan_area_um2"]) * arguments.top_growth
+                    + ring_srams * sram_area) / arguments.top_utilization
 
         # the partition's height sets the die's, and the width left of and right of the 2x2 partitions
         # holds the top's own logic, so the height is found at which both the aspect and the area hold
@@ -113,9 +118,9 @@ def main():
     core_height = snap(core_height, ROW_HEIGHT)
     partition_die = [round(core_width + 2 * partition_margin["x"], 3), round(core_height + 2 * partition_margin["y"], 3)]
     result = {
-        "growth": arguments.growth,
+        "growth": {"partition": arguments.partition_growth, "top": arguments.top_growth},
         "partition": dict(partition, sram_area_um2=round(partition_srams * sram_area, 1),
-                          utilization=0.62, core=[core_width, core_height], margin=partition_margin,
+                          utilization=arguments.partition_utilization, core=[core_width, core_height], margin=partition_margin,
                           die=partition_die),
     }
 
@@ -127,7 +132,7 @@ def main():
         block_width = max(block_width, sram_width + 2 * halo + 100.0)
         die_width = snap(block_width + 2 * top_margin["x"] + 2 * partition_die[0] + 4 * halo + east_strip, SITE_WIDTH)
         west_width = snap(block_width, SITE_WIDTH)
-        result["top"] = dict(top, srams=4, utilization=0.60, die=[die_width, die_height], margin=top_margin,
+        result["top"] = dict(top, srams=4, utilization=arguments.top_utilization, die=[die_width, die_height], margin=top_margin,
                              west_width=west_width, east_width=east_strip, halo=halo,
                              channel=2 * halo)
     output = Path(arguments.output)

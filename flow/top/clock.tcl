@@ -7,7 +7,7 @@ source flow/common/fences.tcl
 set srams [detach_macro_clocks RM_IHPSG13_1P_256x32_c2_bm_bist]
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.1
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 120 -max_skew 0.1
 attach_macro_clocks $srams
 connect_supplies
 set_propagated_clock [all_clocks]

@@ -16,7 +16,9 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 49.2 -offset 16.4 -spacing 8.2
 add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 60.0 -offset 20.0 -spacing 10.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# two columns of cuts in each rail's via stack, as in the partition, so that the stacks leave the vertical
+# tracks beside them open
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ring SRAMs: Metal5 straps across their Metal4 supply pins, joined to TopMetal1
@@ -36,13 +38,17 @@ pdngen
 # supply taps: VDD and VSS each enter at three points on the north edge (W/6, W/2, 5W/6) and two on the
 # south edge (W/3, 2W/3); a TopMetal2 trunk runs north to south across the die from each tap, and the
 # other rail's west-to-east straps stop short of it
-# the trunks are three times as wide as their 16 um taps and grow away from each other; at 16 um a tap's
-# 40 to 50 mA left its trunk within 300 um and went on south in the 4 um TopMetal1 straps
+# each trunk is two 24 um straps, 48 um of metal for a 16 um tap, and the trunks grow away from each other;
+# at 16 um a tap's 40 to 50 mA left its trunk within 300 um and went on south in the 4 um TopMetal1 straps
+# TopMetal2 wider than 30 um needs slits, so the straps stand apart by more than the 5 um that wide
+# TopMetal2 lines need
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set tap_width 16.0
 set tap_gap 16.0
-set trunk_width 48.0
+set strap_width 24.0
+set strap_gap 6.0
+set trunk_width [expr {2 * $strap_width + $strap_gap}]
 set trunk_gap 10.0
 set taps [list north [expr {$die_width / 6}] south [expr {$die_width / 3}] north [expr {$die_width / 2}] \
   south [expr {2 * $die_width / 3}] north [expr {5 * $die_width / 6}]]
@@ -119,7 +125,9 @@ foreach {edge center} $taps {
     lassign [tap_span $center $side $::trunk_width] x_min x_max
     lappend cuts [list $other {*}[clear_for_trunk $other $x_min $x_max]]
     set swire [odb::dbSWire_create $net ROUTED]
-    odb::dbSBox_create $swire $layer $x_min 0 $x_max $height STRIPE
+    set strap [to_dbu $::strap_width]
+    odb::dbSBox_create $swire $layer $x_min 0 [expr {$x_min + $strap}] $height STRIPE
+    odb::dbSBox_create $swire $layer [expr {$x_max - $strap}] 0 $x_max $height STRIPE
     lassign [tap_span $center $side $::tap_width] x_min x_max
     set pin [odb::dbBPin_create [$block findBTerm [$net getName]]]
     if {$edge eq "north"} {
