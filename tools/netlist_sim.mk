@@ -29,14 +29,14 @@ layout_netlist = test -n "$(2)" || { echo "FAIL no placed or routed layout of $(
 keep_result = mkdir -p $(NETLIST_SIM) && { $(2); } > $(NETLIST_SIM)/$(1).txt 2>&1; status=$$?; \
 	cat $(NETLIST_SIM)/$(1).txt; exit $$status
 
-.PHONY: netlist-sim netlist-scan-partition netlist-scan-top netlist-mbist netlist-x-check test-netlist-sim
+.PHONY: netlist-sim netlist-scan-partition netlist-scan-top netlist-mbist netlist-tap netlist-x-check test-netlist-sim
 
-netlist-sim: netlist-scan-partition netlist-scan-top netlist-mbist netlist-x-check
+netlist-sim: netlist-scan-partition netlist-scan-top netlist-mbist netlist-tap netlist-x-check
 
 netlist-scan-partition:
 	@$(call layout_netlist,sqm_partition,$(PARTITION_LAYOUT),$(PARTITION_NETLIST))
 	@$(call keep_result,scan_partition,python3 $(NETLIST_SIM_SCRIPTS)/scan_shift.py --level partition \
-		--netlist $(PARTITION_NETLIST) --chains $(BUILD)/sqm_partition/reports/scan_chains.txt \
+		--netlist $(PARTITION_NETLIST) --layout $(PARTITION_LAYOUT) --chains $(BUILD)/sqm_partition/reports/scan_chains.txt \
 		--simulator "$(NETLIST_SIMULATOR)" --work $(NETLIST_SIM)/scan_partition)
 
 # the top runs with the partition's netlist in each of its four instances
@@ -44,8 +44,9 @@ netlist-scan-top:
 	@$(call layout_netlist,sqm_partition,$(PARTITION_LAYOUT),$(PARTITION_NETLIST))
 	@$(call layout_netlist,sqm_top,$(TOP_LAYOUT),$(TOP_NETLIST))
 	@$(call keep_result,scan_top,python3 $(NETLIST_SIM_SCRIPTS)/scan_shift.py --level top \
-		--netlist $(TOP_NETLIST) --chains $(BUILD)/sqm_top/reports/scan_chains.txt \
-		--partition-netlist $(PARTITION_NETLIST) --partition-chains $(BUILD)/sqm_partition/reports/scan_chains.txt \
+		--netlist $(TOP_NETLIST) --layout $(TOP_LAYOUT) --chains $(BUILD)/sqm_top/reports/scan_chains.txt \
+		--partition-netlist $(PARTITION_NETLIST) --partition-layout $(PARTITION_LAYOUT) \
+		--partition-chains $(BUILD)/sqm_partition/reports/scan_chains.txt \
 		--simulator "$(NETLIST_SIMULATOR)" --work $(NETLIST_SIM)/scan_top)
 
 # a clean run, then one run for each SRAM with a stuck bit in it: SRAM:ADDRESS:BIT:VALUE, the ring's four SRAMs
@@ -58,8 +59,17 @@ netlist-mbist:
 	@$(call layout_netlist,sqm_partition,$(PARTITION_LAYOUT),$(PARTITION_NETLIST))
 	@$(call layout_netlist,sqm_top,$(TOP_LAYOUT),$(TOP_NETLIST))
 	@$(call keep_result,mbist,python3 $(NETLIST_SIM_SCRIPTS)/mbist.py --netlist $(TOP_NETLIST) \
-		--partition-netlist $(PARTITION_NETLIST) $(addprefix --fault ,$(MBIST_FAULTS)) \
-		--simulator "$(NETLIST_SIMULATOR)" --work $(NETLIST_SIM)/mbist)
+		--partition-netlist $(PARTITION_NETLIST) --layout $(TOP_LAYOUT) --partition-layout $(PARTITION_LAYOUT) \
+		$(addprefix --fault ,$(MBIST_FAULTS)) --simulator "$(NETLIST_SIMULATOR)" --work $(NETLIST_SIM)/mbist)
+
+# IDCODE, BYPASS under every code that the interface leaves free, MBIST_CTRL and MBIST_STATUS, after trst_n and
+# after five tms ones, judged against the interface's table of instructions
+netlist-tap:
+	@$(call layout_netlist,sqm_partition,$(PARTITION_LAYOUT),$(PARTITION_NETLIST))
+	@$(call layout_netlist,sqm_top,$(TOP_LAYOUT),$(TOP_NETLIST))
+	@$(call keep_result,tap,python3 $(NETLIST_SIM_SCRIPTS)/tap.py --netlist $(TOP_NETLIST) \
+		--partition-netlist $(PARTITION_NETLIST) --layout $(TOP_LAYOUT) --partition-layout $(PARTITION_LAYOUT) \
+		--interface doc/interface.rst --simulator "$(NETLIST_SIMULATOR)" --work $(NETLIST_SIM)/tap)
 
 # on the RTL and on the synthesized netlists
 netlist-x-check:
@@ -94,6 +104,12 @@ test-netlist-sim:
 		test $$? -eq 1
 	grep -q "^FAIL fault_se.1: MBIST_STATUS 0x403, expected 0x001" $(NETLIST_SIM)/case_mbist_fault.txt
 	test "$$(grep -c '^FAIL' $(NETLIST_SIM)/case_mbist_fault.txt)" -eq 2
+	python3 $(NETLIST_SIM_SCRIPTS)/tap.py --netlist $(TOP_NETLIST) --partition-netlist $(PARTITION_NETLIST) \
+		--interface doc/interface.rst --idcode 0x1A5D0002 \
+		--simulator "$(NETLIST_SIMULATOR)" --work $(NETLIST_SIM)/case_tap_idcode > $(NETLIST_SIM)/case_tap_idcode.txt; \
+		test $$? -eq 1
+	grep -q "^FAIL trst_n: DR after_reset x: capture 0x1a5d0001, expected 0x1a5d0002" $(NETLIST_SIM)/case_tap_idcode.txt
+	test "$$(grep -c '^FAIL' $(NETLIST_SIM)/case_tap_idcode.txt)" -eq 4
 
 # an include leaves the including Makefile's default goal as it was
 .DEFAULT_GOAL := $(default_goal)
