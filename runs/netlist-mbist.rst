@@ -6,6 +6,9 @@ each of its four instances, so all 16 SRAMs are tested: the four ring SRAMs at t
 SRAMs of each partition. The SRAMs use the kit's functional model, and the cells the kit's models with 100 ps on
 every flip-flop output (see the scan shift record).
 
+Each run names the top's and the partition's layout by path, SHA-256 prefix and commit, as the scan shift
+record describes, and fails on a layout that no commit reproduces.
+
 After the three resets the testbench reads ``IDCODE`` and ``MBIST_STATUS``, sets the start bit through
 ``MBIST_CTRL`` and polls ``MBIST_STATUS`` until ``done``, one poll in about 110 ``clk`` cycles. It then reads
 ``STATUS`` through AHB. Random sample vectors stream every fourth cycle throughout. One run is clean. Each of the
@@ -68,7 +71,17 @@ On the final netlists
 
 ``make netlist-sim`` was run again on the final routed netlists of both levels (stage 8_final; top
 ``6024231f7eae``, partition ``67f46b7736bb``), with each top chain running through its row's partitions first
-and the top's segment last. The scan shift passed through all 8 partition chains (longest 1,001) and all 17 top
-chains (45,366 flip-flops, longest 2,982 at the pins). The memory test passed clean and caught a stuck bit in
-each of the 16 SRAMs with its own status bit, done 2,868 clk cycles after the start, and the unknown-output
-check passed on RTL and netlists.
+and the top's segment last. The content stamps of the top layout are reproduced by the sources of every commit
+from 510ad1f to f8b29f4, and those of the partition layout from 853f27b to f8b29f4, so the layouts are those of
+510ad1f and 853f27b. The scan shift passed through all 8 partition chains (longest
+1,001) and all 17 top chains (45,366 flip-flops, longest 2,982 at the pins). The memory test passed clean and
+caught a stuck bit in each of the 16 SRAMs with its own status bit, done 2,868 clk cycles after the start, and
+the unknown-output check passed on RTL and netlists.
+
+On a rebuilt partition
+----------------------
+
+The rerun on the top layout of 510ad1f (``6024231f7eae``) and the partition laid out again at commit 0a58a97
+(``6477a6e5bf19``) gave the same 17 results as the table above, each stuck bit caught with its own status bit
+and ``done`` at 2,868 cycles. It failed only because the top layout, placed around the earlier partition's
+views, traces to no commit (see the scan shift record). The target took 54 s.

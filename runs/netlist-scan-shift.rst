@@ -9,6 +9,10 @@ chain of the newest stitched layout of each level and compare each length with t
 in four states. The models carry no delay once their specify blocks are off, so the run-time copy gives every
 flip-flop and latch output 100 ps, and the zero-delay clock tree and clock gates settle before data moves.
 
+Each run names its layout and netlist by path and SHA-256 prefix, and the layout's commit, which is found from
+the flow's content stamps as the TAP instruction record describes. A layout that no commit reproduces fails the
+run, so a release run on committed sources needs only ``make netlist-sim`` again.
+
 Both levels run in shift mode (``test_mode`` and ``scan_en`` high, 25 MHz) from an unknown state, with no reset.
 Each chain's length is the single delay at which its output repeats its input's random bits, over at least 64
 known bits, so a broken chain or an unknown output shows as no length at all. The top runs with
@@ -66,7 +70,29 @@ On the final netlists
 
 ``make netlist-sim`` was run again on the final routed netlists of both levels (stage 8_final; top
 ``6024231f7eae``, partition ``67f46b7736bb``), with each top chain running through its row's partitions first
-and the top's segment last. The scan shift passed through all 8 partition chains (longest 1,001) and all 17 top
-chains (45,366 flip-flops, longest 2,982 at the pins). The memory test passed clean and caught a stuck bit in
-each of the 16 SRAMs with its own status bit, done 2,868 clk cycles after the start, and the unknown-output
-check passed on RTL and netlists.
+and the top's segment last. The content stamps of the top layout are reproduced by the sources of every commit
+from 510ad1f to f8b29f4, and those of the partition layout from 853f27b to f8b29f4, so the layouts are those of
+510ad1f and 853f27b. The scan shift passed through all 8 partition chains (longest
+1,001) and all 17 top chains (45,366 flip-flops, longest 2,982 at the pins). The memory test passed clean and
+caught a stuck bit in each of the 16 SRAMs with its own status bit, done 2,868 clk cycles after the start, and
+the unknown-output check passed on RTL and netlists.
+
+On a rebuilt partition
+----------------------
+
+The partition was later laid out again from changes to the flow, committed as 0a58a97, while the top layout
+stayed that of 510ad1f. ``make -k netlist-sim`` then ran on partition netlist ``6477a6e5bf19`` (from
+``build/sqm_partition/8_final.def``, ``61592dd92920``, commit 0a58a97) and top netlist ``6024231f7eae``. Every
+chain passed with the same lengths as before (8,002 flip-flops at the partition, 45,366 at the top pins,
+longest 2,982). The partition's target passed. The top's targets failed, in the same run, because the top
+layout, placed around the earlier partition's views and sized with the earlier scripts, no longer traces to a
+commit::
+
+    layout: build/sqm_top/8_final.def, source unknown
+    FAIL layout: no commit of the last 49 reproduces the 21 content stamps of build/sqm_top/8_final.odb, so its
+    inputs in the build folder stand for no commit; against HEAD 0a58a97 these differ: build/sqm_top/sizes.stamp,
+    build/sqm_top/1_floorplan.stamp, build/sqm_top/2_power.stamp, build/sqm_top/3_place.stamp,
+    build/sqm_top/4_clock.stamp
+
+The top must be laid out again before a release run. The targets took 6 s (partition) and 37 s (top), each
+with its netlists written from the DEFs.

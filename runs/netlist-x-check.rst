@@ -14,6 +14,10 @@ four. The partition's testbench sends a nulled sample every fourth cycle, sets a
 64 samples, sends two upstream records and runs the memory test while records flow. A run also fails when its
 register transfers or its memory test did not complete.
 
+Each run names its source: a synthesized netlist by path, SHA-256 prefix and the commit whose sources reproduce
+its content stamp (as the scan shift record describes), failing when none does, and the RTL as the work tree at
+the current commit with any files changed from it.
+
 Results
 -------
 
@@ -62,3 +66,11 @@ Not checked
 Data outputs (``hrdata``, ``m_axis_*_tdata``) were not judged. The runs start from X with every reset applied,
 and random start states, a reset of one domain alone in mid-traffic and the layout netlists were not run in
 this check.
+
+Rerun with sources named
+------------------------
+
+``make netlist-x-check`` passed again in 7.7 s with the same counts in all four runs. The synthesized netlists
+are ``build/sqm_top/synth.v`` (``eaa7d38091a9``, commit d58b629) and ``build/sqm_partition/synth.v``
+(``e3f774999b68``, commit 1c3e0b0), each with the same sources through 0a58a97. The RTL runs used the work tree
+with 13 RTL files changed and not committed, so those two runs stand for no commit.

@@ -4,6 +4,7 @@ import re
 import sys
 from pathlib import Path
 
+from provenance import name_builds
 from simulation import SimulationError, cell_models, describe, fail, need_file, simulate, sram_models
 
 PARTITIONS = ["nw", "ne", "sw", "se"]
@@ -106,6 +107,8 @@ def main():
     parser = argparse.ArgumentParser(description="memory test through the TAP on the top netlist with its partitions")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--partition-netlist", required=True)
+    parser.add_argument("--layout", help="the top's layout that the netlist was written from")
+    parser.add_argument("--partition-layout", help="the partition's layout that its netlist was written from")
     parser.add_argument("--fault", action="append", default=[], metavar="SRAM:ADDRESS:BIT:VALUE",
                         help="a stuck bit in one SRAM, such as ring2:0x5a:7:1 or se.1:0x33:20:0")
     parser.add_argument("--expect-clean", action="store_true", help="judge every run as if it had no fault")
@@ -115,6 +118,7 @@ def main():
     try:
         work = Path(arguments.work)
         work.mkdir(parents=True, exist_ok=True)
+        layout_problems = name_builds([("layout", arguments.layout), ("partition layout", arguments.partition_layout)])
         print(f"netlist: {describe(need_file(arguments.netlist, 'netlist'))}")
         print(f"partition netlist: {describe(need_file(arguments.partition_netlist, 'partition netlist'))}")
         faults = [None]
@@ -127,7 +131,7 @@ def main():
         print("MBIST_STATUS read through the TAP, STATUS[17:16] through AHB, and the clk cycles from the start to")
         print("the poll that saw done (one poll in about 110 cycles)")
         print(f"{'run':<12} {'stuck bit':<38} {'expected':<8} {'status':<8} {'STATUS':<6} {'done by':>7}  verdict")
-        failures = []
+        failures = layout_problems
         for fault in faults:
             failures += run_one(arguments, fault, base_files, work)
     except SimulationError as error:

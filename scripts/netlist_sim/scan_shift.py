@@ -4,6 +4,7 @@ import re
 import sys
 from pathlib import Path
 
+from provenance import name_builds
 from simulation import SimulationError, cell_models, describe, fail, need_file, simulate, sram_models
 
 PARTITION_CHAINS = 8
@@ -77,6 +78,7 @@ def run(arguments):
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
     chains = read_chains(arguments.chains)
+    layout_problems = name_builds([("layout", arguments.layout), ("partition layout", arguments.partition_layout)])
     netlist = need_file(arguments.netlist, "netlist")
     print(f"netlist: {describe(netlist)}")
     files = cell_models(work) + sram_models(work)
@@ -116,7 +118,7 @@ def run(arguments):
     if not ended or len(rows) != cycles:
         raise SimulationError(f"the simulation printed {len(rows)} of {cycles} cycles")
 
-    failures = []
+    failures = layout_problems
     results = []
     if arguments.level == "partition":
         print(f"{'chain':>5} {'measured':>9} {'report':>7} {'limit':>6}  verdict")
@@ -192,6 +194,8 @@ def main():
     parser.add_argument("--chains", required=True, help="the flow's chain report of the level")
     parser.add_argument("--partition-netlist")
     parser.add_argument("--partition-chains")
+    parser.add_argument("--layout", help="the layout that the netlist was written from")
+    parser.add_argument("--partition-layout", help="the partition's layout inside the top")
     parser.add_argument("--cut-chain", type=int, help="tie the scan data of this chain's first flip-flop to 0")
     parser.add_argument("--simulator", required=True, help="command template with {files}, {top} and {plusargs}")
     parser.add_argument("--work", required=True)

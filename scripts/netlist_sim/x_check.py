@@ -4,7 +4,8 @@ import re
 import sys
 from pathlib import Path
 
-from simulation import SimulationError, cell_models, describe, fail, need_file, rtl_files, simulate, sram_models
+from provenance import describe_work_tree, name_builds
+from simulation import SimulationError, cell_models, fail, need_file, rtl_files, simulate, sram_models
 
 ROOT = Path(__file__).resolve().parents[2]
 TRAFFIC = {"top": ("AHB ", 7), "partition": ("REQUEST ", 3)}
@@ -69,13 +70,13 @@ def main():
                 if not arguments.partition_netlist:
                     raise SimulationError("the top's netlist needs --partition-netlist")
                 netlists.append(need_file(arguments.partition_netlist, "partition netlist"))
-            for netlist in netlists:
-                print(f"netlist: {describe(netlist)}")
+            source_problems = name_builds([("netlist", str(netlist)) for netlist in netlists])
             files += netlists
             source = "netlist"
         else:
             files += rtl_files(ROOT)
-            print(f"RTL: the files of design.json in {ROOT}")
+            source_problems = []
+            print(f"RTL: the files of design.json in {describe_work_tree(rtl_files(ROOT))}")
             source = "rtl"
         tb = f"x_check_{arguments.level}_tb"
         files.append(Path(__file__).parent / f"{tb}.sv")
@@ -89,7 +90,7 @@ def main():
             print(line)
     print(f"activity: {activity}")
     print(f"{'output':<22} {'checks':>7} {'unknown':>8}")
-    failures = traffic(lines, arguments.level)
+    failures = source_problems + traffic(lines, arguments.level)
     for name in SIGNALS[arguments.level]:
         checks, unknown = results[name]
         print(f"{name:<22} {checks:>7} {unknown:>8}")
