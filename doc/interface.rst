@@ -878,15 +878,15 @@ First cycle after each reset
 ``rst_n`` is released through a two-stage synchronizer in ``clk``. When ``rst_n`` rises between two ``clk``
 edges, the first vector accepted is the one sampled at the third rising edge after the release, and it has
 ``sample_time`` 0. Its nulled sample is sampled by the receiver at the tenth edge. A release within the
-synchronizer's setup window can take one edge more. The partitions leave reset one edge after the top's own
-logic, which no port shows, because the first nulled sample and the first register request reach them later. In
-``test_mode`` the synchronizer and the partitions' reset registers are bypassed and ``rst_n`` resets the core
-directly.
+synchronizer's setup window can take one edge more. Every other unit and the partitions leave reset one edge
+after the sample input, which no port shows, because the first vector, the first nulled sample and the first
+register request reach them later. In ``test_mode`` the synchronizer and the reset registers are bypassed and
+``rst_n`` resets the core directly.
 
-The end of the core reset reaches the AHB slave through a two-stage synchronizer in ``hclk``. Counting the
-rising ``hclk`` edges after ``rst_n`` rises, a transfer accepted at the first or second edge ends with ERROR, one
-accepted at the third or fourth ends with ERROR or is served normally, and one accepted from the fifth on is
-served normally.
+The end of the core reset reaches the AHB slave from the register bridge through a two-stage synchronizer in
+``hclk``. Counting the rising ``hclk`` edges after ``rst_n`` rises, a transfer accepted at the first to third edge
+ends with ERROR, one accepted at the fourth or fifth ends with ERROR or is served normally, and one accepted from
+the sixth on is served normally.
 
 ``hresetn`` resets the slave directly. A transfer in the first ``hclk`` cycle after the release is accepted.
 The slave holds ``hreadyout`` low until a synchronized core-idle flag, which resets to busy, shows the register

@@ -88,16 +88,108 @@ Clocks, resets and modes
      - as in ``func``
      - the BIST paths into every SRAM at 150 MHz
 
-Every reset is asserted asynchronously. The core reset ``rst_n`` is released through ``reset_sync``, two flip-flops
-in ``clk``, and every register of the top's own logic uses the synchronized ``core_rst_n``. Each partition takes it
-through a reset register of its own (``reset_stage``, one flip-flop) placed by its west edge, so that the
-partition's reset tree starts there and the wire from the synchronizer has a cycle to itself. The partitions
-therefore leave reset one ``clk`` cycle after the top's own logic, and they enter it at the same time. In
-``test_mode`` the synchronizer and the reset registers are bypassed so that scan controls every reset. ``hresetn``
-resets the AHB slave directly, because the fabric releases it on an ``hclk`` edge, and ``trst_n`` resets the TAP
-directly, as IEEE 1149.1 defines. Each reset indication that another domain needs is synchronized there with
-``sync_2ff``. A reset of one domain leaves the other domains running. The outcome of each reset alone, and the
-first cycle after each, are given in the interface document.
+Every reset is asserted asynchronously. The core reset ``rst_n`` is released through ``reset_sync``
+(``u_core_reset_sync``), two flip-flops in ``clk``, whose output ``core_rst_n`` resets the sample ingress
+directly. Every other unit of the top, and each partition, takes ``core_rst_n`` through a reset register of its
+own (``reset_stage``, one flip-flop) placed beside the logic it resets, a partition's by its west edge, so that
+the reset tree starts there and the wire from the synchronizer has a cycle to itself. A unit or partition
+therefore enters reset together with the synchronizer's output and leaves it one ``clk`` cycle later. The
+ingress stays on the synchronizer so that the first vector after a core reset is accepted as early as the
+interface document gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - resets
+     - released at ``clk`` edge
+   * - ``core_rst_n`` (``u_core_reset_sync``)
+     - ``sample_ingress``, and the request registers of ``ahb_slave`` while ``hresetn`` is asserted too
+     - 2
+   * - ``u_register_reset``
+     - ``register_bridge``, ``config_master`` and the registered partition responses
+     - 3
+   * - ``u_covariance_reset``
+     - ``covariance_accumulator``
+     - 3
+   * - ``u_ring_reset``
+     - ``snapshot_ring`` and the ring's memory BIST controller
+     - 3
+   * - ``u_solver_reset``
+     - ``weight_solver`` and its ``solver_*`` units
+     - 3
+   * - ``u_combiner_reset``
+     - ``combiner``
+     - 3
+   * - ``u_east_reset``
+     - ``dump_merge`` and the output register of the nulled stream
+     - 3
+   * - ``u_partition_nw_reset`` to ``u_partition_se_reset``
+     - each partition
+     - 3
+
+Edges are counted from the release of ``rst_n`` between two ``clk`` edges, and a release within the
+synchronizer's setup window can take one edge more. A reset released at edge n is first clocked at edge n + 1.
+The ingress takes its first vector at edge 3 and raises its ``sample_valid`` there, so every unit that reads it
+is out of reset when the vector arrives. The memory BIST sequencer and the registered partition test results take
+the pin reset alone through a second ``reset_sync`` (``u_reset_sync``), so that their results survive the core
+reset that ends a test. In ``test_mode`` both synchronizers and every reset register are bypassed so that scan
+controls every reset. ``hresetn`` resets the AHB slave directly, because the fabric releases it on an ``hclk``
+edge, and ``trst_n`` resets the TAP directly, as IEEE 1149.1 defines. Each reset indication that another domain
+needs is synchronized there with ``sync_2ff``. A reset of one domain leaves the other domains running. The
+outcome of each reset alone, and the first cycle after each, are given in the interface document.
+
+Datapath registers whose value is used only under a valid bit, a count or a state that the core reset clears
+have no reset. Each of them is written before its value is first used after a reset, so its content in reset
+never reaches a result, a port or a register read. The synthesized flip-flop is the kit's reset flip-flop with
+its reset tied off, which takes it off the reset tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers without reset
+     - used only under
+   * - ``sample_ingress``
+     - ``sample_data``
+     - ``sample_valid``
+   * - ``covariance_accumulator``
+     - the lane products (``term``) and the snapshot register
+     - the accumulate phase, and ``snapshot_valid`` with the ring's copy
+   * - ``snapshot_ring``
+     - the SRAM write address and data
+     - the write stage
+   * - ``solver_matrix``
+     - every matrix word, the read address and the read data
+     - the load of all 144 words before triangularization, and the operation tags
+   * - ``solver_multiplier``
+     - every pipeline register
+     - the callers' operation tags
+   * - ``solver_combine``
+     - the held ring words, sum tags, diagonal sums, block exponent, sum queue, scaled values and matrix write
+       fields
+     - the read, sum and scaling valid bits, the queue count and the matrix write enables
+   * - ``solver_cordic``, ``solver_cordic_stage``
+     - the x and y pipeline, gain correction and matrix write fields
+     - the write enable that travels in the operation tag
+   * - ``solver_reciprocal``
+     - the division registers and the eight results
+     - the divider's ``active`` bit, and the eight captures of every update before back substitution
+   * - ``solver_backsub``
+     - the corner product, μ and its shifts, the right-hand side and row resolution pipelines, and the divide
+       operands
+     - the corner, μ, right-hand side and resolution valid bits
+   * - ``combiner``
+     - the products and the held time tag
+     - the sample steps
+   * - ``sqm_top``
+     - the registered partition response data
+     - the registered response valid bits
+
+Accumulators, counters, state machines, pointers, valid bits, the registers that the AHB slave can read and the
+registers that drive a partition or a pin keep their reset. The combiner's shadow weight set and the back
+substitution's quotients keep theirs as well, because ``test_mode`` opens every clock gate and the combiner then
+loads the solver's weights through the shadow set into the active set in every cycle.
 
 The domain crossings are few and each goes through ``sync_2ff``:
 

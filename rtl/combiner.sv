@@ -110,6 +110,8 @@ module combiner
     .gated_clk (active_clock)
   );
 
+  // the shadow set keeps its reset although it is loaded before use, because test_mode opens both gates
+  // and the active set then loads it in every cycle
   always_ff @(posedge shadow_clock or negedge rst_n) begin
     if (!rst_n) begin
       shadow_weights <= UNIT_WEIGHTS;
@@ -143,21 +145,12 @@ module combiner
   end
 
   // multiply
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        product_ii[lane] <= '0;
-        product_qq[lane] <= '0;
-        product_iq[lane] <= '0;
-        product_qi[lane] <= '0;
-      end
-    end else begin
-      for (int lane = 0; lane < 2; lane++) begin
-        product_ii[lane] <= weight_i[lane] * sample_i[lane];
-        product_qq[lane] <= weight_q[lane] * sample_q[lane];
-        product_iq[lane] <= weight_i[lane] * sample_q[lane];
-        product_qi[lane] <= weight_q[lane] * sample_i[lane];
-      end
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      product_ii[lane] <= weight_i[lane] * sample_i[lane];
+      product_qq[lane] <= weight_q[lane] * sample_q[lane];
+      product_iq[lane] <= weight_i[lane] * sample_q[lane];
+      product_qi[lane] <= weight_q[lane] * sample_i[lane];
     end
   end
 
@@ -178,12 +171,16 @@ module combiner
   end
 
   // time tag and first flag travel beside the sums
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      held_time <= sample_time;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_time <= '0;
       held_first <= 1'b0;
     end else if (sample_valid) begin
-      held_time <= sample_time;
       held_first <= fresh;
     end
   end

@@ -70,7 +70,6 @@ module covariance_accumulator
   logic [GROUPS-1:0]           accumulate_gate;
   logic [GROUPS-1:0]           accumulate_clock;
   logic [GROUPS-1:0]           snapshot_enable;
-  logic [GROUPS-1:0]           snapshot_gate;
   logic [GROUPS-1:0]           snapshot_clock;
   logic signed [SUM_WIDTH-1:0] lane_total [LANES];
 
@@ -164,12 +163,8 @@ module covariance_accumulator
     assign second_term = subtract ? -TERM_WIDTH'(second_product) : TERM_WIDTH'(second_product);
     assign term_next = TERM_WIDTH'(first_product) + second_term;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        term <= '0;
-      end else begin
-        term <= term_next;
-      end
+    always_ff @(posedge clk) begin
+      term <= term_next;
     end
 
     // accumulate
@@ -179,27 +174,20 @@ module covariance_accumulator
 
   // snapshot register, each group loads in its cycle of the block's last sample
   assign snapshot_enable = accumulate_phase & {GROUPS{block_last}};
-  assign snapshot_gate = snapshot_enable | {GROUPS{~rst_n}};
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_snapshot
     logic signed [SUM_WIDTH-1:0] words [LANES];
 
     clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    (snapshot_gate[group]),
+      .enable    (snapshot_enable[group]),
       .test_mode (test_mode),
       .gated_clk (snapshot_clock[group])
     );
 
-    always_ff @(posedge snapshot_clock[group] or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          words[lane] <= '0;
-        end
-      end else begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          words[lane] <= lane_total[lane];
-        end
+    always_ff @(posedge snapshot_clock[group]) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        words[lane] <= lane_total[lane];
       end
     end
 

@@ -34,12 +34,16 @@ module sample_ingress (
   end
 
   // input register
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      sample_data <= s_axis_sample_tdata;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_data <= '0;
       sample_time <= '0;
     end else if (accept) begin
-      sample_data <= s_axis_sample_tdata;
       sample_time <= next_time;
     end
   end

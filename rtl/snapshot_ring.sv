@@ -68,11 +68,8 @@ module snapshot_ring
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_addr <= '0;
-      write_data <= '0;
-    end else if (copying) begin
+  always_ff @(posedge clk) begin
+    if (copying) begin
       write_addr <= {write_slot, snapshot_index};
       write_data <= snapshot_data;
     end

@@ -311,50 +311,48 @@ module solver_backsub (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      corner_re <= '0;
-      corner_im <= '0;
       corner_valid <= 1'b0;
-      corner_length <= '0;
-      mu_shift <= '0;
       mu_shift_valid <= 1'b0;
       mu_shift_known <= 1'b0;
-      mu_re <= '0;
-      mu_im <= '0;
-      rhs_shift <= '0;
       mu_ready <= 1'b0;
     end else begin
       corner_valid <= (tag_kind[3] == OP_CORNER);
-      if (tag_kind[3] == OP_CORNER) begin
-        corner_re <= product[0][36:0];
-        corner_im <= product[1][36:0];
-      end
-
       mu_shift_valid <= corner_valid;
-      if (corner_valid) begin
-        corner_length <= bit_length37(corner_magnitude);
-      end
-
       mu_shift_known <= mu_shift_valid;
-      if (mu_shift_valid) begin
-        mu_shift <= (length_excess > length_limit) ? 5'(length_limit) : 5'(length_excess);
-      end
-
       if (start) begin
         mu_ready <= 1'b0;
       end else if (mu_shift_known) begin
-        if ((corner_shifted_re[36:17] != '0) && (corner_shifted_re[36:17] != '1)) begin
-          mu_re <= corner_shifted_re[36] ? 18'sh20000 : 18'sh1ffff;
-        end else begin
-          mu_re <= corner_shifted_re[17:0];
-        end
-        if ((corner_shifted_im[36:17] != '0) && (corner_shifted_im[36:17] != '1)) begin
-          mu_im <= corner_shifted_im[36] ? 18'sh20000 : 18'sh1ffff;
-        end else begin
-          mu_im <= corner_shifted_im[17:0];
-        end
-        rhs_shift <= 5'(length_limit) - mu_shift;
         mu_ready <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_kind[3] == OP_CORNER) begin
+      corner_re <= product[0][36:0];
+      corner_im <= product[1][36:0];
+    end
+
+    if (corner_valid) begin
+      corner_length <= bit_length37(corner_magnitude);
+    end
+
+    if (mu_shift_valid) begin
+      mu_shift <= (length_excess > length_limit) ? 5'(length_limit) : 5'(length_excess);
+    end
+
+    if (!start && mu_shift_known) begin
+      if ((corner_shifted_re[36:17] != '0) && (corner_shifted_re[36:17] != '1)) begin
+        mu_re <= corner_shifted_re[36] ? 18'sh20000 : 18'sh1ffff;
+      end else begin
+        mu_re <= corner_shifted_re[17:0];
+      end
+      if ((corner_shifted_im[36:17] != '0) && (corner_shifted_im[36:17] != '1)) begin
+        mu_im <= corner_shifted_im[36] ? 18'sh20000 : 18'sh1ffff;
+      end else begin
+        mu_im <= corner_shifted_im[17:0];
+      end
+      rhs_shift <= 5'(length_limit) - mu_shift;
     end
   end
 
@@ -365,32 +363,29 @@ module solver_backsub (
       rhs_stage_valid[1] <= 1'b0;
       rhs_stage_imag[0] <= 1'b0;
       rhs_stage_imag[1] <= 1'b0;
-      rhs_low <= '0;
-      rhs_high_a <= '0;
-      rhs_high_b <= '0;
-      rhs_sum <= '0;
-      rhs_re <= '0;
-      rhs_im <= '0;
     end else begin
       rhs_stage_valid[0] <= (tag_kind[3] == OP_RHS);
       rhs_stage_imag[0] <= tag_imag[3];
-      if (tag_imag[3]) begin
-        rhs_low <= {1'b0, product_a[19:0]} + {1'b0, product_b[19:0]};
-        rhs_high_b <= product_b[39:20];
-      end else begin
-        rhs_low <= {1'b0, product_a[19:0]} + {1'b0, ~product_b[19:0]} + 21'd1;
-        rhs_high_b <= ~product_b[39:20];
-      end
-      rhs_high_a <= product_a[39:20];
       rhs_stage_valid[1] <= rhs_stage_valid[0];
       rhs_stage_imag[1] <= rhs_stage_imag[0];
-      rhs_sum <= {rhs_high_a + rhs_high_b + 20'(rhs_low[20]), rhs_low[19:0]};
-      if (rhs_stage_valid[1] && !rhs_stage_imag[1]) begin
-        rhs_re <= rhs_sum >>> rhs_shift;
-      end
-      if (rhs_stage_valid[1] && rhs_stage_imag[1]) begin
-        rhs_im <= rhs_sum >>> rhs_shift;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_imag[3]) begin
+      rhs_low <= {1'b0, product_a[19:0]} + {1'b0, product_b[19:0]};
+      rhs_high_b <= product_b[39:20];
+    end else begin
+      rhs_low <= {1'b0, product_a[19:0]} + {1'b0, ~product_b[19:0]} + 21'd1;
+      rhs_high_b <= ~product_b[39:20];
+    end
+    rhs_high_a <= product_a[39:20];
+    rhs_sum <= {rhs_high_a + rhs_high_b + 20'(rhs_low[20]), rhs_low[19:0]};
+    if (rhs_stage_valid[1] && !rhs_stage_imag[1]) begin
+      rhs_re <= rhs_sum >>> rhs_shift;
+    end
+    if (rhs_stage_valid[1] && rhs_stage_imag[1]) begin
+      rhs_im <= rhs_sum >>> rhs_shift;
     end
   end
 
@@ -440,21 +435,6 @@ module solver_backsub (
         resolve_valid[d] <= 1'b0;
         resolve_row[d] <= '0;
       end
-      resolve_sum_re <= '0;
-      resolve_carry_re <= '0;
-      resolve_sum_im <= '0;
-      resolve_carry_im <= '0;
-      resolve_low_re <= '0;
-      resolve_low_im <= '0;
-      resolve_high_re <= '0;
-      resolve_high_im <= '0;
-      resolve_high_carry_re <= '0;
-      resolve_high_carry_im <= '0;
-      numerator_re <= '0;
-      numerator_im <= '0;
-      align_shift <= '0;
-      divide_re <= '0;
-      divide_im <= '0;
     end else begin
       resolve_valid[0] <= (tag_kind[3] == OP_TERM) && tag_last[3];
       resolve_row[0] <= tag_row[3];
@@ -462,31 +442,35 @@ module solver_backsub (
         resolve_valid[d] <= resolve_valid[d-1];
         resolve_row[d] <= resolve_row[d-1];
       end
+    end
+  end
 
-      resolve_sum_re <= sum3(sum_re, carry_re, rhs_re);
-      resolve_carry_re <= carry3(sum_re, carry_re, rhs_re);
-      resolve_sum_im <= sum3(sum_im, carry_im, rhs_im);
-      resolve_carry_im <= carry3(sum_im, carry_im, rhs_im);
+  always_ff @(posedge clk) begin
+    resolve_sum_re <= sum3(sum_re, carry_re, rhs_re);
+    resolve_carry_re <= carry3(sum_re, carry_re, rhs_re);
+    resolve_sum_im <= sum3(sum_im, carry_im, rhs_im);
+    resolve_carry_im <= carry3(sum_im, carry_im, rhs_im);
 
-      resolve_low_re <= {1'b0, resolve_sum_re[19:0]} + {1'b0, resolve_carry_re[19:0]};
-      resolve_low_im <= {1'b0, resolve_sum_im[19:0]} + {1'b0, resolve_carry_im[19:0]};
-      resolve_high_re <= resolve_sum_re[39:20];
-      resolve_high_im <= resolve_sum_im[39:20];
-      resolve_high_carry_re <= resolve_carry_re[39:20];
-      resolve_high_carry_im <= resolve_carry_im[39:20];
+    resolve_low_re <= {1'b0, resolve_sum_re[19:0]} + {1'b0, resolve_carry_re[19:0]};
+    resolve_low_im <= {1'b0, resolve_sum_im[19:0]} + {1'b0, resolve_carry_im[19:0]};
+    resolve_high_re <= resolve_sum_re[39:20];
+    resolve_high_im <= resolve_sum_im[39:20];
+    resolve_high_carry_re <= resolve_carry_re[39:20];
+    resolve_high_carry_im <= resolve_carry_im[39:20];
 
-      numerator_re <= {resolve_high_re + resolve_high_carry_re + 20'(resolve_low_re[20]), resolve_low_re[19:0]};
-      numerator_im <= {resolve_high_im + resolve_high_carry_im + 20'(resolve_low_im[20]), resolve_low_im[19:0]};
+    numerator_re <= {resolve_high_re + resolve_high_carry_re + 20'(resolve_low_re[20]), resolve_low_re[19:0]};
+    numerator_im <= {resolve_high_im + resolve_high_carry_im + 20'(resolve_low_im[20]), resolve_low_im[19:0]};
 
-      align_shift <= row_length - 5'd1;
-      if (resolve_valid[3]) begin
-        divide_re <= saturate32(aligned_re);
-        divide_im <= saturate32(aligned_im);
-      end
+    align_shift <= row_length - 5'd1;
+    if (resolve_valid[3]) begin
+      divide_re <= saturate32(aligned_re);
+      divide_im <= saturate32(aligned_im);
     end
   end
 
   // quotients
+  // these keep their reset, because in test_mode the combiner's clock gates are open and load them as the
+  // weights in use
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int r = 0; r < 7; r++) begin

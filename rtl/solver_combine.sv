@@ -243,15 +243,17 @@ module solver_combine (
   end
 
   // pass b words of the third and fourth SRAM follow one cycle later
+  always_ff @(posedge clk) begin
+    held_words <= {word_data[3], word_data[2]};
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_words <= '0;
       second_valid <= 1'b0;
       second_first <= 1'b0;
       second_last <= 1'b0;
       second_word <= '0;
     end else begin
-      held_words <= {word_data[3], word_data[2]};
       second_valid <= read_valid[1] && read_pass_b[1];
       second_first <= read_first[1];
       second_last <= read_last[1];
@@ -299,35 +301,41 @@ module solver_combine (
         tag_valid[1][d] <= 1'b0;
         tag_last[d] <= 1'b0;
         tag_pass_b[d] <= 1'b0;
-        tag_id[0][d] <= '0;
-        tag_id[1][d] <= '0;
       end
     end else begin
       tag_valid[0][0] <= feed_valid[0];
       tag_valid[1][0] <= feed_valid[1];
       tag_last[0] <= feed_last;
       tag_pass_b[0] <= feed_pass_b;
-      tag_id[0][0] <= feed_id[0];
-      tag_id[1][0] <= feed_id[1];
       for (int d = 1; d < 4; d++) begin
         tag_valid[0][d] <= tag_valid[0][d-1];
         tag_valid[1][d] <= tag_valid[1][d-1];
         tag_last[d] <= tag_last[d-1];
         tag_pass_b[d] <= tag_pass_b[d-1];
-        tag_id[0][d] <= tag_id[0][d-1];
-        tag_id[1][d] <= tag_id[1][d-1];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_id[0][0] <= feed_id[0];
+    tag_id[1][0] <= feed_id[1];
+    for (int d = 1; d < 4; d++) begin
+      tag_id[0][d] <= tag_id[0][d-1];
+      tag_id[1][d] <= tag_id[1][d-1];
     end
   end
 
   assign result_last = tag_last[3];
 
   // diagonal sums and their maximum
+  always_ff @(posedge clk) begin
+    if (!start && tag_valid[0][3] && result_last && !tag_pass_b[3]) begin
+      diag_sum[tag_id[0][3][2:0]] <= result[0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int d = 0; d < 8; d++) begin
-        diag_sum[d] <= '0;
-      end
       largest <= '0;
       diagonals_done <= 1'b0;
     end else begin
@@ -335,7 +343,6 @@ module solver_combine (
         largest <= '0;
         diagonals_done <= 1'b0;
       end else if (tag_valid[0][3] && result_last && !tag_pass_b[3]) begin
-        diag_sum[tag_id[0][3][2:0]] <= result[0];
         if (result[0] > largest) begin
           largest <= result[0];
         end
@@ -359,14 +366,18 @@ module solver_combine (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_ready <= 1'b0;
-      shift <= '0;
     end else begin
       if (start) begin
         shift_ready <= 1'b0;
       end else if (diagonals_done && !shift_ready) begin
         shift_ready <= 1'b1;
-        shift <= (largest_length == '0) ? '0 : largest_length - 5'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!start && diagonals_done && !shift_ready) begin
+      shift <= (largest_length == '0) ? '0 : largest_length - 5'd1;
     end
   end
 
@@ -375,24 +386,23 @@ module solver_combine (
   assign push[1] = tag_valid[1][3] && result_last && tag_pass_b[3];
   assign push_count = 2'(push[0]) + 2'(push[1]);
 
+  always_ff @(posedge clk) begin
+    if (push[0]) begin
+      queue_sum[queue_tail] <= result[0];
+      queue_id[queue_tail] <= tag_id[0][3];
+    end
+    if (push[1]) begin
+      queue_sum[queue_tail + 3'(push[0])] <= result[1];
+      queue_id[queue_tail + 3'(push[0])] <= tag_id[1][3];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int q = 0; q < 8; q++) begin
-        queue_sum[q] <= '0;
-        queue_id[q] <= '0;
-      end
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      if (push[0]) begin
-        queue_sum[queue_tail] <= result[0];
-        queue_id[queue_tail] <= tag_id[0][3];
-      end
-      if (push[1]) begin
-        queue_sum[queue_tail + 3'(push[0])] <= result[1];
-        queue_id[queue_tail + 3'(push[0])] <= tag_id[1][3];
-      end
       queue_tail <= queue_tail + 3'(push_count);
       queue_head <= queue_head + 3'(pop);
       queue_count <= queue_count + 4'(push_count) - 4'(pop);
@@ -442,18 +452,19 @@ module solver_combine (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_job[0] <= JOB_NONE;
-      scale_id[0] <= '0;
-      scaled_wide <= '0;
     end else begin
       scale_job[0] <= job;
-      scale_id[0] <= job_id;
-      if (job_high) begin
-        scaled_wide <= 22'sh1fffff;
-      end else if (job_low) begin
-        scaled_wide <= -22'sh200000;
-      end else begin
-        scaled_wide <= job_shifted[21:0];
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scale_id[0] <= job_id;
+    if (job_high) begin
+      scaled_wide <= 22'sh1fffff;
+    end else if (job_low) begin
+      scaled_wide <= -22'sh200000;
+    end else begin
+      scaled_wide <= job_shifted[21:0];
     end
   end
 
@@ -463,18 +474,19 @@ module solver_combine (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_job[1] <= JOB_NONE;
-      scale_id[1] <= '0;
-      scaled <= '0;
     end else begin
       scale_job[1] <= scale_job[0];
-      scale_id[1] <= scale_id[0];
-      if (rounded_wide > 22'(LIMIT)) begin
-        scaled <= LIMIT;
-      end else if (rounded_wide < -22'(LIMIT)) begin
-        scaled <= -LIMIT;
-      end else begin
-        scaled <= rounded_wide[19:0];
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scale_id[1] <= scale_id[0];
+    if (rounded_wide > 22'(LIMIT)) begin
+      scaled <= LIMIT;
+    end else if (rounded_wide < -22'(LIMIT)) begin
+      scaled <= -LIMIT;
+    end else begin
+      scaled <= rounded_wide[19:0];
     end
   end
 
@@ -488,51 +500,46 @@ module solver_combine (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_x_enable <= 1'b0;
-      write_x_row <= '0;
-      write_x_column <= '0;
-      write_x_imag <= 1'b0;
-      write_x_data <= '0;
       write_y_enable <= 1'b0;
-      write_y_row <= '0;
-      write_y_column <= '0;
-      write_y_imag <= 1'b0;
-      write_y_data <= '0;
     end else begin
       write_x_enable <= (scale_job[1] != JOB_NONE);
       write_y_enable <= (scale_job[1] != JOB_NONE);
-      case (scale_job[1])
-        JOB_PAIR: begin
-          write_x_row <= pair_first;
-          write_x_column <= 4'(pair_second);
-          write_x_imag <= scale_id[1][0];
-          write_x_data <= scaled;
-          write_y_row <= pair_second;
-          write_y_column <= 4'(pair_first);
-          write_y_imag <= scale_id[1][0];
-          write_y_data <= scale_id[1][0] ? -scaled : scaled;
-        end
-        JOB_DIAG: begin
-          write_x_row <= 3'd7 - scale_id[1][2:0];
-          write_x_column <= 4'(3'd7 - scale_id[1][2:0]);
-          write_x_imag <= 1'b0;
-          write_x_data <= loaded;
-          write_y_row <= 3'd7 - scale_id[1][2:0];
-          write_y_column <= 4'(3'd7 - scale_id[1][2:0]);
-          write_y_imag <= 1'b1;
-          write_y_data <= '0;
-        end
-        default: begin
-          write_x_row <= scale_id[1][2:0];
-          write_x_column <= 4'd8;
-          write_x_imag <= 1'b0;
-          write_x_data <= (scale_id[1][2:0] == 3'd7) ? RHS_VALUE : '0;
-          write_y_row <= scale_id[1][2:0];
-          write_y_column <= 4'd8;
-          write_y_imag <= 1'b1;
-          write_y_data <= '0;
-        end
-      endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    case (scale_job[1])
+      JOB_PAIR: begin
+        write_x_row <= pair_first;
+        write_x_column <= 4'(pair_second);
+        write_x_imag <= scale_id[1][0];
+        write_x_data <= scaled;
+        write_y_row <= pair_second;
+        write_y_column <= 4'(pair_first);
+        write_y_imag <= scale_id[1][0];
+        write_y_data <= scale_id[1][0] ? -scaled : scaled;
+      end
+      JOB_DIAG: begin
+        write_x_row <= 3'd7 - scale_id[1][2:0];
+        write_x_column <= 4'(3'd7 - scale_id[1][2:0]);
+        write_x_imag <= 1'b0;
+        write_x_data <= loaded;
+        write_y_row <= 3'd7 - scale_id[1][2:0];
+        write_y_column <= 4'(3'd7 - scale_id[1][2:0]);
+        write_y_imag <= 1'b1;
+        write_y_data <= '0;
+      end
+      default: begin
+        write_x_row <= scale_id[1][2:0];
+        write_x_column <= 4'd8;
+        write_x_imag <= 1'b0;
+        write_x_data <= (scale_id[1][2:0] == 3'd7) ? RHS_VALUE : '0;
+        write_y_row <= scale_id[1][2:0];
+        write_y_column <= 4'd8;
+        write_y_imag <= 1'b1;
+        write_y_data <= '0;
+      end
+    endcase
   end
 
   assign done = !reading && !start && !read_valid[0] && !read_valid[1] && !second_valid

@@ -103,15 +103,16 @@ module solver_cordic (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_vectoring[0] <= 1'b0;
-      stage_x[0] <= '0;
-      stage_y[0] <= '0;
       stage_tag[0] <= '0;
     end else begin
       stage_vectoring[0] <= op_valid && op_vectoring;
-      stage_x[0] <= x_turned;
-      stage_y[0] <= y_turned;
       stage_tag[0] <= {write_enable, op_row_x, op_row_y, op_column, op_imag, y_imag};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_x[0] <= x_turned;
+    stage_y[0] <= y_turned;
   end
 
   // micro-rotations
@@ -137,20 +138,19 @@ module solver_cordic (
   // gain correction by 2^-1 + 2^-3 - 2^-6 - 2^-9, rounding folded in
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      major_x <= '0;
-      minor_x <= '0;
-      major_y <= '0;
-      minor_y <= '0;
       correct_vectoring <= 1'b0;
       correct_tag <= '0;
     end else begin
-      major_x <= (stage_x[STAGES] >>> 1) + (stage_x[STAGES] >>> 3);
-      minor_x <= (stage_x[STAGES] >>> 6) + (stage_x[STAGES] >>> 9) - WIDTH'(1 << (GUARD - 1));
-      major_y <= (stage_y[STAGES] >>> 1) + (stage_y[STAGES] >>> 3);
-      minor_y <= (stage_y[STAGES] >>> 6) + (stage_y[STAGES] >>> 9) - WIDTH'(1 << (GUARD - 1));
       correct_vectoring <= stage_vectoring[STAGES];
       correct_tag <= stage_tag[STAGES];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    major_x <= (stage_x[STAGES] >>> 1) + (stage_x[STAGES] >>> 3);
+    minor_x <= (stage_x[STAGES] >>> 6) + (stage_x[STAGES] >>> 9) - WIDTH'(1 << (GUARD - 1));
+    major_y <= (stage_y[STAGES] >>> 1) + (stage_y[STAGES] >>> 3);
+    minor_y <= (stage_y[STAGES] >>> 6) + (stage_y[STAGES] >>> 9) - WIDTH'(1 << (GUARD - 1));
   end
 
   assign corrected_x = major_x - minor_x;
@@ -162,30 +162,25 @@ module solver_cordic (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_x_enable <= 1'b0;
-      write_x_row <= '0;
-      write_x_column <= '0;
-      write_x_imag <= 1'b0;
-      write_x_data <= '0;
       write_y_enable <= 1'b0;
-      write_y_row <= '0;
-      write_y_column <= '0;
-      write_y_imag <= 1'b0;
-      write_y_data <= '0;
     end else begin
       write_x_enable <= correct_tag[12];
-      write_x_row <= correct_tag[11:9];
-      write_x_column <= correct_tag[5:2];
-      write_x_imag <= correct_tag[1];
-      write_x_data <= (rounded_x < -LIMIT) ? -LIMIT : rounded_x;
       write_y_enable <= correct_tag[12];
-      write_y_row <= correct_tag[8:6];
-      write_y_column <= correct_tag[5:2];
-      write_y_imag <= correct_tag[0];
-      if (correct_vectoring) begin
-        write_y_data <= '0;
-      end else begin
-        write_y_data <= (rounded_y < -LIMIT) ? -LIMIT : rounded_y;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_x_row <= correct_tag[11:9];
+    write_x_column <= correct_tag[5:2];
+    write_x_imag <= correct_tag[1];
+    write_x_data <= (rounded_x < -LIMIT) ? -LIMIT : rounded_x;
+    write_y_row <= correct_tag[8:6];
+    write_y_column <= correct_tag[5:2];
+    write_y_imag <= correct_tag[0];
+    if (correct_vectoring) begin
+      write_y_data <= '0;
+    end else begin
+      write_y_data <= (rounded_y < -LIMIT) ? -LIMIT : rounded_y;
     end
   end
 

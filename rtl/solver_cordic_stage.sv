@@ -35,18 +35,19 @@ module solver_cordic_stage #(
     if (!rst_n) begin
       direction <= 1'b0;
       out_vectoring <= 1'b0;
-      out_x <= '0;
-      out_y <= '0;
       out_tag <= '0;
     end else begin
       if (in_vectoring) begin
         direction <= in_y[WIDTH-1];
       end
       out_vectoring <= in_vectoring;
-      out_x <= x_next;
-      out_y <= y_next;
       out_tag <= in_tag;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    out_x <= x_next;
+    out_y <= y_next;
   end
 
 endmodule

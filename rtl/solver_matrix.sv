@@ -1,6 +1,5 @@
 module solver_matrix (
   input  logic               clk,
-  input  logic               rst_n,
   input  logic               test_mode,
   input  logic [3:0]         read_column,
   input  logic [2:0]         read_row_x,
@@ -65,12 +64,8 @@ module solver_matrix (
 
         logic signed [19:0] word;
 
-        always_ff @(posedge gated_clk or negedge rst_n) begin
-          if (!rst_n) begin
-            word <= '0;
-          end else begin
-            word <= row_bus[r][p];
-          end
+        always_ff @(posedge gated_clk) begin
+          word <= row_bus[r][p];
         end
 
         assign entry[r][c][p] = word;
@@ -79,16 +74,10 @@ module solver_matrix (
   end
 
   // the read address is registered first, since the column selection fans out to every row
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      column <= '0;
-      row_x <= '0;
-      row_y <= '0;
-    end else begin
-      column <= read_column;
-      row_x <= read_row_x;
-      row_y <= read_row_y;
-    end
+  always_ff @(posedge clk) begin
+    column <= read_column;
+    row_x <= read_row_x;
+    row_y <= read_row_y;
   end
 
   // both read ports share the column selection
@@ -105,18 +94,11 @@ module solver_matrix (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_x_re <= '0;
-      read_x_im <= '0;
-      read_y_re <= '0;
-      read_y_im <= '0;
-    end else begin
-      read_x_re <= column_re[row_x];
-      read_x_im <= column_im[row_x];
-      read_y_re <= column_re[row_y];
-      read_y_im <= column_im[row_y];
-    end
+  always_ff @(posedge clk) begin
+    read_x_re <= column_re[row_x];
+    read_x_im <= column_im[row_x];
+    read_y_re <= column_re[row_y];
+    read_y_im <= column_im[row_y];
   end
 
 endmodule

@@ -1,6 +1,5 @@
 module solver_multiplier (
   input  logic               clk,
-  input  logic               rst_n,
   input  logic signed [31:0] multiplicand,
   input  logic signed [17:0] multiplier,
   input  logic signed [43:0] addend,
@@ -54,16 +53,10 @@ module solver_multiplier (
   // stage 1, operands
   // both callers select their operands through wide multiplexers, which is why the operands are registered
   // ahead of the partial products. The four stages match the four-cycle combine loop.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_multiplicand <= '0;
-      held_multiplier <= '0;
-      held_addend <= '0;
-    end else begin
-      held_multiplicand <= multiplicand;
-      held_multiplier <= multiplier;
-      held_addend <= addend;
-    end
+  always_ff @(posedge clk) begin
+    held_multiplicand <= multiplicand;
+    held_multiplier <= multiplier;
+    held_addend <= addend;
   end
 
   // radix-4 booth digits of the multiplier
@@ -124,15 +117,9 @@ module solver_multiplier (
   end
 
   // stage 2
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int r = 0; r < 4; r++) begin
-        tree[r] <= '0;
-      end
-    end else begin
-      for (int r = 0; r < 4; r++) begin
-        tree[r] <= level3[r];
-      end
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      tree[r] <= level3[r];
     end
   end
 
@@ -144,27 +131,16 @@ module solver_multiplier (
   assign last_carry = carry3(level4[0], level4[1], level4[2]);
   assign low_sum = {1'b0, last_sum[24:0]} + {1'b0, last_carry[24:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      low_result <= '0;
-      low_carry <= 1'b0;
-      high_a <= '0;
-      high_b <= '0;
-    end else begin
-      low_result <= low_sum[24:0];
-      low_carry <= low_sum[25];
-      high_a <= last_sum[49:25];
-      high_b <= last_carry[49:25];
-    end
+  always_ff @(posedge clk) begin
+    low_result <= low_sum[24:0];
+    low_carry <= low_sum[25];
+    high_a <= last_sum[49:25];
+    high_b <= last_carry[49:25];
   end
 
   // stage 4, high half
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product <= '0;
-    end else begin
-      product <= signed'({high_a + high_b + 25'(low_carry), low_result});
-    end
+  always_ff @(posedge clk) begin
+    product <= signed'({high_a + high_b + 25'(low_carry), low_result});
   end
 
 endmodule

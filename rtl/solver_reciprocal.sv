@@ -45,27 +45,11 @@ module solver_reciprocal (
     if (!rst_n) begin
       active <= 1'b0;
       steps_left <= '0;
-      index <= '0;
-      divisor_length <= '0;
-      divisor <= '0;
-      remainder <= '0;
-      quotient <= '0;
     end else begin
       if (capture_valid && !active) begin
         active <= 1'b1;
         steps_left <= 5'd17;
-        index <= capture_index;
-        divisor_length <= value_length;
-        divisor <= normalized;
-        remainder <= 20'h7ffff;
-        quotient <= '0;
       end else if (active) begin
-        if (!difference[20]) begin
-          remainder <= difference[19:0];
-        end else begin
-          remainder <= trial[19:0];
-        end
-        quotient <= {quotient[14:0], !difference[20]};
         steps_left <= steps_left - 5'd1;
         if (steps_left == 5'd1) begin
           active <= 1'b0;
@@ -74,15 +58,29 @@ module solver_reciprocal (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (capture_valid && !active) begin
+      index <= capture_index;
+      divisor_length <= value_length;
+      divisor <= normalized;
+      remainder <= 20'h7ffff;
+      quotient <= '0;
+    end else if (active) begin
+      if (!difference[20]) begin
+        remainder <= difference[19:0];
+      end else begin
+        remainder <= trial[19:0];
+      end
+      quotient <= {quotient[14:0], !difference[20]};
+    end
+  end
+
   assign ready = !active && !capture_valid;
 
   // results, diagonals 0 to 6 and the last right-hand side entry
   for (genvar e = 0; e < 8; e++) begin : g_result
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        mantissa[e] <= '0;
-        length[e] <= '0;
-      end else if (active && (steps_left == 5'd1) && (index == 3'(e))) begin
+    always_ff @(posedge clk) begin
+      if (active && (steps_left == 5'd1) && (index == 3'(e))) begin
         mantissa[e] <= {quotient[15:0], !difference[20]};
         length[e] <= divisor_length;
       end

@@ -37,6 +37,12 @@ module sqm_top (
   logic         system_rst_n;
   logic         core_reset_request_n;
   logic         core_rst_n;
+  logic         register_rst_n;
+  logic         covariance_rst_n;
+  logic         ring_rst_n;
+  logic         solver_rst_n;
+  logic         combiner_rst_n;
+  logic         east_rst_n;
   logic         nw_rst_n;
   logic         ne_rst_n;
   logic         sw_rst_n;
@@ -189,9 +195,55 @@ module sqm_top (
     .core_rst_n (core_rst_n)
   );
 
+  // unit resets
+  // every unit but the sample ingress takes the core reset through a register of its own, so that its tree
+  // starts beside its logic. The ingress stays on the synchronizer, which keeps the first accepted vector
+  // at the third clk edge after the release.
+  reset_stage u_register_reset (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
+    .local_rst_n (register_rst_n)
+  );
+
+  reset_stage u_covariance_reset (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
+    .local_rst_n (covariance_rst_n)
+  );
+
+  reset_stage u_ring_reset (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
+    .local_rst_n (ring_rst_n)
+  );
+
+  reset_stage u_solver_reset (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
+    .local_rst_n (solver_rst_n)
+  );
+
+  reset_stage u_combiner_reset (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
+    .local_rst_n (combiner_rst_n)
+  );
+
+  reset_stage u_east_reset (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
+    .local_rst_n (east_rst_n)
+  );
+
   // partition resets
   // each partition's reset tree starts at its own register by the partition's west edge, so that the wire
-  // from the core synchronizer has a cycle to itself. The partitions leave reset one cycle after the top.
+  // from the core synchronizer has a cycle to itself
   reset_stage u_partition_nw_reset (
     .clk         (clk),
     .rst_n       (core_rst_n),
@@ -248,7 +300,7 @@ module sqm_top (
 
   register_bridge u_register_bridge (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (register_rst_n),
     .request          (request),
     .request_write    (request_write),
     .request_addr     (request_addr),
@@ -269,7 +321,7 @@ module sqm_top (
 
   config_master u_config_master (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (register_rst_n),
     .req_valid        (req_valid),
     .req_write        (req_write),
     .req_addr         (req_addr),
@@ -307,8 +359,8 @@ module sqm_top (
 
   // partition responses
   // registered once on the long way from the partitions to the config master
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge register_rst_n) begin
+    if (!register_rst_n) begin
       north_rsp_valid <= 1'b0;
       north_rsp_error <= 1'b0;
       south_rsp_valid <= 1'b0;
@@ -321,18 +373,11 @@ module sqm_top (
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      north_rsp_rdata <= '0;
-    end else if (nw_rsp_valid) begin
+  always_ff @(posedge clk) begin
+    if (nw_rsp_valid) begin
       north_rsp_rdata <= nw_rsp_rdata;
     end
-  end
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      south_rsp_rdata <= '0;
-    end else if (sw_rsp_valid) begin
+    if (sw_rsp_valid) begin
       south_rsp_rdata <= sw_rsp_rdata;
     end
   end
@@ -353,7 +398,7 @@ module sqm_top (
 
   covariance_accumulator u_covariance_accumulator (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (covariance_rst_n),
     .test_mode      (test_mode),
     .sample_valid   (sample_valid),
     .sample_data    (sample_data),
@@ -366,7 +411,7 @@ module sqm_top (
   // clear is not driven here because the core reset that ends a memory test clears the ring
   snapshot_ring u_snapshot_ring (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (ring_rst_n),
     .clear            (1'b0),
     .snapshot_valid   (snapshot_valid),
     .snapshot_index   (snapshot_index),
@@ -391,7 +436,7 @@ module sqm_top (
 
   weight_solver u_weight_solver (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (solver_rst_n),
     .test_mode     (test_mode),
     .start         (solver_start),
     .valid_count   (valid_count),
@@ -408,7 +453,7 @@ module sqm_top (
 
   combiner u_combiner (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (combiner_rst_n),
     .test_mode        (test_mode),
     .sample_valid     (sample_valid),
     .sample_data      (sample_data),
@@ -425,8 +470,8 @@ module sqm_top (
   );
 
   // east output register
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge east_rst_n) begin
+    if (!east_rst_n) begin
       m_axis_nulled_tvalid <= 1'b0;
       m_axis_nulled_tuser <= 1'b0;
     end else begin
@@ -435,8 +480,8 @@ module sqm_top (
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge east_rst_n) begin
+    if (!east_rst_n) begin
       m_axis_nulled_tdata <= '0;
     end else if (nulled_valid) begin
       m_axis_nulled_tdata <= {nulled_q, nulled_i};
@@ -623,7 +668,7 @@ module sqm_top (
   // east strip
   dump_merge u_dump_merge (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (east_rst_n),
     .north_tdata        (ne_dump_tdata),
     .north_tvalid       (ne_dump_tvalid),
     .north_tlast        (ne_dump_tlast),
@@ -644,7 +689,7 @@ module sqm_top (
     .N (4)
   ) u_ring_mbist (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (ring_rst_n),
     .start       (test_start),
     .done        (ring_done),
     .fail        (),

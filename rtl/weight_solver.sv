@@ -210,7 +210,6 @@ module weight_solver (
   for (genvar m = 0; m < 2; m++) begin : g_multiplier
     solver_multiplier u_multiplier (
       .clk          (clk),
-      .rst_n        (rst_n),
       .multiplicand (multiplicand[m]),
       .multiplier   (multiplier[m]),
       .addend       (addend[m]),
@@ -251,7 +250,6 @@ module weight_solver (
 
   solver_matrix u_matrix (
     .clk            (clk),
-    .rst_n          (rst_n),
     .test_mode      (test_mode),
     .read_column    (read_column),
     .read_row_x     (read_row_x),
