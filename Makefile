@@ -84,9 +84,11 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 # 0.02 that the clock tree no longer takes; each core is sized one point under its utilization target, which
 # holds on the routed layout
 SIZE_GROWTH := --partition-growth 1.12 --top-growth 1.13 --partition-utilization 0.61 --top-utilization 0.59
-# the partition's core height was found together with the top's die (1.6:1) from those growths and is fixed, so
-# that changes of the top leave the partition be
-PARTITION_CORE_HEIGHT ?= 1198.26
+# the partition's core height sets the top's die at 1.6:1, and so the top's placeable area; it is fixed, so that
+# changes of the top leave the partition be. 1198.26 um, found from those growths, left the top's routed cells
+# at 60.3% in run t12, with the setup repair that the covariance products need at global routing; one row
+# more (3.78 um) gives the top 61,000 um2 more and keeps both dies within their goals
+PARTITION_CORE_HEIGHT ?= 1202.04
 size_inputs = scripts/size_floorplan.py scripts/liberty_area.py
 $(P)/sizes.stamp: $(P)/synth.v FORCE
 	@$(STAMP) $@ $(P)/synth.v $(size_inputs) -- $(PARTITION_CORE_HEIGHT) $(SIZE_GROWTH)

@@ -1,9 +1,10 @@
 # The tree builder gives SRAMs a tree of their own, which at the top reached them a nanosecond after their
 # own read registers: hold repair then loaded their inputs with delay cells, and their read data lost the
 # same time. So an SRAM's clock pins leave the net before the tree is built, and afterwards hang on a copy
-# of the leaf buffer that clocks the SRAM's read registers, driven from the same net as that buffer.
-
+# of the leaf buffer that clocks the SRAM's read registers, driven from the same net as that buffer, or
+# from a net up to macro_clock_levels above it, which clocks the SRAM that much earlier.
 set macro_clock_pins {A_CLK A_BIST_CLK}
+set macro_clock_levels 0
 
 proc detach_macro_clocks {master} {
   set detached {}
@@ -46,6 +47,18 @@ proc read_registers {inst} {
   return $found
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+
 proc attach_macro_clocks {macros} {
   set block [ord::get_db_block]
   foreach inst $macros {
@@ -60,6 +73,11 @@ proc attach_macro_clocks {macros} {
       }
       if {$buffer eq "" || [$buffer findITerm A] eq "NULL"} continue
       set parent [[$buffer findITerm A] getNet]
+      for {set level 0} {$level < $::macro_clock_levels} {incr level} {
+        set driver [driver_of $parent]
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+        set parent [[$driver findITerm A] getNet]
+      }
       if {[llength [$parent getITerms]] > 8} continue
       # the buffer and its net need different names, or the written netlist declares one name twice
       set copy [odb::dbInst_create $block [$buffer getMaster] "[$inst getName]_clock_buffer"]

@@ -7,6 +7,10 @@ set srams [detach_macro_clocks RM_IHPSG13_1P_256x32_c2_bm_bist]
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 120 -max_skew 0.1
+# clocked level with their read registers, the history SRAMs needed 0.3 to 0.5 ns of delay on each input at
+# the fast corner for their 0.28 ns hold time; four levels up, about 0.25 ns earlier at the fast corner,
+# cover most of it, and their inputs have nanoseconds of setup slack to give
+set macro_clock_levels 4
 attach_macro_clocks $srams
 connect_supplies
 set_propagated_clock [all_clocks]

@@ -234,9 +234,21 @@ proc fence {name box cells} {
   puts "fence $name: [llength $cells] cells"
 }
 
+# the east strip's reset register stands where the channels between the partitions cross, half way from
+# the core synchronizer in the west block to the strip, so that neither of its two wires, each with a cycle
+# of its own, crosses the whole die
+set east_reset [$block findInst u_east_reset.released\$_DFF_PN0_]
+if {$east_reset eq "NULL"} {
+  error "no register u_east_reset.released in the netlist"
+}
+set crossing_x [expr {$west_x + $partition_width}]
+set crossing_y [expr {$south_y + $partition_height}]
+fence east_reset [list $crossing_x $crossing_y [expr {$crossing_x + 2 * $halo}] [expr {$crossing_y + 2 * $halo}]] \
+  [list $east_reset]
+
 set west_cells {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && ![dict exists $east_names [$inst getName]]} {
+  if {![[$inst getMaster] isBlock] && ![dict exists $east_names [$inst getName]] && $inst ne $east_reset} {
     lappend west_cells $inst
   }
 }

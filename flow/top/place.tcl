@@ -56,58 +56,85 @@ connect_chain [[$block findBTerm "scan_in\[16\]"] getNet] $bus_chain [$block fin
 dict set chains 16 $bus_chain
 write_chains $build_dir/reports/scan_chains.txt $chains
 
-# core reset distribution
-# buffered as one net, the core reset's tree follows a Steiner route out along the central channel and back
-# into the west block, 10 ns deep; so its loads are first split into eight parts of the west block and the
-# east strip, each behind its own buffer at the centre of its loads
-# the core reset leaves the synchronizer's bypass mux; each partition has its own reset register on it, and
-# synthesis may put a buffer behind the mux, so the net split is the one with the most loads behind it
-set reset_net [[[$block findInst u_core_reset_sync.u_bypass] findITerm X] getNet]
-set nets [list $reset_net]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  if {[llength [$net getITerms]] > [llength [$reset_net getITerms]]} {
-    set reset_net $net
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
-      lappend nets [[[$iterm getInst] findITerm X] getNet]
-    }
-  }
-}
-set die_box [$block getDieArea]
-set west_edge [ord::microns_to_dbu [expr {[ord::dbu_to_microns [[[$block findInst u_partition_nw] getBBox] xMin]]}]]
+# wide nets by region
+# buffered as one net, a net that reaches the whole die gets a tree that follows a Steiner route out along
+# the central channel and back into the west block, and its buffers stand in the channel's mouth, where
+# global routing then overflowed; so the loads of the scan enable, the test mode and the core reset are first
+# split into eight parts of the west block, the east strip and each partition, each part behind its own
+# buffer at the centre of its loads, and repair builds the trees inside the parts. Repair would take such a
+# buffer out again and rebuild one tree from the port, so the buffers are kept
 set core_box [$block getCoreArea]
+set west_edge [[[$block findInst u_partition_nw] getBBox] xMin]
 set row_height [expr {([$core_box yMax] - [$core_box yMin]) / 4}]
 set column_width [expr {($west_edge - [$core_box xMin]) / 2}]
-set parts {}
-foreach iterm [$reset_net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    set box [$iterm getBBox]
-  } else {
-    set box [$inst getBBox]
+
+# synthesis may put buffers or inverters behind a port or a register, so the net split is the one with the
+# most loads
+proc widest_behind {net} {
+  set widest $net
+  set nets [list $net]
+  while {[llength $nets]} {
+    set current [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[llength [$current getITerms]] > [llength [$widest getITerms]]} {
+      set widest $current
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
   }
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$x > $east_edge} {
-    set part east_strip
-  } else {
-    set column [expr {min(1, max(0, ($x - [$core_box xMin]) / $column_width))}]
-    set row [expr {min(3, max(0, ($y - [$core_box yMin]) / $row_height))}]
-    set part west_${column}_$row
+  return $widest
+}
+
+proc split_by_region {net label} {
+  set net [widest_behind $net]
+  set parts {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      set part [$inst getName]
+    } else {
+      set box [$inst getBBox]
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[[$inst getMaster] isBlock]} {
+    } elseif {$x > $::east_edge} {
+      set part east_strip
+    } else {
+      set column [expr {min(1, max(0, ($x - [$::core_box xMin]) / $::column_width))}]
+      set row [expr {min(3, max(0, ($y - [$::core_box yMin]) / $::row_height))}]
+      set part west_${column}_$row
+    }
+    dict lappend parts $part [list "[$inst getName]/[[$iterm getMTerm] getName]" $x $y]
   }
-  dict lappend parts $part [list "[$inst getName]/[[$iterm getMTerm] getName]" $x $y]
+  dict for {part loads} $parts {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins [get_pins [lmap load $loads {lindex $load 0}]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${label}_$part \
+      -net_name ${label}_$part
+    # the buffer's name gets a number appended
+    set buffer [get_cells ${label}_${part}*]
+    if {[llength $buffer] != 1} {
+      error "$label: [llength $buffer] buffers named ${label}_${part}"
+    }
+    set_dont_touch $buffer
+    puts "$label: [llength $loads] loads behind ${label}_$part"
+  }
 }
-dict for {part loads} $parts {
-  set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
-  insert_buffer -buffer_cell sg13g2_buf_16 -net [$reset_net getName] -load_pins [get_pins [lmap load $loads {lindex $load 0}]] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name core_reset_$part
-  puts "core reset: [llength $loads] loads behind core_reset_$part"
-}
+
+split_by_region [[$block findBTerm scan_en] getNet] scan_enable
+split_by_region [[$block findBTerm test_mode] getNet] test_mode
+split_by_region [[[$block findInst u_core_reset_sync.u_bypass] findITerm X] getNet] core_reset
 
 # repair and legalize
 # every port that switches gets a buffer; scan_en, test_mode and the resets reach every flip-flop, and repair
