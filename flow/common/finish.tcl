@@ -84,11 +84,14 @@ proc timing_met {} {
 # repair on the extracted wires of both corners, then new wires for every net whose pins changed or moved
 # the hold margin covers what the extraction of the final layout may still move, and a second round takes
 # what the new wires of the first broke, such as a slew limit on a rerouted net
-proc routed_eco {} {
+proc routed_eco {{first_edit {}}} {
   extract_corners
   for {set round 1} {$round <= 2 && ($round == 1 || ![timing_met])} {incr round} {
     set before [net_signatures]
     global_route -start_incremental
+    if {$round == 1 && $first_edit ne ""} {
+      uplevel #0 $first_edit
+    }
     repair_design
     repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.05
     legalize
