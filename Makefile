@@ -254,3 +254,9 @@ signoff: gds-partition views-partition gds-top
 	signoff run signoff/sqm_partition.toml
 	signoff run signoff/sqm_top.toml
 	$(MAKE) netlist-sim levels
+
+# the design review's 5 ms stall of tready with dumps every 1 ms, outside ci because it takes over a minute
+.PHONY: long-stall
+long-stall:
+	python3 model/make_cases.py --folder $(BUILD)/cases long_stall
+	BENCH_BUILD=$(BUILD)/bench_long BENCH_CASES=$(BUILD)/cases tb/run.sh long_stall

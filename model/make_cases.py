@@ -20,12 +20,14 @@ PACKAGE = os.path.join(REPOSITORY, "rtl", "sqm_pkg.sv")
 FORMAT = 1
 
 # one seed a case, so that every file can be made again exactly
-SEEDS = {"virus": 1, "jammer": 2, "epoch": 3, "all_zero": 4, "nco_arm": 5, "stream": 6, "reset": 7, "saturation": 8}
+SEEDS = {"virus": 1, "jammer": 2, "epoch": 3, "all_zero": 4, "nco_arm": 5, "stream": 6, "reset": 7, "saturation": 8,
+         "long_stall": 9}
 
 # long enough after the last closed block for its weight switch
 TAIL = sqm_model.SWITCH_LAST + 9
 
 L1 = 1575.42e6
+MILLISECOND = 37500
 STEP = 1 << stimulus.FRACTION_BITS
 
 
@@ -77,10 +79,12 @@ class Case:
 def virus(case):
     samples = 5 * BLOCK_SAMPLES + TAIL
     sample_i, sample_q = stimulus.full_scale(case.seed, samples)
+    # carriers of several MHz and code rates near the highest accepted, so that the carrier table, the code
+    # generator and the delay line change in nearly every sample
     for number in range(case.channels):
-        doppler = -5000 + 417 * number
-        case.setup(number, stimulus.phase_word(doppler), code_for(doppler), interval=64, prn=number % 32 + 1,
-                   tap_shift=1 + number % 2)
+        carrier = stimulus.phase_word(4.1e6 + 1.37e6 * number)
+        code = 0x7000_0000 + 0x0130_0000 * number
+        case.setup(number, carrier, code, interval=64, prn=number % 32 + 1, tap_shift=1 + number % 2)
     return sample_i, sample_q, {}
 
 
@@ -108,7 +112,9 @@ def jammer(case):
 
 
 def epoch(case):
-    samples = 37 * BLOCK_SAMPLES
+    # the first code epoch at the nominal rate comes only at sample 37,499, so it is tracked in the saturation case,
+    # which runs that long anyway
+    samples = 4 * BLOCK_SAMPLES + 256
     doppler = -1700
     carrier = stimulus.phase_word(doppler)
     code = code_for(doppler)
@@ -120,24 +126,22 @@ def epoch(case):
     # weights stay e0, so every record is exact
     case.write(0, TOP_CONTROL, 0)
 
-    nominal = 0
     periodic = case.channels_per_partition
     fast = case.channels - 1
-    case.setup(nominal, carrier, code, epoch_mode=1, prn=12, spacing=5, tap_shift=4)
     case.setup(periodic, carrier, code, interval=4096, prn=12, spacing=5, tap_shift=2)
     case.setup(fast, stimulus.phase_word(1000), 0x7FF0_0000, epoch_mode=1, prn=20, spacing=8, tap_shift=6)
 
     # every other channel dumps every 100 samples until 1999, then takes epoch mode, so that the epoch at 2046,
     # 47 samples after its last dump, gives no dump
-    guarded = [number for number in range(case.channels) if number not in (nominal, periodic, fast)]
+    guarded = [number for number in range(case.channels) if number not in (periodic, fast)]
     for number in guarded:
         control = {"prn": 20 + number, "spacing": 1 + number % 8, "tap_shift": 6}
         case.setup(number, stimulus.phase_word(1000 + 100 * number), 0x7FF0_0000, interval=100, **control)
         case.channel_write(2000, number, CONTROL, control_word(enable=1, epoch_mode=1, **control))
 
-        # stopped after the next epoch's dump, which keeps the long case fast to simulate
+        # stopped after the next epoch's dump
         case.channel_write(4200, number, CONTROL, control_word(enable=0, epoch_mode=1, **control))
-    return sample_i, sample_q, {"nominal": nominal, "guarded": guarded}
+    return sample_i, sample_q, {"fast": fast, "guarded": guarded}
 
 
 def all_zero(case):
@@ -306,6 +310,7 @@ SATURATED = 51900
 SATURATING = 5
 RECOVERED = 1
 TIGHT_DELTA = 0x0400
+NOMINAL = 0
 
 
 def saturation(case):
@@ -344,21 +349,43 @@ def saturation(case):
     sample_q = np.concatenate([sample_q, pause, segment_q])
 
     # one long window closes while its sum is held at the limit, the other 40 samples into the reversed code, so
-    # that only its flag keeps the saturation; the other channels dump every 4096 samples with a tight delta test
+    # that only its flag keeps the saturation; the other channels dump every 4096 samples with a tight delta test,
+    # except the nominal one, which runs at the reset code rate in epoch mode and dumps once, at its first code epoch
     for number in range(case.channels):
         interval = {SATURATING: SATURATED, RECOVERED: SATURATED + 43}.get(number, 4096)
-        control = {"prn": prn, "spacing": spacing, "tap_shift": 15 if interval > 4096 else 12}
+        control = {"prn": prn, "spacing": spacing, "tap_shift": 15 if interval > 4096 or number == NOMINAL else 12,
+                   "epoch_mode": int(number == NOMINAL)}
         case.channel_write(start, number, CONTROL, control_word(enable=0, **control))
         case.channel_write(start, number, CARRIER_WORD, carrier)
-        case.channel_write(start, number, CODE_WORD, code)
+        case.channel_write(start, number, CODE_WORD, stimulus.code_word() if number == NOMINAL else code)
         case.channel_write(start, number, DUMP_INTERVAL, interval)
         case.channel_write(start, number, DELTA_THRESHOLD, TIGHT_DELTA)
         case.channel_write(start, number, CONTROL, control_word(enable=1, **control))
+    return sample_i, sample_q, {"start": start}
+
+
+def long_stall(case):
+    # six code periods at 1 ms dumps, through which the bench holds tready low for five periods after the first dump
+    samples = 6 * MILLISECOND + 1000
+    sample_i, sample_q = stimulus.noise(case.seed, samples, 8.0)
+    doppler = 1200
+    signal_i, signal_q = stimulus.ranging(samples, 6 * STEP, 3, stimulus.phase_word(doppler), code_for(doppler), 8 * 3,
+                                          stimulus.element_phases(case.seed * 1000 + 3))
+    sample_i, sample_q = stimulus.quantize(sample_i + signal_i, sample_q + signal_q)
+
+    # weights stay e0, so every record is exact
+    case.write(0, TOP_CONTROL, 0)
+    for number in range(case.channels):
+        case.setup(number, stimulus.phase_word(doppler), code_for(doppler), interval=MILLISECOND, prn=3,
+                   spacing=1 + number % 8, tap_shift=8)
     return sample_i, sample_q, {}
 
 
 BUILDERS = {"virus": virus, "jammer": jammer, "epoch": epoch, "all_zero": all_zero, "nco_arm": nco_arm,
             "stream": stream, "reset": reset, "saturation": saturation}
+
+# too long for the committed cases, so written into a build folder by its own make target
+LONG_BUILDERS = {"long_stall": long_stall}
 
 
 def header(case, what):
@@ -382,8 +409,8 @@ def sample_word(sample_i, sample_q):
     return word
 
 
-def store(case, sample_i, sample_q, result, extra):
-    folder = os.path.join(CASES, case.name)
+def store(case, sample_i, sample_q, result, extra, root=CASES):
+    folder = os.path.join(root, case.name)
     os.makedirs(folder, exist_ok=True)
     samples = result.samples
     records = [record for channel in result.records for record in channel]
@@ -466,13 +493,6 @@ def power(values):
     return float(np.mean(nulled_i.astype(float) ** 2 + nulled_q.astype(float) ** 2))
 
 
-def peaked(dump):
-    """Correlation peak near the prompt tap and well above the taps more than a chip away."""
-    magnitude = [abs(i) + abs(q) for i, q in dump.words]
-    far = (magnitude[0] + magnitude[1] + magnitude[15]) / 3
-    return magnitude.index(max(magnitude)) in (7, 8, 9) and magnitude[8] > 3 * far
-
-
 def prompt_magnitudes(records):
     return [abs(record.dump.words[8][0]) + abs(record.dump.words[8][1])
             for record in records if record.exact and record.dump.sample > 2 * BLOCK_SAMPLES]
@@ -507,10 +527,8 @@ def check(case, result, extra):
         assert len(tracked) >= 3 and np.mean(tracked) > 3 * np.mean(absent)
         assert [slot for slot, _, _ in result.blocks][13:16] == [13, 0, 1] and result.blocks[-1][1] == 14
     if case.name == "epoch":
-        nominal = result.records[extra["nominal"]]
-        assert len(nominal) == 1 and nominal[0].dump.epoch_dump
-        assert peaked(nominal[0].dump)
-        print("  code epoch dump at sample %d" % nominal[0].dump.sample)
+        fast = [record.dump for record in result.records[extra["fast"]]]
+        assert [dump.sample for dump in fast] == [2046, 4093] and all(dump.epoch_dump for dump in fast)
     if case.name == "all_zero":
         assert result.updates[0].weights == combiner.UNIT_WEIGHTS
     if case.name == "stream":
@@ -533,17 +551,25 @@ def check(case, result, extra):
             assert len(dumps) == 1 and dumps[0].saturated, number
             assert (dumps[0].words[8][1] == ((1 << 27) - 1) >> 15) == pinned, number
 
+        # the nominal channel's one dump, at its first code epoch
+        nominal = [record.dump for record in result.records[NOMINAL]]
+        assert len(nominal) == 1 and nominal[0].epoch_dump and nominal[0].sample == extra["start"] + MILLISECOND - 1
+        print("  code epoch dump at sample %d" % nominal[0].sample)
+
         # clean peaks that pass the tight delta test, which each late tap would fail if it were compared with its
         # late neighbour instead of its early partner
         for number in range(case.channels):
-            if number in (SATURATING, RECOVERED):
+            if number in (SATURATING, RECOVERED, NOMINAL):
                 continue
             for record in result.records[number]:
                 magnitude = [abs(tap_i) + abs(tap_q) for tap_i, tap_q in record.dump.words]
                 assert not record.dump.saturated and not record.dump.delta_fail, number
                 assert all(abs(magnitude[16 - tap] - magnitude[15 - tap]) * 32768 > TIGHT_DELTA * magnitude[8]
                            for tap in range(1, 8)), number
-    if case.name in ("epoch", "nco_arm", "stream"):
+    if case.name == "long_stall":
+        assert all([record.dump.sample for record in channel] == [MILLISECOND * (k + 1) - 1 for k in range(6)]
+                   for channel in result.records)
+    if case.name in ("epoch", "nco_arm", "stream", "long_stall"):
         assert not result.updates and all(record.exact for record in records)
     if case.name == "nco_arm":
         for number in range(extra["scenarios"]):
@@ -564,13 +590,14 @@ def main():
     parser.add_argument("cases", nargs="*", default=list(BUILDERS), help="cases to write (default all)")
     parser.add_argument("--channels", type=int, default=None,
                         help="channels per partition (default from rtl/sqm_pkg.sv)")
+    parser.add_argument("--folder", default=CASES, help="folder of the case folders (default tests/cases)")
     arguments = parser.parse_args()
     channels_per_partition = arguments.channels or package_channels()
     assert 3 <= channels_per_partition <= 6
 
     for name in arguments.cases:
         case = Case(name, channels_per_partition)
-        sample_i, sample_q, extra = BUILDERS[name](case)
+        sample_i, sample_q, extra = {**BUILDERS, **LONG_BUILDERS}[name](case)
         case.writes.sort(key=lambda write: write[0])
         result = sqm_model.run(sample_i, sample_q, case.writes, channels_per_partition)
         print("%s: %d samples, %d blocks, %d updates, %d writes, %d records (%d exact)" % (
@@ -578,7 +605,7 @@ def main():
             sum(len(channel) for channel in result.records),
             sum(record.exact for channel in result.records for record in channel)))
         check(case, result, extra)
-        store(case, sample_i, sample_q, result, extra)
+        store(case, sample_i, sample_q, result, extra, arguments.folder)
     return 0
 
 

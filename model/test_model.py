@@ -189,6 +189,23 @@ def test_epoch_dump():
     assert [dump.sample for dump in chan.dumps] == [999, 2046]
 
 
+def test_nominal_epoch():
+    # at the reset code word the first code period ends with sample 37,499, where a PRN 12 signal that lags the
+    # channel's code by the prompt's delay peaks at the prompt
+    samples = 37_510
+    carrier = stimulus.phase_word(-1700)
+    signal_i, signal_q = stimulus.ranging(samples, 6 << stimulus.FRACTION_BITS, 12, carrier, stimulus.code_word(),
+                                          8 * 5, stimulus.element_phases(3002))
+    sample_i, sample_q = stimulus.quantize(signal_i, signal_q)
+    chan = restarted(carrier=carrier, code=stimulus.code_word(), epoch_mode=1, prn=12, spacing=5, tap_shift=4)
+    for time in range(samples):
+        chan.step(time, int(sample_i[time, 0]) * 4, int(sample_q[time, 0]) * 4)
+    assert [dump.sample for dump in chan.dumps] == [37_499] and chan.dumps[0].epoch_dump
+    magnitude = [abs(tap_i) + abs(tap_q) for tap_i, tap_q in chan.dumps[0].words]
+    far = (magnitude[0] + magnitude[1] + magnitude[15]) / 3
+    assert magnitude.index(max(magnitude)) in (7, 8, 9) and magnitude[8] > 3 * far
+
+
 def test_interval_change_below_count():
     chan = restarted(interval=100)
     run_channel(chan, 120, writes=[(80, DUMP_INTERVAL, 64)])

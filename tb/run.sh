@@ -1,8 +1,9 @@
 #!/bin/sh
 # usage: tb/run.sh [test ...]   (every run of design.json by default)
+# BENCH_BUILD sets the build folder, and BENCH_CASES a case folder other than tests/cases
 set -e
 cd "$(dirname "$0")/.."
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $build
 
@@ -34,7 +35,7 @@ fi
 status=0
 for test in "$@"; do
   start=$(date +%s.%N)
-  $build/obj/sqm_top_tb +test=$test +period_ns=6.666 > $build/$test.log 2>&1 || true
+  $build/obj/sqm_top_tb +test=$test +period_ns=6.666 ${BENCH_CASES:++cases=$BENCH_CASES} > $build/$test.log 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   result=$(grep -E "^BENCH (PASS|FAIL)" $build/$test.log | tail -1)
   printf "%-14s %-11s %6.1f s\n" "$test" "${result:-no result}" "$seconds"

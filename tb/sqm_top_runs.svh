@@ -76,7 +76,7 @@
     end
     start_block();
     fork
-      background_history(120);
+      background_history(24);
     join_none
     play(0, case_samples);
     stop_history();
@@ -158,30 +158,34 @@
     end
   endtask
 
-  task automatic run_epoch();
+  // the first record of a channel in epoch mode, at its code epoch, delivered
+  task automatic expect_epoch_record(input int channel, input string what);
     logic [63:0] header;
 
-    watchdog_cycles = 240000;
+    if (record_index[channel][63:32] == 0) begin
+      fail($sformatf("the case has no dump on channel %0d", channel));
+      return;
+    end
+    header = records[int'(record_index[channel][31:0]) * (RECORD_BEATS + 1) + 1];
+    if (!header[51]) begin
+      fail($sformatf("the model's first dump of channel %0d is not an epoch dump", channel));
+    end
+    if (delivered[channel] == 0) begin
+      fail($sformatf("the code epoch record of channel %0d was not delivered", channel));
+    end
+    $display("%s code epoch record of channel %0d at sample %0d checked, flags 0x%02x", what, channel, header[31:0],
+             header[55:48]);
+  endtask
+
+  task automatic run_epoch();
+    watchdog_cycles = 40000;
     load_case("epoch");
     if (!case_loaded) begin
       return;
     end
     start_block();
     play_case();
-
-    // the nominal channel's first dump is its code epoch
-    if (record_index[0][63:32] == 0) begin
-      fail("the epoch case has no dump on channel 0");
-      return;
-    end
-    header = records[int'(record_index[0][31:0]) * (RECORD_BEATS + 1) + 1];
-    if (!header[51]) begin
-      fail("the model's first dump of channel 0 is not an epoch dump");
-    end
-    if (delivered[0] == 0) begin
-      fail("the code epoch record of channel 0 was not delivered");
-    end
-    $display("code epoch record of channel 0 at sample %0d checked, flags 0x%02x", header[31:0], header[55:48]);
+    expect_epoch_record(case_channels - 1, "highest code rate:");
   endtask
 
   task automatic run_all_zero();
@@ -294,6 +298,7 @@
     if (saturated < 2) begin
       fail("the saturation case has fewer than two saturated windows");
     end
+    expect_epoch_record(0, "nominal code rate:");
   endtask
 
   // registers right after a core reset
@@ -747,42 +752,34 @@
   bit delivered_sequence [int];
 
   always @(negedge clk) begin
-    if (m_axis_dump_tvalid && m_axis_dump_tready && beat_count == 0 && test_name == "backpressure") begin
+    if (m_axis_dump_tvalid && m_axis_dump_tready && beat_count == 0
+        && (test_name == "backpressure" || test_name == "long_stall")) begin
       delivered_sequence[int'(m_axis_dump_tdata[63:56]) * 65536 + int'(m_axis_dump_tdata[47:32])] = 1'b1;
     end
   end
 
-  task automatic run_backpressure();
-    int stall_from;
-    int stall_to;
+  // tready low from inside a record, two beats after its header, until sample stall_to
+  int stall_from = 0;
+
+  task automatic stall_until(input int stall_to);
+    tready_mode = READY;
+    while (beat_count != 2) begin
+      @(negedge clk);
+    end
+    tready_mode = STALL;
+    stall_from = last_index_sent + 1;
+    $display("tready low from sample %0d to %0d (%0d cycles)", stall_from, stall_to, 4 * (stall_to - stall_from));
+    play(stall_from, stall_to);
+  endtask
+
+  // the newest four dumps of every channel, complete when the stream pauses, must leave after the stall
+  task automatic expect_newest_four(input int stall_to);
     int count;
     int first;
     int kept;
     int found;
     int newest_four [0:MAX_CHANNELS-1][0:3];
 
-    watchdog_cycles = 80000;
-    load_case("stream");
-    if (!case_loaded) begin
-      return;
-    end
-    start_block();
-    loss_allowed = 1'b1;
-    stall_from = 700;
-    stall_to = 2300;
-    tready_mode = RANDOM;
-    play(0, stall_from);
-
-    // the stall starts inside a record, two beats after its header
-    tready_mode = READY;
-    while (beat_count != 2) begin
-      @(negedge clk);
-    end
-    tready_mode = STALL;
-    $display("tready low from sample %0d to %0d (%0d cycles)", stall_from, stall_to, 4 * (stall_to - stall_from));
-    play(stall_from, stall_to);
-
-    // the newest four dumps of every channel, complete when the stream pauses, must leave
     for (int c = 0; c < case_channels; c++) begin
       count = int'(record_index[c][63:32]);
       first = int'(record_index[c][31:0]);
@@ -793,15 +790,21 @@
           kept++;
         end
       end
+      for (int k = kept; k < 4; k++) begin
+        newest_four[c][k] = -1;
+      end
     end
     tready_mode = READY;
     clk_wait(16);
     while (cycle < last_dump_valid + 600) begin
-      clk_step();
+      clk_wait(int'(last_dump_valid + 600 - cycle));
     end
     found = 0;
     for (int c = 0; c < case_channels; c++) begin
       for (int k = 0; k < 4; k++) begin
+        if (newest_four[c][k] < 0) begin
+          continue;
+        end
         if (delivered_sequence.exists(c * 65536 + newest_four[c][k])) begin
           found++;
         end else begin
@@ -811,12 +814,57 @@
       end
     end
     $display("%0d of the newest four records of each channel delivered after the stall", found);
+  endtask
+
+  task automatic run_backpressure();
+    int stall_to;
+
+    watchdog_cycles = 80000;
+    load_case("stream");
+    if (!case_loaded) begin
+      return;
+    end
+    start_block();
+    loss_allowed = 1'b1;
+    stall_to = 2300;
+    tready_mode = RANDOM;
+    play(0, 700);
+    stall_until(stall_to);
+    expect_newest_four(stall_to);
     play(stall_to, case_samples);
     finish_case(1'b1);
     for (int c = 0; c < case_channels; c++) begin
       if (gaps[c] == 0) begin
         fail($sformatf("channel %0d lost no record in a stall of more than 16 intervals", c));
       end
+    end
+  endtask
+
+  // tready low for 5 ms with dumps every 1 ms, from inside a record of the first dump; too long for the sign-off
+  task automatic run_long_stall();
+    int stall_to;
+    int lost;
+
+    watchdog_cycles = 1000000;
+    load_case("long_stall");
+    if (!case_loaded) begin
+      return;
+    end
+    start_block();
+    loss_allowed = 1'b1;
+    play(0, 37520);
+    stall_to = 37520 + 187500;
+    stall_until(stall_to);
+    expect_newest_four(stall_to);
+    play(stall_to, case_samples);
+    finish_case(1'b1);
+    lost = 0;
+    for (int c = 0; c < case_channels; c++) begin
+      lost += gaps[c];
+    end
+    $display("%0d records lost over the stall, %0d delivered", lost, records_total);
+    if (lost == 0) begin
+      fail("no record lost in a stall of five dump intervals with a header queue of four");
     end
   endtask
 
@@ -1206,6 +1254,7 @@
       "ahb_reset": run_ahb_reset();
       "tap": run_tap();
       "backpressure": run_backpressure();
+      "long_stall": run_long_stall();
       "registers": run_registers();
       "mbist": run_mbist();
       default: fail({"unknown test ", name});

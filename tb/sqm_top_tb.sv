@@ -1,8 +1,8 @@
 module sqm_top_tb;
 
-  localparam int MAX_SAMPLES = 65536;
+  localparam int MAX_SAMPLES = 262144;
   localparam int MAX_WRITES = 1024;
-  localparam int MAX_BLOCKS = 64;
+  localparam int MAX_BLOCKS = 256;
   localparam int MAX_UPDATES = 64;
   localparam int MAX_RECORD_LINES = 65536;
   localparam int MAX_CHANNELS = 24;
@@ -207,6 +207,7 @@ module sqm_top_tb;
   endtask
 
   // case files
+  string        case_root = "tests/cases/";
   string        case_name = "";
   logic [31:0]  info [0:15];
   logic [127:0] samples [0:MAX_SAMPLES-1];
@@ -247,7 +248,7 @@ module sqm_top_tb;
 
     case_loaded = 1'b0;
     case_name = name;
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_root, name, "/"};
     names = '{"info.hex", "samples.hex", "writes.hex", "nulled.hex", "blocks.hex", "updates.hex", "weights.hex",
               "records.hex", "record_index.hex", "snapshots.hex"};
     missing = 1'b0;
@@ -466,8 +467,12 @@ module sqm_top_tb;
   endtask
 
   task automatic clk_wait(input int count);
-    repeat (count) begin
-      clk_step();
+    if (count > 0) begin
+      repeat (count) begin
+        @(posedge clk);
+      end
+      #(clk_quarter);
+      last_step = $realtime;
     end
   endtask
 
@@ -485,9 +490,7 @@ module sqm_top_tb;
     scheduled_index = index;
     scheduled_kind = kind;
     scheduled_edge = target;
-    while (cycle < target) begin
-      clk_step();
-    end
+    clk_wait(int'(target - cycle));
     next_send_edge = target + spacing;
   endtask
 
@@ -1005,9 +1008,7 @@ module sqm_top_tb;
     for (int k = first; k < last; k++) begin
       if (write_position < case_writes && int'(writes[write_position][95:64]) == k) begin
         if (vectors_sent > segment_offset) begin
-          while (cycle < last_vector_edge + 64) begin
-            clk_step();
-          end
+          clk_wait(int'(last_vector_edge + 64 - cycle));
           pause_index = k;
         end
         while (write_position < case_writes && int'(writes[write_position][95:64]) == k) begin
@@ -1106,7 +1107,7 @@ module sqm_top_tb;
     clk_wait(64);
     tready_mode = READY;
     while (outstanding > 0 || cycle < last_dump_valid + 600) begin
-      clk_step();
+      clk_wait(outstanding > 0 ? 8 : int'(last_dump_valid + 600 - cycle));
     end
     if (current_block >= 0 && block_pending && !block_switched && !block_late && !stream_cut) begin
       fail($sformatf("block %0d ended with no weight switch", current_block));
@@ -1191,6 +1192,9 @@ module sqm_top_tb;
   end
 
   initial begin
+    if ($value$plusargs("cases=%s", case_root)) begin
+      case_root = {case_root, "/"};
+    end
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test= given");
     end else begin
