@@ -250,10 +250,13 @@ include scripts/levels/levels.mk
 
 # every level from its sources to GDS, each level's whole sign-off run, partition first, and the project's own
 # checks on the results
+# a level that fails still lets the other run, and the target fails at the end
 signoff: gds-partition views-partition gds-top
-	signoff run signoff/sqm_partition.toml
-	signoff run signoff/sqm_top.toml
-	$(MAKE) netlist-sim levels
+	status=0; \
+	signoff run signoff/sqm_partition.toml --record || status=1; \
+	signoff run signoff/sqm_top.toml --record || status=1; \
+	$(MAKE) netlist-sim levels || status=1; \
+	exit $$status
 
 # the design review's 5 ms stall of tready with dumps every 1 ms, outside ci because it takes over a minute
 .PHONY: long-stall
