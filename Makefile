@@ -248,6 +248,9 @@ clean:
 # checks across the levels
 include scripts/levels/levels.mk
 
+# views for chip integration
+include handoff.mk
+
 # every level from its sources to GDS, each level's whole sign-off run, partition first, and the project's own
 # checks on the results
 # a level that fails still lets the other run, and the target fails at the end

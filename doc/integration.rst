@@ -103,25 +103,70 @@ the block stays within 1.6% per rail at virus power, of the 2% per rail allowed 
 Hand-off views
 --------------
 
+``make handoff`` writes the views of both levels to ``build/handoff/sqm_top/`` and
+``build/handoff/sqm_partition/``. Every file is named after its level. The top's views are what the chip
+takes. The partition's views serve flat timing and checks inside the block.
+
 .. list-table::
    :header-rows: 1
 
    * - view
+     - files
      - content
    * - GDS
-     - the top layout with its four partition instances
+     - ``sqm_top.gds``
+     - the final layout, with the four partition instances in the top
    * - LEF
-     - the abstract with pins, obstructions and the supply taps
+     - ``sqm_top.lef``
+     - the abstract, with the size, the signal pins, the VDD and VSS taps (TopMetal2 at the top, TopMetal1
+       stripes in the partition) and an obstruction on every layer that the level uses, open only within
+       5 µm of the edge
    * - Liberty
-     - the block's timing model at the slow and fast corners
+     - ``sqm_top_slow.lib``, ``sqm_top_typ.lib``, ``sqm_top_fast.lib``
+     - the timing model at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, −40 °C,
+       the SRAM's view at −55 °C) corners, each written in a session of its own from the functional mode's
+       constraints, without the budgets' driving cells
    * - netlist
-     - the final Verilog netlist of the top and the partition
+     - ``sqm_top.v``
+     - the final Verilog netlist, with filler cells, in which each partition is an instance of
+       ``sqm_partition``
    * - SPEF
-     - the extracted parasitics of each level
+     - ``sqm_top_slow.spef``, ``sqm_top_typ.spef``, ``sqm_top_fast.spef``
+     - the parasitics of the final layout. The kit's extraction rules hold one process corner, so the
+       typical file is the extraction itself, and the slow and fast files carry a capacitance 12% higher and
+       12% lower in their ``*C_UNIT``.
    * - SDC
-     - the constraints for the ``func``, ``shift`` and ``bist`` modes
+     - ``sqm_top_func.sdc``, ``sqm_top_shift.sdc``, ``sqm_top_bist.sdc``
+     - the constraints of each mode, written by the timer once they were read on the final layout at both
+       corners. They source no other file and hold no variable. Every port budget is a number, taken from
+       the clock arrival at the register that the file names with ``-reference_pin``.
    * - IR maps
-     - per-rail static drop at virus load, for the top and each partition instance
+     - ``doc/images``
+     - per-rail static drop at virus load, for the top and each partition instance (``make ir-maps``, after
+       both sign-off runs)
 
-The Makefile builds every view from a clean checkout. The scan shift and memory BIST simulations on the final
-netlist come with the views.
+The views are built from the final database and GDS of each level as the layout left them, and
+``make handoff`` builds no layout. Run ``make gds-partition views-partition gds-top`` first. A missing
+input stops it. The partition's LEF, Liberty and SPEF are copies of the views that the top was laid out
+and timed with.
+
+``make read-back-handoff`` reads the views back as the chip's integrator does and fails on any mismatch or
+on a view that can't be read:
+
+- The LEF's size equals the GDS's top cell, and every pin of the LEF has a label in the GDS, on its own
+  layer and within one of its ports, with no label left over.
+- The netlist's ports equal the LEF's signal pins and the pins of the model at every corner.
+- The top's netlist holds as many ``sqm_partition`` instances as its GDS, which draws the partition over
+  the same box as the partition's own GDS.
+- Each SDC is standalone, with every budget a number.
+- OpenSTA, on the netlist with the SPEF and the written SDC of each mode and the partition's Liberty, gives
+  the setup slack at the slow corner and the hold slack at the fast corner within 5 ps of the same timer on
+  the project's own constraints, and in the functional mode within 5 ps of the flow's final timing report.
+  The timer must read every view without a warning, and every net with a load must have parasitics.
+
+The written SDC takes its reference registers from the clock arrivals on the extracted layout, as the
+sign-off does. The flow's final report reads the constraints before the parasitics, so its budgets can
+count from another register, and its slack can then differ from the views' by more than 5 ps.
+
+``make test-handoff`` feeds the read-back a damaged copy of the views and expects exactly its failures.
+The scan shift and memory BIST simulations run on the final netlists (``make netlist-sim``).
