@@ -1,11 +1,13 @@
-# equivalence of each level's newest layout with the RTL: eqcheck proves, gatesyn writes the RTL as the
-# reference and openroad writes the layout's netlist from its DEF
+# equivalence of each level's newest layout with the RTL, in two proofs that chain: eqcheck proves the netlist of
+# synthesis against the RTL, which gatesyn writes as the reference, and then the layout's netlist, which openroad
+# writes from its DEF, against the netlist of synthesis; a direct proof of the top's layout left its multipliers
+# undecided after 25 minutes, since the router's repairs hide the stages of synthesis that guide the search
 THREADS ?= 4
 BUILD ?= build
 EQUIVALENCE ?= $(BUILD)/equivalence
 
-# time limits of the checks in seconds, together under ten minutes; the partition takes some 10 s and the top
-# 40 to 160 s, and EQUIVALENCE_BUDGET overrides both
+# time limits of the first proof in seconds, together under ten minutes; the partition takes some 10 s and the
+# top about 150 s, and EQUIVALENCE_BUDGET overrides both; the second proof takes seconds
 equivalence_budget_sqm_partition := 120
 equivalence_budget_sqm_top := 420
 
@@ -39,6 +41,9 @@ prepare-equivalence-%:
 	tail -n 3 $(EQUIVALENCE)/$*/in/layout.def | grep -q '^END DESIGN' || \
 		{ echo "FAIL $$(cat $(EQUIVALENCE)/$*/layout.txt) ends before END DESIGN"; exit 1; }
 	cp -r $(BUILD)/$*/synth_stages $(EQUIVALENCE)/$*/in/stages
+	sed -e '1{/^\/\*.*\*\/$$/d}' $(BUILD)/$*/synth.v > $(EQUIVALENCE)/$*/synth.v
+	python3 tools/eqcheck/candidate.py $(EQUIVALENCE)/$*/synth.v $(EQUIVALENCE)/$*/in/synth.v \
+		--remove-output scan_out > $(EQUIVALENCE)/$*/synth_candidate.log
 	$(if $(equivalence_views_$*),cp $(equivalence_views_$*) $(EQUIVALENCE)/$*/in/)
 
 	DEF=$(EQUIVALENCE)/$*/in/layout.def NETLIST=$(EQUIVALENCE)/$*/in/layout.v LEF_FILES="$(equivalence_lefs_$*)" \
@@ -51,30 +56,36 @@ prepare-equivalence-%:
 		$(call equivalence_rtl,$*) > $(EQUIVALENCE)/$*/ref.log 2>&1
 
 	sed -e 's|@CELL_LIB@|$(CELL_LIB_SLOW)|' -e 's|@SRAM_LIB@|$(SRAM_LIB_SLOW)|' -e 's|@THREADS@|$(THREADS)|' \
-		-e 's|@BUDGET@|$(or $(EQUIVALENCE_BUDGET),$(equivalence_budget_$*))|' tools/eqcheck/$*.yaml > $(EQUIVALENCE)/$*/job.yaml
+		-e 's|@BUDGET@|$(or $(EQUIVALENCE_BUDGET),$(equivalence_budget_$*))|' tools/eqcheck/$*.yaml > $(EQUIVALENCE)/$*/job.template
+	sed -e 's|@GOLDEN@|in/ref.v|' -e 's|@CANDIDATE@|in/synth.v|' -e 's|@REPORT@|synthesis|' \
+		$(EQUIVALENCE)/$*/job.template > $(EQUIVALENCE)/$*/synthesis.yaml
+	sed -e 's|@GOLDEN@|in/synth.v|' -e 's|@CANDIDATE@|in/candidate.v|' -e 's|@REPORT@|layout|' \
+		-e '/^coarse_cells:/d' -e '/^hints:/d' $(EQUIVALENCE)/$*/job.template > $(EQUIVALENCE)/$*/layout.yaml
 
 # eqcheck refuses a path through a symbolic link, and build/ is one, so it runs in the resolved folder; only
 # exit 0 is a proof, and 2 (no answer) fails like 1 (a difference)
 equivalence-%: prepare-equivalence-%
 	@folder=$$(realpath -e $(EQUIVALENCE)/$*) && cd "$$folder" || exit 1; \
-	start=$$(date +%s); \
-	eqcheck --config job.yaml > check.out 2>&1; \
-	status=$$?; \
-	grep -h "Verdict:" check.out | sed 's/^.*\] //'; \
-	result=$$([ $$status -eq 0 ] && echo PASS || echo FAIL); \
-	echo "$$result $*: $$(basename $$(cat layout.txt)), exit $$status after $$(( $$(date +%s) - start )) s"; \
-	exit $$status
+	for proof in synthesis layout; do \
+		start=$$(date +%s); \
+		eqcheck --config $$proof.yaml > $$proof.out 2>&1; \
+		status=$$?; \
+		grep -h "Verdict:" $$proof.out | sed 's/^.*\] //'; \
+		result=$$([ $$status -eq 0 ] && echo PASS || echo FAIL); \
+		echo "$$result $* $$proof: $$(basename $$(cat layout.txt)), exit $$status after $$(( $$(date +%s) - start )) s"; \
+		[ $$status -eq 0 ] || exit $$status; \
+	done
 
 # the check must prove the partition's layout as written, and find the one gate changed in a copy of it
 test-equivalence: equivalence-sqm_partition
 	rm -rf $(EQUIVALENCE)/changed_gate && mkdir -p $(EQUIVALENCE)/changed_gate
-	cp -r $(EQUIVALENCE)/sqm_partition/in $(EQUIVALENCE)/sqm_partition/job.yaml $(EQUIVALENCE)/changed_gate/
+	cp -r $(EQUIVALENCE)/sqm_partition/in $(EQUIVALENCE)/sqm_partition/layout.yaml $(EQUIVALENCE)/changed_gate/
 	python3 tools/eqcheck/change_gate.py $(EQUIVALENCE)/sqm_partition/in/candidate.v \
 		$(EQUIVALENCE)/changed_gate/in/candidate.v --register '$(EQUIVALENCE_TEST_REGISTER)' \
 		--liberty $(CELL_LIB_SLOW) > $(EQUIVALENCE)/changed_gate/change.txt
 	cat $(EQUIVALENCE)/changed_gate/change.txt
 	folder=$$(realpath -e $(EQUIVALENCE)/changed_gate) && cd "$$folder" || exit 1; \
-	eqcheck --config job.yaml > check.out 2>&1; \
+	eqcheck --config layout.yaml > layout.out 2>&1; \
 	test $$? -eq 1
-	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(EQUIVALENCE)/changed_gate/check.out
-	grep -qF "suspect: $$(awk '{print $$2}' $(EQUIVALENCE)/changed_gate/change.txt) " $(EQUIVALENCE)/changed_gate/check.out
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(EQUIVALENCE)/changed_gate/layout.out
+	grep -qF "suspect: $$(awk '{print $$2}' $(EQUIVALENCE)/changed_gate/change.txt) " $(EQUIVALENCE)/changed_gate/layout.out
