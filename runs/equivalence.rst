@@ -6,8 +6,9 @@ top, with four threads. The newest layout is the DEF of the highest numbered flo
 stage reached by a walk from synthesis in which every stage is at least as new as the one before, so that
 stages left over from an older build are never taken. A stage before placement, or a DEF cut short while
 the flow writes it, fails the target. OpenROAD writes the DEF as a Verilog netlist, synthesis writes the RTL
-as a word-level reference, and the checker proves the two under the stages that synthesis kept. Only a proof
-passes: a difference, no answer within the budget, a refused input or a crash each fail the target.
+as a word-level reference, and the checker proves the netlist of synthesis against the reference under the
+stages that synthesis kept, and then the layout's netlist against the netlist of synthesis (section Two
+chained proofs). Only a proof passes: a difference, no answer within the budget, a refused input or a crash each fail the target.
 
 The partition is checked flat with its three history SRAMs compared at their pins. The top is checked with
 its four partitions and the ring's four SRAMs compared at their pins, and with its three clocks (clk, hclk and
@@ -66,6 +67,39 @@ after 205 s, with the multiplier's tree registers as the points that differ. Tha
 a layout older than its RTL, and exit 2 fails the target as a difference does. The complete outputs are kept
 with the tool files in ``tools/``.
 
+Two chained proofs
+------------------
+
+After commit 07d5d90 took the reset off the qualified datapath registers, the direct proof of the top's routed
+layout no longer ended. On the final stage of the flow at 59ba1e6 it left 218 compare points undecided after
+413 s at four threads, and 142 after 1,493 s at eight, all in the product cones of the covariance accumulator
+(``g_lane[*].term``) and the combiner (``product_qi``), for example::
+
+    not decided (budget-exhausted): _6450_[5]:data (1556 gates over 77 inputs and registers)
+
+The stages that synthesis writes guide the search from the RTL to the netlist of synthesis, but the timing
+repairs of the layout restructure exactly these cones, so the guide no longer matched. The check now proves
+the netlist of synthesis against the RTL, with the same claim and settings as before, and then the layout's
+netlist against the netlist of synthesis, both in the mode in which each power-up of the candidate acts as one
+of the golden, with scan enable held low. The two claims chain, so the layout acts as the RTL does. The
+netlist of synthesis has no scan chains and feeds the west partitions' scan inputs from the pins, as the RTL
+does, so only its scan output is taken off.
+
+On the flow at 59ba1e6, built again at the start of the release work, ``make equivalence test-equivalence``
+took 1 min 14 s with four threads:
+
+=========== ========================== ==================== ========
+level       proof                      result               check
+=========== ========================== ==================== ========
+partition   synthesis against RTL      proved               6 s
+partition   8_final against synthesis  proved               4 s
+top         synthesis against RTL      proved               43 s
+top         8_final against synthesis  proved               2 s
+=========== ========================== ==================== ========
+
+The changed-gate test now runs the second proof on the changed copy of the partition's layout. It found the
+difference and named the changed gate ``_41064_`` first among its suspects, as before.
+
 Not proved
 ----------
 
@@ -74,4 +108,4 @@ scan shift simulation. The SRAMs and, at the top, the partitions are compared at
 contents are proved at the partition level for the partitions and not at all for the SRAM macros. At the top,
 glitches on clocks and resets and the crossings between clk, hclk and tck are not looked at by the proof.
 The netlist is the DEF's connectivity. Shorts and opens in the routed wires are for LVS, and timing is for the
-timing checks. No run has proved a routed top yet, since the flow had not routed it.
+timing checks.
