@@ -254,10 +254,12 @@ include handoff.mk
 # every level from its sources to GDS, each level's whole sign-off run, partition first, and the project's own
 # checks on the results
 # a level that fails still lets the other run, and the target fails at the end
+# SIGNOFF_FLAGS="--record --release" makes each level's run the release run, in which an open item fails
+SIGNOFF_FLAGS ?= --record
 signoff: gds-partition views-partition gds-top
 	status=0; \
-	signoff run signoff/sqm_partition.toml --record || status=1; \
-	signoff run signoff/sqm_top.toml --record || status=1; \
+	signoff run signoff/sqm_partition.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/sqm_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) netlist-sim levels || status=1; \
 	exit $$status
 

@@ -79,3 +79,15 @@ ti5-groute,top,after 64b3baa,global route,80965,,1538110,,-0.94,-115.2,0.05,25,,
 ti5-detail,top,after 64b3baa,detailed route,80965,,1538110,,-0.34,-5.86,0.05,,0,top-ir.rst
 ti5-eco,top,after 64b3baa,routed ECO,81004,,1538822,,0.01,0.00,0.06,,0,top-ir.rst
 ti5-final,top,after 64b3baa,fill and GDS,81004,,1538822,,0.01,0.00,0.06,25,0,top-ir.rst
+pc1-place,partition,07d5d90,placement,36202,,771868,58.1,0.480,0.00,-0.526,,,utilization.rst
+pc1-clock,partition,07d5d90,clock tree,37837,,806083,,0.634,0.00,0.100,,,utilization.rst
+pc1-groute,partition,07d5d90,global route,38308,,810866,,0.164,0.00,0.078,0,,utilization.rst
+pc1-detail,partition,07d5d90,detailed route,38308,,810866,,0.710,0.00,0.049,,0,utilization.rst
+pc1-eco,partition,07d5d90,routed ECO,38342,,811089,,0.709,0.00,0.076,,0,utilization.rst
+pc1-final,partition,07d5d90,fill and GDS,38342,,811089,60.6,0.709,0.00,0.076,0,0,utilization.rst
+tc1-place,top,07d5d90,placement,74451,,1439126,,0.494,0.00,-0.505,,,top-closure.rst
+tc1-clock,top,07d5d90,clock tree,77892,,1493730,,-3.298,-57.35,0.052,,,top-closure.rst
+tc1-groute,top,07d5d90,global route,81505,,1534456,,0.009,0.00,0.054,0,,top-closure.rst
+tc1-detail,top,07d5d90,detailed route,81505,,1534456,,-0.166,-0.22,-0.008,,0,top-closure.rst
+tc1-eco,top,07d5d90,routed ECO,81515,,1535476,,0.184,0.00,0.052,,0,top-closure.rst
+tc1-final,top,07d5d90,fill and GDS,81515,,1535476,57.8,0.184,0.00,0.052,0,0,top-closure.rst

@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 49.2 -offset 16.4 -spacing 8.2
-add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 60.0 -offset 20.0 -spacing 10.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -pitch 60.0 -offset 20.0 -spacing 10.0
 # two columns of cuts in each rail's via stack, as in the partition, so that the stacks leave the vertical
 # tracks beside them open
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
@@ -38,20 +38,22 @@ pdngen
 # supply taps: VDD and VSS each enter at three points on the north edge (W/6, W/2, 5W/6) and two on the
 # south edge (W/3, 2W/3); a TopMetal2 trunk runs north to south across the die from each tap, and the
 # other rail's west-to-east straps stop short of it
-# each trunk is two 24 um straps, 48 um of metal for a 16 um tap, and the trunks grow away from each other;
-# at 16 um a tap's 40 to 50 mA left its trunk within 300 um and went on south in the 4 um TopMetal1 straps
-# TopMetal2 wider than 30 um needs slits, so the straps stand apart by more than the 5 um that wide
-# TopMetal2 lines need
+# a trunk is two to four 24 um straps, and the trunks of a tap grow away from each other; TopMetal2 wider than
+# 30 um needs slits, so the straps stand apart by more than the 5 um that wide TopMetal2 lines need
+# the west block draws most of the top's own current from the taps at W/6, which took 80 mA at virus load, so
+# their trunks have four straps; the trunks over the partitions have four too, except at 2W/3, where a
+# fourth strap would reach the channel between the partitions and cut its VSS straps, and at W/3, where more
+# than two would part the west block's VSS straps from the partition's
+# a tap of 30 um spreads its current over two straps where it enters
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
-set tap_width 16.0
+set tap_width 30.0
 set tap_gap 16.0
 set strap_width 24.0
 set strap_gap 6.0
-set trunk_width [expr {2 * $strap_width + $strap_gap}]
 set trunk_gap 10.0
-set taps [list north [expr {$die_width / 6}] south [expr {$die_width / 3}] north [expr {$die_width / 2}] \
-  south [expr {2 * $die_width / 3}] north [expr {5 * $die_width / 6}]]
+set taps [list north [expr {$die_width / 6}] 4 south [expr {$die_width / 3}] 2 north [expr {$die_width / 2}] 4 \
+  south [expr {2 * $die_width / 3}] 3 north [expr {5 * $die_width / 6}] 4]
 set layer [[ord::get_db_tech] findLayer TopMetal2]
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
 set dbu [$block getDbUnitsPerMicron]
@@ -120,14 +122,18 @@ foreach net $nets {
 set pin_depth [to_dbu 2.0]
 set height [to_dbu $die_height]
 set cuts {}
-foreach {edge center} $taps {
+foreach {edge center trunk_straps} $taps {
+  set trunk_width [expr {$trunk_straps * $strap_width + ($trunk_straps - 1) * $strap_gap}]
   foreach net $nets other [lreverse $nets] side {-1 1} {
-    lassign [tap_span $center $side $::trunk_width] x_min x_max
+    lassign [tap_span $center $side $trunk_width] x_min x_max
     lappend cuts [list $other {*}[clear_for_trunk $other $x_min $x_max]]
     set swire [odb::dbSWire_create $net ROUTED]
     set strap [to_dbu $::strap_width]
-    odb::dbSBox_create $swire $layer $x_min 0 [expr {$x_min + $strap}] $height STRIPE
-    odb::dbSBox_create $swire $layer [expr {$x_max - $strap}] 0 $x_max $height STRIPE
+    set step [to_dbu [expr {$::strap_width + $::strap_gap}]]
+    for {set index 0} {$index < $trunk_straps} {incr index} {
+      set x [expr {$x_min + $index * $step}]
+      odb::dbSBox_create $swire $layer $x 0 [expr {$x + $strap}] $height STRIPE
+    }
     lassign [tap_span $center $side $::tap_width] x_min x_max
     set pin [odb::dbBPin_create [$block findBTerm [$net getName]]]
     if {$edge eq "north"} {
@@ -141,12 +147,20 @@ foreach {edge center} $taps {
 
 # a trunk parts the other rail's straps, and west of the westmost tap's VDD trunk the west block's VSS
 # straps reached no VSS trunk at all; where a trunk runs over the top's own cells, the parted straps of
-# every second row are joined across it again by TopMetal1 bridges, and the other rail's TopMetal1 straps
-# and via stacks give way under each bridge; every second row is enough for the drop, and the TopMetal1
-# tracks between the bridges stay free for signals
+# each VSS row and every second VDD row are joined across it again by TopMetal1 bridges, and the other rail's
+# TopMetal1 straps and via stacks give way under each bridge; the west block's VSS straps west of the VDD
+# trunk reach no other VSS trunk, and every second row leaves the TopMetal1 tracks between the bridges free
 set bridge_overlap [to_dbu 12.0]
 set bridge_keep [to_dbu 2.0]
-set bridge_via [$block findVia via6_7_4000_8000_4_2_1960_1960]
+# the bridge's cuts are the grid's own TopVia2 array where a TopMetal1 strap crosses a whole TopMetal2 strap
+set bridge_via NULL
+set bridge_via_height 0
+foreach via [$block getVias] {
+  lassign [split [$via getName] _] via_name via_layer via_width via_height
+  if {"${via_name}_${via_layer}_$via_width" ne "via6_7_4000" || $via_height <= $bridge_via_height} continue
+  set bridge_via $via
+  set bridge_via_height $via_height
+}
 set partition_spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sqm_partition"} continue
@@ -170,7 +184,7 @@ proc strap_ends {net low high} {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $::layer} continue
-      if {[$box yMax] - [$box yMin] > [to_dbu 20.0]} continue
+      if {[$box yMax] - [$box yMin] > [to_dbu 100.0]} continue
       if {[$box xMax] == $low} {
         dict set west [list [$box yMin] [$box yMax]] 1
       }
@@ -274,7 +288,15 @@ foreach cut $cuts {
   if {[over_partition [expr {$low - $bridge_overlap}] [expr {$high + $bridge_overlap}]]} continue
   set other [expr {[$net getName] eq "VDD" ? [$block findNet VSS] : [$block findNet VDD]}]
   set swire [odb::dbSWire_create $net ROUTED]
-  foreach {row skip} [lsort -integer -index 0 [strap_ends $net $low $high]] {
+  set rows [lsort -integer -index 0 [strap_ends $net $low $high]]
+  if {[$net getName] ne "VSS"} {
+    set every_second {}
+    foreach {row skip} $rows {
+      lappend every_second $row
+    }
+    set rows $every_second
+  }
+  foreach row $rows {
     lassign $row y_min y_max
     set x_min [expr {$low - $bridge_overlap}]
     set x_max [expr {$high + $bridge_overlap}]

@@ -146,8 +146,9 @@ def skew(results, flat, instances, top_name):
         print(line)
 
 
-def summed_drop(results, top_out, top, block, instances, supplies, liberty):
-    """Per rail: 1.25 times the top's drop at each partition plus the partition's own drop, and the top alone."""
+def summed_drop(results, top_out, top, block, instances, supplies, liberty, between):
+    """Per rail: 1.25 times the top's drop at each partition, the bound of the straps between the levels and the
+    partition's own drop, and the top alone."""
     supply = supply_volts(top, liberty)
     supply_volts(block, liberty)
     for net, use in sorted(supplies.items()):
@@ -160,9 +161,10 @@ def summed_drop(results, top_out, top, block, instances, supplies, liberty):
                 raise CannotRun(f"the top's voltage file of {net} has no pin of {instance}")
             at = supply - min(volts) if use == "POWER" else max(volts)
             share = 100 * at / supply
-            total = IR_SCALE * (share + block_share)
+            total = IR_SCALE * (share + between + block_share)
             results.check(f"levels/ir/{net}/{instance}", total <= IR_LIMIT_PCT,
-                          f"{total:.3f}% = {IR_SCALE} x ({share:.3f}% at the top + {block_share:.3f}% inside), "
+                          f"{total:.3f}% = {IR_SCALE} x ({share:.3f}% at the top + {between:.3f}% between the levels + "
+                          f"{block_share:.3f}% inside), "
                           f"at most {IR_LIMIT_PCT:g}%")
         total = IR_SCALE * top_share
         results.check(f"levels/ir/{net}/{top['name']}", total <= IR_LIMIT_PCT,
@@ -179,6 +181,8 @@ def main():
     parser.add_argument("--floorplan-settings", required=True, help="the top's floorplan settings, for the partitions' halo")
     parser.add_argument("--flat", required=True, help="the summary of the flat timing")
     parser.add_argument("--liberty", required=True, help="a Liberty file of the power corner, for the supply voltage")
+    parser.add_argument("--between-pct", type=float, required=True,
+                        help="bound of the drop in the partition's straps between the top's crossings, at virus power")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
     try:
@@ -221,7 +225,8 @@ def main():
     try:
         if not (top and block and layout):
             raise CannotRun("it needs the reports of both levels and the top's final DEF")
-        summed_drop(results, arguments.top_out, top, block, arguments.instances, layout["supplies"], arguments.liberty)
+        summed_drop(results, arguments.top_out, top, block, arguments.instances, layout["supplies"], arguments.liberty,
+                    arguments.between_pct)
     except CannotRun as error:
         results.cannot_run("levels/ir", error)
     return results.finish("level targets")

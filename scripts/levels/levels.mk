@@ -44,13 +44,17 @@ ir-maps:
 		--liberty $(CELL_LIB_TYP) --images $(LEVELS_IMAGES) --named sqm_partition || status=1; \
 	exit $$status
 
+# bound of the drop in a partition's TopMetal1 straps between the top's TopMetal2 crossings, which neither level's
+# analysis sees, at virus power (specification, Power integrity, Strap bound)
+STRAP_BOUND_PCT := 0.030
+
 # utilization, channels, outline, clock arrival across the levels and the summed drop
 check-levels:
 	@mkdir -p $(LEVELS_WORK)
 	python3 scripts/levels/check_targets.py --top-out $(LEVELS_TOP_OUT) --block-out $(LEVELS_PARTITION_OUT) \
 		--instances $(PARTITION_INSTANCES) --lef $(SRAM_LEF) $(LEVELS_PARTITION_LEF) \
 		--floorplan-settings $(LEVELS_SETTINGS) --flat $(LEVELS_WORK)/flat/flat_timing.json --liberty $(CELL_LIB_TYP) \
-		> $(LEVELS_WORK)/targets.txt; \
+		--between-pct $(STRAP_BOUND_PCT) > $(LEVELS_WORK)/targets.txt; \
 		status=$$?; cat $(LEVELS_WORK)/targets.txt; exit $$status
 
 # each check must fail on its bad input in tests/cases
@@ -89,7 +93,7 @@ test-check-levels:
 	@mkdir -p $(LEVELS_WORK)/cases
 	python3 scripts/levels/check_targets.py --top-out $(TARGETS_CASE)/small_top --block-out $(TARGETS_CASE)/small_block \
 		--block small_block --instances $(PARTITION_INSTANCES) --lef $(SRAM_LEF) $(TARGETS_CASE)/small_block.lef \
-		--floorplan-settings $(TARGETS_CASE)/floorplan.settings --flat $(TARGETS_CASE)/flat_timing.json --liberty $(CELL_LIB_TYP) \
+		--floorplan-settings $(TARGETS_CASE)/floorplan.settings --flat $(TARGETS_CASE)/flat_timing.json --liberty $(CELL_LIB_TYP) --between-pct $(STRAP_BOUND_PCT) \
 		--pending $(TARGETS_CASE)/pending > $(LEVELS_WORK)/cases/check_levels.txt; test $$? -eq 1
 	grep -q "^FAIL levels/channels: " $(LEVELS_WORK)/cases/check_levels.txt
 	grep -q "^FAIL levels/skew/clk/func/slow/u_partition_se: " $(LEVELS_WORK)/cases/check_levels.txt
@@ -100,7 +104,7 @@ test-check-levels:
 	test "$$(grep -c '^FAIL' $(LEVELS_WORK)/cases/check_levels.txt)" -eq 4
 	python3 scripts/levels/check_targets.py --top-out $(TARGETS_CASE)/small_top --block-out $(TARGETS_CASE)/small_block_sparse \
 		--block small_block --instances $(PARTITION_INSTANCES) --lef $(SRAM_LEF) $(TARGETS_CASE)/small_block.lef \
-		--floorplan-settings $(TARGETS_CASE)/floorplan.settings --flat $(TARGETS_CASE)/flat_timing.json --liberty $(CELL_LIB_TYP) \
+		--floorplan-settings $(TARGETS_CASE)/floorplan.settings --flat $(TARGETS_CASE)/flat_timing.json --liberty $(CELL_LIB_TYP) --between-pct $(STRAP_BOUND_PCT) \
 		--pending /dev/null > $(LEVELS_WORK)/cases/check_levels_sparse.txt; test $$? -eq 1
 	grep -q "^FAIL levels/utilization/small_block: 55.0% .* at most 62% and at least 59%" $(LEVELS_WORK)/cases/check_levels_sparse.txt
 
