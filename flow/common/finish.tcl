@@ -133,6 +133,9 @@ proc finish_level {} {
   file copy -force $::build_dir/$::stage.odb $::build_dir/final.odb
   file copy -force $::build_dir/$::stage.def $::build_dir/final.def
 
+  # the port budgets follow the clock's arrival at the registers, so the functional mode is read again once
+  # the wires are extracted, as a session that reads the extracted parasitics first times it
   extract_corners
+  read_mode func
   report_stage $figures
 }
