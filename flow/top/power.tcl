@@ -35,6 +35,90 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# in the channel between the partitions the grid lengthens TopMetal1 pieces that its blocks cut short, and the
+# end of one rail's piece can stand diagonally within TopMetal1's spacing of the other rail's; the shorter
+# piece then ends further off, and the vias on the part that goes are removed with it
+proc separate_piece_ends {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer TopMetal1]
+  set spacing [$layer getSpacing]
+  set bucket [expr {20 * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  while {1} {
+    set vss {}
+    foreach swire [[$block findNet VSS] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $layer} {
+          dict lappend vss [expr {[$box xMin] / $bucket}] [list $swire $box]
+        }
+      }
+    }
+    set found {}
+    foreach first_swire [[$block findNet VDD] getSWires] {
+      foreach first_box [$first_swire getWires] {
+        if {[$first_box isVia] || [$first_box getTechLayer] ne $layer} continue
+        set index [expr {[$first_box xMin] / $bucket}]
+        foreach near [list [expr {$index - 1}] $index [expr {$index + 1}]] {
+          if {![dict exists $vss $near]} continue
+          foreach second [dict get $vss $near] {
+            lassign $second second_swire second_box
+            set dx [expr {max([$first_box xMin], [$second_box xMin]) - min([$first_box xMax], [$second_box xMax])}]
+            set dy [expr {max([$first_box yMin], [$second_box yMin]) - min([$first_box yMax], [$second_box yMax])}]
+            if {$dx <= 0 || $dy <= 0 || hypot($dx, $dy) >= $spacing} continue
+            set found [list $first_swire $first_box $second_swire $second_box]
+            break
+          }
+          if {$found ne {}} break
+        }
+        if {$found ne {}} break
+      }
+      if {$found ne {}} break
+    }
+    if {$found eq {} || $moved >= 100} break
+
+    # the shorter piece gives way
+    lassign $found first_swire first_box second_swire second_box
+    if {[$first_box yMax] - [$first_box yMin] <= [$second_box yMax] - [$second_box yMin]} {
+      lassign [list $first_swire $first_box $second_box] swire box other
+    } else {
+      lassign [list $second_swire $second_box $first_box] swire box other
+    }
+    if {[$box yMin] >= [$other yMax]} {
+      set y_min [expr {[$other yMax] + $spacing}]
+      set y_max [$box yMax]
+      set gone [list [$box yMin] $y_min]
+    } else {
+      set y_min [$box yMin]
+      set y_max [expr {[$other yMin] - $spacing}]
+      set gone [list $y_max [$box yMax]]
+    }
+    set x_min [$box xMin]
+    set x_max [$box xMax]
+    set shape [$box getWireShapeType]
+    # whole via stacks go, down to Metal1, where they stood on the part that goes or within a micron of the
+    # new end
+    set margin [$block getDbUnitsPerMicron]
+    lassign $gone low high
+    set low [expr {$low - $margin}]
+    set high [expr {$high + $margin}]
+    foreach via [$swire getWires] {
+      if {![$via isVia]} continue
+      set x [expr {([$via xMin] + [$via xMax]) / 2}]
+      set y [expr {([$via yMin] + [$via yMax]) / 2}]
+      if {$x > $x_min && $x < $x_max && $y > $low && $y < $high} {
+        odb::dbSBox_destroy $via
+      }
+    }
+    odb::dbSBox_destroy $box
+    if {$y_max - $y_min >= $spacing} {
+      odb::dbSBox_create $swire $layer $x_min $y_min $x_max $y_max $shape
+    }
+    incr moved
+  }
+  puts "grid: $moved TopMetal1 piece ends moved off the other rail"
+}
+separate_piece_ends
+
 # supply taps: VDD and VSS each enter at three points on the north edge (W/6, W/2, 5W/6) and two on the
 # south edge (W/3, 2W/3); a TopMetal2 trunk runs north to south across the die from each tap, and the
 # other rail's west-to-east straps stop short of it
@@ -137,11 +221,15 @@ foreach {edge center trunk_straps} $taps {
     lassign [tap_span $center $side $::tap_width] x_min x_max
     set pin [odb::dbBPin_create [$block findBTerm [$net getName]]]
     if {$edge eq "north"} {
-      odb::dbBox_create $pin $layer $x_min [expr {$height - $pin_depth}] $x_max $height
+      set y_min [expr {$height - $pin_depth}]
     } else {
-      odb::dbBox_create $pin $layer $x_min 0 $x_max $pin_depth
+      set y_min 0
     }
+    odb::dbBox_create $pin $layer $x_min $y_min $x_max [expr {$y_min + $pin_depth}]
     $pin setPlacementStatus FIRM
+
+    # the pin is wider than the strap under it, so metal of the pin's size joins the straps it covers
+    odb::dbSBox_create $swire $layer $x_min $y_min $x_max [expr {$y_min + $pin_depth}] STRIPE
   }
 }
 
