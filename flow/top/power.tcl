@@ -95,18 +95,20 @@ proc separate_piece_ends {} {
     set x_min [$box xMin]
     set x_max [$box xMax]
     set shape [$box getWireShapeType]
-    # whole via stacks go, down to Metal1, where they stood on the part that goes or within a micron of the
-    # new end
+    # whole via stacks go, down to Metal1 and with their small metal patches, where they stood on the part
+    # that goes or within a micron of the new end
     set margin [$block getDbUnitsPerMicron]
     lassign $gone low high
     set low [expr {$low - $margin}]
     set high [expr {$high + $margin}]
-    foreach via [$swire getWires] {
-      if {![$via isVia]} continue
-      set x [expr {([$via xMin] + [$via xMax]) / 2}]
-      set y [expr {([$via yMin] + [$via yMax]) / 2}]
-      if {$x > $x_min && $x < $x_max && $y > $low && $y < $high} {
-        odb::dbSBox_destroy $via
+    foreach via_swire [[$swire getNet] getSWires] {
+      foreach via [$via_swire getWires] {
+        if {![$via isVia] && max([$via xMax] - [$via xMin], [$via yMax] - [$via yMin]) >= 2 * $margin} continue
+        set x [expr {([$via xMin] + [$via xMax]) / 2}]
+        set y [expr {([$via yMin] + [$via yMax]) / 2}]
+        if {$x > $x_min && $x < $x_max && $y > $low && $y < $high} {
+          odb::dbSBox_destroy $via
+        }
       }
     }
     odb::dbSBox_destroy $box
