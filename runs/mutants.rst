@@ -11,6 +11,28 @@ partition    30 of 30 (28 before)   17 of 20 (16 before)   29.5 s
 top          28 of 30 (26 before)   17 of 20 (16 before)   32.1 s
 ============ ====================== ====================== ============
 
+Coverage at the top reached 97% of lines and 91.8% of branches.
+
+The draw was run again after the virus, epoch and saturation cases had changed (the record Virus load
+activity, and the first code epoch at the nominal rate moved from the epoch run into the saturation run), on
+the RTL of commit 07d5d90, whose new reset registers moved the draw slightly. The top's figures come from a
+run with ``--only lock,design,bench,coverage,mutants`` under its own output folder, and the partition's from
+its whole sign-off run from a clean checkout at commit 4637111. Design, bench and coverage passed at both
+levels. The bench time is the sum of the twelve runs' wall times in the sign-off's bench check, on a loaded
+machine.
+
+============ ====================== ====================== ============
+level        all modules            control logic          bench time
+============ ====================== ====================== ============
+partition    30 of 30               17 of 20               22.4 s
+top          28 of 30               17 of 20               28.9 s
+============ ====================== ====================== ============
+
+In the partition's draw the checker proved one more control mutant equivalent, and it reached 96.5% of lines
+and 91.9% of branches.
+
+Coverage at the top reached 97.6% of lines and 93.2% of branches.
+
 Tests added for survivors
 -------------------------
 
@@ -26,23 +48,38 @@ Tests added for survivors
 Survivors left
 --------------
 
-Each of these was reasoned through against the specification, and none was reached by a short test.
+No test at the ports reaches any of the survivors. Each was reasoned through against the RTL, and the
+read-out flag was also tried in simulation. In the second draw the history SRAM's read enable is no longer
+drawn, and a bit of the solver's reciprocal survives in its place.
 
-- Partition, the header queue's count during the memory test's flush: it acts only while the SRAMs are
-  under test, which always ends in a core reset.
-- Partition, the restart clear of the deformation test's magnitude valid flag: a channel stops only after
-  its dump has finished, so a restart never meets a tap word.
+- Partition, the header queue's count during the memory test's flush: the count acts only while the SRAMs
+  are under test, when the bus answers ERROR and both streams are stopped, and the memory test always ends in
+  a core reset, which clears the count and the lost-record count that it feeds.
+- Partition, the restart clear of the deformation test's magnitude valid flag: a channel restarts only while
+  it is stopped, and it stops only after its dump's result, so a restart never meets a tap word.
 - Partition, a March read that also writes: each read writes back the value it expects, so a fault-free SRAM
-  gives the same result and contents.
-- Top, the deformation test's product-ready flag inverted: the result is taken at most one cycle later from
-  the same products.
-- Top, the history SRAM's read enable during writes: the written word reaches the read register only in the
-  cycle after a write, when no read result is taken.
-- Top, the read-out flag without its reset: after a core reset in mid read-out, 16 reads finish within about
-  20 cycles, before any request or dump can reach that SRAM.
+  gives the same result and contents. Only an injected fault shows it, and the testbench does not reach into
+  the SRAMs.
+- Top, the deformation test's product-ready flag inverted: inverted at its flip-flop, the flag differs from
+  the RTL only until the first prompt word of a dump writes it, and it is read only together with the spread,
+  which is set seven words after the prompt.
+- Top, the history SRAM's read enable during writes (first draw): the written word reaches the read register
+  only in the cycle after a write, when no read result is taken.
+- Top, bit 14 of a reciprocal mantissa in the solver inverted at its flip-flop (second draw): the register has
+  no reset and is written in every update before the back substitution reads it, so an inverted flip-flop
+  gives the same values.
+- Top, the read-out flag without its reset: after a core reset in mid read-out, the partition reads the 16
+  words of slot 0 again from its release, and this ends before any register read reaches the SRAM.
 - Top, the solver's imaginary-part write select stuck at one: writes to row 0 through that port are always
   imaginary parts, so the mutant is equivalent.
 - Top, the solver's held snapshot count loaded in every cycle: the count changes only at a snapshot, 4,096
   cycles apart, and the solver reads it in the first 576 cycles of an update.
 
-Coverage at the top reached 97% of lines and 91.8% of branches.
+The read-out flag was tried with the mutant applied by hand to ``u_partition_sw`` channel 2 in a copy of the
+RTL outside the repository. In the virus case with ``tready`` high that channel reads a record out from about
+120 to 144 cycles after each dump. A core reset was asserted 132 cycles after the dump at sample 319, one cycle
+into the read-out, and released 20 cycles later. History reads of that channel were then started 0 to 6
+``hclk`` cycles after the release. The earliest read that the slave took reached the history queue 152 ns after
+the release, in the cycle in which the repeated read-out ended, and every read took 9 wait states with and
+without the mutant, as on an idle SRAM. The test was therefore not added. The copy was taken before commit
+07d5d90, and the trial was not repeated on its reset registers.

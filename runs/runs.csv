@@ -91,3 +91,9 @@ tc1-groute,top,07d5d90,global route,81505,,1534456,,0.009,0.00,0.054,0,,top-clos
 tc1-detail,top,07d5d90,detailed route,81505,,1534456,,-0.166,-0.22,-0.008,,0,top-closure.rst
 tc1-eco,top,07d5d90,routed ECO,81515,,1535476,,0.184,0.00,0.052,,0,top-closure.rst
 tc1-final,top,07d5d90,fill and GDS,81515,,1535476,57.8,0.184,0.00,0.052,0,0,top-closure.rst
+tr1-place,top,07d5d90,placement,74451,,1439126,,0.495,0.00,-0.509,,,top-ir-virus.rst
+tr1-clock,top,07d5d90,clock tree,78193,,1495022,,-3.542,-34.27,0.092,,,top-ir-virus.rst
+tr1-route,top,07d5d90,global route,84437,,1558740,,0.046,0.00,0.084,0,,top-ir-virus.rst
+tr1-detail,top,07d5d90,detailed route,84437,,1558740,,0.255,0.00,0.050,,0,top-ir-virus.rst
+tr1-eco,top,07d5d90,routed ECO,84442,,1558954,,0.281,0.00,0.053,,0,top-ir-virus.rst
+tr1-final,top,07d5d90,fill and GDS,84442,,1558954,,0.281,0.00,0.053,,0,top-ir-virus.rst
