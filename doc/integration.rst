@@ -3,7 +3,223 @@ Integration notes
 
 Aldergrove-SQM is delivered as one hard block, ``sqm_top``, with its four partition instances inside. Samples
 enter on the west edge, both east streams leave on the east edge, and the AHB-Lite, scan and TAP pins sit on the
-north edge over the west block. The ports and registers are specified in the interface document.
+north edge over the west block. The south edge carries supply taps only. The ports and registers are specified
+in the interface document.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels to ``build/handoff/sqm_top/`` and
+``build/handoff/sqm_partition/``, with the log of each session in ``build/handoff/logs/``. Every file is named
+after its level. The top's views are what the chip takes. The partition's views serve flat timing and checks
+inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - content
+   * - GDS
+     - ``sqm_top.gds``
+     - the final layout, with the four partition instances in the top
+   * - LEF
+     - ``sqm_top.lef``
+     - the abstract, with the size, the signal pins, the VDD and VSS taps (TopMetal2 at the top, TopMetal1
+       stripes in the partition) and an obstruction on every layer that the level uses, open only within
+       5 µm of the edge
+   * - Liberty
+     - ``sqm_top_slow.lib``, ``sqm_top_typ.lib``, ``sqm_top_fast.lib``
+     - the timing model at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, −40 °C,
+       the SRAM's view at −55 °C) corners, each written in a session of its own from the functional mode's
+       constraints, without the budgets' driving cells. The model carries the block's clock insertion delay.
+   * - netlist
+     - ``sqm_top.v``
+     - the final Verilog netlist, with filler cells, in which each partition is an instance of
+       ``sqm_partition``
+   * - SPEF
+     - ``sqm_top_slow.spef``, ``sqm_top_typ.spef``, ``sqm_top_fast.spef``
+     - the parasitics of the final layout. The kit's extraction rules hold one process corner, so the
+       typical file is the extraction itself, and the slow and fast files carry a capacitance 12% higher and
+       12% lower in their ``*C_UNIT``.
+   * - SDC
+     - ``sqm_top_func.sdc``, ``sqm_top_shift.sdc``, ``sqm_top_bist.sdc``
+     - the constraints of each mode, written by the timer once they were read on the final layout at both
+       corners. They source no other file and hold no variable. Every port budget is a number, taken from
+       the clock arrival at the register that the file names with ``-reference_pin``.
+
+The views are built from the final database and GDS of each level as the layout left them, and
+``make handoff`` builds no layout. Run ``make gds-partition views-partition gds-top`` first. A missing input
+stops it. The partition's LEF, Liberty and SPEF are copies of the views that the top was laid out and timed
+with. The per-rail maps of static drop at virus load, for the top and each partition instance, are drawn into
+``doc/images`` by ``make ir-maps`` after both sign-off runs and are not part of the hand-off.
+
+``make read-back-handoff`` reads the views back as the chip's integrator does. It writes its verdicts to
+``build/handoff/read_back.txt`` and the timer's sessions to ``build/handoff/read_back/``, and it fails on any
+mismatch or on a view that can't be read. Each check below runs for both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - passes when
+   * - ``files``
+     - all 12 views of the level are present and not empty
+   * - ``lef/size``
+     - the LEF's size equals the box of the GDS's top cell
+   * - ``lef/pins``
+     - every pin of the LEF has a label in the GDS on its own layer and within one of its ports, with no label
+       left over
+   * - ``ports``
+     - the netlist's ports equal the LEF's signal pins and the pins of the model at every corner, with their
+       directions
+   * - ``instances``
+     - the top's netlist holds as many ``sqm_partition`` instances as its GDS, which draws the partition over
+       the same box as the partition's own GDS
+   * - ``sdc/``\ *mode*
+     - the written SDC is standalone, with every budget a number
+   * - ``timing/``\ *mode*
+     - OpenSTA, on the netlist with the SPEF, the written SDC and the partition's Liberty, gives the setup slack
+       at the slow corner and the hold slack at the fast corner within 5 ps of the same timer on the project's
+       own constraints, and in the functional mode within 5 ps of the flow's final timing report. The timer
+       reads every view without a warning, and every net with a load has parasitics.
+
+The written SDC takes its reference registers from the clock arrivals on the extracted layout, as the sign-off
+does. The flow's final report reads the constraints before the parasitics, so its budgets can count from
+another register, and its slack can then differ from the views' by more than 5 ps. ``make test-handoff`` feeds
+the read-back a damaged copy of the views and expects exactly its failures.
+
+Pins
+----
+
+The positions below were read from the PINS section of ``build/sqm_top/final.def``, the top's final layout as
+built by the flow at commit 59ba1e6. The die is 3,973.92 × 2,483.46 µm with its origin at the south-west corner.
+A position is the center of the pin, given as x on the north edge and y on the west and east edges, and bit 0 of
+every bus lies at its west or south end. North pins are Metal2 shapes of 0.2 × 0.8 µm at y = 2,483.06 µm, on a
+pitch of 8.16 µm to 8.64 µm. West and east pins are Metal3 shapes of 0.8 × 0.2 µm at x = 0.4 µm and
+x = 3,973.52 µm, on a pitch of 12.18 µm to 12.60 µm in the west and 10.50 µm to 10.92 µm in the east. The
+layout holds 357 signal pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 12 34
+
+   * - edge
+     - pins, in order
+     - layer
+     - position (µm)
+   * - west
+     - ``rst_n``, ``clk``, ``s_axis_sample_tvalid``
+     - Metal3
+     - 845.04, 857.22, 869.40
+   * - west
+     - ``s_axis_sample_tdata[127:0]``
+     - Metal3
+     - 881.58 to 2,432.22
+   * - east
+     - ``m_axis_nulled_tdata[23:0]``
+     - Metal3
+     - 745.08 to 993.30
+   * - east
+     - ``m_axis_nulled_tuser``, ``m_axis_nulled_tvalid``
+     - Metal3
+     - 1,004.22, 1,015.14
+   * - east
+     - ``m_axis_dump_tdata[63:0]``
+     - Metal3
+     - 1,025.64 to 1,706.04
+   * - east
+     - ``m_axis_dump_tlast``, ``m_axis_dump_tready``, ``m_axis_dump_tvalid``
+     - Metal3
+     - 1,716.96, 1,727.46, 1,738.38
+   * - north
+     - ``haddr[15:0]``
+     - Metal2
+     - 30.24 to 155.04
+   * - north
+     - ``hclk``
+     - Metal2
+     - 163.20
+   * - north
+     - ``hrdata[31:0]``
+     - Metal2
+     - 171.84 to 430.08
+   * - north
+     - ``hready``, ``hreadyout``, ``hresetn``, ``hresp``, ``hsel``
+     - Metal2
+     - 438.24 to 471.36
+   * - north
+     - ``hsize[2:0]``, ``htrans[1:0]``
+     - Metal2
+     - 480.00 to 496.32, 504.96 to 513.12
+   * - north
+     - ``hwdata[31:0]``
+     - Metal2
+     - 521.76 to 779.52
+   * - north
+     - ``hwrite``, ``scan_en``
+     - Metal2
+     - 788.16, 796.32
+   * - north
+     - ``scan_in[16:0]``
+     - Metal2
+     - 804.96 to 937.92
+   * - north
+     - ``scan_out[16:0]``
+     - Metal2
+     - 946.56 to 1,079.52
+   * - north
+     - ``test_mode``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - Metal2
+     - 1,088.16 to 1,129.44
+
+The west block spans x = 0 to 1,169.28 µm, so every north pin lies over it.
+
+Power
+-----
+
+VDD and VSS each enter at five TopMetal2 taps, three on the north edge at W/6, W/2 and 5W/6 and two on the south
+edge at W/3 and 2W/3, where W is the die width. At each place the VDD tap lies 8 to 38 µm west of the nominal
+position and the VSS tap 8 to 38 µm east of it. Every tap is 30 µm wide and 2 µm deep at the die edge, so the
+north taps span y = 2,481.46 to 2,483.46 µm and the south taps y = 0 to 2.00 µm. The chip's supply wire to a
+tap must cover the whole tap. The boxes were read from the final DEF of the flow at commit 65e1af9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - edge
+     - VDD, x (µm)
+     - VSS, x (µm)
+   * - W/6
+     - north
+     - 624.32 to 654.32
+     - 670.32 to 700.32
+   * - W/3
+     - south
+     - 1,286.64 to 1,316.64
+     - 1,332.64 to 1,362.64
+   * - W/2
+     - north
+     - 1,948.96 to 1,978.96
+     - 1,994.96 to 2,024.96
+   * - 2W/3
+     - south
+     - 2,611.28 to 2,641.28
+     - 2,657.28 to 2,687.28
+   * - 5W/6
+     - north
+     - 3,273.60 to 3,303.60
+     - 3,319.60 to 3,349.60
+
+The block uses every routing layer up to TopMetal2, so nothing of the chip is routed over it.
+
+The top's sign-off run at commit 65e1af9 gives 283.2 mW at virus load, 44.61 mW of it in each partition. At
+1.2 V that is 236.0 mA a rail, or 47.2 mA a tap if the five taps shared it evenly. They do not: the taps at W/6
+feed most of the west block, and on the grid before the last change the VSS tap there took 80 mA (record IR
+drop of the top at full virus load). The chip's supply should be sized for about 100 mA at each tap at W/6 and
+for 1.25 times the virus load.
 
 Clocks
 ------
@@ -12,32 +228,135 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - functional and BIST
-     - scan shift
-     - source
+     - ``func`` and ``bist``
+     - ``shift``
+     - uncertainty, setup and hold
+     - use
    * - ``clk``
-     - 150 MHz
-     - 25 MHz
+     - 150 MHz (6.666 ns)
+     - 25 MHz (40 ns)
+     - 0.2 ns, 0.05 ns
      - the down-converter's sample clock. The sample source and the receivers of both east streams must run on
        ``clk``.
    * - ``hclk``
-     - 50 MHz
-     - 25 MHz
-     - the fabric clock, asynchronous to ``clk``
+     - 50 MHz (20 ns)
+     - 25 MHz (40 ns)
+     - 0.6 ns, 0.05 ns
+     - the AHB fabric clock
    * - ``tck``
-     - up to 25 MHz
-     - not used
+     - 25 MHz (40 ns)
+     - 25 MHz (40 ns)
+     - 0.6 ns, 0.05 ns
      - the chip's test access port
 
-The port budgets in the interface document are the chip's share of each path, measured from the clock at the
-block's pins. The block's clock insertion delay is in its Liberty view.
+The three clocks are asynchronous to each other in every mode. Every crossing inside the block goes through a
+two-stage synchronizer or a handshake whose data is held, and the constraints bound each crossing to the faster
+clock's period without checking hold. ``hclk`` and ``tck`` meet only through ``clk``. The constraints also apply
+5% derates for on-chip variation to cells and nets.
 
 Resets
 ------
 
-Assert all three resets at power-up. ``rst_n`` can be released at any time, because the block synchronizes it.
-``hresetn`` must be released on an ``hclk`` edge, as an AHB fabric does. ``trst_n`` can be released at any time
-with ``tms`` high. Each reset can be asserted alone, and the interface document gives the outcome.
+Assert all three resets at power-up. Each reset is asserted asynchronously and can be asserted alone, and the
+interface document gives the outcome of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - reset
+     - release
+     - first cycles after the release
+   * - ``rst_n``
+     - at any time. The block synchronizes it with two flip-flops in ``clk``.
+     - The synchronized reset ends at the second ``clk`` edge after the release and the reset register of
+       every other unit and partition at the third. The first vector accepted is the one at the third edge,
+       with ``sample_time`` 0, and its nulled sample is sampled by the receiver at the tenth. A release within
+       the synchronizer's setup window can take one edge more. On the bus side, a transfer accepted at the
+       first to third ``hclk`` edge after the release ends with ERROR, one at the fourth or fifth ends with
+       ERROR or is served, and one from the sixth on is served.
+   * - ``hresetn``
+     - on an ``hclk`` edge, as an AHB fabric does
+     - A transfer in the first ``hclk`` cycle is accepted. The slave holds ``hreadyout`` low for at least two
+       ``hclk`` cycles, until the register bridge shows idle, and then serves the transfer.
+   * - ``trst_n``
+     - at any time, with ``tms`` high
+     - The TAP is in Test-Logic-Reset with ``IDCODE`` selected and the BIST start level 0, and takes ``tms``
+       from the first rising ``tck`` edge after the release.
+
+In ``test_mode`` the synchronizers and reset registers are bypassed, and ``rst_n`` resets the core directly.
+
+Port budgets
+------------
+
+The budgets below are the chip's share of each path, from the block's own constraints. Every minimum delay is
+0 ns. The constraints count each budget from the block's clock arrival at its registers, which the written SDC
+names with ``-reference_pin``, and they assume an ``sg13g2_buf_4`` driving every input and 0.010 pF on every
+output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 10 30
+
+   * - ports
+     - clock
+     - kind
+     - budget outside the block
+   * - ``s_axis_sample_tdata``, ``s_axis_sample_tvalid``
+     - ``clk``
+     - input
+     - 2.7 ns
+   * - ``m_axis_nulled_tdata``, ``tvalid``, ``tuser``, ``m_axis_dump_tdata``, ``tvalid``, ``tlast``
+     - ``clk``
+     - output
+     - 3.0 ns
+   * - ``m_axis_dump_tready``
+     - ``clk``
+     - input
+     - 3.0 ns
+   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
+     - ``hclk``
+     - input
+     - 10.0 ns
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - ``hclk``
+     - output
+     - 10.0 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in[15:0]``
+     - ``clk``
+     - input
+     - 24.0 ns in ``shift``, 4.0 ns in ``func`` and ``bist``
+   * - ``scan_out[15:0]``
+     - ``clk``
+     - output
+     - 24.0 ns in ``shift``, not timed in ``func`` and ``bist``
+   * - ``scan_in[16]``
+     - ``hclk``
+     - input
+     - 24.0 ns in ``shift``, 12.0 ns in ``func`` and ``bist``
+   * - ``scan_out[16]``
+     - ``hclk``
+     - output
+     - 24.0 ns in ``shift``, not timed in ``func`` and ``bist``
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - input
+     - 10.0 ns
+   * - ``tdo``
+     - ``tck``
+     - output
+     - 10.0 ns
+   * - ``rst_n``
+     - none
+     - release
+     - at most 6.666 ns from the pin to the first register, hold not checked
+   * - ``trst_n``
+     - none
+     - release
+     - at most 40.0 ns from the pin to the TAP, hold not checked
+
+Every scan budget is 60% of its clock's period in the mode. ``scan_en`` and ``test_mode`` are held at 0 in
+``func`` and ``bist`` and at 1 in ``shift``. ``tdo`` changes on the falling edge of ``tck``.
 
 Tie-offs
 --------
@@ -75,98 +394,103 @@ its own multiplexer.
 Scan
 ----
 
-The block has 17 scan chains on ``scan_in[16:0]`` and ``scan_out[16:0]``. Chains 0 to 7 run through the north
-row of partitions and chains 8 to 15 through the south row, each followed by a segment of the top's ``clk``
-flip-flops.
-Chain 16 holds the ``hclk`` flip-flops. No chain is longer than 8,000 flip-flops. Shift with ``scan_en`` and
-``test_mode`` high at 25 MHz on ``clk`` and ``hclk``, and capture with ``scan_en`` low and ``test_mode`` high. In
-``test_mode`` every clock gate is enabled and ``rst_n`` resets the core directly. The TAP and the SRAMs are not
-in the chains.
+The block has 17 scan chains on ``scan_in[16:0]`` and ``scan_out[16:0]``. Chain k (0 to 7) runs through chain k
+of ``u_partition_nw`` and then of ``u_partition_ne``, and ends in a segment of the top's ``clk`` flip-flops.
+Chain 8+k runs the same way through ``u_partition_sw`` and ``u_partition_se``. Chain 16 holds the top's ``hclk``
+flip-flops only. Shift with ``scan_en`` and ``test_mode`` high at 25 MHz on ``clk`` and ``hclk``, and capture
+with ``scan_en`` low and ``test_mode`` high. In ``test_mode`` every clock gate is enabled and ``rst_n`` resets
+the core directly. The TAP and the SRAMs are not in the chains.
 
-Memory BIST
------------
-
-Memory BIST of every SRAM, 16 in the present build, is run through the TAP. Load instruction ``MBIST_CTRL`` (0x8) and shift a 1 into its
-data register to start a run, then load ``MBIST_STATUS`` (0x9) and read it until ``done`` is set, about 18 µs
-later. The ``fail`` bits name the failing ring SRAM or partition. A run starts on a rising start level, so shift
-a 0 into ``MBIST_CTRL`` before the next run. The block quiesces its own traffic before the run and resets its
-core afterwards, so the host must program it again. The AHB slave answers ERROR during the run, and the result
-is also readable in the top ``STATUS`` register once the run has ended.
-
-Power
------
-
-VDD and VSS each enter at five TopMetal2 taps, three on the north edge and two on the south edge. The block
-uses every routing layer up to TopMetal2, so nothing of the chip is routed over it. The static IR drop inside
-the block stays within 1.6% per rail at virus power, of the 2% per rail allowed at 1.25 times that power.
-
-Hand-off views
---------------
-
-``make handoff`` writes the views of both levels to ``build/handoff/sqm_top/`` and
-``build/handoff/sqm_partition/``. Every file is named after its level. The top's views are what the chip
-takes. The partition's views serve flat timing and checks inside the block.
+The lengths below are from the flow's chain reports of both levels in the build of commit 59ba1e6.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - files
-     - content
-   * - GDS
-     - ``sqm_top.gds``
-     - the final layout, with the four partition instances in the top
-   * - LEF
-     - ``sqm_top.lef``
-     - the abstract, with the size, the signal pins, the VDD and VSS taps (TopMetal2 at the top, TopMetal1
-       stripes in the partition) and an obstruction on every layer that the level uses, open only within
-       5 µm of the edge
-   * - Liberty
-     - ``sqm_top_slow.lib``, ``sqm_top_typ.lib``, ``sqm_top_fast.lib``
-     - the timing model at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, −40 °C,
-       the SRAM's view at −55 °C) corners, each written in a session of its own from the functional mode's
-       constraints, without the budgets' driving cells
-   * - netlist
-     - ``sqm_top.v``
-     - the final Verilog netlist, with filler cells, in which each partition is an instance of
-       ``sqm_partition``
-   * - SPEF
-     - ``sqm_top_slow.spef``, ``sqm_top_typ.spef``, ``sqm_top_fast.spef``
-     - the parasitics of the final layout. The kit's extraction rules hold one process corner, so the
-       typical file is the extraction itself, and the slow and fast files carry a capacitance 12% higher and
-       12% lower in their ``*C_UNIT``.
-   * - SDC
-     - ``sqm_top_func.sdc``, ``sqm_top_shift.sdc``, ``sqm_top_bist.sdc``
-     - the constraints of each mode, written by the timer once they were read on the final layout at both
-       corners. They source no other file and hold no variable. Every port budget is a number, taken from
-       the clock arrival at the register that the file names with ``-reference_pin``.
-   * - IR maps
-     - ``doc/images``
-     - per-rail static drop at virus load, for the top and each partition instance (``make ir-maps``, after
-       both sign-off runs)
+   * - chains
+     - clock
+     - partition chains
+     - top segment
+     - flip-flops at the pins
+   * - 0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+     - ``clk``
+     - 2 × 1,000
+     - 818
+     - 2,818
+   * - 3, 11, 15
+     - ``clk``
+     - 2 × 1,001
+     - 819
+     - 2,821
+   * - 7
+     - ``clk``
+     - 2 × 1,001
+     - 981, with the east strip
+     - 2,983
+   * - 16
+     - ``hclk``
+     - none
+     - 110
+     - 110
 
-The views are built from the final database and GDS of each level as the layout left them, and
-``make handoff`` builds no layout. Run ``make gds-partition views-partition gds-top`` first. A missing
-input stops it. The partition's LEF, Liberty and SPEF are copies of the views that the top was laid out
-and timed with.
+The chains hold 45,372 flip-flops, and a full load takes 2,983 shift cycles (119.3 µs). The scan shift
+simulation (record Scan shift simulation) passed on every chain of the final netlists of the top layout of
+commit 510ad1f with partition layouts of 853f27b and 0a58a97, which held 45,366 flip-flops with the longest chain
+2,982. It has not been recorded on the build of 59ba1e6, whose top segments hold six flip-flops more.
 
-``make read-back-handoff`` reads the views back as the chip's integrator does and fails on any mismatch or
-on a view that can't be read:
+Memory BIST and TAP
+-------------------
 
-- The LEF's size equals the GDS's top cell, and every pin of the LEF has a label in the GDS, on its own
-  layer and within one of its ports, with no label left over.
-- The netlist's ports equal the LEF's signal pins and the pins of the model at every corner.
-- The top's netlist holds as many ``sqm_partition`` instances as its GDS, which draws the partition over
-  the same box as the partition's own GDS.
-- Each SDC is standalone, with every budget a number.
-- OpenSTA, on the netlist with the SPEF and the written SDC of each mode and the partition's Liberty, gives
-  the setup slack at the slow corner and the hold slack at the fast corner within 5 ps of the same timer on
-  the project's own constraints, and in the functional mode within 5 ps of the flow's final timing report.
-  The timer must read every view without a warning, and every net with a load must have parasitics.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0001. The instructions below were
+run on the final netlists of the top layout of commit 510ad1f with the partition layout of 0a58a97 (record TAP
+instruction simulation), after ``trst_n`` and after five ``tms`` ones. All 87 scans passed, and ``tdo`` was 0 at
+every rising ``tck`` edge outside Shift-IR and Shift-DR.
 
-The written SDC takes its reference registers from the clock arrivals on the extracted layout, as the
-sign-off does. The flow's final report reads the constraints before the parasitics, so its budgets can
-count from another register, and its slack can then differ from the views' by more than 5 ps.
+.. list-table::
+   :header-rows: 1
 
-``make test-handoff`` feeds the read-back a damaged copy of the views and expects exactly its failures.
-The scan shift and memory BIST simulations run on the final netlists (``make netlist-sim``).
+   * - instruction
+     - code
+     - data register bits
+     - capture
+   * - ``IDCODE``, selected in Test-Logic-Reset
+     - 0x1
+     - 32
+     - 0x1A5D_0001
+   * - ``MBIST_CTRL``
+     - 0x8
+     - 1
+     - the start level
+   * - ``MBIST_STATUS``
+     - 0x9
+     - 11
+     - [0] done, [1] fail, [2] running, [6:3] ring SRAM s in bit 3+s, [10:7] partition p in bit 7+p (nw 0,
+       ne 1, sw 2, se 3)
+   * - ``BYPASS``
+     - 0xF, 0x0, 0x2 to 0x7, 0xA to 0xE
+     - 1
+     - 0
+
+Memory BIST tests all 16 SRAMs, the four ring SRAMs of the top and the three history SRAMs of each partition,
+with March C- at 150 MHz. To run it, load ``MBIST_CTRL`` and shift a 1 into its data register. The run starts
+when that level, synchronized into ``clk``, rises. Then load ``MBIST_STATUS`` and shift it until ``done`` is
+set. A clean run reads 0x001, and a failing one sets ``fail`` with the bit of each failing ring SRAM or
+partition. A run starts only on a rising level, so shift a 0 into ``MBIST_CTRL`` before the next run. The block
+quiesces its own traffic before the test and resets its core afterwards, so the host must program it again. The
+AHB slave answers ERROR during the run, and the result is also readable in the top ``STATUS`` register (0x010,
+``bist_done`` in bit 16 and ``bist_fail`` in bit 17) once the run has ended.
+
+The specification gives about 2,690 ``clk`` cycles (18 µs) for the run. In the record Memory BIST simulation
+through the TAP, on the same final netlists, ``done`` was read 2,868 cycles after the start level was set, with a
+poll every 110 cycles or so. The clean run and one run with a stuck bit in each SRAM all passed, and every fault
+set ``fail`` and exactly the bit of its ring SRAM or partition. The models carry no timing, so the test at speed
+rests on the timing sign-off of the ``bist`` mode.
+
+Sign-off status
+---------------
+
+Both levels passed their whole sign-off runs from a clean checkout at commit 65e1af9 (SIGNOFF PASS), and the
+project's checks across the levels passed after them. The static drop at virus load is 0.863% (VDD) and 0.915%
+(VSS) at the top and at most 0.098% inside a partition, and the summed drop at 1.25 times virus power is at most
+1.144% against the specification's 2%. The virus workload toggles about 0.17 of the nets a cycle at the top and
+0.13 in a partition, below the half that the requirements name, so the IR sign-off holds for that load (record
+Virus load activity). Density is not checked by the sign-off's DRC run and is left to the chip after its fill.

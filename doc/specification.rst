@@ -5,39 +5,46 @@ Aldergrove-SQM is the spatial-nulling signal quality monitor of a GBAS ground re
 SG13G2 at 150 MHz. It steers a null onto interference at an eight-element antenna and checks the nulled C/A-code
 correlation peaks for deformation. Samples enter on the west edge. The top's own logic sums the sample
 covariance, solves for minimum-power weights with the reference element at unit gain, and applies them. Four
-identical hardened partitions track up to six satellites each and test their correlation peaks. Nulled samples and
-correlator records leave on the east edge. The ports, registers and record fields are specified in the
+identical hardened partitions track three satellites each, 12 in all, and test their correlation peaks. Nulled
+samples and correlator records leave on the east edge. The ports, registers and record fields are specified in the
 interface document, and this document gives the design behind them.
 
 Levels
 ------
 
-.. list-table::
+.. list-table:: Built levels, final routed layouts of the flow at commit 65e1af9
    :header-rows: 1
 
    * - level
      - module
      - instances
-     - planned cells
+     - channels
+     - standard cells
      - SRAMs
-     - first-cut outline
+     - die
    * - top
      - ``sqm_top``
      - 1
-     - 32,000 of its own
+     - 12 in all
+     - 84,442 of its own
      - 4 (ring)
-     - die about 3.8 × 2.35 mm
+     - 3,973.92 × 2,483.46 µm
    * - partition
      - ``sqm_partition``
      - ``u_partition_nw``, ``u_partition_ne``, ``u_partition_sw``, ``u_partition_se``
-     - 23,500
-     - one a channel (history)
-     - about 1.6 × 1.1 mm
+     - 3
+     - 38,342
+     - 3 (history, one a channel)
+     - 1,327.20 × 1,209.60 µm
+
+The built block holds 16 SRAMs, 4 in the snapshot ring and 3 in each partition. The cell areas and outlines
+are derived under Derived sizes and margins, RTL freeze and outline.
 
 The partition is instantiated without parameter overrides. Its channel count is ``CHANNELS_PER_PARTITION``
-in ``sqm_pkg``, six as planned, and three to six are accepted. Cells are counted at the first synthesis, and
-the parameter is then set to come nearest to 23,500 cells a partition. The first synthesis gave more than 23,500
-cells even at three channels, so the package sets three, 12 channels in all. The testbench and the sign-off goals
+in ``sqm_pkg``, and three to six are accepted. The plan had six channels and 23,500 cells a partition, and
+32,000 cells for the top's own logic, with the parameter set to come nearest to 23,500 cells at the first
+synthesis. That synthesis gave more than 23,500 cells even at three channels, so the package sets three, and the
+built block has three channels a partition and tracks 12 satellites. The testbench and the sign-off goals
 follow the parameter. Each instance learns its position from ``partition_id``, tied at the top (nw 0, ne 1,
 sw 2, se 3), and its channels are numbered ``partition_id`` × ``CHANNELS_PER_PARTITION`` + channel.
 
@@ -296,11 +303,11 @@ Its formats are given at the end of this document.
 Tracking channels
 ~~~~~~~~~~~~~~~~~
 
-A partition holds ``CHANNELS_PER_PARTITION`` tracking channels. Each channel wipes off the carrier with a 32-bit
-NCO and a 64-entry table, and generates the C/A code of its PRN from a 32-bit code NCO. The code passes through
-a delay line of 121 samples, from which 16 taps at offsets −8s to +7s samples from prompt feed a 16-tap complex
-correlator. Tap 8 is the prompt and the spacing s is set by register. With s = 5, the taps span about −1.09 to
-+0.95 chip.
+A partition holds ``CHANNELS_PER_PARTITION`` tracking channels, three in the built block. Each channel wipes off the
+carrier with a 32-bit NCO and a 64-entry table, and generates the C/A code of its PRN from a 32-bit code NCO. The
+code passes through a delay line of 121 samples, from which 16 taps at offsets −8s to +7s samples from prompt feed a
+16-tap complex correlator. Tap 8 is the prompt and the spacing s is set by register. With s = 5, the taps span about
+−1.09 to +0.95 chip.
 
 A dump is taken at each code epoch (1 ms) or every ``DUMP_INTERVAL`` samples, 64 or more. Integration never
 pauses. The history SRAM takes one word a cycle, so the four groups of four taps close one sample apart, group g
@@ -418,9 +425,9 @@ Dump stream
 A record is nine beats, one header and eight beats of two tap words. At the shortest dump interval of 64 samples
 (256 cycles), the largest build of 24 channels offers 216 beats in every 256 cycles, 84.4% of the east stream. The
 east merge may add one idle cycle a record, and the stream would then need 240 of every 256 cycles, leaving 16
-(6.3%). The merge points as built add none, because each switches sources at a record boundary without a gap. With
-three channels a partition, 12 channels offer 108 beats in 256 cycles. Each partition offers only whole records from
-its buffer, so a record never stalls for want of data.
+(6.3%). The merge points as built add none, because each switches sources at a record boundary without a gap. The
+built block has three channels a partition, and its 12 channels offer 108 beats in 256 cycles (42.2%). Each
+partition offers only whole records from its buffer, so a record never stalls for want of data.
 
 Each history SRAM takes 16 tap writes and at most 16 read-out reads in a dump interval of at least 256 cycles,
 12.5% of its port, so register reads wait a bounded time.
@@ -466,14 +473,14 @@ Memories
      - 224 of 256 (fourteen snapshots of 16 words)
    * - history
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-     - one a channel, 12 in the present build and 24 at six channels
+     - one a channel, 12 in the built block (24 at six channels)
      - 256 of 256 (sixteen dumps of 16 words)
 
-Each macro is 416.64 × 118.78 µm with every signal pin on one long edge. At the slow corner its read data arrives
-5.1 to 5.4 ns after the clock, which leaves too little of the 6.666 ns period for a read multiplexer, so the
-wrapper ``sram_256x32`` registers it beside the macro. A read requested at edge t is usable in cycle t+2, and
-every budget above counts that cycle. The macro's inputs need about 0.85 ns of hold, so hold buffers at about
-100 pins a macro are counted in the cell plans. ``A_DLY`` is tied to 1.
+The built block holds 16 macros. Each macro is 416.64 × 118.78 µm (49,488.5 µm²) with every signal pin on one long
+edge. At the slow corner its read data arrives 5.1 to 5.4 ns after the clock, which leaves too little of the 6.666
+ns period for a read multiplexer, so the wrapper ``sram_256x32`` registers it beside the macro. A read requested at
+edge t is usable in cycle t+2, and every budget above counts that cycle. The macro's inputs need about 0.85 ns of
+hold, so hold buffers at about 100 pins a macro are counted in the cell plans. ``A_DLY`` is tied to 1.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -553,75 +560,94 @@ table. The outlines follow the measured areas from here on.
      - flip-flops
      - cell area
      - SRAMs
-     - outline
      - estimate
    * - partition (three channels)
      - 31,046
      - 8,002
      - 0.614 mm²
      - 3, 0.148 mm²
-     - core 1,282.08 × 1,152.90 µm, 1.478 mm²
      - 1.05 mm²
    * - top's own logic
      - 62,851
      - 13,258
      - 1.135 mm²
      - 4, 0.198 mm²
-     - die 3,816.48 × 2,385.18 µm, 9.10 mm² (1.60:1)
      - 5.6 mm² in all
 
-A partition core is 41% above the planning estimate and the die 63% above it. The weight solver (32,646 cells)
-and the covariance accumulator (17,691 cells) make up most of the top's own logic, against 32,000 cells planned
-for all of it. The solver's size follows from its cycle budget: two pipelined multipliers, a CORDIC that
-accepts one operation a cycle, and the 8 × 9 complex matrix in flip-flops.
+The built partition core (1.584 mm²) is 51% above the planning estimate and the built die (9.869 mm²) 76% above it.
+The weight solver (32,646 cells) and the covariance accumulator (17,691 cells) make up most of the top's own logic,
+against 32,000 cells planned for all of it. The solver's size follows from its cycle budget: two pipelined
+multipliers, a CORDIC that accepts one operation a cycle, and the 8 × 9 complex matrix in flip-flops.
 
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit d58b629, the last commit that changed ``rtl/``. A later RTL change needs a reason
-from a report, a review or a failing test. The areas below come from the whole sign-off runs of the routed
-levels (``runs/signoff.csv``).
+The RTL was frozen at commit d58b629. A later RTL change needs a reason from a report, a review or a failing
+test, and the one since (commit 07d5d90, a reset register for each unit of the top) rests on the top's reset
+timing in its routed runs. The figures below are those of the final routed layouts that the flow at commit
+65e1af9 builds. Cells and cell areas are read from each level's stage reports (``8_final.metrics`` for the
+routed layout, ``3_place.metrics`` for the placed one), and the cores from the rows of the final layouts.
+Standard cells exclude fill and decoupling cells, and SRAMs and partitions are counted apart.
 
-.. list-table::
+.. list-table:: Routed sizes, flow at commit 65e1af9
    :header-rows: 1
 
-   * - level
-     - die
-     - core
-     - cell area
-     - utilization
-   * - partition
-     - 1,289.76 × 1,160.46 µm, 1.497 mm²
-     - 1,280.16 × 1,152.90 µm, 1.476 mm²
-     - 0.830 mm² and three SRAMs of 0.049 mm²
-     - 62.1% placed, 66.3% routed
-   * - top
-     - 3,816.48 × 2,385.18 µm, 9.103 mm² (1.60:1)
-     - 3,796.32 × 2,362.50 µm, 8.969 mm²
-     - 1.532 mm² of its own and four ring SRAMs
-     - 60.1% of its placeable area, placed
+   * - figure
+     - partition
+     - top
+   * - standard cells
+     - 38,342
+     - 84,442 of its own
+   * - standard-cell area
+     - 811,089 µm²
+     - 1,558,954 µm²
+   * - SRAM area
+     - 3 × 49,488.5 = 148,466 µm²
+     - 4 × 49,488.5 = 197,954 µm²
+   * - cells and SRAMs
+     - 959,555 µm²
+     - 1,756,908 µm²
+   * - area they are placed in
+     - the core, 1,317.60 × 1,202.04 µm = 1,583,808 µm²
+     - 3,000,970 µm², the core of 3,953.76 × 2,460.78 µm less the partitions, their 20 µm halos and the
+       channels
+   * - utilization, routed
+     - 60.6% (58.1% placed)
+     - 58.5% (54.6% placed)
+   * - target
+     - at most 62% and at least 59%
+     - at most 60% and at least 57%
+   * - die
+     - 1,327.20 × 1,209.60 µm = 1,605,381 µm²
+     - 3,973.92 × 2,483.46 µm = 9,869,071 µm², 1.600:1
+   * - die goal
+     - at most 1,630,000 µm²
+     - at most 9,950,000 µm²
 
-The utilization targets give these outlines directly: each partition core is (cells + SRAMs) / 0.62 at
-placement, and the die holds the four partitions, two channels of at most 40 µm, and a west block and east
-strip sized to 60% for the top's own logic, at 1.60:1. The outline proposed as a goal is a die of at most
-9.2 mm² (``die_area_um2`` at most 9,200,000) at the top and 1.5 mm² for the partition.
+The partition's core must hold its cells and SRAMs at no more than the target, so it needs at least
+(811,089 + 148,466) / 0.62 = 1,547,669 µm², and at no less than 59%, so at most 1,626,364 µm². The flow sizes
+the core before placement for the synthesized scan netlist's cell area, grown by 1.12 for the clock tree,
+buffers and repair, together with the SRAMs at 61%, one point inside the target. With the core height fixed at
+1,202.04 µm (318 rows) this gives a width of 1,317.60 µm, and the routed cells and SRAMs fill 60.6% of it. Margins of
+4.80 µm and 3.78 µm on each side give the die.
+
+The top's die holds the two rows of partitions, their halos and its margins, 2 × 1,209.60 + 2 × 20 +
+2 × 11.34 = 2,481.88 µm, rounded up to the row grid as 2,483.46 µm. At 1.6:1 the die is 3,973.92 µm wide, and
+the west block takes the width that the partitions, halos and the 80 µm east strip leave, 1,139.52 µm. The top's
+own logic then needs at least (1,558,954 + 197,954) / 0.60 = 2,928,180 µm² of placeable area and has
+3,000,970 µm², 58.5%. The partition's core height was fixed one row above the height found from the growth
+factors, so that the top lands inside its band while both dies stay within their goals.
 
 Scan chains
 ~~~~~~~~~~~
 
-Chains hold at most 2,000 flip-flops and one clock domain each. The partition's eight chains hold its flip-flops
-at under 1,400 each, even with six channels. At the top pins chain k (0 to 7) runs from ``scan_in[k]`` through
-``u_partition_nw`` chain k and ``u_partition_ne`` chain k, then through a segment of the top's ``clk`` flip-flops
-to ``scan_out[k]``, and chain 8+k likewise through the south row. The top's segment comes last, so every
-partition input is driven as in the RTL. Chain 16 holds the ``hclk`` flip-flops only. No chain at the top pins is longer than 8,000 flip-flops, 320 µs of shift at
-25 MHz.
-
-IR drop
-~~~~~~~
-
-The static drop limit is 2% per rail at 1.25 times virus power, summed over the levels. Static drop is linear
-in current, so this is 1.6% at the virus power that sign-off measures, shared as 1.0% for the top and 0.6% for
-each partition.
+Chains hold at most 2,000 flip-flops and one clock domain each. The partition's eight chains hold its 8,002
+flip-flops, 1,000 or 1,001 each in the built layout of the flow at commit 59ba1e6, and would stay under 1,400 each
+with six channels. At the top pins chain k (0 to 7) runs from ``scan_in[k]`` through ``u_partition_nw`` chain k and
+``u_partition_ne`` chain k, then through a segment of the top's ``clk`` flip-flops to ``scan_out[k]``, and chain 8+k
+likewise through the south row. The top's segment comes last, so every partition input is driven as in the RTL.
+Chain 16 holds the ``hclk`` flip-flops only. No chain at the top pins is longer than 8,000 flip-flops, 320 µs of
+shift at 25 MHz.
 
 Floorplan and clocking
 ----------------------
@@ -630,22 +656,23 @@ Floorplan and clocking
 
     north: AHB-Lite, scan and TAP pins over the west block, VDD/VSS taps at W/6, W/2, 5W/6
    +----------+-----------------------------+---+-----------------------------+---+
-   | west     | [SRAM] [SRAM] [SRAM]        |   | [SRAM] [SRAM] [SRAM]        |   |
+   | west     |    [SRAM 0]    [SRAM 1]     |   |    [SRAM 0]    [SRAM 1]     |   |
    | block    |  channels   u_partition_nw  |   |  channels   u_partition_ne  | e |
-   | samples, | [SRAM] [SRAM] [SRAM]        |   | [SRAM] [SRAM] [SRAM]        | a |
+   | samples, |         [SRAM 2]            |   |         [SRAM 2]            | a |
    | cov, QR, +----------- central channel: nulled stream east, reset, test -+ s |
-   | combiner,| [SRAM] [SRAM] [SRAM]        |   | [SRAM] [SRAM] [SRAM]        | t |
+   | combiner,|    [SRAM 0]    [SRAM 1]     |   |    [SRAM 0]    [SRAM 1]     | t |
    | AHB, TAP |  channels   u_partition_sw  |   |  channels   u_partition_se  |   |
-   |          | [SRAM] [SRAM] [SRAM]        |   | [SRAM] [SRAM] [SRAM]        |   |
+   |          |         [SRAM 2]            |   |         [SRAM 2]            |   |
    +----------+-----------------------------+---+-----------------------------+---+
     south: VDD/VSS taps at W/3, 2W/3                           east: both streams
 
-The diagram shows six channels a partition. The die is a rectangle of about 1.6:1, long west to east, and follows
-the data flow. Samples enter the west block, which holds the ingress, covariance accumulator, ring SRAMs, solver,
-combiner, AHB slave and TAP. The AHB-Lite, scan and TAP pins sit on the north edge over the west block. The
-partitions form two rows of two with a central channel between the rows that carries the nulled stream east and
-the reset and test signals. The east strip holds the record merge, and both streams leave on the east edge.
-Channels between partitions carry wires and repeaters only and are at most 40 µm wide.
+The diagram shows the built block, with three channels and three history SRAMs a partition. The die is a rectangle
+of about 1.6:1, long west to east, and follows the data flow. Samples enter the west block, which holds the ingress,
+covariance accumulator, ring SRAMs, solver, combiner, AHB slave and TAP. The AHB-Lite, scan and TAP pins sit on the
+north edge over the west block. The partitions form two rows of two with a central channel between the rows that
+carries the nulled stream east and the reset and test signals. The east strip holds the record merge, and both
+streams leave on the east edge. Channels between partitions carry wires and repeaters only and are at most 40 µm
+wide.
 
 Inside a partition the history SRAMs, one a channel, form two rows with halos, one along the north edge (R0, pins
 facing south) and one along the south edge (MX, pins facing north). The north row takes the lower channel numbers,
@@ -660,16 +687,329 @@ the SRAMs' Metal4 supply pins need. Over a partition the top has only TopMetal1,
 every west-to-east top-level signal uses the chains, the central channel or the west block. The ring SRAMs lie in
 the west block, rotated if its width requires, with their pins facing the combine logic.
 
-VDD and VSS each enter at five TopMetal2 taps, three north and two south. TopMetal2 is power only and carries
-current north and south from the taps over the whole die. The partitions have their own grid on Metal1 rails,
-Metal5 and TopMetal1, with TopMetal1 straps as their supply pins. The correlators toggle hardest and sit farthest
-from the taps. Hot spots are cleared with straps, vias and spread-out clock-buffer clusters, while setup and hold
-stay closed at both corners.
+VDD and VSS each enter at five TopMetal2 taps, three north and two south. The grids of both levels and the drop
+budget are given under Power integrity.
 
 ``clk`` enters on the west edge. The top's clock tree drives the west block and the ``clk`` pin of each partition,
 and each partition has its own tree. Skew at the partition port registers is part of the sign-off checks. ``hclk``
 and ``tck`` serve only the AHB slave and the TAP in the west block. Register banks that load rarely are clocked
 through ``clock_gate`` (``sg13g2_slgcp_1``), which is enabled in ``test_mode``.
+
+Power integrity
+---------------
+
+VDD and VSS each enter the die at five taps on TopMetal2 and nowhere else. The top's grid carries the current
+from the taps to its own cells, to the ring SRAMs and to the TopMetal1 straps that are each partition's supply
+pins. Each partition's own grid carries it from these straps to its cells and history SRAMs.
+
+Grids
+~~~~~
+
+.. list-table:: Partition grid
+   :header-rows: 1
+
+   * - layer
+     - runs
+     - width
+     - pitch of a rail
+     - use
+   * - Metal1
+     - west to east, on every row edge
+     - 0.44 µm
+     - 7.56 µm, VDD and VSS alternating
+     - cell rails
+   * - Metal5
+     - west to east, over the history SRAMs only
+     - 2.2 µm
+     - 20.16 µm, VDD and VSS 4.0 µm apart
+     - joins the SRAMs' Metal4 supply pins to TopMetal1
+   * - TopMetal1
+     - north to south
+     - 4.0 µm
+     - 49.2 µm, VDD and VSS 8.2 µm apart
+     - 27 straps a rail, the partition's supply pins
+
+The rails join the TopMetal1 straps through via stacks of two columns of cuts. A stack as wide as its strap
+closed the Metal2 and Metal4 tracks beside it, and global routing overflowed there. TopMetal1 carries no signal
+in the partition, so its straps can stand close, and Metal5 stays free outside the SRAMs for the partition's long
+west-to-east traffic.
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - layer
+     - runs
+     - width
+     - pitch of a rail
+     - use
+   * - Metal1
+     - west to east, on every row edge
+     - 0.44 µm
+     - 7.56 µm, VDD and VSS alternating
+     - rails of the top's own cells
+   * - Metal5
+     - west to east, over the ring SRAMs only
+     - 2.2 µm
+     - 20.16 µm, VDD and VSS 4.0 µm apart
+     - joins the ring SRAMs' Metal4 supply pins to TopMetal1
+   * - TopMetal1
+     - north to south, over the top's own logic
+     - 4.0 µm
+     - 49.2 µm, VDD and VSS 8.2 µm apart
+     - joins rails and ring SRAMs to TopMetal2
+   * - TopMetal2 straps
+     - west to east, over the whole die
+     - 20.0 µm
+     - 60 µm, VDD and VSS 10 µm apart
+     - spread the taps' current and join each partition's TopMetal1 straps where they cross
+   * - TopMetal2 trunks
+     - north to south, across the die from each tap
+     - two to four straps of 24 µm, 6 µm apart
+     - one a tap and rail
+     - carry a tap's current
+   * - TopMetal1 bridges
+     - west to east, across the two trunks at W/6
+     - 20.0 µm
+     - every VSS strap and every second VDD strap
+     - join the straps that a trunk parts
+
+TopMetal2 carries no signal. Over a partition it is the top's only supply layer, and its straps meet the
+partition's TopMetal1 straps of the same rail through TopVia2 arrays at every crossing. Each tap feeds a trunk
+that runs the whole height of the die, VDD west of the tap's centre and VSS east of it, and a trunk cuts the
+other rail's TopMetal2 straps 10 µm clear of its edges. A trunk is drawn as straps of 24 µm because TopMetal2
+wider than 30 µm needs slits (rule Slt.c.TM2), and the straps stand 6 µm apart, more than the 5 µm that wide
+TopMetal2 needs. Each trunk grows away from its partner, so the taps keep their places.
+
+.. list-table:: Trunk straps a rail
+   :header-rows: 1
+
+   * - tap
+     - straps
+     - reason
+   * - W/6, north
+     - 4
+     - feeds the west block, which draws most of the top's own current (80 mA at the VSS tap at virus load)
+   * - W/3, south
+     - 2
+     - a wider VDD trunk parts the west block's VSS straps from the partition's VSS straps
+   * - W/2, north
+     - 4
+     - over the partitions
+   * - 2W/3, south
+     - 3
+     - a fourth strap reaches the channel between the partitions and cuts its VSS straps
+   * - 5W/6, north
+     - 4
+     - feeds the east strip, 640 µm east of the trunk
+
+The straps west to east are 20 µm wide, so that the taps' current spreads across the west block and into the
+east strip (IR drop of the top at full virus load, section Runs).
+
+Where a trunk runs over the top's own cells, which is the pair at W/6, the other rail's TopMetal2 straps that it
+parts are joined again by a TopMetal1 bridge as wide as the strap, on every VSS strap and every second VDD
+strap. West of the VDD trunk the west block's VSS straps reach no other VSS trunk, so VSS is bridged on each
+strap. A bridge reaches 12 µm
+past the cut on each side and has up to three TopVia2 arrays at each end, clear of the grid's own. Under a bridge
+the other rail's TopMetal1 strap is cut and its via stacks are removed whole. With a bridge on every strap (run
+ti4, on the grid of that time) setup and recovery failed at the slow corner, and every second VDD strap keeps the
+drop while it leaves TopMetal1 tracks free for the west block's signals (IR drop of the top, section Timing and
+routing).
+No bridge lies over a partition, whose TopMetal1 holds its supply pins.
+
+.. list-table:: Supply taps, die width W = 3,973.92 µm
+   :header-rows: 1
+
+   * - edge
+     - tap centres
+   * - north
+     - W/6, W/2 and 5W/6 (662.32, 1,986.96 and 3,311.60 µm)
+   * - south
+     - W/3 and 2W/3 (1,324.64 and 2,649.28 µm)
+
+At each tap centre the VDD pin lies 8 to 38 µm west and the VSS pin 8 to 38 µm east, each 30 µm wide and 2 µm
+deep on TopMetal2. A pin of 30 µm covers the trunk's first strap and the gap to its second, so the current
+enters two straps. With pins of 16 µm the drop at the cells next to a tap was 4 to 6 mV.
+
+Supply current
+~~~~~~~~~~~~~~
+
+The current of a rail is the power at virus load over the 1.2 V supply.
+
+.. list-table:: Current at virus load, sign-off runs from a clean checkout at commit 65e1af9
+   :header-rows: 1
+
+   * - load
+     - power
+     - current a rail
+   * - one partition
+     - 44.61 mW
+     - 37.2 mA, 1.38 mA a TopMetal1 strap
+   * - the top's own logic and ring SRAMs
+     - 104.7 mW, the top's 283.2 mW less four partitions
+     - 87.3 mA
+   * - the die
+     - 283.2 mW
+     - 236.0 mA
+   * - a tap, shared evenly
+     -
+     - 47.2 mA, and 59.0 mA at 1.25 times virus power
+
+The taps do not share evenly. The west block draws most of the top's own current from the taps at W/6, and on
+the grid before the change the VSS tap there took 80 mA (IR drop of the top at full virus load, section Cause).
+
+Drop budget
+~~~~~~~~~~~
+
+The static drop limit is 2% a rail at 1.25 times virus power, summed over the levels. Static drop is linear in
+current, so this is 1.6% at the virus power that the sign-off measures.
+
+.. list-table:: Drop budget of a rail
+   :header-rows: 1
+
+   * - share
+     - from
+     - to
+     - at virus power
+     - at 1.25 times
+   * - top
+     - its taps
+     - each partition's TopMetal1 supply pins
+     - 1.0% (12.0 mV)
+     - 1.25%
+   * - partition
+     - its TopMetal1 supply pins
+     - its cells and SRAMs
+     - 0.6% (7.2 mV)
+     - 0.75%
+   * - sum
+     -
+     -
+     - 1.6% (19.2 mV)
+     - 2.0% (24.0 mV)
+
+The top's analysis is fed at its tap pins and reaches the partitions' TopMetal1 supply pins, where it reports the
+voltage of each pin. The partition's own analysis is fed with ideal supplies over all of its TopMetal1 pin
+shapes. The summed drop through a partition is 1.25 times the sum of the top's drop at that partition's pins,
+the partition's own worst drop and the strap bound below.
+
+Strap bound
+~~~~~~~~~~~
+
+The partition's TopMetal1 lies between the two analyses, because the top reduces each pin to one node and the
+partition holds every pin shape at the supply. A partition strap is fed only where a TopMetal2 strap of its rail
+crosses it, and each segment between two such crossings carries the current of the cells below it. Neither
+analysis computes this drop, so it is bounded here and added to the
+summed drop. The geometry is that of the top's grid drawn by the flow at commit 65e1af9.
+
+.. list-table:: Partition TopMetal1 straps under the top's grid
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - straps a rail and partition
+     - 27, 4.0 µm wide and 1,202.48 µm long
+   * - crossings on a fed strap
+     - 20, 60 µm apart
+   * - widest cut of the other rail's TopMetal2 straps
+     - 134 µm, under a trunk of four straps (114 µm) and its 10 µm clearances
+   * - straps that can lie in such a cut
+     - up to 3, at a strap pitch of 49.2 µm
+   * - widest span between fed straps
+     - 196.8 µm, across three unfed straps
+
+A strap that meets no TopVia2 lies under the other rail's trunk at W/3, W/2, 2W/3 or 5W/6, where the trunk has
+cut the TopMetal2 straps of the strap's rail. Its cells draw their current sideways over the Metal1 rails to the
+nearest fed straps, which the partition's own analysis does not see.
+
+.. list-table:: Bound at virus power, the partition's 37.2 mA a rail spread evenly
+   :header-rows: 1
+
+   * - term
+     - derivation
+     - drop
+   * - fed segment
+     - A strap carries 37.2 mA / 27 = 1.38 mA, and beside three unfed straps up to three times that, so a 60 µm
+       segment carries at most 3 × 1.38 mA × 60 / 1,202.48 = 0.207 mA. Its resistance is
+       0.021 Ω/□ × 60 / 4 = 0.315 Ω, and the whole current through the whole segment drops 65 µV.
+     - 0.0054%
+   * - span across unfed straps
+     - A rail serves 7.56 µm of rows, which draw 37.2 mA × 7.56 µm / 1,435,342 µm² (the core less the SRAMs)
+       = 0.196 µA/µm. A Metal1 rail of 0.44 µm at 0.135 Ω/□ has 0.307 Ω/µm, and fed at both ends of
+       196.8 µm it drops 0.196 µA/µm × 0.307 Ω/µm × (196.8 µm)² / 8 = 0.291 mV.
+     - 0.0243%
+   * - bound
+     - both terms, rounded up
+     - 0.030%
+   * - bound at 1.25 times virus power
+     -
+     - 0.0375%
+
+The span term counts the whole span although the partition's own analysis already carries the rails' drop
+between straps 49.2 µm apart, so the bound is loose. The cross-level check adds 0.030% to the top's and the
+partition's drops before it scales the sum by 1.25 (``STRAP_BOUND_PCT`` in ``scripts/levels/levels.mk``).
+
+.. list-table:: Summed drop at 1.25 times virus power, cross-level check after the runs at commit 65e1af9
+   :header-rows: 1
+
+   * - instance
+     - VDD
+     - VSS
+   * - ``u_partition_nw``
+     - 0.657%
+     - 0.749%
+   * - ``u_partition_ne``
+     - 0.668%
+     - 0.654%
+   * - ``u_partition_sw``
+     - 0.865%
+     - 1.004%
+   * - ``u_partition_se``
+     - 0.856%
+     - 0.763%
+   * - the top's own worst pin
+     - 1.078%
+     - 1.144%
+
+Each partition's figure is 1.25 times the sum of the top's drop at that partition's pins, the strap bound of
+0.030% and the partition's own worst drop (0.098% on VDD, 0.090% on VSS). The limit is 2%.
+
+Hot spots
+~~~~~~~~~
+
+.. list-table:: Hot spots at virus power
+   :header-rows: 1
+
+   * - where
+     - cause
+     - change
+     - before
+     - after
+   * - VSS, west edge of the west block (16, 790)
+     - West of the VDD trunk at W/6 the VSS straps reached no VSS trunk, and 10.2 mA flowed in the Metal1 rails.
+     - 48 µm trunks, and TopMetal1 bridges across the trunks at W/6
+     - 1.452% (17.4 mV), run td10
+     - 0.797% (9.57 mV), run ti5
+   * - VDD, clock root ``clkbuf_0_clk`` on the west edge (16.08, 854.79)
+     - The area was fed only through the north trunk at W/6, which at 16 µm left most of its tap's 48 mA to the
+       TopMetal1 straps.
+     - as above
+     - 1.091% (13.1 mV), run td10
+     - 0.855% (10.3 mV), run ti5
+   * - VDD, east strip (3,952, 930)
+     - At the full virus load the strip drew its current over 640 µm of 8 µm straps from the trunk at 5W/6.
+     - four-strap trunks over the partitions, straps of 20 µm
+     - 1.191% (14.3 mV), commit e225629
+     - 0.713% (8.56 mV) at most in the strip, commit 65e1af9
+   * - VSS, lower west block (205.8, 593.2)
+     - The taps at W/6 fed the west block alone (80 mA at the VSS tap), and the trunk at W/3 parted its VSS straps.
+     - four-strap trunks at W/6, every VSS strap bridged, straps of 20 µm, taps of 30 µm
+     - 1.156% (13.9 mV), commit e225629
+     - 0.915% (11.0 mV) at (249.9, 608.3), commit 65e1af9
+
+The first two rows were measured at 257 to 262 mW of the earlier workload (IR drop of the top, section Runs),
+the last two at 283.2 mW (IR drop of the top at full virus load). The records locate no hot spot at the
+correlators or the history SRAMs, whose partitions drop at most 0.098% inside. The VDD worst point at commit
+65e1af9 is 0.863% (10.4 mV) at (165.0, 574.2), also in the lower west block.
 
 Weight solver fixed-point formats
 ---------------------------------
@@ -820,16 +1160,15 @@ Every flip-flop outside the TAP is a scan flip-flop (``sg13g2_sdfrbpq_1``). Chai
 after global placement, and the RTL declares the scan ports with ``scan_out`` tied to 0. Clock gates are enabled
 in ``test_mode``. The TAP is not scanned.
 
-Memory BIST runs March C- at 150 MHz on every SRAM through its own BIST port, 28 at six channels and 16 in the
-present build, one controller for the ring
-and one in each partition, with the same address and data to every SRAM of a controller. It is started and read
-through the TAP, and its result is also in the top ``STATUS`` register. Before the controllers start,
-``mbist_sequencer`` quiesces the core. Every SRAM client goes idle, both streams stop at a record boundary, the
-solver starts nothing, samples are ignored, and AHB accesses are answered with ERROR. ``A_MEN`` and
-``A_BIST_MEN`` are held low for a cycle on each side of every ``A_BIST_EN`` edge, as the SRAM datasheet
-requires. After BIST the core is released through its reset, which clears the ring count and the history
-queues, so no test data is taken as a snapshot or a record. A run takes about 2,690 ``clk`` cycles (18 µs),
-nearly all of it the March C- test of 2,560 operations. The sequencer itself is reset only by the ``rst_n`` pin,
-so its result survives the release.
+Memory BIST runs March C- at 150 MHz on every SRAM through its own BIST port, 16 in the built block (28 at six
+channels), one controller for the ring and one in each partition, with the same address and data to every SRAM of a
+controller. It is started and read through the TAP, and its result is also in the top ``STATUS`` register. Before
+the controllers start, ``mbist_sequencer`` quiesces the core. Every SRAM client goes idle, both streams stop at a
+record boundary, the solver starts nothing, samples are ignored, and AHB accesses are answered with ERROR. ``A_MEN``
+and ``A_BIST_MEN`` are held low for a cycle on each side of every ``A_BIST_EN`` edge, as the SRAM datasheet
+requires. After BIST the core is released through its reset, which clears the ring count and the history queues, so
+no test data is taken as a snapshot or a record. A run takes about 2,690 ``clk`` cycles (18 µs), nearly all of it
+the March C- test of 2,560 operations. The sequencer itself is reset only by the ``rst_n`` pin, so its result
+survives the release.
 
 The scan shift through every chain and the BIST run through the TAP are simulated on the final netlist.

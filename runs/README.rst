@@ -39,4 +39,11 @@ mutants.rst                     the mutant draws, the tests added for survivors,
 signoff-partition.rst           the partition's sign-off, failed on a netlist name clash, then passed
 levels-checks.rst               flat timing, IR maps and the targets that the sign-off does not measure
 top-ir.rst                      the top's supply trunks and bridges, from 1.45% of drop to 0.86%
+netlist-tap.rst                 the TAP's instructions on the final netlists after trst_n and a TMS reset
+virus-activity.rst              the virus window's toggle rate and register activity at each level
+long-stall.rst                  the design review's 5 ms backpressure stall, run outside the bench
+utilization.rst                 the cells that each layout stage adds, and the cores sized from the routed area
+top-closure.rst                 the top's reset tree, worst paths and hold cells, to +0.184 ns of setup
+top-ir-virus.rst                the top's grid at full virus load, from 1.19% of drop to 0.92%
+signoff-release.rst             both levels' sign-off from a clean checkout, the release runs
 =============================== ===========================================================================

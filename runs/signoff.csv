@@ -1,39 +1,39 @@
 name,figure,value
 sqm_partition,bench_channels,12
 sqm_partition,bench_dumps_per_kcycle,46.875
-sqm_partition,bench_power_from_ns,47251.9
-sqm_partition,bench_power_to_ns,115512
+sqm_partition,bench_power_from_ns,52691.4
+sqm_partition,bench_power_to_ns,120951
 sqm_partition,bench_sample_latency_cycles,7
 sqm_partition,bench_weight_update_cycles,1183
-sqm_partition,cell_area_um2,829571
-sqm_partition,core_area_um2,1.4759e+06
-sqm_partition,die_area_um2,1.49671e+06
+sqm_partition,cell_area_um2,811089
+sqm_partition,core_area_um2,1.58381e+06
+sqm_partition,die_area_um2,1.60538e+06
 sqm_partition,excepted_endpoints,0
 sqm_partition,exceptions,4
-sqm_partition,hold_slack_ns,0.087734
+sqm_partition,hold_slack_ns,0.082965
 sqm_partition,period_ns,6.666
-sqm_partition,power_mw,38.7503
-sqm_partition,setup_slack_ns,0.390396
+sqm_partition,power_mw,44.6126
+sqm_partition,setup_slack_ns,0.706014
 sqm_partition,synth_cells,31046
 sqm_partition,timed_endpoints,73593
-sqm_partition,wire_length_um,2.10565e+06
+sqm_partition,wire_length_um,2.06139e+06
 sqm_top,bench_channels,12
 sqm_top,bench_dumps_per_kcycle,46.875
-sqm_top,bench_power_from_ns,47251.9
-sqm_top,bench_power_to_ns,115512
+sqm_top,bench_power_from_ns,52691.4
+sqm_top,bench_power_to_ns,120951
 sqm_top,bench_sample_latency_cycles,7
 sqm_top,bench_weight_update_cycles,1183
-sqm_top,cell_area_um2,1.53882e+06
-sqm_top,core_area_um2,8.96881e+06
-sqm_top,die_area_um2,9.10299e+06
+sqm_top,cell_area_um2,1.55895e+06
+sqm_top,core_area_um2,9.72933e+06
+sqm_top,die_area_um2,9.86907e+06
 sqm_top,dump_throughput_ratio,1
-sqm_top,excepted_endpoints,27890
+sqm_top,excepted_endpoints,9760
 sqm_top,exceptions,17
-sqm_top,hold_slack_ns,0.055483
+sqm_top,hold_slack_ns,0.048129
 sqm_top,max_delays_ns,46.666
 sqm_top,period_ns,6.666
-sqm_top,power_mw,257.542
-sqm_top,setup_slack_ns,0.057837
-sqm_top,synth_cells,63500
-sqm_top,timed_endpoints,124158
-sqm_top,wire_length_um,5.15328e+06
+sqm_top,power_mw,283.168
+sqm_top,setup_slack_ns,0.351873
+sqm_top,synth_cells,64081
+sqm_top,timed_endpoints,96993
+sqm_top,wire_length_um,4.89533e+06

@@ -1,5 +1,5 @@
 IR drop of the top at full virus load
-====================================
+=====================================
 
 The virus workload of commit bc10d3f loads every channel at high carrier and code rates, and the partition's
 power at virus load rose from 38.75 mW to 44.61 mW. The whole sign-off run of the top from a clean checkout at

@@ -105,9 +105,8 @@ once a dump stay near zero, so the register share stays near 4%. The IR and powe
 per net and cycle at the top and 0.13 in a partition, and a hot spot that needs more activity than this is not
 covered by them.
 
-The top's power of the new workload was not obtained. The power check of that run stopped on a syntax error
-in the parasitics file it had just extracted (``STA-1670``, line 281,386 of ``typ_1p20V_25C.spef``), after the
-activity had been written. The top's figure of 257.5 mW is from the earlier workload. Its own logic barely
-changes, since the channels' words do not reach it, but the four partitions now draw 175.96 mW instead of
-155.0 mW. The static drop of both levels, and the summed drop at 1.25 times virus power (1.104% of 2% at
-worst), were not run again with the new workload and must be, since the top's share of 1.0% had 0.855% used.
+The whole sign-off runs from a clean checkout at commit 65e1af9 measured the new workload at both levels
+(Sign-off from a clean checkout): 44.61 mW in a partition and 283.2 mW at the top with its partitions. The top's
+grid was widened for it (IR drop of the top at full virus load), and the static drop is 0.863% (VDD) and
+0.915% (VSS) at the top and at most 0.098% in a partition, with the summed drop at 1.25 times virus power at
+most 1.144% of 2%.

@@ -1,0 +1,89 @@
+Sign-off from a clean checkout
+==============================
+
+``make signoff THREADS=8`` ran from a clean clone of commit 65e1af9 with ``build/`` linked to an empty folder.
+It built both levels to GDS, ran ``signoff run --record`` on the partition and then on the top, and then the
+netlist simulations and the cross-level checks (``make netlist-sim levels``). The figures of both runs stand in
+``runs/signoff.csv``.
+
+Partition
+---------
+
+::
+
+    PASS  slack        63 of 63 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        1 of 1 items passed
+    SIGNOFF PASS sqm_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup is +0.706 ns at the slow corner in the functional and memory test modes and +14.04 ns in shift, and hold
++0.083 ns at the fast corner in every mode. Power at virus load is 44.61 mW, and the static drop 0.098% on VDD
+(1.17 mV) and 0.090% on VSS against the partition's share of 0.6%. The die is 1,327.20 x 1,209.60 um
+(1,605,381 um2, goal 1,630,000 um2) with a core of 1,317.60 x 1,202.04 um, and the routed utilization 60.6%.
+The partition's layout is the same DEF at 4637111 and 65e1af9, and a run at 4637111 gave the same verdict and
+figures.
+
+Top
+---
+
+::
+
+    PASS  slack        72 of 72 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+            note: static, with ideal supplies: VDD over its 5 pin shapes on TopMetal2; VSS over its 5 pin
+            shapes on TopMetal2
+    PASS  lvs          11 of 11 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        6 of 6 items passed
+    SIGNOFF PASS sqm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+============================== ======================== ========================
+figure                         partition                top
+============================== ======================== ========================
+setup, slow, func and bist     +0.706 ns, TNS 0         +0.352 ns, TNS 0
+setup, slow, shift             +14.040 ns, TNS 0        +8.128 ns, TNS 0
+hold, fast, every mode         +0.083 ns, TNS 0         +0.048 ns, TNS 0
+DRC markers, LVS               0, clean                 0, clean
+power at virus load            44.61 mW                 283.2 mW with the partitions
+static drop, VDD               0.098% (1.17 mV)         0.863% (10.4 mV)
+static drop, VSS               0.090% (1.08 mV)         0.915% (11.0 mV)
+utilization, routed            60.6%                    58.5% of its own area
+die                            1,605,381 um2            9,869,071 um2
+standard cells                 38,342                   84,442 of its own
+mutants caught                 30 of 30, 17 of 20       28 of 30, 17 of 20
+============================== ======================== ========================
+
+The top's worst drops lie in the lower west block, at (165.0, 574.2) for VDD and (249.9, 608.3) for VSS. The
+top's slack check reads +0.352 ns where the flow's final report reads +0.281 ns, on the product registers of the
+covariance accumulator in both.
+
+Checks across the levels
+------------------------
+
+``make netlist-sim levels`` then passed every check::
+
+    PASS scan shift through 8 chains of the partition
+    PASS scan shift through 17 chains of the top
+    PASS memory test through the TAP, 17 runs
+    PASS TAP instructions after trst_n and after five tms ones, 87 scans
+    PASS flat/setup/func/slow: WNS +0.352 ns, TNS 0.000 ns, 237830 instances, the worst from sqm_top to sqm_top
+    PASS flat/hold/func/fast: WNS +0.048 ns, TNS 0.000 ns, 237830 instances, the worst from sqm_top to sqm_top
+    PASS levels/utilization/sqm_top: 58.5% (1558954 um2 of cells and 197954 um2 of SRAMs over 3000970 um2, ...)
+    PASS levels/ir/VSS/u_partition_sw: 1.004% = 1.25 x (0.684% at the top + 0.030% between the levels + 0.090% inside), at most 2%
+    PASS levels/ir/VSS/sqm_top: 1.144% = 1.25 x 0.915% at the top's worst pin, at most 2%
+    PASS level targets: 0 failed
+
+The whole ``make signoff`` took 61 minutes. The IR maps in ``doc/images`` come from this run.
+
+Release runs
+------------
+
+``signoff run signoff/sqm_partition.toml --release`` was started on the same partition layout, built in the
+working tree at commit 65e1af9 (the same DEF as the clean run), and had passed every check up to the drop check
+when this record was written. The top's release run was not made, since a whole run of the top takes an hour.
+With nothing pending, the release bars differ from the runs above only in that an open item would fail.
