@@ -83,7 +83,24 @@ The whole ``make signoff`` took 61 minutes. The IR maps in ``doc/images`` come f
 Release runs
 ------------
 
-``signoff run signoff/sqm_partition.toml --release`` was started on the same partition layout, built in the
-working tree at commit 65e1af9 (the same DEF as the clean run), and had passed every check up to the drop check
-when this record was written. The top's release run was not made, since a whole run of the top takes an hour.
-With nothing pending, the release bars differ from the runs above only in that an open item would fail.
+``signoff run signoff/sqm_partition.toml --release`` ran on the same partition layout, built in the working tree
+at commit 65e1af9 (the same DEF as the clean run), after ``runs/signoff.csv`` held the clean run's figures::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sqm_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's release run was not made, since a whole run of the top takes an hour. With nothing pending, the
+release bars differ from the top's run above only in that an open item would fail.
+
+Hand-off views
+--------------
+
+``make handoff`` and ``make read-back-handoff`` then ran in the same clean checkout on its final databases::
+
+    PASS sqm_top/timing/func: setup at slow 0.2814 ns, hold at fast 0.0534 ns, as the own constraints and the final report
+    PASS sqm_partition/timing/func: setup at slow 0.6918 ns, hold at fast 0.0827 ns, as the own constraints and the final report
+    PASS handoff read-back: 0 failed
+
+The views are the GDS (157 MB at the top, 51 MB for the partition), the LEF abstract, the Verilog netlist
+(17 MB and 8.5 MB), Liberty at the slow, typical and fast corners (1.2 MB and 1.4 MB each), SPEF at each corner
+(137 MB and 61 MB each) and the standalone constraints of each mode (0.2 MB each).

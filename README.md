@@ -68,8 +68,8 @@ Open:
   logic 17 of 20 at both) are reached by no test at the ports, and each is reasoned in `runs/mutants.rst`.
 - The design review's 5 ms backpressure stall runs outside the bench as `make long-stall` and passes with 16 of
   72 records lost, as specified (`runs/long-stall.rst`).
-- The release bars (`signoff run --release`) were applied to the partition only; the top's release run was not
-  made (`runs/signoff-release.rst`).
+- The release bars (`signoff run --release`) were applied to the partition, which passed them; the top's release
+  run was not made (`runs/signoff-release.rst`).
 - The kit's DRC deck runs without its density rules, which the chip checks after its own fill.
 
 ## Building
