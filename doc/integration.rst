@@ -489,7 +489,8 @@ Sign-off status
 ---------------
 
 Both levels passed their whole sign-off runs from a clean checkout at commit 65e1af9 (SIGNOFF PASS), and the
-project's checks across the levels passed after them. The static drop at virus load is 0.863% (VDD) and 0.915%
+project's checks across the levels passed after them. Both also passed the release runs (``signoff run
+--release``) on the same layouts. The static drop at virus load is 0.863% (VDD) and 0.915%
 (VSS) at the top and at most 0.098% inside a partition, and the summed drop at 1.25 times virus power is at most
 1.144% against the specification's 2%. The virus workload toggles about 0.17 of the nets a cycle at the top and
 0.13 in a partition, below the half that the requirements name, so the IR sign-off holds for that load (record

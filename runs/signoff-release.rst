@@ -83,19 +83,39 @@ The whole ``make signoff`` took 61 minutes. The IR maps in ``doc/images`` come f
 Release runs
 ------------
 
-``signoff run signoff/sqm_partition.toml --release`` ran on the same partition layout, built in the working tree
-at commit 65e1af9 (the same DEF as the clean run), after ``runs/signoff.csv`` held the clean run's figures::
+``signoff run --release`` then ran at each level with its own output folder, on layouts built in the working
+tree, the partition's at commit 65e1af9 and the top's at 007c986, whose design files are those of 65e1af9. The
+final DEF of each level is byte for byte the clean checkout's, and ``runs/signoff.csv`` held the clean run's
+figures. The partition's run::
 
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS sqm_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The top's release run was not made, since a whole run of the top takes an hour. With nothing pending, the
-release bars differ from the top's run above only in that an open item would fail.
+The top's run took 16 minutes, and its LVS and DRC took the partition from the partition's release run::
+
+    PASS  ir           2 of 2 items passed, 756 s
+    PASS  lvs          11 of 11 items passed, 876 s
+    PASS  drc          3 of 3 items passed, 916 s
+    PASS  mutants      2 of 2 items passed, 965 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sqm_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its figures equal the clean run's (setup +0.352 ns, hold +0.048 ns, 283.17 mW, 28 of 30 and 17 of 20
+mutants). Its check of the layout against the RTL notes that 380 of 41,912 compare points rest on 20,000
+random cycles and are not proved (the first named are bits of the combiner's accumulator). ``make equivalence`` then ran on the same final DEFs and
+proved both levels in its two chained proofs (``runs/equivalence.rst``), which leave no point undecided::
+
+    PASS sqm_partition synthesis: 8_final.def, exit 0 after 10 s
+    PASS sqm_partition layout: 8_final.def, exit 0 after 5 s
+    PASS sqm_top synthesis: 8_final.def, exit 0 after 44 s
+    PASS sqm_top layout: 8_final.def, exit 0 after 2 s
 
 Hand-off views
 --------------
 
-``make handoff`` and ``make read-back-handoff`` then ran in the same clean checkout on its final databases::
+``make handoff`` and ``make read-back-handoff`` ran in the clean checkout on its final databases::
 
     PASS sqm_top/timing/func: setup at slow 0.2814 ns, hold at fast 0.0534 ns, as the own constraints and the final report
     PASS sqm_partition/timing/func: setup at slow 0.6918 ns, hold at fast 0.0827 ns, as the own constraints and the final report

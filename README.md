@@ -16,8 +16,9 @@ Release 1.0 is tagged `v1.0`. Its RTL, constraints and flow are those of commit 
 change only documents and records. Both levels are signed off: one `make signoff` from a clean
 checkout of commit 65e1af9 gave SIGNOFF PASS for `sqm_partition` (29 checks) and for `sqm_top` (30 checks), and
 the project's own checks after it passed (scan, memory test, TAP, four-state, flat timing in every mode at both
-corners, IR maps, utilization, channels, outline, clock arrival across the levels and the summed drop).
-`signoff/pending` is empty. The run is recorded in `runs/signoff-release.rst`.
+corners, IR maps, utilization, channels, outline, clock arrival across the levels and the summed drop). On the
+same layouts, `signoff run --release` gave SIGNOFF PASS for the partition (30 checks) and for the top (31
+checks). `signoff/pending` is empty. The runs are recorded in `runs/signoff-release.rst`.
 
 ## Targets and results
 
@@ -50,7 +51,7 @@ column names another run.
 Closed:
 
 - Both levels are signed off from a clean checkout, with DRC, LVS, antennas and the router's check clean, no
-  waiver and nothing pending.
+  waiver and nothing pending, and both pass the release bars (`signoff run --release`).
 - Utilization meets both targets on the routed layouts, and both dies meet their goals (`runs/utilization.rst`).
 - Setup has +0.352 ns at the top's slow corner (+0.281 ns in the flow's own report), hold is met at the fast
   corner at both levels, and global routing leaves no overflow (`runs/top-closure.rst`).
@@ -68,8 +69,6 @@ Open:
   logic 17 of 20 at both) are reached by no test at the ports, and each is reasoned in `runs/mutants.rst`.
 - The design review's 5 ms backpressure stall runs outside the bench as `make long-stall` and passes with 16 of
   72 records lost, as specified (`runs/long-stall.rst`).
-- The release bars (`signoff run --release`) were applied to the partition, which passed them; the top's release
-  run was not made (`runs/signoff-release.rst`).
 - The kit's DRC deck runs without its density rules, which the chip checks after its own fill.
 
 ## Building
