@@ -48,8 +48,8 @@ Tests added for survivors
 Survivors left
 --------------
 
-No test at the ports reaches any of the survivors. Each was reasoned through against the RTL, and the
-read-out flag was also tried in simulation. In the second draw the history SRAM's read enable is no longer
+No test at the ports reaches any of the survivors at the specified clocks. Each was reasoned through against
+the RTL, and the read-out flag was also tried in simulation. In the second draw the history SRAM's read enable is no longer
 drawn, and a bit of the solver's reciprocal survives in its place.
 
 - Partition, the header queue's count during the memory test's flush: the count acts only while the SRAMs
@@ -69,17 +69,31 @@ drawn, and a bit of the solver's reciprocal survives in its place.
   no reset and is written in every update before the back substitution reads it, so an inverted flip-flop
   gives the same values.
 - Top, the read-out flag without its reset: after a core reset in mid read-out, the partition reads the 16
-  words of slot 0 again from its release, and this ends before any register read reaches the SRAM.
+  words of slot 0 again from its release, and this ends one ``clk`` edge before the earliest register read
+  reaches the SRAM. The repeated words reach only the record packer, which is idle after the reset.
 - Top, the solver's imaginary-part write select stuck at one: writes to row 0 through that port are always
   imaginary parts, so the mutant is equivalent.
 - Top, the solver's held snapshot count loaded in every cycle: the count changes only at a snapshot, 4,096
   cycles apart, and the solver reads it in the first 576 cycles of an update.
 
-The read-out flag was tried with the mutant applied by hand to ``u_partition_sw`` channel 2 in a copy of the
-RTL outside the repository. In the virus case with ``tready`` high that channel reads a record out from about
-120 to 144 cycles after each dump. A core reset was asserted 132 cycles after the dump at sample 319, one cycle
-into the read-out, and released 20 cycles later. History reads of that channel were then started 0 to 6
-``hclk`` cycles after the release. The earliest read that the slave took reached the history queue 152 ns after
-the release, in the cycle in which the repeated read-out ended, and every read took 9 wait states with and
-without the mutant, as on an idle SRAM. The test was therefore not added. The copy was taken before commit
-07d5d90, and the trial was not repeated on its reset registers.
+The read-out flag was tried in simulation on the RTL of commit 007c986, in two clones outside the repository,
+one with the flag's reset taken off in ``u_partition_sw`` channel 2 (bench channel 8). A trial run played the
+virus case with ``tready`` high, asserted ``rst_n`` 1 to 15 ``clk`` cycles into that channel's read-out of
+the dump at sample 319, held it 20 cycles (1 and 200 in a smaller sweep), and then read the channel's history
+words over AHB from the first to the seventh ``hclk`` edge after the release. It swept 23 phases of ``hclk``
+against ``clk`` and 27 release times, 4,347 points on each RTL, and compared the AHB response, the record
+stream, the nulled stream and the sample input of both at every edge. The traces were equal at every point,
+as were those of the twelve bench runs.
+
+Counted in ``clk`` edges from the release, the partition leaves its reset at edge 3, the repeated read-out
+takes edges 4 to 19, and the earliest history request reaches the queue at edge 20 (133 ns in the best
+phase). It comes from a transfer accepted at the fourth ``hclk`` edge, since earlier transfers end with ERROR.
+That read took 9 wait states on both RTLs, the same as on an idle SRAM. With ``test_mode`` set the read-out ends at edge 16 and the
+first request arrives at edge 17. The memory test's closing reset meets the flag already cleared, since the
+sequencer drains the streams first, and neither ``hresetn`` nor ``trst_n`` resets the core.
+
+The margin is one edge and holds only at the specified clocks. With ``hclk`` at 20 ns and ``clk`` slowed to
+8.5 ns, 32 of 288 phase points gave the mutant's first read one more wait state, 23 did at 9 ns and 103 at
+12 ns, and none did at 7, 7.5 or 8 ns. No bench
+run asserts a core reset during a read-out, and the bench runs at the specified clocks only, so no test was
+added.

@@ -66,7 +66,9 @@ Open:
   requirements name, and no workload within the block's function was found that toggles more
   (`runs/virus-activity.rst`). The IR sign-off is at this load.
 - The mutants that survive the draws (all modules 28 of 30 at the top and 30 of 30 in the partition, control
-  logic 17 of 20 at both) are reached by no test at the ports, and each is reasoned in `runs/mutants.rst`.
+  logic 17 of 20 at both) are reached by no test at the ports at the specified clocks, and each is reasoned in
+  `runs/mutants.rst`. The read-out flag without its reset shows in a trial with `clk` slowed from 6.666 ns to
+  8.5, 9 or 12 ns, and the bench runs at the specified clocks only.
 - The design review's 5 ms backpressure stall runs outside the bench as `make long-stall` and passes with 16 of
   72 records lost, as specified (`runs/long-stall.rst`).
 - The kit's DRC deck runs without its density rules, which the chip checks after its own fill.
