@@ -74,8 +74,7 @@
     "plusargs": [
       "+test=virus",
       "+test=jammer",
-      "+test=epoch",
-      "+test=all_zero",
+      "+test=epoch,all_zero",
       "+test=nco_arm",
       "+test=core_reset",
       "+test=ahb_reset",
@@ -83,7 +82,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=mbist",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1240,24 +1240,204 @@
       @(negedge hclk);
     end
     expect_register(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after rst_n");
+
+    // a second run with the core idle, in which every controller marches at once
+    bist_window();
   endtask
 
+  // March C- on all 16 SRAMs at once, bounded from the ports
+  // every controller starts after the start level has crossed into clk (at least two cycles) and after the
+  // drain and quiet steps (65 and at least 1), and ends its 2,560 operations at least the result and release
+  // steps (10 cycles) before done rises. A capture of MBIST_STATUS shows done as it was two tck rising edges
+  // earlier, at the synchronizer's first stage.
+  localparam int MARCH_CYCLES = 2560;
+  localparam int BIST_LEAD_CYCLES = 2 + 65 + 1;
+  localparam int BIST_TAIL_CYCLES = 1 + 9;
+
+  task automatic bist_window();
+    logic [3:0]  ir;
+    logic [63:0] captured;
+    logic [10:0] status;
+    realtime     start_ns;
+    realtime     low_ns;
+    realtime     high_ns;
+    realtime     from_ns;
+    realtime     to_ns;
+    real         spacing;
+    int          polls;
+
+    u_jtag.scan_ir(IR_MBIST_CTRL, ir);
+    u_jtag.scan_dr(64'h1, 1, captured);
+
+    // the scan returns at the edge that leaves Update-DR, before the port follower has noted it
+    @(negedge tck);
+    start_ns = update_dr_ns;
+    u_jtag.scan_ir(IR_MBIST_STATUS, ir);
+    while ($realtime < start_ns + real'(MARCH_CYCLES) * clk_period) begin
+      clk_step();
+    end
+    u_jtag.scan_dr(64'h0, 11, captured);
+    status = captured[10:0];
+    if (status[2:0] != 3'b100) begin
+      fail($sformatf("MBIST_STATUS 0x%03x %0d cycles into the second run, expected running", status,
+                     MARCH_CYCLES));
+    end
+
+    // done through scans of its bit alone, a capture every six tck cycles
+    low_ns = capture_dr_ns - 2.0 * TCK_PERIOD;
+    high_ns = -1.0;
+    polls = 0;
+    while (high_ns < 0.0 && polls < 100) begin
+      u_jtag.scan_dr(64'h0, 1, captured);
+      polls++;
+      if (captured[0]) begin
+        high_ns = capture_dr_ns - 2.0 * TCK_PERIOD;
+      end else begin
+        low_ns = capture_dr_ns - 2.0 * TCK_PERIOD;
+      end
+    end
+    if (high_ns < 0.0) begin
+      fail("the second BIST run never reported done");
+      return;
+    end
+    from_ns = high_ns - real'(MARCH_CYCLES + BIST_TAIL_CYCLES) * clk_period;
+    to_ns = start_ns + real'(BIST_LEAD_CYCLES + MARCH_CYCLES) * clk_period;
+    spacing = (high_ns - low_ns) / clk_period;
+    $display("BIST window: start level at %0.1f ns, done low at %0.1f ns and high at %0.1f ns, %0d polls",
+             start_ns, low_ns, high_ns, polls);
+    $display("BIST window from %0.1f ns to %0.1f ns, %0.1f cycles", from_ns, to_ns, (to_ns - from_ns) / clk_period);
+    // the window's start is only as close as the two captures around done
+    if (spacing > 48.0) begin
+      fail($sformatf("done was bracketed by captures %0.1f cycles apart", spacing));
+    end
+    if (low_ns < to_ns) begin
+      fail($sformatf("no capture saw done low at or after the window's end (last at %0.1f ns)", low_ns));
+    end
+    if (to_ns - from_ns < 2400.0 * clk_period) begin
+      fail($sformatf("the March window holds only %0.1f cycles", (to_ns - from_ns) / clk_period));
+    end
+    $display("FIGURE mbist_from_ns %0.1f", from_ns);
+    $display("FIGURE mbist_to_ns %0.1f", to_ns);
+
+    // result, then the registers back after the release
+    u_jtag.scan_dr(64'h0, 11, captured);
+    if (captured[10:0] != 11'h001) begin
+      fail($sformatf("MBIST_STATUS 0x%03x after the second run", captured[10:0]));
+    end
+    u_jtag.scan_ir(IR_MBIST_CTRL, ir);
+    u_jtag.scan_dr(64'h0, 1, captured);
+    expect_register(STATUS, 32'hFFFF_FFFF, 32'h0001_0000, "STATUS after the second BIST run");
+    expect_register(SAMPLE_COUNT, 32'hFFFF_FFFF, 32'h0, "SAMPLE_COUNT after the second BIST run");
+  endtask
+
+  // scan shift at the shift mode's clocks, with the TAP held in reset
+  localparam int SHIFT_FILL = 3000;
+  localparam int SHIFT_WINDOW = 6100;
+
+  int tdo_checks = 0;
+
+  task automatic shift_cycles(input int count, output realtime last_edge);
+    repeat (count) begin
+      @(posedge clk);
+      last_edge = $realtime;
+      @(negedge clk);
+      scan_in = 17'($urandom);
+      tdo_checks++;
+      if (tdo != 1'b0) begin
+        fail("tdo is high while trst_n holds the TAP in Test-Logic-Reset");
+      end
+    end
+  endtask
+
+  task automatic run_shift();
+    realtime     from_ns;
+    realtime     to_ns;
+    logic [3:0]  ir;
+    logic [63:0] captured;
+
+    watchdog_cycles = 40000;
+    load_case("virus");
+    if (!case_loaded) begin
+      return;
+    end
+
+    // rst_n and hresetn stay high, so that the scan flip-flops shift
+    outputs_unknown = 1'b1;
+    trst_n = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_in = 17'($urandom);
+    shift_cycles(SHIFT_FILL, from_ns);
+    $display("FIGURE shift_from_ns %0.1f", from_ns);
+    shift_cycles(SHIFT_WINDOW, to_ns);
+    $display("FIGURE shift_to_ns %0.1f", to_ns);
+    $display("shift window from %0.1f ns to %0.1f ns, %0d cycles of %0.3f ns after %0d to fill the chains", from_ns,
+             to_ns, SHIFT_WINDOW, clk_period, SHIFT_FILL);
+    $display("%0d tdo checks while shifting", tdo_checks);
+
+    // functional mode, then every domain through its reset
+    scan_en = 1'b0;
+    clk_wait(2);
+    test_mode = 1'b0;
+    clk_wait(2);
+    assert_core_reset();
+    hresetn = 1'b0;
+    clk_wait(4);
+    outputs_unknown = 1'b0;
+    start_block();
+
+    // the TAP, the registers and the datapath as after any reset
+    u_jtag.reset_by_tms();
+    expect_idcode("IDCODE after the scan shift");
+    u_jtag.scan_ir(IR_MBIST_STATUS, ir);
+    u_jtag.scan_dr(64'h7FF, 11, captured);
+    if (captured[10:0] != 11'h0) begin
+      fail($sformatf("MBIST_STATUS 0x%03x after the scan shift and the resets", captured[10:0]));
+    end
+    expect_register(SAMPLE_COUNT, 32'hFFFF_FFFF, 32'h0, "SAMPLE_COUNT after the scan shift");
+    expect_reset_registers(2'b00);
+    for (int p = 0; p < 4; p++) begin
+      expect_register(16'((p + 1) << 12) | 16'hF00, 32'hFFFF_FFFF, {16'b0, 8'(case_per_partition), 6'b0, 2'(p)},
+                      $sformatf("INFO of partition %0d after the scan shift", p));
+    end
+    play(0, 2 * BLOCK + 600);
+    finish_case(1'b0);
+    $display("after the scan shift: %0d weight sets and %0d records checked", weight_sets_checked, records_total);
+    if (weight_sets_checked != 2 || records_total == 0) begin
+      fail("the virus blocks after the scan shift did not give two weight sets and records");
+    end
+  endtask
+
+  // a name with commas runs its parts one after the other, each from the full reset of its own start
   task automatic run_test(input string name);
-    case (name)
-      "virus": run_virus();
-      "jammer": run_jammer();
-      "epoch": run_epoch();
-      "all_zero": run_all_zero();
-      "nco_arm": run_nco_arm();
-      "saturation": run_saturation();
-      "core_reset": run_core_reset();
-      "ahb_reset": run_ahb_reset();
-      "tap": run_tap();
-      "backpressure": run_backpressure();
-      "long_stall": run_long_stall();
-      "registers": run_registers();
-      "mbist": run_mbist();
-      default: fail({"unknown test ", name});
-    endcase
+    string part;
+    int    first;
+
+    first = 0;
+    for (int i = 0; i <= name.len(); i++) begin
+      if (i < name.len() && name[i] != ",") begin
+        continue;
+      end
+      part = name.substr(first, i - 1);
+      first = i + 1;
+      watchdog_base = cycle;
+      case (part)
+        "virus": run_virus();
+        "jammer": run_jammer();
+        "epoch": run_epoch();
+        "all_zero": run_all_zero();
+        "nco_arm": run_nco_arm();
+        "saturation": run_saturation();
+        "core_reset": run_core_reset();
+        "ahb_reset": run_ahb_reset();
+        "tap": run_tap();
+        "backpressure": run_backpressure();
+        "long_stall": run_long_stall();
+        "registers": run_registers();
+        "mbist": run_mbist();
+        "shift": run_shift();
+        default: fail({"unknown test ", part});
+      endcase
+    end
     print_stream_figures();
   endtask

@@ -58,9 +58,13 @@ module sqm_top_tb;
   localparam logic [3:0] IR_BYPASS = 4'hF;
 
   // clocks
+  localparam real SHIFT_PERIOD = 40.0;
+  localparam real TCK_PERIOD = 40.0;
+
   real  clk_period = 6.666;
   real  clk_half = 3.333;
   real  clk_quarter = 1.6665;
+  real  hclk_half = 10.0;
   real  last_clk_rise = 0.0;
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -136,6 +140,9 @@ module sqm_top_tb;
     .tdo                  (tdo)
   );
 
+  // outputs hold scan data from a shift until the resets after it, and the bus master then sees an idle slave
+  bit outputs_unknown = 1'b0;
+
   ahb_master u_ahb (
     .hclk      (hclk),
     .hresetn   (hresetn),
@@ -146,8 +153,8 @@ module sqm_top_tb;
     .hsize     (hsize),
     .hwdata    (hwdata),
     .hready    (hready),
-    .hreadyout (hreadyout),
-    .hresp     (hresp),
+    .hreadyout (hreadyout | outputs_unknown),
+    .hresp     (hresp & ~outputs_unknown),
     .hrdata    (hrdata)
   );
 
@@ -161,10 +168,17 @@ module sqm_top_tb;
 
   // the three clocks, asynchronous to each other
   initial begin
-    if ($value$plusargs("period_ns=%f", clk_period)) begin
-      clk_half = clk_period / 2.0;
-      clk_quarter = clk_period / 4.0;
+    string name;
+
+    void'($value$plusargs("period_ns=%f", clk_period));
+
+    // the scan shift runs clk and hclk at the shift mode's period, whatever +period_ns says
+    if ($value$plusargs("test=%s", name) && name == "shift") begin
+      clk_period = SHIFT_PERIOD;
+      hclk_half = SHIFT_PERIOD / 2.0;
     end
+    clk_half = clk_period / 2.0;
+    clk_quarter = clk_period / 4.0;
     forever begin
       #(clk_half);
       clk = ~clk;
@@ -174,7 +188,7 @@ module sqm_top_tb;
   initial begin
     #1.7;
     forever begin
-      #10.0;
+      #(hclk_half);
       hclk = ~hclk;
     end
   end
@@ -182,8 +196,61 @@ module sqm_top_tb;
   initial begin
     #4.1;
     forever begin
-      #20.0;
+      #(TCK_PERIOD / 2.0);
       tck = ~tck;
+    end
+  end
+
+  // Capture-DR and Update-DR instants, followed from tms at the port
+  localparam logic [3:0] TEST_LOGIC_RESET = 4'd0;
+  localparam logic [3:0] RUN_TEST_IDLE = 4'd1;
+  localparam logic [3:0] SELECT_DR = 4'd2;
+  localparam logic [3:0] CAPTURE_DR = 4'd3;
+  localparam logic [3:0] SHIFT_DR = 4'd4;
+  localparam logic [3:0] EXIT1_DR = 4'd5;
+  localparam logic [3:0] PAUSE_DR = 4'd6;
+  localparam logic [3:0] EXIT2_DR = 4'd7;
+  localparam logic [3:0] UPDATE_DR = 4'd8;
+  localparam logic [3:0] SELECT_IR = 4'd9;
+  localparam logic [3:0] CAPTURE_IR = 4'd10;
+  localparam logic [3:0] SHIFT_IR = 4'd11;
+  localparam logic [3:0] EXIT1_IR = 4'd12;
+  localparam logic [3:0] PAUSE_IR = 4'd13;
+  localparam logic [3:0] EXIT2_IR = 4'd14;
+  localparam logic [3:0] UPDATE_IR = 4'd15;
+
+  logic [3:0] tap_state = TEST_LOGIC_RESET;
+  realtime    capture_dr_ns = -1.0;
+  realtime    update_dr_ns = -1.0;
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tap_state <= TEST_LOGIC_RESET;
+    end else begin
+      if (tap_state == CAPTURE_DR) begin
+        capture_dr_ns = $realtime;
+      end
+      if (tap_state == UPDATE_DR) begin
+        update_dr_ns = $realtime;
+      end
+      case (tap_state)
+        TEST_LOGIC_RESET: tap_state <= tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+        RUN_TEST_IDLE: tap_state <= tms ? SELECT_DR : RUN_TEST_IDLE;
+        SELECT_DR: tap_state <= tms ? SELECT_IR : CAPTURE_DR;
+        CAPTURE_DR: tap_state <= tms ? EXIT1_DR : SHIFT_DR;
+        SHIFT_DR: tap_state <= tms ? EXIT1_DR : SHIFT_DR;
+        EXIT1_DR: tap_state <= tms ? UPDATE_DR : PAUSE_DR;
+        PAUSE_DR: tap_state <= tms ? EXIT2_DR : PAUSE_DR;
+        EXIT2_DR: tap_state <= tms ? UPDATE_DR : SHIFT_DR;
+        UPDATE_DR: tap_state <= tms ? SELECT_DR : RUN_TEST_IDLE;
+        SELECT_IR: tap_state <= tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+        CAPTURE_IR: tap_state <= tms ? EXIT1_IR : SHIFT_IR;
+        SHIFT_IR: tap_state <= tms ? EXIT1_IR : SHIFT_IR;
+        EXIT1_IR: tap_state <= tms ? UPDATE_IR : PAUSE_IR;
+        PAUSE_IR: tap_state <= tms ? EXIT2_IR : PAUSE_IR;
+        EXIT2_IR: tap_state <= tms ? UPDATE_IR : SHIFT_IR;
+        default: tap_state <= tms ? SELECT_DR : RUN_TEST_IDLE;
+      endcase
     end
   end
 
@@ -452,7 +519,10 @@ module sqm_top_tb;
       s_axis_sample_tvalid = 1'b1;
       sent_vectors.push_back('{cycle + 1, NEVER, -1, s_axis_sample_tdata});
     end else begin
-      s_axis_sample_tdata = {$urandom, $urandom, $urandom, $urandom};
+      // a tester holds the sample port still while it shifts
+      if (!scan_en) begin
+        s_axis_sample_tdata = {$urandom, $urandom, $urandom, $urandom};
+      end
       s_axis_sample_tvalid = 1'b0;
     end
   end
@@ -707,15 +777,17 @@ module sqm_top_tb;
   endtask
 
   always @(negedge clk) begin
-    if (core_reset_active && (m_axis_nulled_tvalid || m_axis_dump_tvalid)) begin
-      fail("a stream is active while the core is in reset");
+    if (!outputs_unknown) begin
+      if (core_reset_active && (m_axis_nulled_tvalid || m_axis_dump_tvalid)) begin
+        fail("a stream is active while the core is in reset");
+      end
+      if (m_axis_nulled_tvalid) begin
+        check_nulled_sample(cycle + 1);
+      end else if (m_axis_nulled_tuser) begin
+        fail("tuser without tvalid");
+      end
+      expire_vectors(cycle + 1);
     end
-    if (m_axis_nulled_tvalid) begin
-      check_nulled_sample(cycle + 1);
-    end else if (m_axis_nulled_tuser) begin
-      fail("tuser without tvalid");
-    end
-    expire_vectors(cycle + 1);
   end
 
   // dump stream
@@ -851,7 +923,7 @@ module sqm_top_tb;
     endcase
     m_axis_dump_tready = ready;
 
-    if (!core_reset_active) begin
+    if (!core_reset_active && !outputs_unknown) begin
       if (m_axis_dump_tvalid) begin
         last_dump_valid = cycle + 1;
         if (holding && (m_axis_dump_tdata != held_data || m_axis_dump_tlast != held_last)) begin
@@ -1163,8 +1235,9 @@ module sqm_top_tb;
   // runs
   `include "sqm_top_runs.svh"
 
-  // watchdog and result
+  // watchdog and result, counted from the start of each part of a run
   longint watchdog_cycles = 400000;
+  longint watchdog_base = 0;
 
   task automatic finish_run();
     errors += u_ahb.protocol_errors;
@@ -1186,7 +1259,7 @@ module sqm_top_tb;
   endtask
 
   initial begin
-    wait (cycle > watchdog_cycles);
+    wait (cycle > watchdog_base + watchdog_cycles);
     fail($sformatf("watchdog: the run took more than %0d cycles", watchdog_cycles));
     finish_run();
   end
