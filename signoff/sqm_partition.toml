@@ -2,6 +2,14 @@ include = "signoff/sqm_partition.limits.toml"
 design = "designs/sqm_partition.json"
 patience = 3
 
+# power and IR are measured at the virus run's window; a study of a test load names its run, mode and window
+# with -D
+[vars]
+load_run = "test=virus"
+load_mode = "func"
+load_from = "power_from_ns"
+load_to = "power_to_ns"
+
 [files]
 synth = "build/sqm_partition/synth.v"
 def = "build/sqm_partition/final.def"
@@ -40,3 +48,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after the first global placement"
+
+[power]
+mode = "$load_mode"
+workload = "$load_run"
+from_ns = "$load_from"
+to_ns = "$load_to"

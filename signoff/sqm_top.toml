@@ -1,6 +1,17 @@
-include = "signoff/sqm_top.limits.toml"
+include = ["signoff/sqm_top.limits.toml", "$load_settings"]
 design = "design.json"
 patience = 6
+
+# power and IR are measured at the virus run's window; a study of a test load names its run, mode and window
+# with -D
+[vars]
+load_run = "test=virus"
+load_mode = "func"
+load_from = "power_from_ns"
+load_to = "power_to_ns"
+# a study's own settings, such as the partitions' power at its load, come in a file that make writes; the whole
+# run adds none, and a file that is already included adds nothing
+load_settings = "signoff/sqm_top.limits.toml"
 
 [files]
 synth = "build/sqm_top/synth.v"
@@ -77,9 +88,10 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after the first global placement"
 
 [power]
-workload = "test=virus"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
+mode = "$load_mode"
+workload = "$load_run"
+from_ns = "$load_from"
+to_ns = "$load_to"
 
 [[allow]]
 what = "unread_input"
