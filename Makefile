@@ -248,6 +248,9 @@ clean:
 # checks across the levels
 include scripts/levels/levels.mk
 
+# power and IR of both levels at the tester's loads
+include scripts/levels/loads.mk
+
 # views for chip integration
 include handoff.mk
 

@@ -146,15 +146,42 @@ def skew(results, flat, instances, top_name):
         print(line)
 
 
-def summed_drop(results, top_out, top, block, instances, supplies, liberty, between):
+def stand_in_drops(path, liberty):
+    """The top's drops from the grid analysis that stands in for the sign-off at a load it can't run:
+    {net: (share in %, voltage file)} and the supply."""
+    try:
+        figures = json.loads(Path(path).read_text())
+    except (OSError, json.JSONDecodeError) as error:
+        raise CannotRun(f"the stand-in's figures {path} can't be read: {error}")
+    if "drops" not in figures or "supply_v" not in figures:
+        raise CannotRun(f"{path} gives no drops or no supply")
+    supply = supply_volts({"figures": {}}, liberty)
+    if abs(figures["supply_v"] - supply) > 1e-6:
+        raise CannotRun(f"{path} takes {figures['supply_v']} V, the power corner's Liberty {supply} V")
+    return {net: (float(drop["drop_pct"]), drop["voltage_file"]) for net, drop in figures["drops"].items()}
+
+
+def summed_drop(results, top_out, top, block, instances, supplies, liberty, between, between_mw, stand_in):
     """Per rail: 1.25 times the top's drop at each partition, the bound of the straps between the levels and the
-    partition's own drop, and the top alone."""
+    partition's own drop, and the top alone. The strap bound, stated at between_mw of the partition's power,
+    follows the partition's power at the load, since the drop is linear in current."""
+    if between_mw:
+        block_mw = figure(block, "power_mw")
+        between = between * block_mw / between_mw
+        print(f"strap bound {between:.4f}% at {block_mw:.2f} mW a partition")
     supply = supply_volts(top, liberty)
     supply_volts(block, liberty)
+    top_drops = stand_in_drops(stand_in, liberty) if stand_in else {}
     for net, use in sorted(supplies.items()):
-        top_share, *_ = drop_item(top, net)
+        if stand_in:
+            if net not in top_drops:
+                raise CannotRun(f"the stand-in's figures {stand_in} give no drop of {net}")
+            top_share, voltages = top_drops[net]
+        else:
+            top_share, *_ = drop_item(top, net)
+            voltages = Path(top_out) / "ir" / f"{file_stem(net)}.voltage.csv"
         block_share, *_ = drop_item(block, net)
-        rows = read_voltages(Path(top_out) / "ir" / f"{file_stem(net)}.voltage.csv")
+        rows = read_voltages(voltages)
         for instance in instances:
             volts = [row[5] for row in rows if row[0] == instance]
             if not volts:
@@ -183,6 +210,10 @@ def main():
     parser.add_argument("--liberty", required=True, help="a Liberty file of the power corner, for the supply voltage")
     parser.add_argument("--between-pct", type=float, required=True,
                         help="bound of the drop in the partition's straps between the top's crossings, at virus power")
+    parser.add_argument("--between-mw", type=float,
+                        help="the partition's power at which --between-pct holds; the bound then follows the partition's power")
+    parser.add_argument("--top-stand-in", help="the top's drops from the stand-in grid analysis, in place of its report's")
+    parser.add_argument("--ir-only", action="store_true", help="only the summed drop, for a load study")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
     try:
@@ -198,7 +229,8 @@ def main():
         if block["name"] != arguments.block:
             raise CannotRun(f"{arguments.block_out} holds a run of {block['name']}, not {arguments.block}")
         print(f"run: {run_name(arguments.block_out, block)}")
-        block_utilization(results, block)
+        if not arguments.ir_only:
+            block_utilization(results, block)
     except CannotRun as error:
         results.cannot_run(f"levels/utilization/{arguments.block}", error)
     try:
@@ -212,21 +244,25 @@ def main():
         settings = dict(line.split(None, 1) for line in Path(arguments.floorplan_settings).read_text().splitlines() if line.strip())
         if "partition_halo" not in settings:
             raise CannotRun(f"{arguments.floorplan_settings} gives no partition_halo")
-        top_floorplan(results, top, layout, sizes, arguments.block, arguments.instances, float(settings["partition_halo"]))
+        if not arguments.ir_only:
+            top_floorplan(results, top, layout, sizes, arguments.block, arguments.instances, float(settings["partition_halo"]))
     except (CannotRun, OSError) as error:
         results.cannot_run("levels/floorplan", error)
     try:
         path = Path(arguments.flat)
-        if not path.is_file():
+        if arguments.ir_only:
+            pass
+        elif not path.is_file():
             raise CannotRun(f"no {path}; the flat timing makes it")
-        skew(results, json.loads(path.read_text()), arguments.instances, top["name"] if top else "sqm_top")
+        else:
+            skew(results, json.loads(path.read_text()), arguments.instances, top["name"] if top else "sqm_top")
     except (CannotRun, KeyError, ValueError) as error:
         results.cannot_run("levels/skew", error)
     try:
         if not (top and block and layout):
             raise CannotRun("it needs the reports of both levels and the top's final DEF")
         summed_drop(results, arguments.top_out, top, block, arguments.instances, layout["supplies"], arguments.liberty,
-                    arguments.between_pct)
+                    arguments.between_pct, arguments.between_mw, arguments.top_stand_in)
     except CannotRun as error:
         results.cannot_run("levels/ir", error)
     return results.finish("level targets")

@@ -16,7 +16,7 @@ LEVELS_TESTS := tests/cases
 FLAT_LIBERTY := --liberty slow=$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) --liberty fast=$(CELL_LIB_FAST) $(SRAM_LIB_FAST)
 FLAT_CORNERS := $(FLAT_LIBERTY) --spef slow=slow_1p08V_125C fast=fast_1p32V_m40C
 
-.PHONY: levels flat-timing ir-maps check-levels test-levels test-flat-timing test-ir-maps test-check-levels
+.PHONY: levels flat-timing ir-maps check-levels test-levels test-flat-timing test-ir-maps test-check-levels test-activity
 
 # every check runs, and the target fails if any of them failed
 levels:
@@ -45,8 +45,10 @@ ir-maps:
 	exit $$status
 
 # bound of the drop in a partition's TopMetal1 straps between the top's TopMetal2 crossings, which neither level's
-# analysis sees, at virus power (specification, Power integrity, Strap bound)
+# analysis sees, derived at a partition power of 44.61 mW and scaled to the partition's measured power
+# (specification, Power integrity, Strap bound)
 STRAP_BOUND_PCT := 0.030
+STRAP_BOUND_MW := 44.61
 
 # utilization, channels, outline, clock arrival across the levels and the summed drop
 check-levels:
@@ -54,11 +56,11 @@ check-levels:
 	python3 scripts/levels/check_targets.py --top-out $(LEVELS_TOP_OUT) --block-out $(LEVELS_PARTITION_OUT) \
 		--instances $(PARTITION_INSTANCES) --lef $(SRAM_LEF) $(LEVELS_PARTITION_LEF) \
 		--floorplan-settings $(LEVELS_SETTINGS) --flat $(LEVELS_WORK)/flat/flat_timing.json --liberty $(CELL_LIB_TYP) \
-		--between-pct $(STRAP_BOUND_PCT) > $(LEVELS_WORK)/targets.txt; \
+		--between-pct $(STRAP_BOUND_PCT) --between-mw $(STRAP_BOUND_MW) > $(LEVELS_WORK)/targets.txt; \
 		status=$$?; cat $(LEVELS_WORK)/targets.txt; exit $$status
 
 # each check must fail on its bad input in tests/cases
-test-levels: test-flat-timing test-ir-maps test-check-levels
+test-levels: test-flat-timing test-ir-maps test-check-levels test-activity
 
 FLAT_CASE := $(LEVELS_TESTS)/flat_timing
 FLAT_CASE_LEVELS := $(LEVELS_WORK)/cases/flat_timing_levels
@@ -107,6 +109,27 @@ test-check-levels:
 		--floorplan-settings $(TARGETS_CASE)/floorplan.settings --flat $(TARGETS_CASE)/flat_timing.json --liberty $(CELL_LIB_TYP) --between-pct $(STRAP_BOUND_PCT) \
 		--pending /dev/null > $(LEVELS_WORK)/cases/check_levels_sparse.txt; test $$? -eq 1
 	grep -q "^FAIL levels/utilization/small_block: 55.0% .* at most 62% and at least 59%" $(LEVELS_WORK)/cases/check_levels_sparse.txt
+
+# toggle rates, register share and SRAM accesses of a level under a load, from the sign-off's activity file or a
+# SAIF of the netlist simulation
+ACTIVITY_WORK ?= $(BUILD)/activity_figures
+ACTIVITY_CASE := $(LEVELS_TESTS)/activity
+ACTIVITY_CASE_RUN := python3 scripts/levels/activity.py --netlist $(ACTIVITY_CASE)/small_block.v \
+	--liberty $(CELL_LIB_TYP) $(SRAM_LIB_TYP) --period-ns 40
+test-activity:
+	@mkdir -p $(ACTIVITY_WORK)/cases && rm -f $(ACTIVITY_WORK)/cases/*.json
+	$(ACTIVITY_CASE_RUN) --saif $(ACTIVITY_CASE)/small_block.saif --scope small_block_tb/dut \
+		--json $(ACTIVITY_WORK)/cases/small_block.json > $(ACTIVITY_WORK)/cases/activity.txt
+	grep -q "toggles per net and cycle 0.2356, without the 3 clock nets 0.1238" $(ACTIVITY_WORK)/cases/activity.txt
+	grep -q "registers  *2, share switching per cycle 0.3000" $(ACTIVITY_WORK)/cases/activity.txt
+	grep -q "u_sram.u_macro  0.5875 (A_MEN and A_BIST_MEN weighted by A_BIST_EN duty 0.2500)" $(ACTIVITY_WORK)/cases/activity.txt
+	$(ACTIVITY_CASE_RUN) --signoff-activity $(ACTIVITY_CASE)/activity.tcl \
+		--json $(ACTIVITY_WORK)/cases/unparsed.json > $(ACTIVITY_WORK)/cases/activity_unparsed.txt; test $$? -eq 1
+	grep -q "^FAIL activity/small_block: can't run: .*activity.tcl:7: unparsed line" $(ACTIVITY_WORK)/cases/activity_unparsed.txt
+	$(ACTIVITY_CASE_RUN) --saif $(ACTIVITY_CASE)/small_block.saif --scope small_block_tb/dut --instance u_sram.u_macro \
+		--json $(ACTIVITY_WORK)/cases/sparse.json > $(ACTIVITY_WORK)/cases/activity_sparse.txt; test $$? -eq 1
+	grep -q "^FAIL activity/small_block: can't run: the activity names 0 of the 45 driven nets" $(ACTIVITY_WORK)/cases/activity_sparse.txt
+	test ! -e $(ACTIVITY_WORK)/cases/unparsed.json -a ! -e $(ACTIVITY_WORK)/cases/sparse.json
 
 # an include leaves the including Makefile's default goal as it was
 .DEFAULT_GOAL := $(levels_goal)
