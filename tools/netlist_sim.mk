@@ -29,7 +29,8 @@ layout_netlist = test -n "$(2)" || { echo "FAIL no placed or routed layout of $(
 keep_result = mkdir -p $(NETLIST_SIM) && { $(2); } > $(NETLIST_SIM)/$(1).txt 2>&1; status=$$?; \
 	cat $(NETLIST_SIM)/$(1).txt; exit $$status
 
-.PHONY: netlist-sim netlist-scan-partition netlist-scan-top netlist-mbist netlist-tap netlist-x-check test-netlist-sim
+.PHONY: netlist-sim netlist-scan-partition netlist-scan-top netlist-mbist netlist-tap netlist-x-check test-netlist-sim \
+	netlist-shift-activity
 
 netlist-sim: netlist-scan-partition netlist-scan-top netlist-mbist netlist-tap netlist-x-check
 
@@ -48,6 +49,21 @@ netlist-scan-top:
 		--partition-netlist $(PARTITION_NETLIST) --partition-layout $(PARTITION_LAYOUT) \
 		--partition-chains $(BUILD)/sqm_partition/reports/scan_chains.txt \
 		--simulator "$(NETLIST_SIMULATOR)" --work $(NETLIST_SIM)/scan_top)
+
+# the top's shift load for the power grid analysis: 3,000 cycles fill the chains, and the SAIF holds the next
+# 6,100, two loads of the longest chain, which the script checks against the chain reports; it also fills in the
+# file, the bench's scope and the window's start in ps
+SHIFT_ACTIVITY ?= $(NETLIST_SIM)/shift_activity/sqm_top_shift.saif
+NETLIST_ACTIVITY_SIMULATOR := $(NETLIST_SIMULATOR) --activity {activity} --activity-scope {scope} --activity-from {start}
+
+netlist-shift-activity:
+	@$(call layout_netlist,sqm_partition,$(PARTITION_LAYOUT),$(PARTITION_NETLIST))
+	@$(call layout_netlist,sqm_top,$(TOP_LAYOUT),$(TOP_NETLIST))
+	@$(call keep_result,shift_activity,python3 $(NETLIST_SIM_SCRIPTS)/shift_activity.py \
+		--netlist $(TOP_NETLIST) --layout $(TOP_LAYOUT) --chains $(BUILD)/sqm_top/reports/scan_chains.txt \
+		--partition-netlist $(PARTITION_NETLIST) --partition-layout $(PARTITION_LAYOUT) \
+		--partition-chains $(BUILD)/sqm_partition/reports/scan_chains.txt --fill-cycles 3000 --window-cycles 6100 \
+		--saif $(SHIFT_ACTIVITY) --simulator "$(NETLIST_ACTIVITY_SIMULATOR)" --work $(NETLIST_SIM)/shift_activity)
 
 # a clean run, then one run for each SRAM with a stuck bit in it: SRAM:ADDRESS:BIT:VALUE, the ring's four SRAMs
 # and each partition's history SRAM of channel 0 to 2
