@@ -130,10 +130,10 @@ separate_piece_ends
 # their trunks have four straps; the trunks over the partitions have four too, except at 2W/3, where a
 # fourth strap would reach the channel between the partitions and cut its VSS straps, and at W/3, where more
 # than two would part the west block's VSS straps from the partition's
-# a tap of 30 um spreads its current over two straps where it enters
+# a tap is the end of every strap of its trunk, so that its current enters the whole trunk; a tap of 30 um
+# over two straps left the lower west block 1.001% down on VDD under the memory test
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
-set tap_width 30.0
 set tap_gap 16.0
 set strap_width 24.0
 set strap_gap 6.0
@@ -214,24 +214,20 @@ foreach {edge center trunk_straps} $taps {
     lassign [tap_span $center $side $trunk_width] x_min x_max
     lappend cuts [list $other {*}[clear_for_trunk $other $x_min $x_max]]
     set swire [odb::dbSWire_create $net ROUTED]
-    set strap [to_dbu $::strap_width]
-    set step [to_dbu [expr {$::strap_width + $::strap_gap}]]
-    for {set index 0} {$index < $trunk_straps} {incr index} {
-      set x [expr {$x_min + $index * $step}]
-      odb::dbSBox_create $swire $layer $x 0 [expr {$x + $strap}] $height STRIPE
-    }
-    lassign [tap_span $center $side $::tap_width] x_min x_max
     set pin [odb::dbBPin_create [$block findBTerm [$net getName]]]
     if {$edge eq "north"} {
       set y_min [expr {$height - $pin_depth}]
     } else {
       set y_min 0
     }
-    odb::dbBox_create $pin $layer $x_min $y_min $x_max [expr {$y_min + $pin_depth}]
+    set strap [to_dbu $::strap_width]
+    set step [to_dbu [expr {$::strap_width + $::strap_gap}]]
+    for {set index 0} {$index < $trunk_straps} {incr index} {
+      set x [expr {$x_min + $index * $step}]
+      odb::dbSBox_create $swire $layer $x 0 [expr {$x + $strap}] $height STRIPE
+      odb::dbBox_create $pin $layer $x $y_min [expr {$x + $strap}] [expr {$y_min + $pin_depth}]
+    }
     $pin setPlacementStatus FIRM
-
-    # the pin is wider than the strap under it, so metal of the pin's size joins the straps it covers
-    odb::dbSBox_create $swire $layer $x_min $y_min $x_max [expr {$y_min + $pin_depth}] STRIPE
   }
 }
 
