@@ -90,6 +90,71 @@ does. The flow's final report reads the constraints before the parasitics, so it
 another register, and its slack can then differ from the views' by more than 5 ps. ``make test-handoff`` feeds
 the read-back a damaged copy of the views and expects exactly its failures.
 
+Slack of the views and of the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's views give +0.281 ns of setup slack at the slow corner in the functional mode, and the sign-off gives
++0.352 ns on the same layout. The first figure is the flow's final report and the read-back of the views
+(0.2814 ns) in the clean checkout of 65e1af9, the second that of the top's sign-off run there and of its
+release run (record Sign-off from a clean checkout). Both name the same worst path, from
+``u_sample_ingress.sample_valid`` to the product register ``u_covariance_accumulator.g_lane[0].term[15]``.
+
+The two sides share the netlist, the constraints, the 5% derates on every cell and net, the 0.2 ns setup
+uncertainty of ``clk``, propagated clocks with reconvergence pessimism removed, and the factor of 1.12 on the
+wire capacitance at the slow corner, which both SPEF files carry in ``*C_UNIT``. They differ in the extraction.
+The views' SPEF is the layout tool's own extraction of the final database, and the sign-off extracts the final
+DEF again with OpenRCX. Both read the kit's rules file. On the same layout the layout tool's extraction has
+2.5% more wire capacitance (840.5 pF against 820.3 pF at the slow corner) and 0.4% less resistance. On the worst
+path the data nets carry 2.9% more capacitance, and the nets of the clock trunk from ``clk`` to the sixth level
+4% to 25% more.
+
+The worst path as OpenSTA times it at the slow corner with each SPEF, on the views' netlist and the project's
+own constraints, in sessions at commit 3553bb9, in ns:
+
+================================================ =============== ================= ===============
+part of the path                                 views' SPEF     sign-off's SPEF   slack changed
+================================================ =============== ================= ===============
+clock latency at the launching register          2.8683          2.8169            −0.0514
+data path, clock pin to D                        5.7713          5.7015            −0.0698
+clock latency at the capturing register          2.5806          2.5348            +0.0458
+clock reconvergence pessimism                    0.2085          0.2037            +0.0048
+setup time                                       0.3341          0.3342            +0.0001
+slack                                            +0.2814         +0.3519           −0.0705
+================================================ =============== ================= ===============
+
+The later clock at both registers cancels within 1 ps, so the 71 ps lie in the data path. The same sessions
+changed one input at a time:
+
+================================================================================= ==============
+parasitics at the slow corner                                                     setup slack
+================================================================================= ==============
+views' SPEF                                                                       +0.2814 ns
+sign-off's SPEF                                                                   +0.3519 ns
+sign-off's SPEF with each net's capacitance raised to the views' value            +0.2808 ns
+sign-off's SPEF with all capacitance 2.46% higher                                 +0.3109 ns
+views' SPEF with all capacitance 2.4% lower                                       +0.3240 ns
+================================================================================= ==============
+
+The capacitance alone thus accounts for the whole difference, and the resistance for under 1 ps. A uniform
+2.5% gives only 41 ps of it, because the extra capacitance is not spread evenly. On the path's nets under
+2 fF it is 5% to 95%. The layout tool's timer on the final database gives
++0.2806 ns and +0.3511 ns with the same two files, so the timers agree to 1 ps. The layout tool's extraction of
+the final DEF equals the views' SPEF net for net, and OpenRCX on that DEF writes the sign-off's file again, so
+both sides read the same layout.
+
+Hold moves the other way. At the fast corner the views give +0.0534 ns and the sign-off's file +0.0481 ns,
+both on the path from ``u_snapshot_ring.write_data[97]`` to ``A_DIN[1]`` of the ring SRAM of bank 3, because
+the extra capacitance delays the data by 5 ps more than the capturing clock. The partition's setup shows the
+same spread, with +0.692 ns from its views and +0.706 ns in its sign-off run, and 3.6% more wire capacitance
+in its views.
+
+An integrator who times the views (netlist, SPEF and written SDC) should therefore reproduce +0.281 ns of setup
+at the slow corner and +0.053 ns of hold at the fast corner, within the read-back's 5 ps, and not the
+sign-off's +0.352 ns, which rests on the sign-off's own extraction and is not part of the hand-off. The final
+DEF extracted with OpenRCX and the kit's rules gives the sign-off's figures again. Neither extraction has been
+compared with a field solver, so the lower figure of each check is the block's margin, +0.281 ns of setup from
+the views and +0.048 ns of hold from the sign-off.
+
 Pins
 ----
 
