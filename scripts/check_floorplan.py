@@ -12,6 +12,8 @@ PARTITION = "sqm_partition"
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 # DEF orientations of R0 and MX, and the edge on which an SRAM's pins then lie
 PIN_EDGE = {"N": "south", "FS": "north", "S": "north", "FN": "south"}
+# a supply tap spans its trunk, at most four 24 um straps 6 um apart beside an 8 um half gap at its place
+TAP_REACH = 130.0
 ORIENTATION = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 LIMITS = {"sqm_partition": "signoff/sqm_partition.limits.toml", "sqm_top": "signoff/sqm_top.limits.toml"}
 
@@ -92,6 +94,7 @@ def read_def(path):
         name = words[1]
         net = re.search(r"\+ NET (\S+)", item)
         shapes = []
+        ports = []
         # each port has its own shapes and placement
         for port in re.split(r"\+ PORT", item)[1:] if "+ PORT" in item else [item]:
             layers = re.findall(r"\+ LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", port)
@@ -99,10 +102,14 @@ def read_def(path):
             if not place:
                 continue
             origin = (float(place.group(1)), float(place.group(2)))
+            ports.append([])
             for layer, x1, y1, x2, y2 in layers:
-                shapes.append((layer, (origin[0] + float(x1)) / units, (origin[1] + float(y1)) / units,
-                               (origin[0] + float(x2)) / units, (origin[1] + float(y2)) / units))
-        pins.setdefault(name, {"net": net.group(1) if net else name, "shapes": []})["shapes"].extend(shapes)
+                ports[-1].append((layer, (origin[0] + float(x1)) / units, (origin[1] + float(y1)) / units,
+                                  (origin[0] + float(x2)) / units, (origin[1] + float(y2)) / units))
+            shapes += ports[-1]
+        pin = pins.setdefault(name, {"net": net.group(1) if net else name, "shapes": [], "ports": []})
+        pin["shapes"].extend(shapes)
+        pin["ports"].extend(ports)
     nets = {}
     for item in statements(text, "NETS"):
         words = item.split()
@@ -443,21 +450,25 @@ def check_top(layout, sizes, directions, classes, settings, results):
 
     west_block = min(box[0] for box in partitions.values()) - halo
     check_pin_sides(layout, settings, results, {"north": (core[0], west_block)})
+    # a tap is one port, the ends of its trunk's straps on one edge, all within TAP_REACH of its place
     taps = {"VDD": [], "VSS": []}
     for name, pin in layout["pins"].items():
         if pin["net"] in taps:
-            for layer, x1, y1, x2, y2 in pin["shapes"]:
-                taps[pin["net"]].append((layer, (x1 + x2) / 2, "north" if y2 > die[3] - 1.0 else "south"))
+            for port in pin["ports"]:
+                edges = {"north" if y2 > die[3] - 1.0 else "south" if y1 < 1.0 else "inside" for _, _, y1, _, y2 in port}
+                taps[pin["net"]].append(({shape[0] for shape in port}, min(s[1] for s in port), max(s[3] for s in port),
+                                         edges.pop() if len(edges) == 1 else "split"))
     wanted = [("north", 1 / 6), ("south", 1 / 3), ("north", 1 / 2), ("south", 2 / 3), ("north", 5 / 6)]
     good = True
-    for net, shapes in taps.items():
+    for net, found in taps.items():
         for edge, share in wanted:
-            near = [shape for shape in shapes if shape[2] == edge and shape[0] == "TopMetal2"
-                    and abs(shape[1] - share * die[2]) <= 40.0]
+            place = share * die[2]
+            near = [tap for tap in found if tap[3] == edge and tap[0] == {"TopMetal2"}
+                    and tap[1] >= place - TAP_REACH and tap[2] <= place + TAP_REACH]
             good = good and len(near) == 1
-        good = good and len(shapes) == 5
-    results.check("supply_taps", good, ", ".join(f"{net} {len(shapes)} on "
-                  f"{'/'.join(sorted({shape[0] for shape in shapes}))}" for net, shapes in taps.items()))
+        good = good and len(found) == 5
+    results.check("supply_taps", good, ", ".join(f"{net} {len(found)} taps, {min((t[2] - t[1] for t in found), default=0):.0f} to "
+                  f"{max((t[2] - t[1] for t in found), default=0):.0f} um wide" for net, found in taps.items()))
     check_routing_layers(settings, "sqm_top", results)
     check_chains(layout, settings, results, directions)
 
