@@ -16,7 +16,8 @@ LEVELS_TESTS := tests/cases
 FLAT_LIBERTY := --liberty slow=$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) --liberty fast=$(CELL_LIB_FAST) $(SRAM_LIB_FAST)
 FLAT_CORNERS := $(FLAT_LIBERTY) --spef slow=slow_1p08V_125C fast=fast_1p32V_m40C
 
-.PHONY: levels flat-timing ir-maps check-levels test-levels test-flat-timing test-ir-maps test-check-levels test-activity
+.PHONY: levels flat-timing ir-maps check-levels test-levels test-flat-timing test-ir-maps test-check-levels test-activity \
+	tap-currents test-tap-currents
 
 # every check runs, and the target fails if any of them failed
 levels:
@@ -24,6 +25,7 @@ levels:
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory ir-maps || status=1; \
 	$(MAKE) --no-print-directory check-levels || status=1; \
+	$(MAKE) --no-print-directory tap-currents || status=1; \
 	exit $$status
 
 # setup and hold of the whole hierarchy in every mode at both corners
@@ -60,7 +62,7 @@ check-levels:
 		status=$$?; cat $(LEVELS_WORK)/targets.txt; exit $$status
 
 # each check must fail on its bad input in tests/cases
-test-levels: test-flat-timing test-ir-maps test-check-levels test-activity
+test-levels: test-flat-timing test-ir-maps test-check-levels test-activity test-tap-currents
 
 FLAT_CASE := $(LEVELS_TESTS)/flat_timing
 FLAT_CASE_LEVELS := $(LEVELS_WORK)/cases/flat_timing_levels
@@ -130,6 +132,23 @@ test-activity:
 		--json $(ACTIVITY_WORK)/cases/sparse.json > $(ACTIVITY_WORK)/cases/activity_sparse.txt; test $$? -eq 1
 	grep -q "^FAIL activity/small_block: can't run: the activity names 0 of the 45 driven nets" $(ACTIVITY_WORK)/cases/activity_sparse.txt
 	test ! -e $(ACTIVITY_WORK)/cases/unparsed.json -a ! -e $(ACTIVITY_WORK)/cases/sparse.json
+
+# the current that each supply tap carries, which the chip's grid must supply
+TAP_CASE := $(LEVELS_TESTS)/tap_currents
+tap-currents:
+	@mkdir -p $(LEVELS_WORK)
+	python3 scripts/levels/tap_currents.py --def $(LEVELS_TOP_OUT)/layout/final.def \
+		--current VDD $(LEVELS_TOP_OUT)/ir/VDD.current.csv --current VSS $(LEVELS_TOP_OUT)/ir/VSS.current.csv \
+		--power-from $(LEVELS_TOP_OUT)/report.json --label virus --json $(LEVELS_WORK)/taps.json
+
+test-tap-currents:
+	@mkdir -p $(LEVELS_WORK)/cases
+	python3 scripts/levels/tap_currents.py --def $(TAP_CASE)/small.def --current VDD $(TAP_CASE)/VDD.current.csv \
+		--power-from $(TAP_CASE)/report.json --label small > $(LEVELS_WORK)/cases/taps.txt
+	grep -q "^PASS taps/small/VDD: 10.0 mA over 1 taps" $(LEVELS_WORK)/cases/taps.txt
+	python3 scripts/levels/tap_currents.py --def $(TAP_CASE)/small.def --current VDD $(TAP_CASE)/VDD.current.csv \
+		--power-from $(TAP_CASE)/report_double.json --label small > $(LEVELS_WORK)/cases/taps_double.txt; test $$? -eq 1
+	grep -q "^FAIL taps/small/VDD: 10.0 mA over 1 taps, 20.0 mA from 24.00 mW" $(LEVELS_WORK)/cases/taps_double.txt
 
 # an include leaves the including Makefile's default goal as it was
 .DEFAULT_GOAL := $(levels_goal)

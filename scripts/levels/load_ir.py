@@ -213,7 +213,8 @@ def timer_power(lines, log):
 def run(arguments):
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    for name in ["load_ir.json", "instances.tsv", "unannotated.txt"] + [f"{net}.voltage.csv" for net in arguments.nets]:
+    for name in ["load_ir.json", "instances.tsv", "unannotated.txt"] + [f"{net}.{kind}.csv" for net in arguments.nets
+                                                                   for kind in ("voltage", "current")]:
         (out / name).unlink(missing_ok=True)
     for path in arguments.lef + arguments.liberty + arguments.sdc + ([arguments.spef] if arguments.spef else []):
         need(path, "input")

@@ -121,6 +121,6 @@ foreach net $::env(LOAD_IR_NETS) {
       }
     }
   }
-  analyze_power_grid -net $net -voltage_file $out/$net.voltage.csv
+  analyze_power_grid -net $net -voltage_file $out/$net.voltage.csv -enable_em -em_outfile $out/$net.current.csv
   puts "SOLVED $net"
 }

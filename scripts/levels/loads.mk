@@ -105,6 +105,10 @@ test-load-ir:
 # activity of each level under the load, as the sign-off's power check counted it, the maps of each rail and the
 # summed drop at 1.25 times the load's power; the top's shift load comes from the stand-in
 load_top_lib := $(BUILD)/sqm_partition/views/sqm_partition_typ.lib
+load_taps_mbist = --current VDD $(call load_top,mbist)/ir/VDD.current.csv --current VSS $(call load_top,mbist)/ir/VSS.current.csv \
+	--power-from $(call load_top,mbist)/report.json
+load_taps_shift = --current VDD $(LOAD_IR_WORK)/shift/sqm_top/VDD.current.csv \
+	--current VSS $(LOAD_IR_WORK)/shift/sqm_top/VSS.current.csv --power-from $(LOAD_STAND_IN_shift)
 load_stand_in_shift := --top-stand-in $(LOAD_STAND_IN_shift)
 load-figures-shift load-figures-mbist: load-figures-%:
 	@status=0; \
@@ -125,6 +129,8 @@ load-figures-shift load-figures-mbist: load-figures-%:
 		--between-pct $(STRAP_BOUND_PCT) --between-mw $(STRAP_BOUND_MW) $(load_stand_in_$*) \
 		> $(LOADS_WORK)/$*/summed.txt || status=1; \
 	cat $(LOADS_WORK)/$*/summed.txt; \
+	python3 scripts/levels/tap_currents.py --def $(call load_top,$*)/layout/final.def $(load_taps_$*) \
+		--label $* --json $(LOADS_WORK)/$*/taps.json || status=1; \
 	exit $$status
 
 # an include leaves the including Makefile's default goal as it was
