@@ -118,6 +118,9 @@ load-figures-shift load-figures-mbist: load-figures-%:
 	python3 scripts/levels/activity.py --netlist $(call load_top,$*)/layout/final.v \
 		--liberty $(CELL_LIB_TYP) $(SRAM_LIB_TYP) $(load_top_lib) --signoff-activity $(call load_top,$*)/activity/activity.tcl \
 		--period-ns $(load_period_$*) --json $(LOADS_WORK)/$*/sqm_top_activity.json || status=1; \
+	$(if $(load_stand_in_$*),python3 scripts/levels/activity.py --netlist $(TOP_NETLIST) \
+		--liberty $(CELL_LIB_TYP) $(SRAM_LIB_TYP) $(load_top_lib) --saif $(SHIFT_ACTIVITY) --scope scan_top_tb/dut \
+		--period-ns $(load_period_$*) --json $(LOADS_WORK)/$*/sqm_top_activity_stand_in.json || status=1;) \
 	python3 scripts/levels/ir_map.py --out $(call load_partition,$*) --level sqm_partition --load $* \
 		--lef $(SRAM_LEF) --liberty $(CELL_LIB_TYP) --images $(LOADS_IMAGES) || status=1; \
 	python3 scripts/levels/ir_map.py $(if $(load_stand_in_$*),--stand-in $(LOAD_STAND_IN_$*),--out $(call load_top,$*)) \
