@@ -257,7 +257,8 @@ include handoff.mk
 # every level from its sources to GDS, each level's whole sign-off run, partition first, and the project's own
 # checks on the results
 # a level that fails still lets the other run, and the target fails at the end
-# SIGNOFF_FLAGS="--record --release" makes each level's run the release run, in which an open item fails
+# SIGNOFF_FLAGS=--release makes each level's run a release run, in which an open item fails; the command compares a
+# release run with the record, so it needs a recorded run before it
 SIGNOFF_FLAGS ?= --record
 signoff: gds-partition views-partition gds-top
 	status=0; \

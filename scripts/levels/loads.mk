@@ -20,7 +20,7 @@ load_partition = $(LOADS_WORK)/$(1)/sqm_partition
 load_top = $(LOADS_WORK)/$(1)/sqm_top
 
 .PHONY: loads load-shift load-mbist load-studies-shift load-studies-mbist load-figures-shift load-figures-mbist \
-	load-ir load-ir-virus test-load-ir
+	load-ir load-ir-virus test-load-ir virus-activity
 
 # each load's studies, then its figures, maps and summed drop; a load that fails lets the other run
 loads:
@@ -135,6 +135,16 @@ load-figures-shift load-figures-mbist: load-figures-%:
 	python3 scripts/levels/tap_currents.py --def $(call load_top,$*)/layout/final.def $(load_taps_$*) \
 		--label $* --json $(LOADS_WORK)/$*/taps.json || status=1; \
 	exit $$status
+
+# the virus load's activity at both levels, from the whole sign-off runs, beside the test loads
+virus-activity:
+	@mkdir -p $(LOADS_WORK)/virus
+	python3 scripts/levels/activity.py --netlist $(LEVELS_PARTITION_OUT)/layout/final.v \
+		--liberty $(CELL_LIB_TYP) $(SRAM_LIB_TYP) --signoff-activity $(LEVELS_PARTITION_OUT)/activity/activity.tcl \
+		--period-ns 6.666 --json $(LOADS_WORK)/virus/sqm_partition_activity.json
+	python3 scripts/levels/activity.py --netlist $(LEVELS_TOP_OUT)/layout/final.v \
+		--liberty $(CELL_LIB_TYP) $(SRAM_LIB_TYP) $(load_top_lib) --signoff-activity $(LEVELS_TOP_OUT)/activity/activity.tcl \
+		--period-ns 6.666 --json $(LOADS_WORK)/virus/sqm_top_activity.json
 
 # an include leaves the including Makefile's default goal as it was
 .DEFAULT_GOAL := $(loads_goal)
