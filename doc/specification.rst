@@ -826,36 +826,39 @@ No bridge lies over a partition, whose TopMetal1 holds its supply pins.
    * - south
      - W/3 and 2W/3 (1,324.64 and 2,649.28 µm)
 
-At each tap centre the VDD pin lies 8 to 38 µm west and the VSS pin 8 to 38 µm east, each 30 µm wide and 2 µm
-deep on TopMetal2. A pin of 30 µm covers the trunk's first strap and the gap to its second, so the current
-enters two straps. With pins of 16 µm the drop at the cells next to a tap was 4 to 6 mV.
+A tap is the end of every strap of its trunk, 2 µm deep on TopMetal2, so the VDD tap spans 8 µm to 8 µm plus the
+trunk's width west of the tap centre and the VSS tap the same east of it (54 µm for two straps, 84 µm for three
+and 114 µm for four). The current then enters the whole trunk. With pins of 16 µm the drop at the cells next to
+a tap was 4 to 6 mV, and with pins of 30 µm, which fed two straps of a trunk, the lower west block dropped
+1.001% on VDD under the memory test (record Test loads).
 
 Supply current
 ~~~~~~~~~~~~~~
 
 The current of a rail is the power at virus load over the 1.2 V supply.
 
-.. list-table:: Current at virus load, sign-off runs from a clean checkout at commit 65e1af9
+.. list-table:: Current at virus load, sign-off runs from a clean checkout at commit e72df96
    :header-rows: 1
 
    * - load
      - power
      - current a rail
    * - one partition
-     - 44.61 mW
-     - 37.2 mA, 1.38 mA a TopMetal1 strap
+     - 49.58 mW
+     - 41.3 mA, 1.53 mA a TopMetal1 strap
    * - the top's own logic and ring SRAMs
-     - 104.7 mW, the top's 283.2 mW less four partitions
+     - 104.7 mW, the top's 303.0 mW less four partitions
      - 87.3 mA
    * - the die
-     - 283.2 mW
-     - 236.0 mA
+     - 303.0 mW
+     - 252.5 mA
    * - a tap, shared evenly
      -
-     - 47.2 mA, and 59.0 mA at 1.25 times virus power
+     - 50.5 mA, and 63.1 mA at 1.25 times virus power
 
-The taps do not share evenly. The west block draws most of the top's own current from the taps at W/6, and on
-the grid before the change the VSS tap there took 80 mA (IR drop of the top at full virus load, section Cause).
+The taps do not share evenly. The west block draws most of the top's own current from the taps at W/6, which
+carry 66.4 mA (VDD) and 81.3 mA (VSS) of it (``make tap-currents`` on the same run). The partition's power is
+counted over the virus window, as the top's is. Release 1.0 counted it over the whole run, 44.61 mW.
 
 Drop budget
 ~~~~~~~~~~~
@@ -945,33 +948,60 @@ nearest fed straps, which the partition's own analysis does not see.
      - 0.0375%
 
 The span term counts the whole span although the partition's own analysis already carries the rails' drop
-between straps 49.2 µm apart, so the bound is loose. The cross-level check adds 0.030% to the top's and the
-partition's drops before it scales the sum by 1.25 (``STRAP_BOUND_PCT`` in ``scripts/levels/levels.mk``).
+between straps 49.2 µm apart, so the bound is loose. The cross-level check scales the bound to the partition's power at the
+load (``STRAP_BOUND_PCT`` at ``STRAP_BOUND_MW`` in ``scripts/levels/levels.mk``) and adds it to the top's and the
+partition's drops before it scales the sum by 1.25.
 
-.. list-table:: Summed drop at 1.25 times virus power, cross-level check after the runs at commit 65e1af9
+.. list-table:: Summed drop at 1.25 times each load's power, cross-level check and load studies at commit e72df96
    :header-rows: 1
 
    * - instance
-     - VDD
-     - VSS
+     - virus, VDD
+     - virus, VSS
+     - scan shift, VDD
+     - scan shift, VSS
+     - memory test, VDD
+     - memory test, VSS
    * - ``u_partition_nw``
-     - 0.657%
-     - 0.749%
+     - 0.547%
+     - 0.629%
+     - 0.267%
+     - 0.311%
+     - 0.551%
+     - 0.605%
    * - ``u_partition_ne``
-     - 0.668%
-     - 0.654%
+     - 0.595%
+     - 0.572%
+     - 0.294%
+     - 0.288%
+     - 0.584%
+     - 0.552%
    * - ``u_partition_sw``
-     - 0.865%
-     - 1.004%
+     - 0.645%
+     - 0.853%
+     - 0.316%
+     - 0.420%
+     - 0.629%
+     - 0.787%
    * - ``u_partition_se``
-     - 0.856%
-     - 0.763%
+     - 0.765%
+     - 0.670%
+     - 0.384%
+     - 0.340%
+     - 0.706%
+     - 0.621%
    * - the top's own worst pin
-     - 1.078%
-     - 1.144%
+     - 0.870%
+     - 1.035%
+     - 0.414%
+     - 0.500%
+     - 1.040%
+     - 1.111%
 
-Each partition's figure is 1.25 times the sum of the top's drop at that partition's pins, the strap bound of
-0.030% and the partition's own worst drop (0.098% on VDD, 0.090% on VSS). The limit is 2%.
+Each partition's figure is 1.25 times the sum of the top's drop at that partition's pins, the strap bound and
+the partition's own worst drop at the same load. The strap bound is 0.030% at 44.61 mW a partition and follows
+the partition's power, so it is 0.033% at virus load, 0.018% in scan shift and 0.024% in the memory test. The
+limit is 2%.
 
 Hot spots
 ~~~~~~~~~
@@ -1009,7 +1039,112 @@ Hot spots
 The first two rows were measured at 257 to 262 mW of the earlier workload (IR drop of the top, section Runs),
 the last two at 283.2 mW (IR drop of the top at full virus load). The records locate no hot spot at the
 correlators or the history SRAMs, whose partitions drop at most 0.098% inside. The VDD worst point at commit
-65e1af9 is 0.863% (10.4 mV) at (165.0, 574.2), also in the lower west block.
+65e1af9 is 0.863% (10.4 mV) at (165.0, 574.2), also in the lower west block. With the taps on every strap of
+their trunks (commit 986a284) and the partition counted over the virus window, the top drops 0.696% (8.35 mV)
+on VDD at (572.8, 1,519.1), beside the trunk at W/6, and 0.828% (9.94 mV) on VSS at (249.9, 608.3), and a
+partition 0.106% (1.27 mV) on VDD.
+
+Test loads
+~~~~~~~~~~
+
+The tester loads the block twice more, in scan shift and in the at-speed memory test. Both last far longer than
+any decoupling holds, so each is a static load like the virus load, and each level keeps its share of the drop
+at the load's own power. The testbench's ``shift`` and ``mbist`` runs print each load's window (record Test
+loads).
+
+.. list-table:: Activity of each load, from the windows of the runs
+   :header-rows: 1
+
+   * - load
+     - level
+     - toggles per net and cycle
+     - registers switching a cycle
+     - SRAM accesses a cycle
+   * - virus, 150 MHz
+     - top
+     - 0.177
+     - 3.9%
+     - 0.06 of 4
+   * - virus, 150 MHz
+     - partition
+     - 0.157
+     - 4.3%
+     - 0.38 of 3
+   * - scan shift, 25 MHz
+     - top
+     - 0.430
+     - 49.5%
+     - 2.31 of 4
+   * - scan shift, 25 MHz
+     - partition
+     - 0.436
+     - 50.0%
+     - 1.50 of 3
+   * - memory test, 150 MHz
+     - top
+     - 0.033
+     - 0.3%
+     - 4 of 4
+   * - memory test, 150 MHz
+     - partition
+     - 0.027
+     - 0.4%
+     - 3 of 3
+
+In shift every scan flip-flop takes the next one's random bit, so half of them switch each cycle, and the SRAMs'
+enables come from shifting flip-flops, so each SRAM takes a random access in about half the cycles. Nothing
+holds them, because an access at 25 MHz costs little (the top's four SRAMs take 2.8 mW). In the memory test the
+core is quiesced and every SRAM is accessed every cycle, which costs about 4.0 mW an SRAM at the typical corner
+(15.9 mW for the ring's four and 11.9 mW for a partition's three).
+
+.. list-table:: Power, drop and tap current at each load
+   :header-rows: 1
+
+   * - load
+     - partition
+     - top with its partitions
+     - top, VDD and VSS
+     - summed at 1.25 times, worst
+     - largest tap current
+   * - virus
+     - 49.58 mW, 0.106% and 0.099%
+     - 303.0 mW
+     - 0.696% (8.35 mV), 0.828% (9.94 mV)
+     - 0.853% (VSS, ``u_partition_sw``), 1.035% at the top's own worst pin
+     - 81.3 mA (VSS, W/6)
+   * - scan shift
+     - 26.54 mW, 0.040% and 0.039%
+     - 154.8 mW, 4 × 26.62 mW in the partitions
+     - 0.331% (3.97 mV), 0.400% (4.80 mV)
+     - 0.420% (VSS, ``u_partition_sw``), 0.500% at the top's own worst pin
+     - 39.6 mA (VSS, W/6)
+   * - memory test
+     - 35.23 mW, 0.202% and 0.185%
+     - 220.2 mW
+     - 0.832% (9.98 mV), 0.889% (10.67 mV)
+     - 0.787% (VSS, ``u_partition_sw``), 1.111% at the top's own worst pin
+     - 58.2 mA (VSS, W/6)
+
+The top's shift load comes from the project's own grid analysis with the activity of the netlist simulation,
+because the sign-off simulates the top with its partitions as RTL, whose chains do not exist (record Test
+loads). The partition's figures and the top's memory test figures come from the sign-off command. The strap
+bound follows the partition's power (0.018% in shift, 0.024% in the memory test). Under both test loads the
+worst cells of the top lie in the lower west block, as under the virus load, and the memory test drops most in
+the channel between the ring SRAMs of banks 2 and 3, where the ring's test data registers sit.
+
+.. list-table:: Hot spot of the memory test
+   :header-rows: 1
+
+   * - where
+     - cause
+     - change
+     - before
+     - after
+   * - VDD, channel between ring SRAMs 2 and 3 (76.8, 574.7)
+     - The lower west block is fed only from the VDD trunk at W/6, whose tap of 30 µm fed two of its four straps.
+     - each tap on every strap of its trunk
+     - 1.001% (12.0 mV), layout of commit 65e1af9
+     - 0.832% (9.98 mV), layout of commit 986a284
 
 Weight solver fixed-point formats
 ---------------------------------
@@ -1168,7 +1303,10 @@ record boundary, the solver starts nothing, samples are ignored, and AHB accesse
 and ``A_BIST_MEN`` are held low for a cycle on each side of every ``A_BIST_EN`` edge, as the SRAM datasheet
 requires. After BIST the core is released through its reset, which clears the ring count and the history queues, so
 no test data is taken as a snapshot or a record. A run takes about 2,690 ``clk`` cycles (18 µs), nearly all of it
-the March C- test of 2,560 operations. The sequencer itself is reset only by the ``rst_n`` pin, so its result
+the March C- test of 2,560 operations. While a record waits for ``m_axis_dump_tready``, the ring's controller
+can start before the partitions' streams have stopped, and the partitions' controllers then start once the
+waiting records have left, so the 16 SRAMs are not all under test at once (seen in simulation, record Test
+loads). With the core idle all 16 start within 40 cycles of each other. The sequencer itself is reset only by the ``rst_n`` pin, so its result
 survives the release.
 
 The scan shift through every chain and the BIST run through the TAP are simulated on the final netlist.

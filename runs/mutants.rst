@@ -33,6 +33,19 @@ and 91.9% of branches.
 
 Coverage at the top reached 97.6% of lines and 93.2% of branches.
 
+The testbench then gained the scan shift run and a second memory test with all 16 SRAMs under test, and the
+epoch and all-zero cases became one run (``+test=epoch,all_zero``), so the bench keeps twelve runs (record Test
+loads). The draw was run again with ``--only mutants,coverage`` on the RTL of commit 8100516, which is that of
+65e1af9, at both levels with four jobs. The bench time is the sum of the twelve runs' wall times in the
+sign-off's bench check of the same commit.
+
+============ ====================== ====================== ============ ========================
+level        all modules            control logic          bench time   lines, branches covered
+============ ====================== ====================== ============ ========================
+partition    30 of 30               17 of 20               25.7 s       96.48%, 91.89%
+top          28 of 30               17 of 20               27.2 s       97.64%, 93.18%
+============ ====================== ====================== ============ ========================
+
 Tests added for survivors
 -------------------------
 
