@@ -46,4 +46,7 @@ utilization.rst                 the cells that each layout stage adds, and the c
 top-closure.rst                 the top's reset tree, worst paths and hold cells, to +0.184 ns of setup
 top-ir-virus.rst                the top's grid at full virus load, from 1.19% of drop to 0.92%
 signoff-release.rst             both levels' sign-off from a clean checkout, the release runs
+mode-paths.rst                  the worst paths of each mode at both levels and their classes
+test-loads.rst                  scan shift and the memory test as loads, their drop, and the taps fed on
+                                every strap
 =============================== ===========================================================================

@@ -1,9 +1,13 @@
 name,figure,value
 sqm_partition,bench_channels,12
 sqm_partition,bench_dumps_per_kcycle,46.875
+sqm_partition,bench_mbist_from_ns,204652
+sqm_partition,bench_mbist_to_ns,221302
 sqm_partition,bench_power_from_ns,52691.4
 sqm_partition,bench_power_to_ns,120951
 sqm_partition,bench_sample_latency_cycles,7
+sqm_partition,bench_shift_from_ns,119980
+sqm_partition,bench_shift_to_ns,363980
 sqm_partition,bench_weight_update_cycles,1183
 sqm_partition,cell_area_um2,811089
 sqm_partition,core_area_um2,1.58381e+06
@@ -12,16 +16,20 @@ sqm_partition,excepted_endpoints,0
 sqm_partition,exceptions,4
 sqm_partition,hold_slack_ns,0.082965
 sqm_partition,period_ns,6.666
-sqm_partition,power_mw,44.6126
+sqm_partition,power_mw,49.5753
 sqm_partition,setup_slack_ns,0.706014
 sqm_partition,synth_cells,31046
 sqm_partition,timed_endpoints,73593
 sqm_partition,wire_length_um,2.06139e+06
 sqm_top,bench_channels,12
 sqm_top,bench_dumps_per_kcycle,46.875
+sqm_top,bench_mbist_from_ns,204652
+sqm_top,bench_mbist_to_ns,221302
 sqm_top,bench_power_from_ns,52691.4
 sqm_top,bench_power_to_ns,120951
 sqm_top,bench_sample_latency_cycles,7
+sqm_top,bench_shift_from_ns,119980
+sqm_top,bench_shift_to_ns,363980
 sqm_top,bench_weight_update_cycles,1183
 sqm_top,cell_area_um2,1.55895e+06
 sqm_top,core_area_um2,9.72933e+06
@@ -32,7 +40,7 @@ sqm_top,exceptions,17
 sqm_top,hold_slack_ns,0.048129
 sqm_top,max_delays_ns,46.666
 sqm_top,period_ns,6.666
-sqm_top,power_mw,283.168
+sqm_top,power_mw,303.019
 sqm_top,setup_slack_ns,0.351873
 sqm_top,synth_cells,64081
 sqm_top,timed_endpoints,96993

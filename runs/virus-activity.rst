@@ -110,3 +110,15 @@ The whole sign-off runs from a clean checkout at commit 65e1af9 measured the new
 grid was widened for it (IR drop of the top at full virus load), and the static drop is 0.863% (VDD) and
 0.915% (VSS) at the top and at most 0.098% in a partition, with the summed drop at 1.25 times virus power at
 most 1.144% of 2%.
+
+Release 1.1
+-----------
+
+``scripts/levels/activity.py`` now computes these figures from the sign-off's activity files
+(``make virus-activity``). On the release 1.1 runs from a clean checkout of commit e72df96 it gives 0.177 toggles
+per net and cycle at the top (0.153 without the 3,186 clock nets, 85,405 nets) with 3.88% of the registers
+switching, and 0.157 in the partition (0.134 without clock nets) with 4.31%. The partition's figures are now
+counted over the virus window, as the top's are, where the record above counted the whole run. The netlists
+have more nets than those of the record above, counted as one net for each driven output and each input port.
+The register shares of the record are reproduced to four places on the release 1.0 netlists. Scan shift
+toggles 0.43 of the nets a cycle with half the registers switching (record Test loads).
