@@ -86,8 +86,9 @@ mismatch or on a view that can't be read. Each check below runs for both levels.
        reads every view without a warning, and every net with a load has parasitics.
 
 The written SDC takes its reference registers from the clock arrivals on the extracted layout, as the sign-off
-does. The flow's final report reads the constraints before the parasitics, so its budgets can count from
-another register, and its slack can then differ from the views' by more than 5 ps. ``make test-handoff`` feeds
+does. The flow's final report reads the functional constraints again once the layout is extracted, so its
+budgets count from the same registers and its slack agrees with the views' (+0.2814 ns at the top in the clean
+checkout of 65e1af9). ``make test-handoff`` feeds
 the read-back a damaged copy of the views and expects exactly its failures.
 
 Slack of the views and of the sign-off
@@ -245,46 +246,85 @@ Power
 -----
 
 VDD and VSS each enter at five TopMetal2 taps, three on the north edge at W/6, W/2 and 5W/6 and two on the south
-edge at W/3 and 2W/3, where W is the die width. At each place the VDD tap lies 8 to 38 µm west of the nominal
-position and the VSS tap 8 to 38 µm east of it. Every tap is 30 µm wide and 2 µm deep at the die edge, so the
-north taps span y = 2,481.46 to 2,483.46 µm and the south taps y = 0 to 2.00 µm. The chip's supply wire to a
-tap must cover the whole tap. The boxes were read from the final DEF of the flow at commit 65e1af9.
+edge at W/3 and 2W/3, where W is the die width. A tap is one pin port whose shapes are the ends of the straps of
+its trunk, each 24 µm wide, 6 µm apart and 2 µm deep at the die edge, so the north taps span y = 2,481.46 to
+2,483.46 µm and the south taps y = 0 to 2.00 µm. The VDD tap lies west of the nominal position and the VSS tap
+east of it. The chip's supply wire to a tap must cover every strap of the tap, because the block's drop was
+analysed with the current entering all of them. The boxes were read from the top's final DEF of the flow at
+commit 986a284.
 
 .. list-table::
    :header-rows: 1
 
    * - place
      - edge
+     - straps
      - VDD, x (µm)
      - VSS, x (µm)
    * - W/6
      - north
-     - 624.32 to 654.32
-     - 670.32 to 700.32
+     - 4
+     - 540.32 to 654.32
+     - 670.32 to 784.32
    * - W/3
      - south
-     - 1,286.64 to 1,316.64
-     - 1,332.64 to 1,362.64
+     - 2
+     - 1,262.64 to 1,316.64
+     - 1,332.64 to 1,386.64
    * - W/2
      - north
-     - 1,948.96 to 1,978.96
-     - 1,994.96 to 2,024.96
+     - 4
+     - 1,864.96 to 1,978.96
+     - 1,994.96 to 2,108.96
    * - 2W/3
      - south
-     - 2,611.28 to 2,641.28
-     - 2,657.28 to 2,687.28
+     - 3
+     - 2,557.28 to 2,641.28
+     - 2,657.28 to 2,741.28
    * - 5W/6
      - north
-     - 3,273.60 to 3,303.60
-     - 3,319.60 to 3,349.60
+     - 4
+     - 3,189.60 to 3,303.60
+     - 3,319.60 to 3,433.60
 
 The block uses every routing layer up to TopMetal2, so nothing of the chip is routed over it.
 
-The top's sign-off run at commit 65e1af9 gives 283.2 mW at virus load, 44.61 mW of it in each partition. At
-1.2 V that is 236.0 mA a rail, or 47.2 mA a tap if the five taps shared it evenly. They do not: the taps at W/6
-feed most of the west block, and on the grid before the last change the VSS tap there took 80 mA (record IR
-drop of the top at full virus load). The chip's supply should be sized for about 100 mA at each tap at W/6 and
-for 1.25 times the virus load.
+The block draws the most at the virus load. The table gives each tap's current at each load, from the grid
+analyses of the release 1.1 layouts (virus load and memory test: the sign-off's runs and studies; scan shift: the
+project's own grid analysis, record Test loads). The taps at W/6 feed most of the west block and carry the most.
+The chip's supply should be sized for 1.25 times the largest figure of each tap.
+
+.. list-table:: Tap currents, mA, VDD and VSS
+   :header-rows: 1
+
+   * - tap
+     - virus load, 303.0 mW
+     - scan shift, 154.8 mW
+     - memory test, 220.2 mW
+   * - W/6, north
+     - 66.4, 81.3
+     - 32.7, 39.6
+     - 46.1, 58.2
+   * - W/3, south
+     - 41.3, 21.1
+     - 20.4, 10.7
+     - 32.7, 16.1
+   * - W/2, north
+     - 50.6, 65.7
+     - 26.4, 33.8
+     - 36.6, 49.0
+   * - 2W/3, south
+     - 43.0, 31.4
+     - 22.5, 16.7
+     - 31.3, 22.4
+   * - 5W/6, north
+     - 51.2, 53.0
+     - 27.0, 28.2
+     - 36.8, 37.8
+   * - all five
+     - 252.5
+     - 129.0
+     - 183.5
 
 Clocks
 ------
@@ -553,10 +593,11 @@ rests on the timing sign-off of the ``bist`` mode.
 Sign-off status
 ---------------
 
-Both levels passed their whole sign-off runs from a clean checkout at commit 65e1af9 (SIGNOFF PASS), and the
-project's checks across the levels passed after them. Both also passed the release runs (``signoff run
---release``) on the same layouts. The static drop at virus load is 0.863% (VDD) and 0.915%
-(VSS) at the top and at most 0.098% inside a partition, and the summed drop at 1.25 times virus power is at most
-1.144% against the specification's 2%. The virus workload toggles about 0.17 of the nets a cycle at the top and
-0.13 in a partition, below the half that the requirements name, so the IR sign-off holds for that load (record
-Virus load activity). Density is not checked by the sign-off's DRC run and is left to the chip after its fill.
+Release 1.1 is signed off. Both levels passed their whole sign-off runs from a clean checkout at commit e72df96
+(SIGNOFF PASS), and the project's checks across the levels passed after them. Both also passed the release runs
+(``signoff run --release``) on the same layouts. At the virus load the top drops 0.696% (VDD) and 0.828% (VSS)
+and a partition at most 0.106%, and the summed drop at 1.25 times virus power is at most 1.035% against the
+specification's 2%. At the scan shift load the top drops 0.331% and 0.400%, and under the memory test of all 16
+SRAMs 0.832% and 0.889%, with at most 1.111% summed (record Test loads). The virus workload toggles about 0.18 of
+the nets a cycle at the top and 0.16 in a partition, and scan shift about 0.43 with half the registers
+switching. Density is not checked by the sign-off's DRC run and is left to the chip after its fill.

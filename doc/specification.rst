@@ -1091,7 +1091,7 @@ loads).
      - 0.4%
      - 3 of 3
 
-In shift every scan flip-flop takes the next one's random bit, so half of them switch each cycle, and the SRAMs'
+In shift every scan flip-flop takes the random bit of the one before it, so half of them switch each cycle, and the SRAMs'
 enables come from shifting flip-flops, so each SRAM takes a random access in about half the cycles. Nothing
 holds them, because an access at 25 MHz costs little (the top's four SRAMs take 2.8 mW). In the memory test the
 core is quiesced and every SRAM is accessed every cycle, which costs about 4.0 mW an SRAM at the typical corner

@@ -1,13 +1,97 @@
 Sign-off from a clean checkout
 ==============================
 
+Release 1.1
+-----------
+
+``make signoff THREADS=8`` ran from a clean clone of commit e72df96 with ``build/`` linked to an empty folder,
+and took 58 minutes. The clone was pulled to 0fccd0f, which changes only the load studies' make include, before
+the netlist simulations. Both whole runs passed::
+
+    SIGNOFF PASS sqm_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  ir           2 of 2 items passed, 858 s
+    PASS  drc          3 of 3 items passed, 1999 s
+    SIGNOFF PASS sqm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+and so did every check after them::
+
+    PASS scan shift through 8 chains of the partition
+    PASS scan shift through 17 chains of the top
+    PASS memory test through the TAP, 17 runs
+    PASS TAP instructions after trst_n and after five tms ones, 87 scans
+    PASS flat timing: 0 failed
+    PASS levels/ir/VSS/u_partition_sw: 0.853% = 1.25 x (0.550% at the top + 0.033% between the levels + 0.099% inside), at most 2%
+    PASS levels/ir/VSS/sqm_top: 1.035% = 1.25 x 0.828% at the top's worst pin, at most 2%
+    PASS level targets: 0 failed
+    PASS taps/virus/VDD: 252.5 mA over 5 taps, 252.5 mA from 303.02 mW at 1.2 V
+
+============================== ======================== ========================
+figure                         partition                top
+============================== ======================== ========================
+setup, slow, func and bist     +0.706 ns, TNS 0         +0.352 ns, TNS 0
+setup, slow, shift             +14.040 ns, TNS 0        +8.128 ns, TNS 0
+hold, fast, every mode         +0.083 ns, TNS 0         +0.048 ns, TNS 0
+DRC markers, LVS               0, clean                 0, clean
+power at virus load            49.58 mW                 303.0 mW with the partitions
+static drop, VDD               0.106% (1.27 mV)         0.696% (8.35 mV)
+static drop, VSS               0.099% (1.18 mV)         0.828% (9.94 mV)
+utilization, routed            60.6%                    58.5% of its own area
+standard cells                 38,342                   84,442 of its own
+============================== ======================== ========================
+
+Every figure but power and drop equals release 1.0's. The partition's power is now counted over the virus
+window (49.58 mW against 44.61 mW over the whole run), and the top's taps feed every strap of their trunks,
+which lowered the top's drop at virus load from 0.883% to 0.696% on VDD and from 0.935% to 0.828% on VSS at the
+same partition power (record Test loads). The IR maps of the virus load in ``doc/images`` come from this run,
+and those of the test loads from ``make load-shift`` and ``make load-mbist`` in the same checkout.
+
+Second clean checkout
+~~~~~~~~~~~~~~~~~~~~~
+
+In the first clone the partition's release run passed (10 minutes, 30 checks), and the top's was cut short by a
+restart of the machine. ``make signoff THREADS=8`` therefore ran again from a clean clone of commit 2683100,
+whose RTL, constraints and flow scripts are those of e72df96, with ``build/`` linked to an empty folder. It took
+75 minutes, beside a run of the CI command (``.ci/run``, four threads) in another clean clone of 2683100,
+which passed in 28 minutes. Both final DEFs came out byte for byte those of the
+first clone (SHA-256 f87d025f625a489f… for the top, 957237cdc73887c5… for the partition), both whole runs gave
+SIGNOFF PASS with 29 and 30 checks, every check after them passed with the lines above, and every figure of
+``runs/signoff.csv`` came out the same.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run --release`` then ran in the second clone, each level with its own output folder, one after the
+other and after the recorded runs. The partition's run took 15 minutes::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS sqm_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's run took 21 minutes::
+
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS sqm_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make equivalence`` proved both levels on the same final DEFs in its two chained proofs (partition 5 s and
+4 s, top 40 s and 3 s), and ``make handoff`` with ``make read-back-handoff`` passed on them::
+
+    PASS sqm_top/timing/func: setup at slow 0.2814 ns, hold at fast 0.0534 ns, as the own constraints and the final report
+    PASS sqm_top/timing/shift: setup at slow 8.1491 ns, hold at fast 0.0534 ns, as the own constraints
+    PASS handoff read-back: 0 failed
+
+Both ran in the working tree at commit 0fccd0f, whose final DEFs are byte for byte the clean checkout's. The
+views have the sizes of release 1.0's, and the top's LEF abstract now gives each tap as the ends of its
+trunk's straps.
+
+Release 1.0
+-----------
+
 ``make signoff THREADS=8`` ran from a clean clone of commit 65e1af9 with ``build/`` linked to an empty folder.
 It built both levels to GDS, ran ``signoff run --record`` on the partition and then on the top, and then the
 netlist simulations and the cross-level checks (``make netlist-sim levels``). The figures of both runs stand in
 ``runs/signoff.csv``.
 
 Partition
----------
+~~~~~~~~~
 
 ::
 
@@ -27,7 +111,7 @@ The partition's layout is the same DEF at 4637111 and 65e1af9, and a run at 4637
 figures.
 
 Top
----
+~~~
 
 ::
 
@@ -63,7 +147,7 @@ top's slack check reads +0.352 ns where the flow's final report reads +0.281 ns,
 covariance accumulator in both.
 
 Checks across the levels
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make netlist-sim levels`` then passed every check::
 
@@ -81,7 +165,7 @@ Checks across the levels
 The whole ``make signoff`` took 61 minutes. The IR maps in ``doc/images`` come from this run.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 ``signoff run --release`` then ran at each level with its own output folder, on layouts built in the working
 tree, the partition's at commit 65e1af9 and the top's at 007c986, whose design files are those of 65e1af9. The
@@ -113,7 +197,7 @@ proved both levels in its two chained proofs (``runs/equivalence.rst``), which l
     PASS sqm_top layout: 8_final.def, exit 0 after 2 s
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` and ``make read-back-handoff`` ran in the clean checkout on its final databases::
 

@@ -125,7 +125,9 @@ Release 1.1
 
 After ``make signoff`` from a clean checkout of commit e72df96, ``make load-shift`` and ``make load-mbist`` ran in
 the same checkout (pulled to 0fccd0f, which changes only the load figures' make include). The studies of the
-same commit in the working build gave the same figures.
+same commit in the working build gave the same figures, and so did both targets again after ``make signoff`` in a
+second clean checkout, of commit 2683100, whose final DEFs are byte for byte the first one's (shift 29 minutes,
+memory test 21 minutes, on eight threads). Every map in ``doc/images`` came out byte for byte the same.
 
 ================ =========== ============ ======================= ======================= ==================
 load             level       power        VDD                     VSS                     source

@@ -10,34 +10,50 @@ block tracks 12 satellites with 16 SRAMs.
 
 <img src="doc/images/sqm_top_routed.png" alt="Routed top level with its four partitions" width="480">
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tagged `v1.0`. Its RTL, constraints and flow are those of commit 65e1af9, and the commits after it
-change only documents and records. Both levels are signed off: one `make signoff` from a clean
-checkout of commit 65e1af9 gave SIGNOFF PASS for `sqm_partition` (29 checks) and for `sqm_top` (30 checks), and
-the project's own checks after it passed (scan, memory test, TAP, four-state, flat timing in every mode at both
-corners, IR maps, utilization, channels, outline, clock arrival across the levels and the summed drop). On the
-same layouts, `signoff run --release` gave SIGNOFF PASS for the partition (30 checks) and for the top (31
-checks). `signoff/pending` is empty. The runs are recorded in `runs/signoff-release.rst`.
+Release 1.1 adds the static drop at the tester's two loads, scan shift and the at-speed memory test, to the
+virus load of release 1.0. Its RTL is that of release 1.0. The testbench gained the shift run and a memory test
+of all 16 SRAMs at once, both levels now measure power over the same virus window, and the top's supply taps
+feed every strap of their trunks, which cleared the memory test's drop. Its design commit is e72df96, and
+the commits after it change no RTL, constraint or flow script, only the load studies' make include, documents
+and records. Every release is listed in `RELEASES.rst` with its
+commit, verdicts and run records.
+
+Both levels are signed off. One `make signoff THREADS=8` from a clean checkout of e72df96 gave SIGNOFF PASS
+for `sqm_partition` (29 checks) and `sqm_top` (30 checks), and the project's own checks after it passed. A
+second clean checkout, of 2683100, built the same final DEFs byte for byte and passed again, and on its layouts
+`signoff run --release` gave SIGNOFF PASS for the partition (30 checks) and the top (31 checks). `make
+load-shift` and `make load-mbist` then measured
+both test loads at both levels, and each level keeps its share of the drop at each load, with at most
+1.111% summed at 1.25 times a load's power against 2%. The runs are recorded in `runs/signoff-release.rst` and
+`runs/test-loads.rst`.
+
+Release 1.0 (design commit 65e1af9, records at 3553bb9) is listed in `RELEASES.rst` as it was released.
 
 ## Targets and results
 
-Figures come from the layouts of commit 65e1af9, built and signed off from a clean checkout with
-`make signoff` (run records in `runs/signoff-release.rst`, figures in `runs/signoff.csv`), unless the source
-column names another run.
+Figures come from the layouts of commit e72df96, built and signed off from a clean checkout with
+`make signoff THREADS=8` and again, with the same layouts and figures, from a clean checkout of 2683100 (run
+records in `runs/signoff-release.rst`, figures in `runs/signoff.csv`), and from the load studies in those
+checkouts (`runs/test-loads.rst`), unless the source column names another run. The
+Makefile's default of four threads gives the same layouts and figures, as a run of release 1.0 at that default
+showed.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock, partition | 150 MHz at the slow corner with 5% OCV, hold at the fast corner | setup +0.706 ns (shift +14.04 ns), hold +0.083 ns, TNS 0 in every mode | partition's sign-off |
-| core clock, top | as above | setup +0.352 ns (shift +8.128 ns), hold +0.048 ns, TNS 0 in every mode | top's sign-off |
+| core clock, top | as above | setup +0.352 ns (shift +8.128 ns), hold +0.048 ns, TNS 0 in every mode; the hand-off views give +0.281 ns | top's sign-off, `doc/integration.rst` |
 | core clock, flat across the levels | as above | setup +0.352 ns, hold +0.048 ns in every mode, 237,830 instances | flat timing after both runs |
 | sample latency, pins to pins | constant, at most 8 cycles | 7 cycles in every run | testbench |
 | weight update | new weights in use within 2,048 cycles of a block closing | 1,543 cycles at most | testbench |
 | record throughput | every offered record arrives (ratio at least 0.999) | 46.875 records a kilocycle for 12 channels, ratio 1 | testbench, virus run |
 | channels | 12 to 24 | 12 (three a partition) | testbench |
-| power at virus load | | 283.2 mW at the top, 44.61 mW in each partition | sign-off |
-| static IR drop at virus power | top 1.0%, partition 0.6% a rail | top 0.863% (VDD), 0.915% (VSS); partition 0.098% (VDD), 0.090% (VSS) | sign-off |
-| summed drop at 1.25 times virus power | 2% a rail in every partition instance and the top | 1.004% at worst (VSS, `u_partition_sw`), 1.144% at the top's own worst pin | cross-level check |
+| power at virus load | | 303.0 mW at the top, 49.58 mW in each partition, over the virus window | sign-off |
+| static IR drop at virus power | top 1.0%, partition 0.6% a rail | top 0.696% (VDD), 0.828% (VSS); partition 0.106% (VDD), 0.099% (VSS) | sign-off |
+| static IR drop at the scan shift load, 25 MHz | as above | top 0.331%, 0.400% at 154.8 mW; partition 0.040%, 0.039% at 26.54 mW | own grid analysis (top), sign-off study (partition) |
+| static IR drop at the memory test load, 16 SRAMs at 150 MHz | as above | top 0.832%, 0.889% at 220.2 mW; partition 0.202%, 0.185% at 35.23 mW | sign-off studies |
+| summed drop at 1.25 times each load's power | 2% a rail in every partition instance and the top | virus 0.853% in `u_partition_sw`, 1.035% at the top's worst pin; shift 0.420%, 0.500%; memory test 0.787%, 1.111% | cross-level check, load studies |
 | utilization, routed | 62% in partitions, 60% of the top's placeable area, neither more than 3 points below | 60.6% and 58.5% | cross-level check |
 | die | at most 1,630,000 µm² and 9,950,000 µm², about 1.6:1 | 1,605,381 µm² and 9,869,071 µm² (3,973.92 × 2,483.46 µm, 1.600:1) | sign-off goals, cross-level check |
 | channels between partitions | at most 40 µm | 39.8 µm and 37.8 µm | cross-level check |
@@ -52,23 +68,35 @@ Closed:
 
 - Both levels are signed off from a clean checkout, with DRC, LVS, antennas and the router's check clean, no
   waiver and nothing pending, and both pass the release bars (`signoff run --release`).
+- The static drop is within each level's share at the virus load and at both test loads, and the summed drop is
+  within 2% at 1.25 times each load's power in every partition instance and the top. The memory test first
+  dropped 1.001% on VDD at the top. Feeding each tap over every strap of its trunk cleared it without moving a
+  cell (`runs/test-loads.rst`).
+- Both levels count power over the same virus window. Release 1.0 counted the partition over the whole run.
 - Utilization meets both targets on the routed layouts, and both dies meet their goals (`runs/utilization.rst`).
-- Setup has +0.352 ns at the top's slow corner (+0.281 ns in the flow's own report), hold is met at the fast
-  corner at both levels, and global routing leaves no overflow (`runs/top-closure.rst`).
-- The static drop at full virus load is within each level's share, after the top's grid was widened where the
-  west block and the east strip draw their current (`runs/top-ir-virus.rst`).
+- Setup has +0.352 ns at the top's slow corner, hold is met at the fast corner at both levels, and global
+  routing leaves no overflow. The views' +0.281 ns differs by the extraction's wire capacitance
+  (`doc/integration.rst`), and the final report gives each mode's worst paths (`runs/mode-paths.rst`).
 - Each level's layout is proved equal to the RTL in two chained proofs (`runs/equivalence.rst`).
 - The hand-off views of both levels build with `make handoff` and pass the read-back (`doc/integration.rst`).
 
 Open:
 
-- The virus run toggles 0.133 (partition) and 0.170 (top) of the nets a cycle, well below the half that the
-  requirements name, and no workload within the block's function was found that toggles more
-  (`runs/virus-activity.rst`). The IR sign-off is at this load.
+- The sign-off command cannot run the top's scan shift load: it simulates the top with its partitions as RTL,
+  whose scan outputs are tied to 0, so the top's own chain segments shift zeros. The project's own grid
+  analysis stands in for it (`make load-ir`, set beside the sign-off on the virus load, where both agree to the
+  cell). Its study of the top at a test load counts each partition at a given power, which the command notes as
+  an estimate.
+- The virus run toggles 0.157 (partition) and 0.177 (top) of the nets a cycle, far below half, and no
+  workload within the block's function was found that toggles more (`runs/virus-activity.rst`). Scan shift
+  toggles about 0.43 with half the registers switching, and its drop is analysed.
 - The mutants that survive the draws (all modules 28 of 30 at the top and 30 of 30 in the partition, control
   logic 17 of 20 at both) are reached by no test at the ports at the specified clocks, and each is reasoned in
   `runs/mutants.rst`. The read-out flag without its reset shows in a trial with `clk` slowed from 6.666 ns to
   8.5, 9 or 12 ns, and the bench runs at the specified clocks only.
+- The memory test's window rests on the specification's step counts, which the bench cannot see at the ports.
+  With a record stalled, the ring's memory test starts before the partitions' streams have stopped.
+- The strap bound between the levels is a hand derivation, scaled to each load's partition power.
 - The design review's 5 ms backpressure stall runs outside the bench as `make long-stall` and passes with 16 of
   72 records lost, as specified (`runs/long-stall.rst`).
 - The kit's DRC deck runs without its density rules, which the chip checks after its own fill.
@@ -85,12 +113,13 @@ after its own fill.
 |---|---|
 | `make ci` | the test command: testbench, mutants and coverage of both levels, the flow at full size through routing with its gate, the floorplan check, the early sign-off of each level, equivalence, the netlist simulations and the tests of the cross-level checks |
 | `make gds-partition views-partition gds-top` | synthesis and layout of both levels to GDS, and the partition's views that the top reads |
-| `make signoff` | both levels to GDS, each level's whole sign-off run with `--record`, then the netlist simulations and the cross-level checks (`SIGNOFF_FLAGS="--record --release"` for the release bars) |
+| `make signoff` | both levels to GDS, each level's whole sign-off run with `--record`, then the netlist simulations and the cross-level checks; `THREADS` is 4 by default, and 8 gives the same results; the release bars are a run of their own after it (`signoff run signoff/NAME.toml --release --out build/release_NAME`), since a release run compares with the record |
+| `make load-shift`, `make load-mbist` | after `make signoff`: each level's power and IR at the scan shift and memory test loads, with the activity, the maps, the summed drop and the tap currents (`runs/test-loads.rst`) |
 | `make handoff`, `make read-back-handoff` | the views for chip integration, and their read-back as an integrator reads them (see `doc/integration.rst`) |
 | `make images` | the layout pictures in `doc/images` |
 | `make bench`, `make cases` | the testbench's runs on the RTL, and the model's tests with the cases it writes |
 | `make netlist-sim` | scan shift, memory test, TAP and unknown-output simulations on the final netlists |
-| `make levels` | flat timing across the levels, the IR maps and the targets that the sign-off does not measure |
+| `make levels` | flat timing across the levels, the IR maps, the targets that the sign-off does not measure and the tap currents |
 | `make long-stall` | the 5 ms backpressure case of the design review, outside CI |
 
 `build/` holds every result and is not committed. The design is specified in `doc/specification.rst` and
