@@ -1,4 +1,8 @@
+`ifdef SQM24
+module sqm24_partition (
+`else
 module sqm_partition (
+`endif
   input  logic        clk,
   input  logic        rst_n,
   input  logic [1:0]  partition_id,

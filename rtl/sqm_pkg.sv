@@ -1,7 +1,11 @@
 package sqm_pkg;
 
   // sizing
+`ifdef SQM24
+  localparam int CHANNELS_PER_PARTITION = 6;
+`else
   localparam int CHANNELS_PER_PARTITION = 3;
+`endif
   localparam int PARTITIONS = 4;
   localparam int CHANNELS = PARTITIONS * CHANNELS_PER_PARTITION;
 

@@ -1,4 +1,11 @@
+// the SQM-24 build names its levels apart, so that both sizes harden side by side
+`ifdef SQM24
+`define SQM_PARTITION sqm24_partition
+module sqm24_top (
+`else
+`define SQM_PARTITION sqm_partition
 module sqm_top (
+`endif
   input  logic         clk,
   input  logic         rst_n,
   input  logic [127:0] s_axis_sample_tdata,
@@ -489,7 +496,7 @@ module sqm_top (
   end
 
   // north row
-  sqm_partition u_partition_nw (
+  `SQM_PARTITION u_partition_nw (
     .clk               (clk),
     .rst_n             (nw_rst_n),
     .partition_id      (2'd0),
@@ -532,7 +539,7 @@ module sqm_top (
     .bist_fail         (partition_fail[0])
   );
 
-  sqm_partition u_partition_ne (
+  `SQM_PARTITION u_partition_ne (
     .clk               (clk),
     .rst_n             (ne_rst_n),
     .partition_id      (2'd1),
@@ -576,7 +583,7 @@ module sqm_top (
   );
 
   // south row
-  sqm_partition u_partition_sw (
+  `SQM_PARTITION u_partition_sw (
     .clk               (clk),
     .rst_n             (sw_rst_n),
     .partition_id      (2'd2),
@@ -619,7 +626,7 @@ module sqm_top (
     .bist_fail         (partition_fail[2])
   );
 
-  sqm_partition u_partition_se (
+  `SQM_PARTITION u_partition_se (
     .clk               (clk),
     .rst_n             (se_rst_n),
     .partition_id      (2'd3),
@@ -744,3 +751,5 @@ module sqm_top (
   );
 
 endmodule
+
+`undef SQM_PARTITION

@@ -1,0 +1,1 @@
+source constraints/sqm_partition_func.sdc

@@ -1,0 +1,1 @@
+source constraints/sqm_top_shift.sdc
