@@ -21,13 +21,18 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# sources
+# sources; a top reads its partition as a black box, and a build's macros (SQM24) come from RTL_DEFINES
 set rtl_files $::env(RTL_FILES)
-if {$design eq "sqm_top"} {
-  read_rtl -top $design -blackbox sqm_partition {*}$rtl_files
-} else {
-  read_rtl -top $design {*}$rtl_files
+set options {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach name $::env(RTL_DEFINES) {
+    lappend options -define $name
+  }
 }
+if {[string match *_top $design]} {
+  lappend options -blackbox [string map {_top _partition} $design]
+}
+read_rtl -top $design {*}$options {*}$rtl_files
 
 # constraints of the functional mode
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
