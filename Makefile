@@ -5,6 +5,12 @@ include tools/equivalence.mk
 BUILD ?= build
 STAMP := python3 scripts/content_stamp.py
 
+# the design built: sqm (release 1.1, three channels a partition) or sqm24 (six channels a partition, the same
+# sources with SQM24 defined); every target below builds the variant named here
+VARIANT ?= sqm
+PARTITION := $(VARIANT)_partition
+TOP := $(VARIANT)_top
+
 # kit views, those of the platform that the sign-off reads, and the SRAM's from the kit
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -28,9 +34,17 @@ SRAM_GDS := $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 RTL_FILES ?= rtl/sqm_pkg.sv $(filter-out rtl/sqm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 rtl_sqm_top := $(RTL_FILES)
 rtl_sqm_partition := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/sqm_partition.json'))['files']))")
+rtl_sqm24_top := $(rtl_sqm_top)
+rtl_sqm24_partition := $(rtl_sqm_partition)
+defines_sqm24_top := SQM24
+defines_sqm24_partition := SQM24
 
-P := $(BUILD)/sqm_partition
-T := $(BUILD)/sqm_top
+# the derivative's constraint files source the base's, which are inputs too
+constraint_files = constraints/$(1).sdc $(sort $(wildcard constraints/$(1)_*.sdc)) \
+	$(if $(findstring sqm24_,$(1)),$(call constraint_files,$(subst sqm24_,sqm_,$(1))))
+
+P := $(BUILD)/$(PARTITION)
+T := $(BUILD)/$(TOP)
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 .PHONY: all partition top synth-partition synth-top sizes \
@@ -58,7 +72,7 @@ detail-partition: $(P)/6_detail.odb
 eco-partition: $(P)/7_eco.odb
 final-partition: $(P)/final.def
 gds-partition: $(P)/final.gds
-PARTITION_VIEW_FILES := $(addprefix $(P)/views/,sqm_partition.lef sqm_partition_slow.lib sqm_partition_typ.lib sqm_partition_fast.lib)
+PARTITION_VIEW_FILES := $(addprefix $(P)/views/,$(PARTITION).lef $(PARTITION)_slow.lib $(PARTITION)_typ.lib $(PARTITION)_fast.lib)
 views-partition: $(PARTITION_VIEW_FILES)
 floorplan-top: $(T)/1_floorplan.odb
 power-top: $(T)/2_power.odb
@@ -73,10 +87,10 @@ gds-top: $(T)/final.gds
 # synthesis at the slow corner
 $(BUILD)/%/synth.stamp: FORCE
 	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
-	@$(STAMP) $@ $(rtl_$*) constraints/$*.sdc constraints/$*_func.sdc $(SYNTHESIS_FILES) -- $(rtl_$*)
+	@$(STAMP) $@ $(rtl_$*) $(call constraint_files,$*) $(SYNTHESIS_FILES) -- $(rtl_$*) $(defines_$*)
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
-	RTL_FILES="$(rtl_$*)" SDC_FILE=constraints/$*_func.sdc $(call synthesize,$*,$(BUILD)/$*)
+	RTL_FILES="$(rtl_$*)" RTL_DEFINES="$(defines_$*)" SDC_FILE=constraints/$*_func.sdc $(call synthesize,$*,$(BUILD)/$*)
 	python3 scripts/unit_cells.py $@ $(CELL_LIB_SLOW) > $(BUILD)/$*/reports/synth_units.txt
 
 # core and die sizes from the measured areas
@@ -108,8 +122,10 @@ $(T)/sizes.json: $(T)/sizes.stamp
 # $(call stage_inputs,DESIGN,STAGE) lists what a stage reads besides the database before it
 level_sqm_partition := partition
 level_sqm_top := top
+level_sqm24_partition := partition
+level_sqm24_top := top
 stage_inputs = $(FLOW_COMMON) flow/$(level_$(1))/setup.tcl flow/$(level_$(1))/$(2).tcl \
-	constraints/$(1).sdc $(sort $(wildcard constraints/$(1)_*.sdc)) $(LAYOUT_FILES)
+	$(call constraint_files,$(1)) $(LAYOUT_FILES)
 
 define layout_stage
 $(BUILD)/%/$(2).stamp: $(BUILD)/%/$(1) $(3) FORCE
@@ -135,35 +151,35 @@ $(BUILD)/%/final.def: $(BUILD)/%/8_final.odb
 	@test -f $@
 
 # GDS: the final DEF with the cells', SRAMs' and partitions' own layouts merged in
-gds_lefs_sqm_partition := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
-gds_cells_sqm_partition := $(CELL_GDS) $(SRAM_GDS)
-gds_lefs_sqm_top := $(gds_lefs_sqm_partition) $(P)/views/sqm_partition.lef
-gds_cells_sqm_top := $(gds_cells_sqm_partition) $(P)/final.gds
-$(T)/final.gds: $(P)/final.gds $(P)/views/sqm_partition.lef
+gds_lefs_$(PARTITION) := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+gds_cells_$(PARTITION) := $(CELL_GDS) $(SRAM_GDS)
+gds_lefs_$(TOP) := $(gds_lefs_$(PARTITION)) $(P)/views/$(PARTITION).lef
+gds_cells_$(TOP) := $(gds_cells_$(PARTITION)) $(P)/final.gds
+$(T)/final.gds: $(P)/final.gds $(P)/views/$(PARTITION).lef
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def scripts/def_to_gds.py
 	klayout -b -r scripts/def_to_gds.py -rd def_file=$< -rd output=$@ -rd tech_file=$(LAYOUT_TECH) \
 		-rd lef_files="$(gds_lefs_$*)" -rd gds_files="$(gds_cells_$*)" > $(BUILD)/$*/logs/gds.log 2>&1
 
 # the top places the partition as a hard macro
-$(T)/1_floorplan.stamp: $(P)/views/sqm_partition.lef
+$(T)/1_floorplan.stamp: $(P)/views/$(PARTITION).lef
 $(T)/3_place.stamp: $(PARTITION_VIEW_FILES)
 
 # partition views for the top, one corner a session, from the routed partition; PARTITION_VIEW_STAGE=4_clock
 # lets the top start from the partition with its clock tree, whose clk pin then shows the tree's first buffer
 PARTITION_VIEW_STAGE ?= 8_final
 $(P)/views.stamp: $(P)/$(PARTITION_VIEW_STAGE).odb FORCE
-	@$(STAMP) $@ $(P)/$(PARTITION_VIEW_STAGE).odb flow/partition/views.tcl constraints/sqm_partition.sdc \
-		constraints/sqm_partition_func.sdc $(LAYOUT_FILES) -- $(PARTITION_VIEW_STAGE)
+	@$(STAMP) $@ $(P)/$(PARTITION_VIEW_STAGE).odb flow/partition/views.tcl $(call constraint_files,$(PARTITION)) \
+		$(LAYOUT_FILES) -- $(PARTITION_VIEW_STAGE)
 
 $(PARTITION_VIEW_FILES) &: $(P)/views.stamp
 	@mkdir -p $(P)/views
 	for corner in slow typ fast; do \
-		DESIGN=sqm_partition BUILD_DIR=$(P) INPUT=$(P)/$(PARTITION_VIEW_STAGE).odb VIEW_CORNER=$$corner \
+		DESIGN=$(PARTITION) BUILD_DIR=$(P) INPUT=$(P)/$(PARTITION_VIEW_STAGE).odb VIEW_CORNER=$$corner \
 			$(call lay_out,flow/partition/views.tcl,$(P)/logs/views_$$corner.log) || exit 1; \
 	done
 
-images: $(foreach level,sqm_partition sqm_top,doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
+images: $(foreach level,$(PARTITION) $(TOP),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
 
 # pictures of the placed and routed levels, cut to 16 colours to stay small
 doc/images/%_placed.png: $(BUILD)/%/3_place.def flow/common/picture.tcl
@@ -182,7 +198,7 @@ check-floorplan: $(P)/3_place.def $(T)/3_place.def
 	python3 scripts/check_floorplan.py --def $(P)/3_place.def --settings $(P)/1_floorplan.settings $(P)/3_place.settings \
 		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 	python3 scripts/check_floorplan.py --def $(T)/3_place.def --settings $(T)/1_floorplan.settings $(T)/3_place.settings \
-		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(P)/views/sqm_partition.lef
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(P)/views/$(PARTITION).lef
 
 # the check must fail on a partition whose north-row SRAM faces the die's edge, and on nothing else
 test-check-floorplan:
@@ -195,7 +211,7 @@ test-check-floorplan:
 # the flow's gate on each level's last stage: timed endpoints, constraints that match, legal macros, supplies,
 # routed nets, and slack and router markers unless signoff/pending lists them
 gate: final-partition final-top
-	python3 scripts/flow_gate.py --level sqm_partition=$(P) --level sqm_top=$(T) --pending signoff/pending
+	python3 scripts/flow_gate.py --level $(PARTITION)=$(P) --level $(TOP)=$(T) --pending signoff/pending
 
 # the gate must fail on a hold miss that the pending list does not name and on an unconstrained endpoint,
 # pass the router markers that the list names, and fail on a report that it can't read
@@ -214,10 +230,10 @@ test-gate:
 
 # the sign-off's early check of each level's constraints and taps, on its placed DEF
 early-partition: $(P)/3_place.def
-	signoff run signoff/sqm_partition.toml --early $(P)/3_place.def
+	signoff run signoff/$(PARTITION).toml --early $(P)/3_place.def
 
 early-top: $(T)/3_place.def
-	signoff run signoff/sqm_top.toml --early $(T)/3_place.def
+	signoff run signoff/$(TOP).toml --early $(T)/3_place.def
 
 # the flow's part of continuous integration: both levels at full size through detailed routing and the
 # routed ECO to the final database, the gate, the floorplan check and the early sign-off of each level
@@ -225,10 +241,10 @@ flow-ci: gate test-gate check-floorplan test-check-floorplan early-partition ear
 
 # the function checks of each level: lock, design, testbench on the RTL, mutants and coverage
 function-partition:
-	signoff run signoff/sqm_partition.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/function/sqm_partition
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/function/$(PARTITION)
 
 function-top:
-	signoff run signoff/sqm_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/function/sqm_top
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/function/$(TOP)
 
 bench:
 	tb/run.sh
@@ -240,7 +256,7 @@ cases:
 ci: function-top function-partition flow-ci equivalence test-equivalence netlist-sim test-netlist-sim test-levels
 
 # the newest layout of each level against the RTL, after the flow
-equivalence: equivalence-sqm_partition equivalence-sqm_top
+equivalence: equivalence-$(PARTITION) equivalence-$(TOP)
 
 clean:
 	rm -rf $(P) $(T)
@@ -262,8 +278,8 @@ include handoff.mk
 SIGNOFF_FLAGS ?= --record
 signoff: gds-partition views-partition gds-top
 	status=0; \
-	signoff run signoff/sqm_partition.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/sqm_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(PARTITION).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) netlist-sim levels || status=1; \
 	exit $$status
 
