@@ -123,7 +123,12 @@ proc finish_level {} {
 
   # constraints of every mode, each checked alone for unconstrained endpoints
   # a name that matches nothing shows in the log as the constraints are read
+  # func and bist cut the paths to scan_out, and reading shift on top of them would keep the cut, so it is
+  # taken back first
   foreach mode {shift bist func} {
+    if {$mode eq "shift"} {
+      unset_path_exceptions -to [get_ports scan_out*]
+    }
     read_mode $mode
     check_constraints ${::stage}_$mode
   }

@@ -1,8 +1,8 @@
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 read_lef $::env(SRAM_LEF)
-if {$::env(DESIGN) eq "sqm_top"} {
-  read_lef $::env(PARTITION_VIEWS)/sqm_partition.lef
+if {[string match *_top $::env(DESIGN)]} {
+  read_lef $::env(PARTITION_VIEWS)/[string map {_top _partition} $::env(DESIGN)].lef
 }
 read_def $::env(DEF)
 

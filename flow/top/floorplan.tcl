@@ -23,7 +23,7 @@ proc on_grid {value step} {
 # partitions, 2x2 east of the west block, with channels of two halos between them
 set partitions {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sqm_partition"} {
+  if {[[$inst getMaster] getName] eq $partition_name} {
     regexp {_(nw|ne|sw|se)$} [$inst getName] -> corner
     dict set partitions $corner $inst
   }

@@ -30,7 +30,7 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
 
 # partitions: their TopMetal1 straps are their supply pins, joined to the TopMetal2 straps above
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells sqm_partition -grid_over_boundary
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_name -grid_over_boundary
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
@@ -121,25 +121,29 @@ proc separate_piece_ends {} {
 }
 separate_piece_ends
 
-# supply taps: VDD and VSS each enter at three points on the north edge (W/6, W/2, 5W/6) and two on the
-# south edge (W/3, 2W/3); a TopMetal2 trunk runs north to south across the die from each tap, and the
-# other rail's west-to-east straps stop short of it
-# a trunk is two to four 24 um straps, and the trunks of a tap grow away from each other; TopMetal2 wider than
-# 30 um needs slits, so the straps stand apart by more than the 5 um that wide TopMetal2 lines need
-# the west block draws most of the top's own current from the taps at W/6, which took 80 mA at virus load, so
-# their trunks have four straps; the trunks over the partitions have four too, except at 2W/3, where a
-# fourth strap would reach the channel between the partitions and cut its VSS straps, and at W/3, where more
-# than two would part the west block's VSS straps from the partition's
+# supply taps: VDD and VSS each enter at three points on the north edge and two on the south edge; a
+# TopMetal2 trunk runs north to south across the die under each tap, and the other rail's west-to-east straps
+# stop short of it
+# TOP_TRUNKS lists each trunk as its center, a fraction of the die's width, its count of 24 um straps and the
+# edges where it is tapped; the budget per tap and strap in the specification chooses them for each design
+# TopMetal2 wider than 30 um needs slits, so the straps stand apart by more than the 5 um that wide TopMetal2
+# lines need, and the trunks of a tap grow away from each other
 # a tap is the end of every strap of its trunk, so that its current enters the whole trunk; a tap of 30 um
-# over two straps left the lower west block 1.001% down on VDD under the memory test
+# over two straps left the lower west block of release 1.1 1.001% down on VDD under the memory test
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set tap_gap 16.0
 set strap_width 24.0
 set strap_gap 6.0
 set trunk_gap 10.0
-set taps [list north [expr {$die_width / 6}] 4 south [expr {$die_width / 3}] 2 north [expr {$die_width / 2}] 4 \
-  south [expr {2 * $die_width / 3}] 3 north [expr {5 * $die_width / 6}] 4]
+set trunks {}
+foreach {fraction straps edges} $::env(TOP_TRUNKS) {
+  lassign [split $fraction /] numerator denominator
+  if {$denominator eq ""} {
+    set denominator 1
+  }
+  lappend trunks [expr {$numerator * $die_width / $denominator}] $straps $edges
+}
 set layer [[ord::get_db_tech] findLayer TopMetal2]
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
 set dbu [$block getDbUnitsPerMicron]
@@ -205,29 +209,37 @@ foreach net $nets {
   $bterm setIoType INOUT
   $bterm setSpecial
 }
-set pin_depth [to_dbu 2.0]
+# the analysis of the grid finds a tap by a node of its trunk inside the pin, so a deeper die needs a deeper pin
+set pin_depth [to_dbu $::env(TOP_TAP_DEPTH)]
 set height [to_dbu $die_height]
 set cuts {}
-foreach {edge center trunk_straps} $taps {
+foreach {center trunk_straps edges} $trunks {
   set trunk_width [expr {$trunk_straps * $strap_width + ($trunk_straps - 1) * $strap_gap}]
   foreach net $nets other [lreverse $nets] side {-1 1} {
     lassign [tap_span $center $side $trunk_width] x_min x_max
     lappend cuts [list $other {*}[clear_for_trunk $other $x_min $x_max]]
     set swire [odb::dbSWire_create $net ROUTED]
-    set pin [odb::dbBPin_create [$block findBTerm [$net getName]]]
-    if {$edge eq "north"} {
-      set y_min [expr {$height - $pin_depth}]
-    } else {
-      set y_min 0
+    set pins {}
+    foreach edge $edges {
+      set pin [odb::dbBPin_create [$block findBTerm [$net getName]]]
+      if {$edge eq "north"} {
+        lappend pins $pin [expr {$height - $pin_depth}]
+      } else {
+        lappend pins $pin 0
+      }
     }
     set strap [to_dbu $::strap_width]
     set step [to_dbu [expr {$::strap_width + $::strap_gap}]]
     for {set index 0} {$index < $trunk_straps} {incr index} {
       set x [expr {$x_min + $index * $step}]
       odb::dbSBox_create $swire $layer $x 0 [expr {$x + $strap}] $height STRIPE
-      odb::dbBox_create $pin $layer $x $y_min [expr {$x + $strap}] [expr {$y_min + $pin_depth}]
+      foreach {pin y_min} $pins {
+        odb::dbBox_create $pin $layer $x $y_min [expr {$x + $strap}] [expr {$y_min + $pin_depth}]
+      }
     }
-    $pin setPlacementStatus FIRM
+    foreach {pin y_min} $pins {
+      $pin setPlacementStatus FIRM
+    }
   }
 }
 
@@ -249,7 +261,7 @@ foreach via [$block getVias] {
 }
 set partition_spans {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sqm_partition"} continue
+  if {[[$inst getMaster] getName] ne $partition_name} continue
   set box [$inst getBBox]
   lappend partition_spans [list [$box xMin] [$box xMax]]
 }

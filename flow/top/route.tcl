@@ -4,7 +4,7 @@ source flow/common/fences.tcl
 source flow/common/antennas.tcl
 
 # antenna diodes beside the gates that the partitions drive, before the wires are planned
-protect_block_loads sqm_partition
+protect_block_loads $partition_name
 connect_supplies
 join_fences
 detailed_placement
