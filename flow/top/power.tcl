@@ -142,7 +142,8 @@ foreach {fraction straps edges} $::env(TOP_TRUNKS) {
   if {$denominator eq ""} {
     set denominator 1
   }
-  lappend trunks [expr {$numerator * $die_width / $denominator}] $straps $edges
+  # on a 10 nm grid, so that the trunks' and bridges' edges stay on the manufacturing grid
+  lappend trunks [expr {round($numerator * $die_width / $denominator * 100) / 100.0}] $straps $edges
 }
 set layer [[ord::get_db_tech] findLayer TopMetal2]
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
