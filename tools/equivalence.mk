@@ -10,6 +10,8 @@ EQUIVALENCE ?= $(BUILD)/equivalence
 # top about 150 s, and EQUIVALENCE_BUDGET overrides both; the second proof takes seconds
 equivalence_budget_sqm_partition := 120
 equivalence_budget_sqm_top := 420
+equivalence_budget_sqm24_partition := 240
+equivalence_budget_sqm24_top := 420
 
 # stages from placement on have their scan chains stitched
 EQUIVALENCE_FIRST_STAGE ?= 3
@@ -20,11 +22,19 @@ equivalence_boxes_sqm_top := --blackbox sqm_partition
 equivalence_views_sqm_top = $(BUILD)/sqm_partition/views/sqm_partition.lef
 equivalence_lefs_sqm_partition = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 equivalence_lefs_sqm_top = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(EQUIVALENCE)/sqm_top/in/sqm_partition.lef
+equivalence_boxes_sqm24_top := --blackbox sqm24_partition
+equivalence_views_sqm24_top = $(BUILD)/sqm24_partition/views/sqm24_partition.lef
+equivalence_lefs_sqm24_partition = $(equivalence_lefs_sqm_partition)
+equivalence_lefs_sqm24_top = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(EQUIVALENCE)/sqm24_top/in/sqm24_partition.lef
+
+# the derivative's job files are the base's, with the level's name filled in
+equivalence_job = tools/eqcheck/$(subst sqm24_,sqm_,$(1)).yaml
 
 # scan is left to the shift simulation: scan_en is held low, scan_out is taken off both designs, and the west
 # partitions' scan inputs, which the layout feeds from the top's own chains, are fed from the pins as in the RTL
 equivalence_connect_sqm_top := --connect 'u_partition_nw.scan_in=scan_in[7:0]' \
 	--connect 'u_partition_sw.scan_in=scan_in[15:8]'
+equivalence_connect_sqm24_top := $(equivalence_connect_sqm_top)
 
 # the register before which the test changes a gate
 EQUIVALENCE_TEST_REGISTER ?= g_channel[1].u_tracking_channel.u_carrier_nco.phase[20]$$_DFF_PN0_
@@ -51,12 +61,13 @@ prepare-equivalence-%:
 	python3 tools/eqcheck/candidate.py $(EQUIVALENCE)/$*/in/layout.v $(EQUIVALENCE)/$*/in/candidate.v \
 		--remove-output scan_out $(equivalence_connect_$*) > $(EQUIVALENCE)/$*/candidate.log
 
-	gatesyn ref --top $* $(equivalence_boxes_$*) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) --remove-port scan_out \
+	gatesyn ref --top $* $(equivalence_boxes_$*) $(addprefix -D,$(defines_$*)) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) --remove-port scan_out \
 		--threads $(THREADS) -o $(EQUIVALENCE)/$*/in/ref.v --findings $(EQUIVALENCE)/$*/ref_findings.txt \
 		$(call equivalence_rtl,$*) > $(EQUIVALENCE)/$*/ref.log 2>&1
 
 	sed -e 's|@CELL_LIB@|$(CELL_LIB_SLOW)|' -e 's|@SRAM_LIB@|$(SRAM_LIB_SLOW)|' -e 's|@THREADS@|$(THREADS)|' \
-		-e 's|@BUDGET@|$(or $(EQUIVALENCE_BUDGET),$(equivalence_budget_$*))|' tools/eqcheck/$*.yaml > $(EQUIVALENCE)/$*/job.template
+		-e 's|@BUDGET@|$(or $(EQUIVALENCE_BUDGET),$(equivalence_budget_$*))|' -e 's|@TOP@|$*|' \
+		$(call equivalence_job,$*) > $(EQUIVALENCE)/$*/job.template
 	sed -e 's|@GOLDEN@|in/ref.v|' -e 's|@CANDIDATE@|in/synth.v|' -e 's|@REPORT@|synthesis|' \
 		$(EQUIVALENCE)/$*/job.template > $(EQUIVALENCE)/$*/synthesis.yaml
 	sed -e 's|@GOLDEN@|in/synth.v|' -e 's|@CANDIDATE@|in/candidate.v|' -e 's|@REPORT@|layout|' \
