@@ -9,13 +9,14 @@ from pathlib import Path
 
 SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 PARTITION = "sqm_partition"
+TOP = "sqm_top"
+TRUNKS = []
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 # DEF orientations of R0 and MX, and the edge on which an SRAM's pins then lie
 PIN_EDGE = {"N": "south", "FS": "north", "S": "north", "FN": "south"}
-# a supply tap spans its trunk, at most four 24 um straps 6 um apart beside an 8 um half gap at its place
-TAP_REACH = 130.0
+# a supply tap spans its trunk, at most five 24 um straps 6 um apart beside an 8 um half gap at its place
+TAP_REACH = 160.0
 ORIENTATION = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
-LIMITS = {"sqm_partition": "signoff/sqm_partition.limits.toml", "sqm_top": "signoff/sqm_top.limits.toml"}
 
 
 class Failures:
@@ -158,12 +159,13 @@ def check_utilization(layout, sizes, classes, settings, results, placeable, labe
         elif not master.startswith(("sg13g2_fill", "sg13g2_decap")):
             std += width * height
     # the target holds on the routed layout, at most the target and at least 3 points below it; the clock
-    # tree and repairs after placement add about 3 points, so the placed layout may lie up to 6 points below
+    # tree and repairs after placement add 3 to 5 points (4.7 at the derivative's top), so the placed layout may
+    # lie up to 7 points below
     target = float(settings["utilization"][0])
     value = (std + macros) / placeable
-    results.check("utilization", target - 0.06 <= value <= target,
+    results.check("utilization", target - 0.07 <= value <= target,
                   f"{value:.3f} of the {label} ({std:.0f} um2 of cells, {macros:.0f} um2 of SRAMs, "
-                  f"{placeable:.0f} um2), at most {target:.2f} and at least {target - 0.06:.2f} when placed")
+                  f"{placeable:.0f} um2), at most {target:.2f} and at least {target - 0.07:.2f} when placed")
 
 
 def check_keepouts(layout, sizes, classes, halo_x, halo_y, results):
@@ -208,7 +210,7 @@ def check_pin_sides(layout, settings, results, edges):
 
 
 def check_routing_layers(settings, design, results):
-    limits = tomllib.loads(Path(LIMITS[design]).read_text())
+    limits = tomllib.loads(Path(f"signoff/{design}.limits.toml").read_text())
     wanted = limits["routing"]["top_layer"]
     used = settings["top_routing_layer"][0]
     results.check("routing_layers", used == wanted, f"signals up to {used}, the specification's top layer {wanted}")
@@ -458,7 +460,9 @@ def check_top(layout, sizes, directions, classes, settings, results):
                 edges = {"north" if y2 > die[3] - 1.0 else "south" if y1 < 1.0 else "inside" for _, _, y1, _, y2 in port}
                 taps[pin["net"]].append(({shape[0] for shape in port}, min(s[1] for s in port), max(s[3] for s in port),
                                          edges.pop() if len(edges) == 1 else "split"))
-    wanted = [("north", 1 / 6), ("south", 1 / 3), ("north", 1 / 2), ("south", 2 / 3), ("north", 5 / 6)]
+    wanted = []
+    for center, edges in TRUNKS:
+        wanted += [(edge, center) for edge in edges]
     good = True
     for net, found in taps.items():
         for edge, share in wanted:
@@ -467,20 +471,37 @@ def check_top(layout, sizes, directions, classes, settings, results):
                     and tap[1] >= place - TAP_REACH and tap[2] <= place + TAP_REACH]
             good = good and len(near) == 1
         good = good and len(found) == 5
+    # three taps a rail on the north edge and two on the south edge
+    good = good and [edge for edge, _ in wanted].count("north") == 3 and [edge for edge, _ in wanted].count("south") == 2
     results.check("supply_taps", good, ", ".join(f"{net} {len(found)} taps, {min((t[2] - t[1] for t in found), default=0):.0f} to "
                   f"{max((t[2] - t[1] for t in found), default=0):.0f} um wide" for net, found in taps.items()))
-    check_routing_layers(settings, "sqm_top", results)
+    check_routing_layers(settings, TOP, results)
     check_chains(layout, settings, results, directions)
 
 
+def trunks(text):
+    """[(center as a share of the die's width, [edges])] of the flow's list: center, straps, edges, ..."""
+    words = re.findall(r"\{[^}]*\}|\S+", text)
+    if len(words) % 3:
+        sys.exit(f"check_floorplan: the trunk list '{text}' is not in threes")
+    found = []
+    for center, _, edges in zip(words[0::3], words[1::3], words[2::3]):
+        numerator, _, denominator = center.partition("/")
+        found.append((float(numerator) / float(denominator or 1), edges.strip("{}").split()))
+    return found
+
+
 def main():
+    global TRUNKS
     parser = argparse.ArgumentParser(description="hold a placed level to the floorplan and scan targets")
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--trunks", default="", help="the top's supply trunks as the flow takes them")
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
+    TRUNKS = trunks(arguments.trunks)
     sizes, directions, classes = read_lef(arguments.lef)
     layout = read_def(arguments.def_file)
     missing = sorted({component[0] for component in layout["components"].values()} - set(sizes))
@@ -488,6 +509,14 @@ def main():
         sys.exit(f"check_floorplan: no LEF for {', '.join(missing)}")
     if not layout["rows"]:
         sys.exit("check_floorplan: the DEF has no rows")
+
+    # the level's name, and its partition's, from the DEF: sqm_top and sqm_partition, or the derivative's
+    global PARTITION, TOP
+    design = re.search(r"^DESIGN (\S+) ;", Path(arguments.def_file).read_text(errors="replace"), re.M)
+    if not design:
+        sys.exit("check_floorplan: the DEF names no design")
+    TOP = design.group(1)
+    PARTITION = TOP.replace("_top", "_partition")
 
     results = Failures()
     level = settings["level"][0]
