@@ -85,3 +85,41 @@ The rerun on the top layout of 510ad1f (``6024231f7eae``) and the partition laid
 (``6477a6e5bf19``) gave the same 17 results as the table above, each stuck bit caught with its own status bit
 and ``done`` at 2,868 cycles. It failed only because the top layout, placed around the earlier partition's
 views, traces to no commit (see the scan shift record). The target took 54 s.
+
+Both variants
+-------------
+
+The target now takes the SRAM count and the stuck bits from the variant: 16 SRAMs for the base and 28 for
+SQM-24, the four ring SRAMs and six history SRAMs in each partition. The script counts the SRAMs in the
+netlists, and fails when their number is not the specification's or when an SRAM has no run with a stuck bit.
+The derivative keeps the base's 16 stuck bits and adds one in each history SRAM of channels 3 to 5.
+
+``make netlist-sim THREADS=4`` gave the base's 17 runs exactly as in the table above, done at 2,868 cycles, on
+the release layouts (top ``f87d025f625a``, partition ``957237cdc738``). ``make netlist-sim VARIANT=sqm24
+THREADS=4`` ran the derivative's final layouts (top ``1c8ff3c2f583``, partition ``1b9a8d01a9d5``). Its first 17
+runs read the same status as the base's, and the 12 added runs read as follows.
+
+================ ========================== ============ ============== =============== ==========
+run              stuck bit                  expected     MBIST_STATUS   STATUS[17:16]   done by
+================ ========================== ============ ============== =============== ==========
+nw channel 3     0x04 bit 3 at 1            0x083        0x083          11              2,868
+nw channel 4     0x9C bit 17 at 0           0x083        0x083          11              2,868
+nw channel 5     0xEE bit 28 at 1           0x083        0x083          11              2,868
+ne channel 3     0x08 bit 9 at 0            0x103        0x103          11              2,868
+ne channel 4     0x6A bit 21 at 1           0x103        0x103          11              2,868
+ne channel 5     0xD7 bit 0 at 0            0x103        0x103          11              2,868
+sw channel 3     0x11 bit 11 at 1           0x203        0x203          11              2,868
+sw channel 4     0x55 bit 25 at 0           0x203        0x203          11              2,868
+sw channel 5     0xBE bit 6 at 1            0x203        0x203          11              2,868
+se channel 3     0x3F bit 15 at 0           0x403        0x403          11              2,868
+se channel 4     0x81 bit 27 at 1           0x403        0x403          11              2,868
+se channel 5     0xFD bit 4 at 0            0x403        0x403          11              2,868
+================ ========================== ============ ============== =============== ==========
+
+All 29 runs passed, and each of the 28 stuck bits was caught with its own status bit. ``done`` came 2,868 cycles
+after the start in every run of both variants, because each controller tests its SRAMs side by side, so the
+testbench's poll limit of about 11,000 cycles serves both. ``make test-netlist-sim VARIANT=sqm24`` failed the stuck
+bit of ``se.1`` judged as clean with the same two lines as the base.
+
+The status bits name a partition, not a channel, so a stuck bit in channel 4 reads as one in channel 1 of the
+same partition. That each SRAM's own data path reaches the comparison is shown only by its own run.

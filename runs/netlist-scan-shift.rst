@@ -63,7 +63,7 @@ Not checked
 
 The simulation shows connectivity and length only. Shift timing (hold between flip-flops on different clock
 branches) is the timing sign-off's, capture cycles and fault coverage were not simulated, and the TAP, which is
-not scanned, was held in reset. That each chain holds flip-flops of one clock domain was not checked here.
+not scanned, was held in reset. The clock domain of each chain is traced in the record Scan chain clock domains.
 
 On the final netlists
 ---------------------
@@ -96,3 +96,41 @@ commit::
 
 The top must be laid out again before a release run. The targets took 6 s (partition) and 37 s (top), each
 with its netlists written from the DEFs.
+
+Both variants
+-------------
+
+The simulations now take their levels from the Makefile's ``VARIANT``. The base keeps ``build/netlist_sim``, and
+the six-channel derivative SQM-24 writes to ``build/netlist_sim_sqm24``, with ``SQM24`` defined for the simulator
+so that the testbenches instantiate ``sqm24_top`` and ``sqm24_partition``. Each run compares the chain report
+with the width of the netlist's scan ports and prints the longest chain of each kind against the specification's
+limits, 2,000 flip-flops for a chain of one level and 8,000 at the top pins.
+
+``make netlist-sim THREADS=4`` ran again on the base's release layouts (top ``f87d025f625a``, partition
+``957237cdc738``, SHA-256 prefixes of the final DEFs), and ``make netlist-sim VARIANT=sqm24 THREADS=4`` on the
+derivative's first routed layouts (top ``1c8ff3c2f583`` from commit ae83b4c, partition ``1b9a8d01a9d5`` from
+commit 656abe6). Every chain shifted at its reported length in both.
+
+======================= ============= ============= ============= ============= =============
+variant                 partition     partition     top segment   longest at    flip-flops at
+                        chains        longest       longest       the pins      the pins
+======================= ============= ============= ============= ============= =============
+base                    8, 8,002      1,001         981           2,983         45,372
+SQM-24                  8, 14,677     1,835         981           4,651         72,072
+======================= ============= ============= ============= ============= =============
+
+The derivative's chains hold 1,834 or 1,835 flip-flops each in the partition, below the limit of 2,000 but above
+the 1,400 that the specification's Scan chains section expects at six channels. Its top chains 0 to 15 run
+4,486 to 4,651 flip-flops at the pins, and chain 16 holds the 110 ``hclk`` flip-flops as in the base. The whole
+of ``make netlist-sim`` took 2 min 8 s for the base and 4 min 18 s for the derivative.
+
+An earlier run of the base, while the stamp inputs in the Makefile and the top's power script were changed but
+not committed, gave the same figures and failed the top's targets on the layout's source alone. ``make
+test-netlist-sim VARIANT=sqm24`` passed, with the cut chain 3 of the derivative's partition failing as the only
+broken chain, as for the base.
+
+The top's shift activity fills the chains for 3,000 cycles, or for the longest chain at the pins rounded up to
+100 cycles where that is longer, and the SAIF window is 6,100 cycles or two such loads. ``make
+netlist-shift-activity`` kept the base at 3,000 and 6,100 cycles and wrote the same SAIF as before
+(``0d64d10babd6``). ``make netlist-shift-activity VARIANT=sqm24`` filled for 4,700 cycles and counted 9,400, with
+every scan pin known in the window, in 254 s.

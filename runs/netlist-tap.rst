@@ -94,3 +94,18 @@ only from Pause-DR and the five ``tms`` ones only from Pause-IR, and a reset dur
 Pause, Exit2 and re-entry into Shift were used only to park the TAP, not to scan. The content stamps are listed
 by the work tree's Makefile, so a change of a stage's input list since the build also leaves a layout without
 a commit, and the DEF is taken to be the one that its stage wrote with the stamped database.
+
+Both variants
+-------------
+
+``make netlist-sim THREADS=4`` ran the TAP on the base's release layouts (top ``f87d025f625a``, partition
+``957237cdc738``) and ``make netlist-sim VARIANT=sqm24 THREADS=4`` on the derivative's final layouts (top
+``1c8ff3c2f583`` from commit ae83b4c, partition ``1b9a8d01a9d5`` from commit 656abe6). Both passed all 87 scans
+with the values of the table above. The memory test was polled to ``done`` in 6 polls after ``trst_n`` (running in
+5) and 5 after the ``tms`` reset (running in 4) in both, and ``tdo`` was 0 at all 1,380 rising edges outside the
+shift states. The derivative's memory test takes as long as the base's, so the testbench's 4,000 cycles before the
+reset and its 40 polls serve both. ``make test-netlist-sim VARIANT=sqm24`` failed the wrong ``IDCODE`` on the same
+four scans as the base.
+
+An earlier base run, while the Makefile's stamp inputs were changed and not committed, gave the same scans and
+failed on the top layout's source alone.

@@ -74,3 +74,34 @@ Rerun with sources named
 are ``build/sqm_top/synth.v`` (``eaa7d38091a9``, commit d58b629) and ``build/sqm_partition/synth.v``
 (``e3f774999b68``, commit 1c3e0b0), each with the same sources through 0a58a97. The RTL runs used the work tree
 with 13 RTL files changed and not committed, so those two runs stand for no commit.
+
+Both variants
+-------------
+
+The testbenches instantiate ``sqm24_top`` and ``sqm24_partition`` when ``SQM24`` is defined, the macro that
+also selects the derivative in the RTL, and which the make include defines for ``VARIANT=sqm24``. The partition's testbench reads the channel
+count from ``INFO`` and sets every channel to dump, so it drives six channels in the derivative.
+
+``make netlist-sim THREADS=4`` gave the base's four runs the counts of the table above, on synthesized netlists
+``437b435e3c4d`` (top) and ``e3f774999b68`` (partition). ``make netlist-sim VARIANT=sqm24 THREADS=4`` ran the
+derivative on the RTL of commit ae83b4c and on ``build/sqm24_top/synth.v`` (``00c77eaa492b``) and
+``build/sqm24_partition/synth.v`` (``e2b54be6a570``), both from commit 93e142a.
+
+====================================== ========== =========== ============= =================
+output, SQM-24                         top RTL    top netlist partition RTL partition netlist
+====================================== ========== =========== ============= =================
+hreadyout, hresp                       0 of 2,000 0 of 2,000
+m_axis_nulled_tvalid, tuser            0 of 6,000 0 of 6,000
+m_axis_dump_tvalid, tlast              0 of 6,000 0 of 6,000
+tdo while shifting                     0 of 59    0 of 59
+nulled_out_valid                                              0 of 6,000    0 of 6,000
+cfg_req_out_valid, cfg_rsp_out_valid                          0 of 6,000    0 of 6,000
+dump_in_tready, dump_out_tvalid, tlast                        0 of 6,000    0 of 6,000
+bist_done, bist_fail                                          0 of 6,000    0 of 6,000
+records delivered                      92         92          75            75
+====================================== ========== =========== ============= =================
+
+No control output was unknown. The partition's ``INFO`` read 0x600, six channels, and its memory test ended
+without a fail inside the 6,000 cycles. The top's testbench sets one channel in each partition to dump, so it
+delivers 92 records in both variants. ``make test-netlist-sim VARIANT=sqm24`` failed the run without ``hresetn``
+on the same outputs as the base.

@@ -12,6 +12,7 @@ RING_SRAMS = 4
 DONE = 0x001
 FAIL = 0x002
 CLK_PERIOD_NS = 6.666
+SRAM_CELL = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 
 # SRAM names: ring S for the top's ring bank S, or PARTITION.C for channel C's history SRAM in a partition
@@ -27,6 +28,34 @@ def sram_instance(name):
         path = f"\\g_channel[{channel}].u_history_queue.u_sram.u_macro "
         return path, f"u_partition_{partition}", DONE | FAIL | 1 << (7 + PARTITIONS.index(partition))
     raise SimulationError(f"unknown SRAM {name}: give ring0 to ring3 or PARTITION.CHANNEL, such as se.1")
+
+
+# every SRAM of the netlists under its name for --fault
+def netlist_srams(netlist, partition_netlist):
+    top = need_file(netlist, "netlist").read_text()
+    partition = need_file(partition_netlist, "partition netlist").read_text()
+    module = re.search(r"^module\s+(\w+)", partition, flags=re.M)
+    if not module:
+        raise SimulationError(f"{partition_netlist} holds no module")
+    instances = re.findall(rf"^\s*{module.group(1)}\s+u_partition_(\w+)\s*\(", top, flags=re.M)
+    if sorted(instances) != sorted(PARTITIONS):
+        raise SimulationError(f"the top holds {module.group(1)} as {instances}, not as {PARTITIONS}")
+    ring = []
+    for instance in re.findall(rf"^\s*{SRAM_CELL}\s+(\S+)", top, flags=re.M):
+        bank = re.fullmatch(r"\\u_snapshot_ring\.g_bank\[(\d+)\]\.u_sram\.u_macro", instance)
+        if not bank:
+            raise SimulationError(f"the top's SRAM {instance} is not a bank of the ring")
+        ring.append(f"ring{bank.group(1)}")
+    channels = []
+    for instance in re.findall(rf"^\s*{SRAM_CELL}\s+(\S+)", partition, flags=re.M):
+        channel = re.fullmatch(r"\\g_channel\[(\d+)\]\.u_history_queue\.u_sram\.u_macro", instance)
+        if not channel:
+            raise SimulationError(f"the partition's SRAM {instance} is not a channel's history SRAM")
+        channels.append(int(channel.group(1)))
+    history = [f"{name}.{channel}" for name in PARTITIONS for channel in sorted(channels)]
+    print(f"SRAMs: {len(ring)} in the ring and {len(channels)} in each of the {len(PARTITIONS)} partitions, "
+          f"{len(ring) + len(history)} in all")
+    return sorted(ring) + history
 
 
 def fault_module(work, fault, netlist, partition_netlist):
@@ -100,7 +129,7 @@ def run_one(arguments, fault, base_files, work):
     verdict = "ok" if not problems else "; ".join(problems)
     cycles = round(found["time"] / CLK_PERIOD_NS)
     print(f"{name:<12} {sram:<38} 0x{expected:03x}    0x{found['MBIST_STATUS']:03x}    {register:02b}     {cycles:>7}  {verdict}")
-    return [f"{name}: {problem}" for problem in problems]
+    return [f"{name}: {problem}" for problem in problems], cycles
 
 
 def main():
@@ -112,6 +141,8 @@ def main():
     parser.add_argument("--fault", action="append", default=[], metavar="SRAM:ADDRESS:BIT:VALUE",
                         help="a stuck bit in one SRAM, such as ring2:0x5a:7:1 or se.1:0x33:20:0")
     parser.add_argument("--expect-clean", action="store_true", help="judge every run as if it had no fault")
+    parser.add_argument("--srams", type=int,
+                        help="the specification's count of SRAMs, each of which must then have its stuck bit")
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
@@ -127,20 +158,33 @@ def main():
             if not match or int(match.group(3)) > 31:
                 raise SimulationError(f"unparsed fault {text}, give SRAM:ADDRESS:BIT:VALUE such as se.1:0x33:20:0")
             faults.append((match.group(1), int(match.group(2), 16), int(match.group(3)), int(match.group(4))))
+        srams = netlist_srams(arguments.netlist, arguments.partition_netlist)
+        if arguments.srams is not None:
+            if len(srams) != arguments.srams:
+                layout_problems.append(f"the netlists hold {len(srams)} SRAMs, the specification {arguments.srams}")
+            placed = {fault[0] for fault in faults[1:]}
+            layout_problems += [f"{name}: no run with a stuck bit" for name in srams if name not in placed]
         base_files = cell_models(work)
         print("MBIST_STATUS read through the TAP, STATUS[17:16] through AHB, and the clk cycles from the start to")
         print("the poll that saw done (one poll in about 110 cycles)")
         print(f"{'run':<12} {'stuck bit':<38} {'expected':<8} {'status':<8} {'STATUS':<6} {'done by':>7}  verdict")
         failures = layout_problems
+        caught = set()
+        slowest = 0
         for fault in faults:
-            failures += run_one(arguments, fault, base_files, work)
+            problems, cycles = run_one(arguments, fault, base_files, work)
+            failures += problems
+            slowest = max(slowest, cycles)
+            if fault is not None and not problems:
+                caught.add(fault[0])
     except SimulationError as error:
         fail(str(error))
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         sys.exit(1)
-    print(f"PASS memory test through the TAP, {len(faults)} runs")
+    print(f"PASS memory test through the TAP, {len(faults)} runs, a stuck bit caught in {len(caught)} of the "
+          f"{len(srams)} SRAMs, done by {slowest} cycles at most")
 
 
 if __name__ == "__main__":

@@ -7,6 +7,8 @@ module mbist_top_tb;
   localparam logic [3:0] IDCODE = 4'h1;
   localparam logic [3:0] MBIST_CTRL = 4'h8;
   localparam logic [3:0] MBIST_STATUS = 4'h9;
+  // each controller tests its SRAMs side by side, so three or six channels take the same cycles; 100 polls are
+  // about 11,000 clk cycles
   localparam int POLL_LIMIT = 100;
 
   logic         clk = 1'b0;
@@ -27,7 +29,11 @@ module mbist_top_tb;
   wire  [31:0]  hrdata;
   wire          tdo;
 
+`ifdef SQM24
+  sqm24_top dut (
+`else
   sqm_top dut (
+`endif
     .clk                  (clk),
     .rst_n                (rst_n),
     .s_axis_sample_tdata  (sample_tdata),

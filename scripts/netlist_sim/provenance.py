@@ -18,10 +18,20 @@ def git(*arguments):
     return result.stdout
 
 
-# every content stamp that make checks on the way to the target, as make's dry run lists them
+# the variant whose level a build folder holds, such as sqm24 for build/sqm24_top
+def variant_of(target):
+    level = Path(target).parent.name
+    for suffix in ("_top", "_partition"):
+        if level.endswith(suffix):
+            return level[:-len(suffix)]
+    raise SimulationError(f"{target} is not in a level's build folder, so its variant is unknown")
+
+
+# every content stamp that make checks on the way to the target, as make's dry run of its variant lists them
 def stamps(target, build):
     environment = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
-    result = subprocess.run(["make", "-n", "--no-print-directory", "-C", str(ROOT), f"BUILD={build}", str(target)],
+    result = subprocess.run(["make", "-n", "--no-print-directory", "-C", str(ROOT), f"BUILD={build}",
+                             f"VARIANT={variant_of(target)}", str(target)],
                             capture_output=True, text=True, env=environment)
     if result.returncode != 0:
         raise SimulationError(f"make -n {target} failed: {result.stderr.strip()[-400:]}")

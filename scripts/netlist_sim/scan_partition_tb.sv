@@ -8,7 +8,11 @@ module scan_partition_tb;
   wire  [7:0] scan_out;
   int         cycles;
 
+`ifdef SQM24
+  sqm24_partition dut (
+`else
   sqm_partition dut (
+`endif
     .clk               (clk),
     .rst_n             (1'b1),
     .partition_id      (2'd0),

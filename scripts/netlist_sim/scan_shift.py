@@ -28,6 +28,26 @@ def read_chains(path):
     return chains
 
 
+# the width of the level's scan ports, which the testbenches drive at 8 (partition) and 17 (top) bits
+def scan_width(netlist):
+    text = need_file(netlist, "netlist").read_text()
+    ports = {}
+    for direction, name in (("input", "scan_in"), ("output", "scan_out")):
+        found = re.search(rf"^\s*{direction}\s+\[(\d+):0\]\s+{name}\s*;", text, flags=re.M)
+        if not found:
+            raise SimulationError(f"{netlist} declares no {direction} {name}[N:0]")
+        ports[name] = int(found.group(1)) + 1
+    if ports["scan_in"] != ports["scan_out"]:
+        raise SimulationError(f"{netlist} has {ports['scan_in']} scan inputs and {ports['scan_out']} scan outputs")
+    return ports["scan_in"]
+
+
+def check_width(netlist, expected, level):
+    width = scan_width(netlist)
+    if width != expected:
+        raise SimulationError(f"the {level}'s netlist has {width} scan chains, the testbench drives {expected}")
+
+
 # a copy of the netlist whose chain's first flip-flop takes its scan data from a constant
 def cut_chain(netlist, chains, chain, work):
     if chain not in chains:
@@ -84,6 +104,7 @@ def run(arguments):
     files = cell_models(work) + sram_models(work)
     if arguments.level == "partition":
         expected_chains = PARTITION_CHAINS
+        check_width(netlist, PARTITION_CHAINS, "partition")
         if arguments.cut_chain is not None:
             netlist = cut_chain(netlist, chains, arguments.cut_chain, work)
         files += [netlist, Path(__file__).parent / "scan_partition_tb.sv"]
@@ -93,6 +114,8 @@ def run(arguments):
         expected_chains = TOP_CHAINS
         partition_netlist = need_file(arguments.partition_netlist, "partition netlist")
         print(f"partition netlist: {describe(partition_netlist)}")
+        check_width(netlist, TOP_CHAINS, "top")
+        check_width(partition_netlist, PARTITION_CHAINS, "partition")
         partition_chains = read_chains(arguments.partition_chains)
         if sorted(partition_chains) != list(range(PARTITION_CHAINS)):
             raise SimulationError(f"the partition's chain report lists chains {sorted(partition_chains)}")
@@ -120,6 +143,7 @@ def run(arguments):
 
     failures = layout_problems
     results = []
+    longest = {}
     if arguments.level == "partition":
         print(f"{'chain':>5} {'measured':>9} {'report':>7} {'limit':>6}  verdict")
         for chain in range(PARTITION_CHAINS):
@@ -129,6 +153,7 @@ def run(arguments):
             if verdict != "ok":
                 failures.append(f"chain {chain}: {verdict}")
             results.append(length)
+            longer(longest, "partition chain", length, f"chain {chain}", CHAIN_LIMIT)
     else:
         print(f"{'chain':>5} {'west':>6} {'east':>6} {'top':>6} {'pins':>6} {'report':>7} {'limit':>6}  verdict")
         for chain in range(TOP_CHAINS):
@@ -157,20 +182,36 @@ def run(arguments):
                     failures.append(f"chain {chain}: {name} measured {show(length)}, report {report}")
                 elif length > CHAIN_LIMIT:
                     failures.append(f"chain {chain}: {name} of {length} flip-flops is longer than {CHAIN_LIMIT}")
+            if chain == 16:
+                longer(longest, "top chain", pins, f"chain {chain}", CHAIN_LIMIT)
+            else:
+                longer(longest, "top chain", segments["top segment"][0], f"chain {chain}'s top segment", CHAIN_LIMIT)
+                longer(longest, "partition chain", segments["west partition"][0], f"chain {chain}, west", CHAIN_LIMIT)
+                longer(longest, "partition chain", segments["east partition"][0], f"chain {chain}, east", CHAIN_LIMIT)
             limit = CHAIN_LIMIT if chain == 16 else PIN_CHAIN_LIMIT
             verdict = judge(pins, expected, limit)
             print(f"{chain:>5} {parts[0]:>6} {parts[1]:>6} {parts[2]:>6} {show(pins):>6} {expected:>7} {limit:>6}  {verdict}")
             if verdict != "ok":
                 failures.append(f"chain {chain}: {verdict}")
             results.append(pins)
+            longer(longest, "chain at the pins", pins, f"chain {chain}", PIN_CHAIN_LIMIT)
     known = [length for length in results if length is not None]
     print(f"chains {len(results)}, flip-flops {sum(known)}, longest {max(known) if known else 'none'}")
+    for name, (length, where, limit) in longest.items():
+        verdict = "ok" if length <= limit else "longer than the limit"
+        print(f"longest {name}: {length} flip-flops ({where}), limit {limit}, {verdict}")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         return 1
     print(f"PASS scan shift through {len(results)} chains of the {arguments.level}")
     return 0
+
+
+# the longest measured chain of each kind, with the specification's limit for that kind
+def longer(longest, name, length, where, limit):
+    if length is not None and (name not in longest or length > longest[name][0]):
+        longest[name] = (length, where, limit)
 
 
 def show(length):

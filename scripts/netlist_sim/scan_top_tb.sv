@@ -8,7 +8,11 @@ module scan_top_tb;
   wire  [16:0] scan_out;
   int          cycles;
 
+`ifdef SQM24
+  sqm24_top dut (
+`else
   sqm_top dut (
+`endif
     .clk                  (clk),
     .rst_n                (1'b1),
     .s_axis_sample_tdata  (128'd0),

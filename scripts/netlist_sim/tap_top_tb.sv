@@ -5,6 +5,7 @@ module tap_top_tb;
   localparam real HCLK_HALF = 10.0;
   localparam real TCK_HALF = 20.0;
   localparam int PATTERN = 64;
+  // the memory test takes the same cycles at either channel count, so one budget serves both variants
   localparam int POLL_LIMIT = 40;
   localparam int RUN_CYCLES = 4000;
 
@@ -34,7 +35,11 @@ module tap_top_tb;
   int           idle_checks = 0;
   int           idle_nonzero = 0;
 
+`ifdef SQM24
+  sqm24_top dut (
+`else
   sqm_top dut (
+`endif
     .clk                  (clk),
     .rst_n                (rst_n),
     .s_axis_sample_tdata  (sample_tdata),

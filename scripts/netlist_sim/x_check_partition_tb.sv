@@ -35,7 +35,11 @@ module x_check_partition_tb;
   string       skipped;
   int          records = 0;
 
+`ifdef SQM24
+  sqm24_partition dut (
+`else
   sqm_partition dut (
+`endif
     .clk               (clk),
     .rst_n             (rst_n),
     .partition_id      (2'd0),

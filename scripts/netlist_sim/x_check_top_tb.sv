@@ -41,7 +41,11 @@ module x_check_top_tb;
   int           samples = 0;
   int           tuser_count = 0;
 
+`ifdef SQM24
+  sqm24_top dut (
+`else
   sqm_top dut (
+`endif
     .clk                  (clk),
     .rst_n                (rst_n),
     .s_axis_sample_tdata  (sample_tdata),
