@@ -44,8 +44,9 @@ The partition is instantiated without parameter overrides. Its channel count is 
 in ``sqm_pkg``, and three to six are accepted. The plan had six channels and 23,500 cells a partition, and
 32,000 cells for the top's own logic, with the parameter set to come nearest to 23,500 cells at the first
 synthesis. That synthesis gave more than 23,500 cells even at three channels, so the package sets three, and the
-built block has three channels a partition and tracks 12 satellites. The testbench and the sign-off goals
-follow the parameter. Each instance learns its position from ``partition_id``, tied at the top (nw 0, ne 1,
+built block has three channels a partition and tracks 12 satellites. The derivative SQM-24 is the same block
+at six channels a partition, built from the same sources beside it (Derivative SQM-24). The testbench and the
+sign-off goals follow the parameter. Each instance learns its position from ``partition_id``, tied at the top (nw 0, ne 1,
 sw 2, se 3), and its channels are numbered ``partition_id`` × ``CHANNELS_PER_PARTITION`` + channel.
 
 Clocks, resets and modes
@@ -642,8 +643,8 @@ Scan chains
 ~~~~~~~~~~~
 
 Chains hold at most 2,000 flip-flops and one clock domain each. The partition's eight chains hold its 8,002
-flip-flops, 1,000 or 1,001 each in the built layout of the flow at commit 59ba1e6, and would stay under 1,400 each
-with six channels. At the top pins chain k (0 to 7) runs from ``scan_in[k]`` through ``u_partition_nw`` chain k and
+flip-flops, 1,000 or 1,001 each in the built layout of the flow at commit 59ba1e6. At six channels they hold 1,834
+or 1,835 (Derivative SQM-24). At the top pins chain k (0 to 7) runs from ``scan_in[k]`` through ``u_partition_nw`` chain k and
 ``u_partition_ne`` chain k, then through a segment of the top's ``clk`` flip-flops to ``scan_out[k]``, and chain 8+k
 likewise through the south row. The top's segment comes last, so every partition input is driven as in the RTL.
 Chain 16 holds the ``hclk`` flip-flops only. No chain at the top pins is longer than 8,000 flip-flops, 320 µs of
@@ -1310,3 +1311,188 @@ loads). With the core idle all 16 start within 40 cycles of each other. The sequ
 survives the release.
 
 The scan shift through every chain and the BIST run through the TAP are simulated on the final netlist.
+
+Derivative SQM-24
+-----------------
+
+SQM-24 is the block at the planned size: six channels a partition, 24 satellites, and 28 SRAMs, four in the ring
+and six in each partition. It is built from the same sources as release 1.1. With the macro ``SQM24`` defined,
+``sqm_pkg`` sets ``CHANNELS_PER_PARTITION`` to 6 and the levels are named ``sqm24_top`` and ``sqm24_partition``.
+The top instantiates ``u_partition_nw``, ``u_partition_ne``, ``u_partition_sw`` and ``u_partition_se`` without
+parameter overrides. Ports, clocks, modes, resets and registers are those of the base, and the ``CHANNELS``
+register reads 6 and 24. The derivative's constraint files source the base's. The flow builds it with
+``VARIANT=sqm24``, and every other setting of the flow is shared.
+
+Without ``SQM24`` the synthesized netlists of both levels are byte for byte those of release 1.1, and the flow at
+commit ae83b4c rebuilds both final DEFs of release 1.1 byte for byte (sha256 957237cdc73887c5… for the
+partition and f87d025f625a489f… for the top).
+
+Sizes
+~~~~~
+
+.. list-table:: First synthesis and the routed layouts of the first pass
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - cells, plan
+     - 23,500 estimated, 58,904 measured at six channels
+     - 32,000 estimated for the top's own logic
+   * - cell setting of the sign-off, and its bound at 1.5 times
+     - 47,000, 70,500
+     - 64,000, 96,000
+   * - first synthesis: cells, flip-flops, cell area
+     - 59,067, 14,677, 1,143,589 µm²
+     - 65,048, 13,432, 1,160,041 µm² of its own
+   * - placed: cells, cell area
+     - 69,558, 1,445,190 µm²
+     - 76,737, 1,446,732 µm²
+   * - routed: cells, cell area
+     - 72,994, 1,505,876 µm²
+     - 87,912, 1,594,221 µm²
+   * - SRAM area
+     - 6 × 49,488.5 = 296,931 µm²
+     - 4 × 49,488.5 = 197,954 µm²
+   * - area they are placed in
+     - the core, 1,950.24 × 1,527.12 µm = 2,978,250 µm²
+     - 3,093,021 µm², the core of 4,993.92 × 3,110.94 µm less the partitions, their 20 µm halos and the
+       channels
+   * - utilization, placed and routed
+     - 58.5%, 60.5%
+     - 53.2%, 57.9%
+   * - target
+     - 59% to 62%
+     - 57% to 60%
+   * - die
+     - 1,959.84 × 1,534.68 µm
+     - 5,014.08 × 3,133.62 µm = 15.71 mm², 1.600:1
+
+The partition's largest units are its six channels, about 8,800 cells each at synthesis, then the record packer
+(2,133), the dump chain (1,804) and the configuration node (1,802). The flow sizes the core as for the base, from
+the scan netlist's cell area grown by 1.12 with the SRAMs at 61%. The height that this gives with the top's die at
+1.6:1 is 402 rows, 1,519.56 µm, and at that height the top's routed cells filled 60.3% of its own area. The core
+is two rows taller, 404 rows, which widens the die by 24 µm and the west block with it, and the top's routed cells
+then fill 57.9%. The west block is 914.40 µm wide, the east strip 80 µm, and the channels between the partitions
+are 40 µm.
+
+Scan chains
+~~~~~~~~~~~
+
+The partition's eight chains hold 1,834 or 1,835 flip-flops each (limit 2,000). At the top pins chain k runs
+through chain k of two partitions of a row and a segment of the top's own ``clk`` flip-flops of 818 to 981, and
+chain 16 holds the 110 ``hclk`` flip-flops. The longest chain at the pins holds 2 × 1,835 + 981 = 4,651
+flip-flops (limit 8,000), 186 µs a load at 25 MHz.
+
+Dump stream
+~~~~~~~~~~~
+
+At the 64-sample interval the 24 channels offer 24 × 9 = 216 beats in every 256 cycles at the east pins, 84.4%,
+and each row's chain carries 108, 42.2%. The merge points add no idle cycle between records, so the stream keeps
+up with tready high.
+
+Grid budget
+~~~~~~~~~~~
+
+The top's grid is sized per tap and per strap for the worst of the three loads at each point. The loads are
+planned from release 1.1's measured powers, doubled for the partition's six channels.
+
+.. list-table:: Planned loads
+   :header-rows: 1
+
+   * - load
+     - a partition
+     - the top's own logic and ring SRAMs
+     - the die
+     - current a rail
+   * - virus
+     - 95 mW
+     - 105 mW
+     - 485 mW
+     - 404 mA
+   * - memory test, all 28 SRAMs at 150 MHz
+     - 70 mW
+     - 79 mW, 18 mW of it in the ring SRAMs
+     - 359 mW
+     - 299 mA
+   * - scan shift at 25 MHz
+     - 53 mW
+     - 50 mW
+     - 262 mW
+     - 218 mA
+
+Each rail keeps five taps on TopMetal2, three on the north edge and two on the south edge. They sit on three
+trunks, each a set of 24 µm straps that runs the die's height, with VDD's half west of the trunk's center and
+VSS's half east of it. A trunk parts the other rail's west-to-east straps, so each rail's straps draw from the
+trunk on one side of them, and the partitions' own grids join the parted pieces over a partition.
+
+.. list-table:: Trunks, taps and their planned current at the worst load (virus)
+   :header-rows: 1
+
+   * - trunk center
+     - straps
+     - taps
+     - feeds
+     - planned current a rail
+     - a tap
+     - a strap
+   * - 0.12 W (601.7 µm)
+     - 4
+     - north and south
+     - the west block, with the ring SRAMs at its south end
+     - 88 mA
+     - 44 mA
+     - 22 mA
+   * - 0.378 W (1,895.3 µm)
+     - 5
+     - north
+     - the west column of partitions, shared with the other trunks through the straps
+     - 158 mA
+     - 158 mA
+     - 32 mA
+   * - 0.7805 W (3,913.5 µm)
+     - 5
+     - north and south
+     - the east column of partitions and the east strip
+     - 160 mA
+     - 80 mA
+     - 16 mA
+
+The ring SRAMs draw their test current near the south tap of the west trunk. Release 1.1 fed them from a north
+tap alone, 2.5 mm away, and dropped more under the memory test than at virus load. In the derivative the memory
+test's plan is below the virus load's on every trunk, so virus sets the straps.
+
+Three layouts were compared at placement before the first routing, with the grid's estimate (``make
+grid-estimate``), which sets the planned powers on the placed top: the partitions and SRAMs at their figures and
+the top's own cells at one activity. Such an estimate on release 1.1's placed top gave 10.9 mV (VDD) and 13.0 mV
+(VSS) at virus load, where its sign-off gave 8.35 mV and 9.94 mV, so it reads about 1.3 times high.
+
+.. list-table:: Worst drop of the grid's estimate at placement, VDD / VSS at virus load
+   :header-rows: 1
+
+   * - taps
+     - drop
+     - where
+   * - a south tap on a trunk over the central channel, the west trunk at 0.09 W on both edges
+     - 16.8 / 11.0 mV
+     - VDD in the south-east partition and the east strip, 3 mm from a north tap
+   * - the east trunk tapped on both edges, the west trunk at 0.09 W
+     - 17.1 / 11.1 mV
+     - the covariance clock gates under the west trunk
+   * - the east trunk tapped on both edges, the west trunk at 0.12 W (built)
+     - 10.4 / 11.6 mV
+     - the covariance clock gates at (407, 995) µm
+
+On the placed top of the first pass the estimate gives, VDD / VSS, 10.6 / 11.6 mV at virus load, 10.2 / 11.0 mV under the
+memory test and 8.8 / 9.7 mV in scan shift. The taps' pins are 12 µm deep, because the grid's analysis joins a
+tap to its trunk only where a node of the trunk falls inside the pin, and with 2 µm pins on the derivative's die
+the north taps were left out of the solve.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 3eaaea8, which added ``SQM24``. The first pass called for no RTL change.
+At placement the only path of the top beyond 5% of the period was the nulled stream from the combiner to the
+east output register, -0.506 ns, which the repairs from the clock tree on take to +0.63 ns on the final layout,
+and the dump chain, the east merge and the configuration chain are not among either level's ten worst paths
+(run record SQM-24 first pass).

@@ -97,3 +97,16 @@ tr1-route,top,07d5d90,global route,84437,,1558740,,0.046,0.00,0.084,0,,top-ir-vi
 tr1-detail,top,07d5d90,detailed route,84437,,1558740,,0.255,0.00,0.050,,0,top-ir-virus.rst
 tr1-eco,top,07d5d90,routed ECO,84442,,1558954,,0.281,0.00,0.053,,0,top-ir-virus.rst
 tr1-final,top,07d5d90,fill and GDS,84442,,1558954,,0.281,0.00,0.053,,0,top-ir-virus.rst
+d1-synth,partition,3eaaea8 (SQM-24),synthesis,59067,14677,1143589,,,,,,,sqm24-first-pass.rst
+d1-synth,top,3eaaea8 (SQM-24),synthesis,65048,13432,1160041,,,,,,,sqm24-first-pass.rst
+d1-place,partition,3eaaea8 (SQM-24),placement (402 rows),69033,,1446478,,0.309,0.00,-0.522,,,sqm24-first-pass.rst
+d1-final,partition,3eaaea8 (SQM-24),fill and GDS (402 rows),73939,,1514784,0.608,0.054,0.00,0.091,0,0,sqm24-first-pass.rst
+d1-route,top,3eaaea8 (SQM-24),global route (402 rows; trunks at 0.12 W off the 10 nm grid),85234,,1577753,,0.104,0.00,0.074,8,,sqm24-first-pass.rst
+d1-detail,top,3eaaea8 (SQM-24),detailed route (402 rows; trunks at 0.12 W off the 10 nm grid),85234,,1577753,,-0.003,-0.003,-0.018,8,9980,sqm24-first-pass.rst
+d1-final,top,3eaaea8 (SQM-24),fill and GDS (402 rows),84747,,1577897,0.603,0.307,0.00,0.038,5,0,sqm24-first-pass.rst
+d2-place,partition,3eaaea8 (SQM-24),placement (404 rows),69558,,1445190,0.585,0.345,0.00,-0.526,,,sqm24-first-pass.rst
+d2-route,partition,3eaaea8 (SQM-24),global route,72819,,1504644,,0.147,0.00,0.058,0,,sqm24-first-pass.rst
+d2-final,partition,3eaaea8 (SQM-24),fill and GDS,72994,,1505876,0.605,0.455,0.00,0.092,0,0,sqm24-first-pass.rst
+d2-place,top,3eaaea8 (SQM-24),placement,76737,,1446732,0.532,-0.506,-0.506,-0.469,,,sqm24-first-pass.rst
+d2-route,top,3eaaea8 (SQM-24),global route,87892,,1592791,,0.038,0.00,0.069,13,,sqm24-first-pass.rst
+d2-final,top,3eaaea8 (SQM-24),fill and GDS,87912,,1594221,0.579,0.061,0.00,0.051,13,0,sqm24-first-pass.rst

@@ -1,0 +1,78 @@
+SQM-24 first pass
+=================
+
+The derivative was built at its planned size from the first synthesis on: six channels in each partition, 28
+SRAMs, ``make gds-partition views-partition gds-top VARIANT=sqm24 THREADS=8``. The runs are the lines named d1
+and d2 in ``runs.csv``. The RTL is that of commit 3eaaea8 throughout.
+
+First synthesis
+---------------
+
+========================= ============================== ==============================
+figure                    partition                      top's own logic
+========================= ============================== ==============================
+cells                     59,067                         65,048
+flip-flops                14,677                         13,432
+cell area                 1,143,589 µm²                  1,160,041 µm²
+sign-off's bound          70,500 (1.5 × 47,000)          96,000 (1.5 × 64,000)
+========================= ============================== ==============================
+
+The plan's figures, from a synthesis of an earlier RTL at six channels, are 58,904 cells and 14,527 flip-flops
+for the partition. The six channels hold about 8,800 cells each, the record packer 2,133, the dump chain
+1,804 and the configuration node 1,802 (``build/sqm24_partition/reports/synth_units.txt``). The top's own logic
+differs from the base's only in the ``CHANNELS`` register's constant, and its count moved from 64,081 to 65,048.
+
+Outline
+-------
+
+The sizes follow from the first synthesis with the base's growth factors and targets. At 402 rows of
+partition core (run d1) the routed partition filled 60.8% of its core and the top's routed cells 60.3% of its
+own area, over the top's target of 57% to 60%. Two more rows (run d2) widen the die at 1.6:1 by 24 µm, and the
+west block with it.
+
+=============================== ================ ================
+figure                          d1 (402 rows)    d2 (404 rows)
+=============================== ================ ================
+partition core                  1,959.84 ×       1,950.24 ×
+                                1,519.56 µm      1,527.12 µm
+top die                         4,989.60 ×       5,014.08 ×
+                                3,118.50 µm      3,133.62 µm
+partition, routed               60.8%            60.5%
+top's own area, routed          60.3%            57.9%
+=============================== ================ ================
+
+Grid
+----
+
+The first top of d1 had its west trunk at 0.12 W = 598.75 µm, and the trunk's edges, and the bridges across
+it, fell off the 5 nm manufacturing grid. Detailed routing then left 9,980 ``Off Grid`` markers, all on
+TopMetal1 supply shapes at x = 454.752 µm. The trunk centers are now rounded to 10 nm, which leaves every
+center of release 1.1 where it was.
+
+Before that, the grid's estimate on placed tops (``scripts/grid/estimate.tcl``) chose the taps. The first
+estimate gave VDD in the east column a drop of over 1 V: the analysis joins a tap to its trunk only where a
+node of the trunk falls inside the pin, the trunk's nodes lie every 10 µm from 5 µm on, and on the derivative's
+die no node fell inside the 2 µm north pins, so only the south taps fed the solve. Pins of 12 µm put a node in
+every tap. The layouts compared are in the specification's Grid budget; the one built puts the west trunk at
+0.12 W and taps the east column's trunk on both edges, for 10.4 mV (VDD) and 11.6 mV (VSS) at virus load by the
+estimate, against 10.9 mV and 13.0 mV that the same estimate gives release 1.1.
+
+Timing
+------
+
+At placement the top's only path beyond 5% of the period is the nulled stream from the combiner in the west
+block to the east output register, across the 5 mm die: -0.506 ns, through a chain of small buffers with 1 ns
+slews. From the clock tree on the repairs size it, and on the final layout it has +0.63 ns at the slow corner
+(``report_checks -to m_axis_nulled_tdata*/D`` on the final database with its parasitics), and the partitions'
+``nulled_in`` inputs +1.70 ns. The dump chain, the east merge and the configuration chain are not among the
+ten worst paths of either level. No RTL change was made.
+
+=============== ================ ================ ================ ==============
+level           placed WNS       global route     final WNS        final hold
+=============== ================ ================ ================ ==============
+partition       +0.345 ns        +0.147 ns        +0.455 ns        +0.092 ns
+top             -0.506 ns        +0.038 ns        +0.061 ns        +0.051 ns
+=============== ================ ================ ================ ==============
+
+Global routing left no overflow in the partition and 13 gcell edges over capacity at the top. Detailed routing
+of both levels ended with no marker.
