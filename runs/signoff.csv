@@ -1,4 +1,26 @@
 name,figure,value
+sqm24_partition,bench_channels,24
+sqm24_partition,bench_dumps_per_kcycle,93.75
+sqm24_partition,bench_mbist_from_ns,223212
+sqm24_partition,bench_mbist_to_ns,239862
+sqm24_partition,bench_power_from_ns,75169.1
+sqm24_partition,bench_power_to_ns,143429
+sqm24_partition,bench_sample_latency_cycles,7
+sqm24_partition,bench_shift_from_ns,199980
+sqm24_partition,bench_shift_to_ns,443980
+sqm24_partition,bench_weight_update_cycles,1183
+sqm24_partition,cell_area_um2,1.50588e+06
+sqm24_partition,core_area_um2,2.97825e+06
+sqm24_partition,die_area_um2,3.00773e+06
+sqm24_partition,excepted_endpoints,0
+sqm24_partition,exceptions,4
+sqm24_partition,hold_slack_ns,0.087867
+sqm24_partition,period_ns,6.666
+sqm24_partition,power_mw,92.984
+sqm24_partition,setup_slack_ns,0.481637
+sqm24_partition,synth_cells,59067
+sqm24_partition,timed_endpoints,134553
+sqm24_partition,wire_length_um,4.12264e+06
 sqm_partition,bench_channels,12
 sqm_partition,bench_dumps_per_kcycle,46.875
 sqm_partition,bench_mbist_from_ns,204652
