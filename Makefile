@@ -47,12 +47,12 @@ P := $(BUILD)/$(PARTITION)
 T := $(BUILD)/$(TOP)
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 
-.PHONY: all partition top synth-partition synth-top sizes \
+.PHONY: all partition top synth-partition synth-top sizes grid-estimate \
 	floorplan-partition power-partition place-partition clock-partition route-partition detail-partition \
 	eco-partition final-partition gds-partition views-partition \
 	floorplan-top power-top place-top clock-top route-top detail-top eco-top final-top gds-top \
 	images check-floorplan test-check-floorplan gate test-gate early-partition early-top \
-	flow-ci ci function-partition function-top bench cases signoff clean FORCE
+	flow-ci ci ci-derivative function-partition function-top bench cases signoff clean FORCE
 .SECONDARY:
 
 all: gds-partition gds-top views-partition images check-floorplan
@@ -102,7 +102,30 @@ SIZE_GROWTH := --partition-growth 1.12 --top-growth 1.13 --partition-utilization
 # changes of the top leave the partition be. 1198.26 um, found from those growths, left the top's routed cells
 # at 60.3% in run t12, with the setup repair that the covariance products need at global routing; one row
 # more (3.78 um) gives the top 61,000 um2 more and keeps both dies within their goals
-PARTITION_CORE_HEIGHT ?= 1202.04
+PARTITION_CORE_HEIGHT_sqm := 1202.04
+# SQM-24: two rows above the height that the same growths and targets give from its first synthesis, 404 rows,
+# because at 402 rows the top's routed cells filled 60.3% of its own area
+PARTITION_CORE_HEIGHT_sqm24 := 1527.12
+PARTITION_CORE_HEIGHT ?= $(PARTITION_CORE_HEIGHT_$(VARIANT))
+
+# the top's supply trunks, each as its center across the die, its count of straps and its tapped edges
+# release 1.1: the west block draws most of the top's own current from the tap at W/6, which took 80 mA at virus
+# load, so its trunk has four straps; the trunks over the partitions have four too, except at 2W/3, where a
+# fourth strap would reach the channel between the partitions and cut its VSS straps, and at W/3, where more
+# than two would part the west block's VSS straps from the partition's
+TOP_TRUNKS_sqm := 1/6 4 north 1/3 2 south 1/2 4 north 2/3 3 south 5/6 4 north
+# SQM-24: from the budget per tap and strap in the specification; the west block's trunk is tapped on both edges,
+# so that the ring SRAMs in its south part draw from the south edge too, and so is the trunk over the middle of
+# the east column of partitions, which also feeds the east strip; the west column's trunk is tapped on the north
+# edge. The estimate at placement put the trunk of a south tap over the central channel 1.4% down on VDD in
+# the south-east partition, and a west trunk at 0.09 1.4% down at the covariance clock gates below it
+TOP_TRUNKS_sqm24 := 0.12 4 {north south} 0.378 5 north 0.7805 5 {north south}
+TOP_TRUNKS ?= $(TOP_TRUNKS_$(VARIANT))
+# depth of each tap's pin from the die's edge
+TOP_TAP_DEPTH_sqm := 2.0
+TOP_TAP_DEPTH_sqm24 := 12.0
+TOP_TAP_DEPTH ?= $(TOP_TAP_DEPTH_$(VARIANT))
+export TOP_TRUNKS TOP_TAP_DEPTH
 size_inputs = scripts/size_floorplan.py scripts/liberty_area.py
 $(P)/sizes.stamp: $(P)/synth.v FORCE
 	@$(STAMP) $@ $(P)/synth.v $(size_inputs) -- $(PARTITION_CORE_HEIGHT) $(SIZE_GROWTH)
@@ -129,7 +152,7 @@ stage_inputs = $(FLOW_COMMON) flow/$(level_$(1))/setup.tcl flow/$(level_$(1))/$(
 
 define layout_stage
 $(BUILD)/%/$(2).stamp: $(BUILD)/%/$(1) $(3) FORCE
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(call stage_inputs,$$*,$(4))
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(call stage_inputs,$$*,$(4)) $$(if $$(findstring _top,$$*),-- $$(TOP_TRUNKS) $$(TOP_TAP_DEPTH))
 
 $(BUILD)/%/$(2).odb: $(BUILD)/%/$(2).stamp
 	DESIGN=$$* LEVEL=$$(level_$$*) BUILD_DIR=$(BUILD)/$$* INPUT=$(BUILD)/$$*/$(1) STAGE=$(2) \
@@ -193,40 +216,100 @@ doc/images/%_routed.png: $(BUILD)/%/final.def flow/common/picture.tcl
 $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.odb
 	@test -f $@
 
+# the grid's estimate on the placed top at each load's planned powers, before the sign-off's analysis of the routed
+# layout: the partitions at their planned power, the SRAMs at theirs, and the top's own cells at one activity that
+# gives the rest of the top's planned power
+GRID_LOADS := virus:95:105:0.5 mbist:70:79:4.5 shift:53:50:0.1
+grid-estimate: $(T)/3_place.def $(P)/views/$(PARTITION)_typ.lib
+	@for load in $(GRID_LOADS); do \
+		set -- $$(echo $$load | tr : ' '); \
+		scripts/grid/estimate.sh $(T)/3_place.def $(BUILD)/grid_estimate/$(TOP) $(P)/views $$1 $$2 $$3 $$4 || exit 1; \
+	done
+
 # floorplan and scan targets on the placed levels
 check-floorplan: $(P)/3_place.def $(T)/3_place.def
 	python3 scripts/check_floorplan.py --def $(P)/3_place.def --settings $(P)/1_floorplan.settings $(P)/3_place.settings \
 		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 	python3 scripts/check_floorplan.py --def $(T)/3_place.def --settings $(T)/1_floorplan.settings $(T)/3_place.settings \
-		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(P)/views/$(PARTITION).lef
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(P)/views/$(PARTITION).lef --trunks "$(TOP_TRUNKS)"
 
-# the check must fail on a partition whose north-row SRAM faces the die's edge, and on nothing else
-test-check-floorplan:
+# the check must fail on a partition whose north-row SRAM faces the die's edge, and on nothing else, and on the
+# placed top held to the other variant's supply trunks, at its taps alone
+TAPS_CASE := $(if $(filter sqm24,$(VARIANT)),sqm,sqm24)
+test-check-floorplan: $(T)/3_place.def
 	python3 scripts/check_floorplan.py --def tests/cases/check_floorplan/flipped_sram.def \
 		--settings tests/cases/check_floorplan/flipped_sram.settings --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
 		> $(BUILD)/check_floorplan_case.txt; test $$? -eq 1
 	grep -q "^FAIL sram_orientation: history_1 in the north row is MX" $(BUILD)/check_floorplan_case.txt
 	test "$$(grep -c '^FAIL' $(BUILD)/check_floorplan_case.txt)" -eq 1
+	python3 scripts/check_floorplan.py --def $(T)/3_place.def --settings $(T)/1_floorplan.settings $(T)/3_place.settings \
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(P)/views/$(PARTITION).lef --trunks "$(TOP_TRUNKS_$(TAPS_CASE))" \
+		> $(BUILD)/check_floorplan_taps_case.txt; test $$? -eq 1
+	grep -q "^FAIL supply_taps: " $(BUILD)/check_floorplan_taps_case.txt
+	test "$$(grep -c '^FAIL' $(BUILD)/check_floorplan_taps_case.txt)" -eq 1
 
 # the flow's gate on each level's last stage: timed endpoints, constraints that match, legal macros, supplies,
-# routed nets, and slack and router markers unless signoff/pending lists them
-gate: final-partition final-top
-	python3 scripts/flow_gate.py --level $(PARTITION)=$(P) --level $(TOP)=$(T) --pending signoff/pending
+# routed nets, each mode's worst paths, and slack and router markers unless signoff/pending lists them;
+# GATE_STAGE=5_route judges the global-routed databases, which have no wires, markers or mode reports to judge
+GATE_STAGE ?= 8_final
+gate: $(P)/$(GATE_STAGE).odb $(T)/$(GATE_STAGE).odb
+	python3 scripts/flow_gate.py --level $(PARTITION)=$(P) --level $(TOP)=$(T) --stage $(GATE_STAGE) \
+		--pending signoff/pending
 
-# the gate must fail on a hold miss that the pending list does not name and on an unconstrained endpoint,
-# pass the router markers that the list names, and fail on a report that it can't read
+# the gate must fail on a hold miss that the pending list does not name, in the stage's figures and in a mode's
+# report, and on an unconstrained endpoint; pass the router markers and the mode's miss that the list names; fail on
+# a report that it can't read, a mode's report that is missing or cut short, and at global routing on a name in
+# the constraints that matches nothing and on a hold miss, or on a stage that the flow did not reach
+# the final stage's check of each mode's constraints runs on the top's final database: with the real constraints
+# every list is empty and shift times every scan_out port, and with shift constraints that leave scan_out without
+# an output delay the shift list names exactly those ports
 GATE_CASES := tests/cases/flow_gate
-test-gate:
-	@mkdir -p $(BUILD)
+GATE_WORK := $(BUILD)/flow_gate_cases
+FINAL_CASE := tests/cases/final_constraints
+FINAL_CASE_WORK := $(GATE_WORK)/final_constraints
+final_case = DESIGN=$(TOP) LEVEL=top BUILD_DIR=$(FINAL_CASE_WORK)/$(1) INPUT=$(T)/8_final.odb STAGE=8_final \
+	PARTITION_VIEWS=$(P)/views $(2) $(call lay_out,$(FINAL_CASE)/mode_loop.tcl,$(FINAL_CASE_WORK)/$(1).log)
+test-gate: $(T)/8_final.odb
+	@mkdir -p $(GATE_WORK)
 	python3 scripts/flow_gate.py --level sqm_partition=$(GATE_CASES)/missed --pending $(GATE_CASES)/pending \
-		> $(BUILD)/flow_gate_missed.txt; test $$? -eq 1
-	grep -q "^FAIL sqm_partition:slack:hold/func/fast: -0.012" $(BUILD)/flow_gate_missed.txt
-	grep -q "^FAIL sqm_partition:constrained: 8_final_unconstrained.txt: u_dump_chain" $(BUILD)/flow_gate_missed.txt
-	grep -q "^PASS sqm_partition:routing: 3 markers" $(BUILD)/flow_gate_missed.txt
-	test "$$(grep -c '^FAIL' $(BUILD)/flow_gate_missed.txt)" -eq 3
+		> $(GATE_WORK)/missed.txt; test $$? -eq 1
+	grep -q "^FAIL sqm_partition:slack:hold/func/fast: -0.012" $(GATE_WORK)/missed.txt
+	grep -q "^FAIL sqm_partition:slack:hold/shift/fast: -0.012" $(GATE_WORK)/missed.txt
+	grep -q "^PASS sqm_partition:slack:hold/bist/fast: -0.012 ns at 8_final, pending: " $(GATE_WORK)/missed.txt
+	grep -q "^FAIL sqm_partition:constrained: 8_final_unconstrained.txt: u_dump_chain" $(GATE_WORK)/missed.txt
+	grep -q "^PASS sqm_partition:routing: 3 markers" $(GATE_WORK)/missed.txt
+	test "$$(grep -c '^FAIL' $(GATE_WORK)/missed.txt)" -eq 4
 	python3 scripts/flow_gate.py --level sqm_partition=$(GATE_CASES)/garbled --pending $(GATE_CASES)/pending \
-		> $(BUILD)/flow_gate_garbled.txt; test $$? -eq 1
-	grep -q "^FAIL sqm_partition:metrics: .*unreadable line" $(BUILD)/flow_gate_garbled.txt
+		> $(GATE_WORK)/garbled.txt; test $$? -eq 1
+	grep -q "^FAIL sqm_partition:metrics: .*unreadable line" $(GATE_WORK)/garbled.txt
+	python3 scripts/flow_gate.py --level sqm_partition=$(GATE_CASES)/mode_reports --pending $(GATE_CASES)/pending \
+		> $(GATE_WORK)/mode_reports.txt; test $$? -eq 1
+	grep -q "^FAIL sqm_partition:paths:shift: no 8_final_shift_paths.txt" $(GATE_WORK)/mode_reports.txt
+	grep -q "^FAIL sqm_partition:paths:bist: 8_final_bist_paths.txt lacks the section fast, hold" $(GATE_WORK)/mode_reports.txt
+	grep -q "^PASS sqm_partition:paths:func: " $(GATE_WORK)/mode_reports.txt
+	test "$$(grep -c '^FAIL' $(GATE_WORK)/mode_reports.txt)" -eq 3
+	python3 scripts/flow_gate.py --level sqm24_top=$(GATE_CASES)/global_route --stage 5_route \
+		--pending $(GATE_CASES)/pending > $(GATE_WORK)/global_route.txt; test $$? -eq 1
+	grep -q "^FAIL sqm24_top:constraints_match: 4_clock.log: .*not found" $(GATE_WORK)/global_route.txt
+	grep -q "^FAIL sqm24_top:slack:hold/func/fast: -0.005 ns at 5_route" $(GATE_WORK)/global_route.txt
+	grep -q "^PASS sqm24_top:slack:setup/func/slow: -0.030 ns at 5_route, pending: " $(GATE_WORK)/global_route.txt
+	grep -q "^NOTE sqm24_top:unrouted, sqm24_top:routing: not judged at 5_route" $(GATE_WORK)/global_route.txt
+	test "$$(grep -c '^FAIL' $(GATE_WORK)/global_route.txt)" -eq 3
+	python3 scripts/flow_gate.py --level sqm24_top=$(GATE_CASES)/global_route --stage 8_final \
+		--pending $(GATE_CASES)/pending > $(GATE_WORK)/unreached.txt; test $$? -eq 1
+	grep -q "^FAIL sqm24_top:stage: no 8_final.metrics in .*, the flow reached 5_route" $(GATE_WORK)/unreached.txt
+	rm -rf $(FINAL_CASE_WORK) && mkdir -p $(FINAL_CASE_WORK)/intact $(FINAL_CASE_WORK)/bad
+	$(call final_case,intact,)
+	ports=$$(sed -n 's/^CASE 8_final_shift: \([0-9]*\) of \1 scan_out ports timed$$/\1/p' $(FINAL_CASE_WORK)/intact.log); \
+		test -n "$$ports" && test "$$ports" -gt 0
+	test "$$(cat $(FINAL_CASE_WORK)/intact/reports/8_final_*_unconstrained.txt | wc -l)" -eq 0
+	$(call final_case,bad,FINAL_CASE_SHIFT=$(FINAL_CASE)/shift_without_scan_out.sdc)
+	test -s $(FINAL_CASE_WORK)/bad/reports/8_final_shift_unconstrained.txt
+	! grep -v '^scan_out\[[0-9]*\]$$' $(FINAL_CASE_WORK)/bad/reports/8_final_shift_unconstrained.txt
+	test "$$(wc -l < $(FINAL_CASE_WORK)/bad/reports/8_final_shift_unconstrained.txt)" -eq \
+		"$$(grep -o '[0-9]* scan_out ports' $(FINAL_CASE_WORK)/bad.log | head -1 | cut -d' ' -f1)"
+	test "$$(cat $(FINAL_CASE_WORK)/bad/reports/8_final_func_unconstrained.txt \
+		$(FINAL_CASE_WORK)/bad/reports/8_final_bist_unconstrained.txt | wc -l)" -eq 0
 
 # the sign-off's early check of each level's constraints and taps, on its placed DEF
 early-partition: $(P)/3_place.def
@@ -254,6 +337,14 @@ cases:
 	python3 model/make_cases.py
 
 ci: function-top function-partition flow-ci equivalence test-equivalence netlist-sim test-netlist-sim test-levels
+	$(MAKE) ci-derivative VARIANT=sqm24
+
+# the derivative in continuous integration: its testbench, mutants and coverage at each level, its flow at full
+# size through global routing with the gate on that stage and the floorplan check, the partition's views taken from its global-routed
+# database, and the early sign-off of each placed level; detailed routing, the equivalence of its layouts and its
+# netlist simulations are left to make signoff VARIANT=sqm24
+ci-derivative: function-top function-partition
+	$(MAKE) gate check-floorplan early-partition early-top GATE_STAGE=5_route PARTITION_VIEW_STAGE=5_route
 
 # the newest layout of each level against the RTL, after the flow
 equivalence: equivalence-$(PARTITION) equivalence-$(TOP)

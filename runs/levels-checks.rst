@@ -159,3 +159,71 @@ fast corner, func and bist, 240,916 instances), the maps of both rails of both l
 summed drop at 1.25 times virus power is at most 1.104% (VDD, through ``u_partition_se``) and 0.997% (VSS, the
 top's own worst pin), against 2%. Channels, outline and clock arrival passed as before. Utilization stays open
 at 66.3% (partition) and 64.7% (top) on the routed layouts.
+
+Variants
+--------
+
+The targets take the Makefile's ``VARIANT``, so the level names, views, sign-off folders and constraints are
+those of ``sqm`` (the base) or ``sqm24`` (SQM-24). The base keeps ``build/levels``, ``build/loads`` and
+``build/handoff``, and the derivative writes ``build/levels_sqm24``, ``build/loads_sqm24`` and
+``build/handoff_sqm24``. The taps, die, SRAMs and each partition's power come from the layouts and the sign-off's
+reports. Two settings in ``scripts/levels/levels.mk`` belong to each variant: the partition instances, which the
+flat timing holds to the top's netlist and the targets to its DEF, and the strap bound, which rests on the
+geometry of the variant's grids. A variant without a strap bound fails the summed drop as unable to run
+(``make test-check-levels`` shows it).
+
+After the change the base's checks ran again on its existing sign-off folders, into a scratch folder so that
+the records above stay as they are:
+
+.. code-block:: text
+
+   make levels LEVELS_WORK=build/helper_levels/base/levels LEVELS_IMAGES=build/helper_levels/base/images
+   make test-levels LEVELS_WORK=build/helper_levels/base/levels ACTIVITY_WORK=build/helper_levels/base/activity
+
+Both passed. ``flat.txt`` and ``taps.json`` are byte for byte those of ``build/levels``, ``targets.txt`` differs
+only in the folder that names each run, and the four maps are byte for byte those in ``doc/images``. The
+figures are those of release 1.1: flat setup +0.352 ns and hold +0.048 ns, 237,830 instances, utilization 60.6%
+and 58.5%, channels at most 39.8 µm, and a summed drop of at most 0.853% in ``u_partition_sw`` (VSS) and 1.035%
+at the top's own worst pin, against 2%.
+
+SQM-24
+------
+
+The derivative's whole sign-off runs were not done when the checks ran, so partial runs of the command stood in,
+on the final DEFs ``1b9a8d01a9d5`` (partition) and ``1c8ff3c2f583`` (top). The top's run counts each partition at
+the partition's own power, so its power and drop are estimates, as the command notes. The whole runs that
+followed on the same DEFs give the same power (92.98 mW and 480.73 mW) and the same worst drop at the top
+(0.804%), and ``make levels VARIANT=sqm24`` on them was not run:
+
+.. code-block:: text
+
+   signoff run signoff/sqm24_partition.toml --only placement,parasitics,power,ir -j 4 \
+        --out build/levels_sqm24/signoff/sqm24_partition
+   python3 scripts/levels/load_settings.py --block-out build/levels_sqm24/signoff/sqm24_partition \
+        --block sqm24_partition -o build/levels_sqm24/signoff/sqm24_top_settings.toml
+   signoff run signoff/sqm24_top.toml -D load_settings=build/levels_sqm24/signoff/sqm24_top_settings.toml \
+        --only placement,parasitics,power,ir -j 4 --out build/levels_sqm24/signoff/sqm24_top
+   make flat-timing ir-maps check-levels tap-currents VARIANT=sqm24 LEVELS_IMAGES=build/levels_sqm24/images \
+        LEVELS_TOP_OUT=build/levels_sqm24/signoff/sqm24_top LEVELS_PARTITION_OUT=build/levels_sqm24/signoff/sqm24_partition
+
+``levels.mk`` gives SQM-24 no strap bound yet, and ``check-levels`` failed its summed drop as unable to run. The
+run below added ``STRAP_BOUND_PCT=0.016 STRAP_BOUND_MW=44.61``, a bound taken by the specification's method on
+the derivative's layouts (40 straps of 4.0 × 1,527.6 µm a rail, crossings 60 µm apart, at most three unfed straps
+in a row, 196.8 µm between fed straps, 2,695,980 µm² of core less SRAMs), which the specification does not give.
+
+================================ ========================================================== ==========
+check                            SQM-24                                                     required
+================================ ========================================================== ==========
+flat setup, slow (func, bist)    +0.162 ns, 379,920 instances                               0
+flat setup, slow (shift)         +8.499 ns                                                  0
+flat hold, fast (every mode)     +0.049 ns                                                  0
+partition utilization            60.5%                                                      59 to 62%
+top utilization                  57.9%                                                      57 to 60%
+channels                         39.8, 37.8, 37.8 and 39.8 µm                               40 µm
+outline                          5,014.08 × 3,133.62 µm, 1.600:1                            1.6:1
+clock across levels              0.170 ns at most                                           0.5 ns
+power at virus load              92.98 mW a partition, 480.73 mW at the top
+drop at virus load               top 0.773% (VDD), 0.804% (VSS); partition 0.114%, 0.109%
+summed drop at 1.25 × virus      1.141% (VSS, ``u_partition_sw``), 1.005% at the top        2%
+tap currents, virus              400.5 mA a rail over 5 taps, 59.1 to 109.0 mA a tap
+================================ ========================================================== ==========

@@ -186,3 +186,61 @@ Not done
 - The window of the memory test rests on the specification's step counts (drain, quiet, result and release),
   which the bench cannot see at the ports, and its start is only as close as the 36-cycle spacing of the polls.
 - Glitch power is left out at every load, since every simulation runs without delays.
+
+Variants
+--------
+
+The load targets take the Makefile's ``VARIANT`` (``make load-shift VARIANT=sqm24`` and so on), and each writes
+its studies under its own folder, ``build/loads`` for the base and ``build/loads_sqm24`` for SQM-24. The
+stand-in reads the shift activity that the netlist simulation writes for the same variant. ``make load-shift``
+now runs the studies, the stand-in and the figures in turn, and a step that fails lets the others run.
+
+The base's figures were made again from its existing studies, with the study folders linked into a scratch
+folder:
+
+.. code-block:: text
+
+   make load-figures-shift load-figures-mbist LOADS_WORK=build/helper_levels/base/loads \
+        LOADS_IMAGES=build/helper_levels/base/images_loads
+
+Both passed with the figures above (0.420% and 0.500% in scan shift, 0.787% and 1.111% in the memory test, and
+the same tap currents). ``taps.json`` and the stand-in's activity are byte for byte those of ``build/loads``, and
+the other files differ only in the folders they name. Six of the eight maps are byte for byte those in
+``doc/images``. The top's two shift maps print the stand-in's folder in their caption, and drawn from
+``build/loads/stand_in`` they are byte for byte the same too.
+
+SQM-24
+------
+
+The derivative's studies ran on the same final DEFs as its cross-level checks, and the stand-in on the netlist
+simulation's shift activity of those layouts (9,400 cycles in the window). The stand-in took the typical
+parasitics of the memory test studies, since the whole sign-off runs were not done, and the maps went to
+``build/loads_sqm24/images``:
+
+.. code-block:: text
+
+   make load-studies-mbist load-studies-shift VARIANT=sqm24 THREADS=4
+   make load-ir VARIANT=sqm24 -o netlist-shift-activity LOAD_IR_PARTITION_OUT=build/loads_sqm24/mbist/sqm24_partition \
+        LOAD_IR_TOP_OUT=build/loads_sqm24/mbist/sqm24_top
+   make load-figures-mbist load-figures-shift VARIANT=sqm24 LOADS_IMAGES=build/loads_sqm24/images \
+        STRAP_BOUND_PCT=0.016 STRAP_BOUND_MW=44.61
+
+Without the strap bound, which the specification does not yet give for SQM-24, the summed drop failed as unable
+to run at both loads. With the bound of the record Checks across the levels:
+
+================ =========== ============ ======================= ======================= ==================
+load             level       power        VDD                     VSS                     source
+================ =========== ============ ======================= ======================= ==================
+scan shift       partition   at most      0.042%                  0.039%                  stand-in
+                             49.35 mW
+scan shift       top         248.6 mW     0.331% (3.98 mV)        0.397% (4.76 mV)        stand-in
+memory test      partition   64.71 mW     0.121% (1.45 mV)        0.098% (1.17 mV)        study
+memory test      top         340.1 mW     0.583% (6.99 mV)        0.591% (7.09 mV)        study
+================ =========== ============ ======================= ======================= ==================
+
+The summed drop at 1.25 times each load's power is at most 0.567% in a partition instance (VSS,
+``u_partition_sw``) and 0.496% at the top in scan shift, and 0.815% and 0.739% in the memory test, against 2%. The
+five taps of each rail carry 207.2 mA in scan shift and 283.4 mA in the memory test, each within 0.1 mA of the
+level's power over 1.2 V. The derivative's pins are 12 µm deep and hold nodes of the solver's grid, so the tap
+currents now count the wires that leave each pin's shapes; on the base's 2 µm pins this gives the same figures.
+The command's shift study of the top (221.8 mW) is kept in its folder and not used.

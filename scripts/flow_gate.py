@@ -7,7 +7,17 @@ from pathlib import Path
 
 STAGES = ["3_place", "4_clock", "5_route", "6_detail", "7_eco", "8_final"]
 ROUTED = ["6_detail", "7_eco", "8_final"]
-SLACKS = [(kind, corner) for kind in ("setup", "hold") for corner in ("slow", "fast")]
+CORNERS = ("slow", "fast")
+SLACKS = [(kind, corner) for kind in ("setup", "hold") for corner in CORNERS]
+# the final stage writes each mode's worst paths, with a line of setup and hold slack a corner and a section of
+# paths a corner and check
+MODES = ("func", "shift", "bist")
+PATH_STAGE = "8_final"
+HEADLINE = re.compile(r"(\w+): setup (-?\d+\.\d+) ns, hold (-?\d+\.\d+) ns")
+SECTION = re.compile(r"(\w+), (setup|hold)")
+PATH_SLACK = re.compile(r"\s*(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)")
+# the paths are printed to two decimals and the headline to three
+ROUNDING = 0.006
 # the timer's warnings for a name in the constraints that matches nothing
 UNMATCHED = re.compile(r"\b(STA-036[3-6]|STA-0471)\b|not found\.|does nothing")
 
@@ -62,11 +72,83 @@ def last_stage(folder):
     return reached[-1] if reached else None
 
 
-def judge_level(gate, level, folder):
+def read_paths(path):
+    """{(corner, check): slack} of the headlines and {(corner, check): worst path's slack} of the sections."""
+    if not path.is_file():
+        raise ValueError(f"no {path.name}")
+    headlines = {}
+    sections = {}
+    section = None
+    for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
+        headline = HEADLINE.fullmatch(line)
+        opening = SECTION.fullmatch(line)
+        if headline and section is None:
+            if headline[1] in {corner for corner, _ in headlines}:
+                raise ValueError(f"{path.name}:{number}: a second headline of {headline[1]}")
+            headlines[(headline[1], "setup")] = float(headline[2])
+            headlines[(headline[1], "hold")] = float(headline[3])
+        elif opening:
+            section = (opening[1], opening[2])
+            if section in sections:
+                raise ValueError(f"{path.name}:{number}: a second section {line!r}")
+            sections[section] = None
+        elif section is None and line.strip():
+            raise ValueError(f"{path.name}:{number}: unreadable line {line!r} before the first section")
+        elif section is not None and PATH_SLACK.fullmatch(line):
+            slack = float(PATH_SLACK.fullmatch(line)[1])
+            sections[section] = slack if sections[section] is None else min(slack, sections[section])
+    wanted = [(corner, kind) for kind, corner in SLACKS]
+    missing = [f"the {corner} headline's {kind}" for corner, kind in wanted if (corner, kind) not in headlines]
+    missing += [f"the section {corner}, {kind}" for corner, kind in wanted if (corner, kind) not in sections]
+    missing += [f"a path in the section {corner}, {kind}" for corner, kind in wanted if sections.get((corner, kind), 0) is None]
+    if missing:
+        raise ValueError(f"{path.name} lacks {', '.join(missing)}")
+    differ = [f"{corner} {kind} {headlines[(corner, kind)]:+.3f} ns in the headline, {sections[(corner, kind)]:+.2f} ns "
+              f"on the worst path" for corner, kind in wanted
+              if abs(headlines[(corner, kind)] - sections[(corner, kind)]) > ROUNDING]
+    if differ:
+        raise ValueError(f"{path.name}: {differ[0]}")
+    return headlines
+
+
+def judge_modes(gate, level, reports, figures):
+    """Each mode's report of worst paths: complete, the functional one as the stage's figures, and its slack."""
+    for mode in MODES:
+        path = reports / f"{PATH_STAGE}_{mode}_paths.txt"
+        try:
+            headlines = read_paths(path)
+        except ValueError as error:
+            gate.check(f"{level}:paths:{mode}", False, str(error))
+            continue
+        if mode == "func":
+            differ = [f"{kind} at {corner} {headlines[(corner, kind)]:+.3f} ns, the metrics "
+                      f"{figures[f'{kind}_slack_{corner}']:+.3f} ns" for kind, corner in SLACKS
+                      if abs(headlines[(corner, kind)] - figures[f"{kind}_slack_{corner}"]) > 0.0005]
+            gate.check(f"{level}:paths:{mode}", not differ, differ[0] if differ
+                       else f"{path.name} holds every corner's slack and paths, as the stage's metrics")
+            continue
+        gate.check(f"{level}:paths:{mode}", True, f"{path.name} holds every corner's slack and paths")
+        for kind, corner in SLACKS:
+            slack = headlines[(corner, kind)]
+            item = f"{kind}/{mode}/{corner}"
+            reasons = gate.waived(level, "slack", item) if slack < 0 else []
+            gate.check(f"{level}:slack:{item}", slack >= 0 or bool(reasons),
+                       f"{slack:+.3f} ns at {PATH_STAGE}" + (f", pending: {reasons[0]}" if slack < 0 and reasons else ""))
+
+
+def judge_level(gate, level, folder, wanted_stage=None):
     stage = last_stage(folder)
-    gate.check(f"{level}:stage", stage is not None, f"reached {stage}" if stage else f"no stage report in {folder}")
-    if stage is None:
-        return
+    if wanted_stage:
+        found = (folder / "reports" / f"{wanted_stage}.metrics").is_file()
+        gate.check(f"{level}:stage", found, f"{wanted_stage} as asked, the flow reached {stage}" if found
+                   else f"no {wanted_stage}.metrics in {folder / 'reports'}, the flow reached {stage or 'no stage'}")
+        if not found:
+            return
+        stage = wanted_stage
+    else:
+        gate.check(f"{level}:stage", stage is not None, f"reached {stage}" if stage else f"no stage report in {folder}")
+        if stage is None:
+            return
     reports = folder / "reports"
     try:
         figures = read_metrics(reports / f"{stage}.metrics")
@@ -107,7 +189,14 @@ def judge_level(gate, level, folder):
         reasons = gate.waived(level, "slack", item) if slack < 0 else []
         gate.check(f"{level}:slack:{item}", slack >= 0 or bool(reasons),
                    f"{slack:+.3f} ns at {stage}" + (f", pending: {reasons[0]}" if slack < 0 and reasons else ""))
-    if stage in ROUTED:
+    if stage == PATH_STAGE:
+        judge_modes(gate, level, reports, figures)
+    else:
+        print(f"NOTE {level}:paths: not judged at {stage}, since the final stage writes each mode's worst paths")
+    if stage not in ROUTED:
+        print(f"NOTE {level}:unrouted, {level}:routing: not judged at {stage}, since a database before detailed "
+              f"routing has no wires and no markers of the router's check")
+    else:
         gate.check(f"{level}:unrouted", figures["unrouted_nets"] == 0, f"{figures['unrouted_nets']:.0f} nets without wire")
         count = figures["router_violations"]
         reasons = gate.waived(level, "routing", "router_violations") if count else []
@@ -131,6 +220,7 @@ def main():
     parser = argparse.ArgumentParser(description="the flow's gate in CI: reads the flow's reports and signoff/pending")
     parser.add_argument("--level", action="append", required=True, metavar="NAME=FOLDER")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--stage", choices=STAGES, help="the stage to judge; by default the last that each level reached")
     arguments = parser.parse_args()
     try:
         gate = Gate(read_pending(Path(arguments.pending)))
@@ -139,7 +229,7 @@ def main():
         return 1
     for entry in arguments.level:
         level, _, folder = entry.partition("=")
-        judge_level(gate, level, Path(folder))
+        judge_level(gate, level, Path(folder), arguments.stage)
     print(f"{'FAIL' if gate.failed else 'PASS'} flow gate: {gate.failed} checks failed")
     return 1 if gate.failed else 0
 

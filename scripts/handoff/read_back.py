@@ -11,8 +11,6 @@ HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parent / "levels"))
 from signoff_out import CannotRun, Results
 
-LEVELS = ("sqm_partition", "sqm_top")
-BLOCK = "sqm_partition"
 DIRECTIONS = {"input": "input", "output": "output", "inout": "inout", "bidirect": "inout"}
 
 
@@ -170,9 +168,10 @@ TIMING_LINES = {
 
 def time_mode(arguments, design, mode, files, work, sdc, tag):
     liberty = dict(arguments.liberty)
-    if design != BLOCK:
+    block = arguments.block
+    if design != block:
         for corner in liberty:
-            liberty[corner] = liberty[corner] + [str(arguments.views / BLOCK / f"{BLOCK}_{corner}.lib")]
+            liberty[corner] = liberty[corner] + [str(arguments.views / block / f"{block}_{corner}.lib")]
     report = work / f"{design}_{mode}_{tag}.txt"
     log = work / f"{design}_{mode}_{tag}.log"
     report.unlink(missing_ok=True)
@@ -265,7 +264,8 @@ def main():
                         help="the cells' and SRAMs' Liberty at the slow or fast corner")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--levels", nargs="+", default=list(LEVELS))
+    parser.add_argument("--block", required=True, help="the hardened block, which the other levels hold as a macro")
+    parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--tolerance", type=float, default=0.005, help="ns")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--jobs", type=int, default=4)
@@ -343,18 +343,19 @@ def main():
             results.cannot_run(f"{design}/ports", "no mode could be timed")
 
         # block instances: as many in the netlist as in the layout, and drawn as the block's own views are
-        if design != BLOCK and design in gds_of:
+        block = arguments.block
+        if design != block and design in gds_of:
             netlist = files[f"{design}.v"].read_text()
-            listed = len(re.findall(rf"^\s*{BLOCK}\s+\S+\s*\(", netlist, re.M))
-            drawn, box = gds_of[design][2].get(BLOCK, (0, None))
-            problems = [] if listed == drawn and listed > 0 else [f"{BLOCK} {listed} times in the netlist, {drawn} in the GDS"]
-            if BLOCK in gds_of and box:
-                if any(abs(a - b) > 0.0005 for a, b in zip(box, gds_of[BLOCK][0])):
-                    problems.append(f"the top's GDS draws {BLOCK} over {box}, its own GDS over {gds_of[BLOCK][0]}")
-            elif BLOCK in arguments.levels:
-                problems.append(f"no layout of {BLOCK} to compare")
+            listed = len(re.findall(rf"^\s*{block}\s+\S+\s*\(", netlist, re.M))
+            drawn, box = gds_of[design][2].get(block, (0, None))
+            problems = [] if listed == drawn and listed > 0 else [f"{block} {listed} times in the netlist, {drawn} in the GDS"]
+            if block in gds_of and box:
+                if any(abs(a - b) > 0.0005 for a, b in zip(box, gds_of[block][0])):
+                    problems.append(f"the top's GDS draws {block} over {box}, its own GDS over {gds_of[block][0]}")
+            elif block in arguments.levels:
+                problems.append(f"no layout of {block} to compare")
             results.check(f"{design}/instances", not problems,
-                          "; ".join(problems) or f"{BLOCK} {listed} times in the netlist and the GDS, drawn as its own GDS")
+                          "; ".join(problems) or f"{block} {listed} times in the netlist and the GDS, drawn as its own GDS")
 
         # slack against the project's own constraints in the same timer (every mode) and the final report
         # (functional mode)

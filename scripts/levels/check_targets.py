@@ -165,6 +165,8 @@ def summed_drop(results, top_out, top, block, instances, supplies, liberty, betw
     """Per rail: 1.25 times the top's drop at each partition, the bound of the straps between the levels and the
     partition's own drop, and the top alone. The strap bound, stated at between_mw of the partition's power,
     follows the partition's power at the load, since the drop is linear in current."""
+    if between is None:
+        raise CannotRun("no bound of the drop between the levels is given for this design's grids")
     if between_mw:
         block_mw = figure(block, "power_mw")
         between = between * block_mw / between_mw
@@ -200,15 +202,16 @@ def summed_drop(results, top_out, top, block, instances, supplies, liberty, betw
 
 def main():
     parser = argparse.ArgumentParser(description="the targets that the sign-off does not judge, from its reports of each level")
+    parser.add_argument("--top", required=True)
     parser.add_argument("--top-out", required=True)
+    parser.add_argument("--block", required=True)
     parser.add_argument("--block-out", required=True)
-    parser.add_argument("--block", default="sqm_partition")
     parser.add_argument("--instances", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the SRAM and the partition's view")
     parser.add_argument("--floorplan-settings", required=True, help="the top's floorplan settings, for the partitions' halo")
     parser.add_argument("--flat", required=True, help="the summary of the flat timing")
     parser.add_argument("--liberty", required=True, help="a Liberty file of the power corner, for the supply voltage")
-    parser.add_argument("--between-pct", type=float, required=True,
+    parser.add_argument("--between-pct", type=float,
                         help="bound of the drop in the partition's straps between the top's crossings, at virus power")
     parser.add_argument("--between-mw", type=float,
                         help="the partition's power at which --between-pct holds; the bound then follows the partition's power")
@@ -235,6 +238,8 @@ def main():
         results.cannot_run(f"levels/utilization/{arguments.block}", error)
     try:
         top = read_report(arguments.top_out)
+        if top["name"] != arguments.top:
+            raise CannotRun(f"{arguments.top_out} holds a run of {top['name']}, not {arguments.top}")
         print(f"run: {run_name(arguments.top_out, top)}")
         sizes = read_lef_sizes(arguments.lef)
         layout = read_def(Path(arguments.top_out) / "layout" / "final.def",
@@ -255,7 +260,7 @@ def main():
         elif not path.is_file():
             raise CannotRun(f"no {path}; the flat timing makes it")
         else:
-            skew(results, json.loads(path.read_text()), arguments.instances, top["name"] if top else "sqm_top")
+            skew(results, json.loads(path.read_text()), arguments.instances, arguments.top)
     except (CannotRun, KeyError, ValueError) as error:
         results.cannot_run("levels/skew", error)
     try:

@@ -132,9 +132,9 @@ def summary(found):
 
 def main():
     parser = argparse.ArgumentParser(description="flat timing of a hierarchy from each level's final netlist and parasitics")
-    parser.add_argument("--top", default="sqm_top")
+    parser.add_argument("--top", required=True)
     parser.add_argument("--top-out", required=True, help="the top's sign-off folder (layout/final.v, parasitics/)")
-    parser.add_argument("--block", default="sqm_partition")
+    parser.add_argument("--block", required=True)
     parser.add_argument("--block-out", required=True, help="the hardened block's sign-off folder")
     parser.add_argument("--instances", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)

@@ -1,16 +1,24 @@
 # checks across the levels that the sign-off does not make: flat timing, IR maps and the floorplan, clock and
-# summed IR targets, each read from the sign-off's folders of the two levels
+# summed IR targets, each read from the sign-off's folders of the two levels of the variant
 levels_goal := $(.DEFAULT_GOAL)
-LEVELS_TOP_OUT ?= $(BUILD)/signoff/sqm_top
-LEVELS_PARTITION_OUT ?= $(BUILD)/signoff/sqm_partition
-LEVELS_WORK ?= $(BUILD)/levels
-LEVELS_PARTITION_LEF ?= $(BUILD)/sqm_partition/views/sqm_partition.lef
-LEVELS_SETTINGS ?= $(BUILD)/sqm_top/1_floorplan.settings
+
+# the base keeps its folders, and another variant's results go beside them under its name
+variant_suffix := $(if $(filter-out sqm,$(VARIANT)),_$(VARIANT))
+
+LEVELS_TOP_OUT ?= $(BUILD)/signoff/$(TOP)
+LEVELS_PARTITION_OUT ?= $(BUILD)/signoff/$(PARTITION)
+LEVELS_WORK ?= $(BUILD)/levels$(variant_suffix)
+LEVELS_PARTITION_LEF ?= $(P)/views/$(PARTITION).lef
+LEVELS_SETTINGS ?= $(T)/1_floorplan.settings
 LEVELS_IMAGES ?= doc/images
 # sessions of the flat timing side by side, one thread each
 LEVELS_JOBS ?= 4
-PARTITION_INSTANCES := u_partition_nw u_partition_ne u_partition_sw u_partition_se
 LEVELS_TESTS := tests/cases
+
+# partition instances of each variant; the flat timing holds them to the top's netlist, the targets to its DEF
+partition_instances_sqm := u_partition_nw u_partition_ne u_partition_sw u_partition_se
+partition_instances_sqm24 := u_partition_nw u_partition_ne u_partition_sw u_partition_se
+PARTITION_INSTANCES := $(partition_instances_$(VARIANT))
 
 # the kit's corners as the sign-off times them: the SRAM has no -40 C view, so its fast corner is at -55 C
 FLAT_LIBERTY := --liberty slow=$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) --liberty fast=$(CELL_LIB_FAST) $(SRAM_LIB_FAST)
@@ -31,8 +39,9 @@ levels:
 # setup and hold of the whole hierarchy in every mode at both corners
 flat-timing:
 	@mkdir -p $(LEVELS_WORK)/flat
-	python3 scripts/levels/flat_timing.py --top-out $(LEVELS_TOP_OUT) --block-out $(LEVELS_PARTITION_OUT) \
-		--instances $(PARTITION_INSTANCES) --modes func shift bist --sdc 'constraints/sqm_top_{mode}.sdc' \
+	python3 scripts/levels/flat_timing.py --top $(TOP) --top-out $(LEVELS_TOP_OUT) --block $(PARTITION) \
+		--block-out $(LEVELS_PARTITION_OUT) --instances $(PARTITION_INSTANCES) --modes func shift bist \
+		--sdc 'constraints/$(TOP)_{mode}.sdc' \
 		$(FLAT_CORNERS) --work $(LEVELS_WORK)/flat --jobs $(LEVELS_JOBS) > $(LEVELS_WORK)/flat.txt; \
 		status=$$?; cat $(LEVELS_WORK)/flat.txt; exit $$status
 
@@ -40,25 +49,29 @@ flat-timing:
 # corner's supply, at which the sign-off measures power
 ir-maps:
 	@status=0; \
-	python3 scripts/levels/ir_map.py --out $(LEVELS_PARTITION_OUT) --level sqm_partition \
+	python3 scripts/levels/ir_map.py --out $(LEVELS_PARTITION_OUT) --level $(PARTITION) \
 		--lef $(SRAM_LEF) --liberty $(CELL_LIB_TYP) --images $(LEVELS_IMAGES) || status=1; \
-	python3 scripts/levels/ir_map.py --out $(LEVELS_TOP_OUT) --level sqm_top --lef $(SRAM_LEF) $(LEVELS_PARTITION_LEF) \
-		--liberty $(CELL_LIB_TYP) --images $(LEVELS_IMAGES) --named sqm_partition || status=1; \
+	python3 scripts/levels/ir_map.py --out $(LEVELS_TOP_OUT) --level $(TOP) --lef $(SRAM_LEF) $(LEVELS_PARTITION_LEF) \
+		--liberty $(CELL_LIB_TYP) --images $(LEVELS_IMAGES) --named $(PARTITION) || status=1; \
 	exit $$status
 
 # bound of the drop in a partition's TopMetal1 straps between the top's TopMetal2 crossings, which neither level's
-# analysis sees, derived at a partition power of 44.61 mW and scaled to the partition's measured power
-# (specification, Power integrity, Strap bound)
-STRAP_BOUND_PCT := 0.030
-STRAP_BOUND_MW := 44.61
+# analysis sees, in % at a partition power in mW, and scaled to the partition's measured power
+# (specification, Power integrity, Strap bound); it rests on the geometry of each variant's grids, so the summed
+# drop of a variant without a bound of its own can't be judged
+strap_bound_sqm := 0.030 44.61
+strap_bound_sqm24 := 0.050 92.98
+STRAP_BOUND_PCT ?= $(word 1,$(strap_bound_$(VARIANT)))
+STRAP_BOUND_MW ?= $(word 2,$(strap_bound_$(VARIANT)))
+strap_bound = $(if $(STRAP_BOUND_PCT),--between-pct $(STRAP_BOUND_PCT)) $(if $(STRAP_BOUND_MW),--between-mw $(STRAP_BOUND_MW))
 
 # utilization, channels, outline, clock arrival across the levels and the summed drop
 check-levels:
 	@mkdir -p $(LEVELS_WORK)
-	python3 scripts/levels/check_targets.py --top-out $(LEVELS_TOP_OUT) --block-out $(LEVELS_PARTITION_OUT) \
-		--instances $(PARTITION_INSTANCES) --lef $(SRAM_LEF) $(LEVELS_PARTITION_LEF) \
+	python3 scripts/levels/check_targets.py --top $(TOP) --top-out $(LEVELS_TOP_OUT) --block $(PARTITION) \
+		--block-out $(LEVELS_PARTITION_OUT) --instances $(PARTITION_INSTANCES) --lef $(SRAM_LEF) $(LEVELS_PARTITION_LEF) \
 		--floorplan-settings $(LEVELS_SETTINGS) --flat $(LEVELS_WORK)/flat/flat_timing.json --liberty $(CELL_LIB_TYP) \
-		--between-pct $(STRAP_BOUND_PCT) --between-mw $(STRAP_BOUND_MW) > $(LEVELS_WORK)/targets.txt; \
+		$(strap_bound) > $(LEVELS_WORK)/targets.txt; \
 		status=$$?; cat $(LEVELS_WORK)/targets.txt; exit $$status
 
 # each check must fail on its bad input in tests/cases
@@ -93,11 +106,13 @@ test-ir-maps:
 	test -s $(LEVELS_WORK)/cases/ir_map/small_block_ir_VDD.png
 
 TARGETS_CASE := $(LEVELS_TESTS)/check_levels
+TARGETS_CASE_INSTANCES := u_partition_nw u_partition_ne u_partition_sw u_partition_se
 test-check-levels:
 	@mkdir -p $(LEVELS_WORK)/cases
-	python3 scripts/levels/check_targets.py --top-out $(TARGETS_CASE)/small_top --block-out $(TARGETS_CASE)/small_block \
-		--block small_block --instances $(PARTITION_INSTANCES) --lef $(SRAM_LEF) $(TARGETS_CASE)/small_block.lef \
-		--floorplan-settings $(TARGETS_CASE)/floorplan.settings --flat $(TARGETS_CASE)/flat_timing.json --liberty $(CELL_LIB_TYP) --between-pct $(STRAP_BOUND_PCT) \
+	python3 scripts/levels/check_targets.py --top small_top --top-out $(TARGETS_CASE)/small_top --block small_block \
+		--block-out $(TARGETS_CASE)/small_block --instances $(TARGETS_CASE_INSTANCES) --lef $(SRAM_LEF) \
+		$(TARGETS_CASE)/small_block.lef --floorplan-settings $(TARGETS_CASE)/floorplan.settings \
+		--flat $(TARGETS_CASE)/flat_timing.json --liberty $(CELL_LIB_TYP) --between-pct 0.030 \
 		--pending $(TARGETS_CASE)/pending > $(LEVELS_WORK)/cases/check_levels.txt; test $$? -eq 1
 	grep -q "^FAIL levels/channels: " $(LEVELS_WORK)/cases/check_levels.txt
 	grep -q "^FAIL levels/skew/clk/func/slow/u_partition_se: " $(LEVELS_WORK)/cases/check_levels.txt
@@ -106,11 +121,17 @@ test-check-levels:
 	grep -q "^PASS levels/outline: " $(LEVELS_WORK)/cases/check_levels.txt
 	grep -q "^PASS levels/utilization/small_top: " $(LEVELS_WORK)/cases/check_levels.txt
 	test "$$(grep -c '^FAIL' $(LEVELS_WORK)/cases/check_levels.txt)" -eq 4
-	python3 scripts/levels/check_targets.py --top-out $(TARGETS_CASE)/small_top --block-out $(TARGETS_CASE)/small_block_sparse \
-		--block small_block --instances $(PARTITION_INSTANCES) --lef $(SRAM_LEF) $(TARGETS_CASE)/small_block.lef \
-		--floorplan-settings $(TARGETS_CASE)/floorplan.settings --flat $(TARGETS_CASE)/flat_timing.json --liberty $(CELL_LIB_TYP) --between-pct $(STRAP_BOUND_PCT) \
+	python3 scripts/levels/check_targets.py --top small_top --top-out $(TARGETS_CASE)/small_top --block small_block \
+		--block-out $(TARGETS_CASE)/small_block_sparse --instances $(TARGETS_CASE_INSTANCES) --lef $(SRAM_LEF) \
+		$(TARGETS_CASE)/small_block.lef --floorplan-settings $(TARGETS_CASE)/floorplan.settings \
+		--flat $(TARGETS_CASE)/flat_timing.json --liberty $(CELL_LIB_TYP) --between-pct 0.030 \
 		--pending /dev/null > $(LEVELS_WORK)/cases/check_levels_sparse.txt; test $$? -eq 1
 	grep -q "^FAIL levels/utilization/small_block: 55.0% .* at most 62% and at least 59%" $(LEVELS_WORK)/cases/check_levels_sparse.txt
+	python3 scripts/levels/check_targets.py --ir-only --top small_top --top-out $(TARGETS_CASE)/small_top --block small_block \
+		--block-out $(TARGETS_CASE)/small_block --instances $(TARGETS_CASE_INSTANCES) --lef $(SRAM_LEF) \
+		$(TARGETS_CASE)/small_block.lef --floorplan-settings $(TARGETS_CASE)/floorplan.settings --flat /dev/null \
+		--liberty $(CELL_LIB_TYP) --pending /dev/null > $(LEVELS_WORK)/cases/check_levels_unbounded.txt; test $$? -eq 1
+	grep -q "^FAIL levels/ir: can't run: no bound of the drop between the levels" $(LEVELS_WORK)/cases/check_levels_unbounded.txt
 
 # toggle rates, register share and SRAM accesses of a level under a load, from the sign-off's activity file or a
 # SAIF of the netlist simulation
@@ -149,6 +170,9 @@ test-tap-currents:
 	python3 scripts/levels/tap_currents.py --def $(TAP_CASE)/small.def --current VDD $(TAP_CASE)/VDD.current.csv \
 		--power-from $(TAP_CASE)/report_double.json --label small > $(LEVELS_WORK)/cases/taps_double.txt; test $$? -eq 1
 	grep -q "^FAIL taps/small/VDD: 10.0 mA over 1 taps, 20.0 mA from 24.00 mW" $(LEVELS_WORK)/cases/taps_double.txt
+	python3 scripts/levels/tap_currents.py --def $(TAP_CASE)/deep.def --current VDD $(TAP_CASE)/VDD_deep.current.csv \
+		--power-from $(TAP_CASE)/report.json --label deep > $(LEVELS_WORK)/cases/taps_deep.txt
+	grep -q "^PASS taps/deep/VDD: 10.0 mA over 1 taps" $(LEVELS_WORK)/cases/taps_deep.txt
 
 # an include leaves the including Makefile's default goal as it was
 .DEFAULT_GOAL := $(levels_goal)

@@ -10,7 +10,7 @@ from signoff_out import CannotRun, figure, read_report, run_name
 def main():
     parser = argparse.ArgumentParser(description="the top's settings for a load study: each partition at its own power under the load")
     parser.add_argument("--block-out", required=True, help="the partition's study folder")
-    parser.add_argument("--block", default="sqm_partition")
+    parser.add_argument("--block", required=True)
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
     try:

@@ -9,15 +9,16 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from signoff_out import CannotRun, read_def
 
-# the solver feeds a net at nodes along the middle of each pin shape, so a tap's current is the sum over the
-# segments that leave those nodes
+# the solver feeds a net at nodes inside each pin shape, on its own grid where the shape holds grid nodes and along
+# the shape's middle where it holds none, so a tap's current is the sum over the segments that leave its shapes
 NODE_UM = 0.01
 # the taps together carry the rail's whole current, the level's power over the supply, within this share
 AGREE = 0.03
 
 
 def taps_of(def_path, net):
-    """[(edge, x_min, x_max)] of the net's pin ports, each a tap on the die's north or south edge."""
+    """[(edge, x_min, x_max, shapes)] of the net's pin ports, each a tap on the die's north or south edge with its
+    rectangles in um."""
     die = read_def(def_path, set())["die"]
     text = Path(def_path).read_text()
     units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)[1])
@@ -29,24 +30,29 @@ def taps_of(def_path, net):
         if not re.search(rf"\+ NET {re.escape(net)}\b", statement):
             continue
         for port in statement.split("+ PORT")[1:]:
-            place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \)", port)
+            place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) N\b", port)
             boxes = re.findall(r"\+ LAYER \S+ \( (\S+) (\S+) \) \( (\S+) (\S+) \)", port)
             if not place or not boxes:
-                raise CannotRun(f"{def_path}: a port of {net} has no place or no shape")
+                raise CannotRun(f"{def_path}: a port of {net} has no place facing north or no shape")
             x, y = float(place[1]), float(place[2])
-            left = min(x + float(box[0]) for box in boxes) / units
-            right = max(x + float(box[2]) for box in boxes) / units
-            top = max(y + float(box[3]) for box in boxes) / units
-            taps.append(("north" if top > die[3] - 1.0 else "south", left, right))
+            shapes = [tuple(value / units for value in (x + float(box[0]), y + float(box[1]), x + float(box[2]), y + float(box[3])))
+                      for box in boxes]
+            top = max(shape[3] for shape in shapes)
+            taps.append(("north" if top > die[3] - 1.0 else "south", min(shape[0] for shape in shapes),
+                         max(shape[2] for shape in shapes), shapes))
     if not taps:
         raise CannotRun(f"{def_path} has no pin port of {net}")
-    return die, sorted(taps, key=lambda tap: tap[1])
+    return die, sorted(taps, key=lambda tap: (tap[1], tap[0]))
 
 
-def tap_currents(current_file, die, taps, layer):
-    """Amperes out of each tap: the segments of the top layer with one end on the tap's row of source nodes."""
+def inside(shapes, x, y):
+    return any(left - NODE_UM <= x <= right + NODE_UM and bottom - NODE_UM <= y <= top + NODE_UM
+               for left, bottom, right, top in shapes)
+
+
+def tap_currents(current_file, taps, layer):
+    """Amperes out of each tap: the segments of the top layer with one end in the tap's shapes and one outside."""
     totals = [0.0] * len(taps)
-    rows = {"north": die[3] - 1.0, "south": die[1] + 1.0}
     path = Path(current_file)
     if not path.is_file():
         raise CannotRun(f"no {path}")
@@ -63,10 +69,8 @@ def tap_currents(current_file, die, taps, layer):
                 raise CannotRun(f"{path}:{number}: unparsed line {','.join(row)!r}")
             if layer0 != layer or layer1 != layer:
                 continue
-            for index, (edge, x_min, x_max) in enumerate(taps):
-                on = [abs(y - rows[edge]) < NODE_UM and x_min - NODE_UM <= x <= x_max + NODE_UM
-                      for x, y in ((x0, y0), (x1, y1))]
-                if on[0] != on[1]:
+            for index, (_, _, _, shapes) in enumerate(taps):
+                if inside(shapes, x0, y0) != inside(shapes, x1, y1):
                     totals[index] += abs(amperes)
     return totals
 
@@ -106,8 +110,8 @@ def main():
     expected = power_mw / arguments.supply_v
     for net, current_file in arguments.current:
         try:
-            die, taps = taps_of(arguments.def_path, net)
-            totals = tap_currents(current_file, die, taps, arguments.layer)
+            _, taps = taps_of(arguments.def_path, net)
+            totals = tap_currents(current_file, taps, arguments.layer)
         except CannotRun as error:
             print(f"FAIL taps/{arguments.label}/{net}: can't run: {error}")
             failed = True
@@ -117,10 +121,10 @@ def main():
         agree = abs(whole - expected) <= AGREE * expected
         print(f"{'PASS' if agree else 'FAIL'} taps/{arguments.label}/{net}: {whole:.1f} mA over {len(taps)} taps, "
               f"{expected:.1f} mA from {power_mw:.2f} mW at {arguments.supply_v:g} V")
-        for (edge, x_min, x_max), value in zip(taps, milliamperes):
+        for (edge, x_min, x_max, _), value in zip(taps, milliamperes):
             print(f"  {edge:5} x {x_min:8.2f} to {x_max:8.2f} um  {value:6.1f} mA")
         figures["rails"][net] = [{"edge": edge, "x_min_um": x_min, "x_max_um": x_max, "ma": value}
-                                 for (edge, x_min, x_max), value in zip(taps, milliamperes)]
+                                 for (edge, x_min, x_max, _), value in zip(taps, milliamperes)]
         failed = failed or not agree
     if arguments.json and not failed:
         Path(arguments.json).write_text(json.dumps(figures, indent=1) + "\n")
