@@ -1488,6 +1488,73 @@ memory test and 8.8 / 9.7 mV in scan shift. The taps' pins are 12 µm deep, beca
 tap to its trunk only where a node of the trunk falls inside the pin, and with 2 µm pins on the derivative's die
 the north taps were left out of the solve.
 
+First analysis
+~~~~~~~~~~~~~~
+
+The sign-off's drop at virus load, its studies of the memory test, and the project's own grid analysis of the top
+in scan shift (as for release 1.1, since the command simulates the partitions as RTL, whose scan outputs are tied
+to 0) set the first pass beside the budget. Each level keeps its share at every load.
+
+.. list-table:: Power and drop of each level, first pass, VDD / VSS
+   :header-rows: 1
+
+   * - load
+     - a partition
+     - its drop
+     - the top
+     - its drop
+     - taps of a rail, least and most
+   * - virus
+     - 92.98 mW
+     - 0.114% / 0.109%
+     - 480.7 mW
+     - 0.773% / 0.804%
+     - 400.6 mA, 51 to 109 mA a tap
+   * - memory test
+     - 64.71 mW
+     - 0.121% / 0.098%
+     - 340.1 mW
+     - 0.583% / 0.591%
+     - 283.4 mA, 40 to 76 mA a tap
+   * - scan shift
+     - 49.12 mW
+     - 0.042% / 0.039%
+     - 248.6 mW
+     - 0.331% / 0.397%
+     - 207.2 mA
+
+Every measured power lies 1% to 8% under the plan's. The memory test no longer sets the top's drop as it did in
+release 1.1, because the ring SRAMs draw from the south tap of the west trunk.
+
+The strap bound between the levels follows the method of release 1.1 on the derivative's grid. A partition has 40
+straps a rail, 4.0 µm wide and 1,527 µm long. The widest cut of the other rail's TopMetal2 straps is 164 µm,
+under a trunk of five straps and its clearances, and holds up to four straps, so the widest span between fed
+straps is 246 µm. At virus power the partition draws 77.5 mA a rail, 0.2185 µA/µm of rows. A fed 60 µm segment
+carries at most 3 × 1.94 mA × 60 / 1,527 = 0.229 mA and drops 72 µV (0.006%), and a Metal1 rail across the span
+drops 0.2185 µA/µm × 0.307 Ω/µm × (246 µm)² / 8 = 0.507 mV (0.042%). The bound is 0.050% at 92.98 mW and scales
+with the partition's power at each load.
+
+.. list-table:: Worst summed drop at 1.25 times each load's power, first pass
+   :header-rows: 1
+
+   * - load
+     - worst partition instance
+     - the top's own worst pin
+   * - virus
+     - 1.162% (VSS, ``u_partition_sw``)
+     - 1.005%
+   * - memory test
+     - 0.830% (VSS, ``u_partition_sw``)
+     - 0.739%
+   * - scan shift
+     - 0.578% (VSS, ``u_partition_sw``)
+     - 0.496%
+
+The limit is 2%. The maps of each rail at each load are in ``doc/images`` (``sqm24_LEVEL_ir_RAIL.png`` at virus
+load, ``sqm24_LEVEL_ir_RAIL_LOAD.png`` at the test loads). The west column's north tap, planned at 158 mA, took
+86 mA (VDD) and 109 mA (VSS) at virus load, because the straps bring part of the west column's current from the
+other trunks.
+
 RTL freeze
 ~~~~~~~~~~
 

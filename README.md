@@ -59,7 +59,7 @@ showed.
 | channels between partitions | at most 40 µm | 39.8 µm and 37.8 µm | cross-level check |
 | global routing | no overflow | 0 gcell edges at both levels | flow, `runs/runs.csv` |
 | DRC, LVS | clean, no waiver | 0 markers and clean at both levels | sign-off |
-| scan chains | at most 2,000 flip-flops a chain | 8 chains in the partition, 17 at the top pins, all shift | scan shift simulation |
+| scan chains | at most 2,000 flip-flops a level chain and 8,000 at the pins, one clock domain each | longest 1,001 in the partition and 981 in the top's own segments, 2,983 at the pins; 8 and 17 chains shift, each in one domain | scan shift and domain simulations (`runs/netlist-scan-shift.rst`, `runs/netlist-scan-domains.rst`) |
 | memory test | March C- on every SRAM through the TAP | 16 of 16 pass, each injected stuck bit caught | memory test simulation |
 
 ## Closed and open
@@ -100,6 +100,69 @@ Open:
 - The design review's 5 ms backpressure stall runs outside the bench as `make long-stall` and passes with 16 of
   72 records lost, as specified (`runs/long-stall.rst`).
 - The kit's DRC deck runs without its density rules, which the chip checks after its own fill.
+
+## Derivative SQM-24, first pass
+
+SQM-24 is the block at its planned size: four instances of `sqm24_partition`, six tracking channels each, so it
+tracks 24 satellites with 28 SRAMs. It is built from the same sources with the macro `SQM24`, and every make
+target builds it with `VARIANT=sqm24` (`make signoff VARIANT=sqm24`). This is its first full pass, through
+routing, GDS and sign-off, on the RTL of commit 3eaaea8, which the specification declares frozen. Both of its
+levels gave SIGNOFF PASS on this pass. It is neither released nor signed off: that takes one `make signoff
+VARIANT=sqm24` from a clean checkout with the project's own checks passing after it, and the outline is still
+to be locked. Release 1.1 builds as before: the flow of this commit rebuilds both of its final DEFs byte for
+byte as released, so its sign-off stands.
+
+Figures come from the layouts that `make gds-partition views-partition gds-top VARIANT=sqm24 THREADS=8` built
+from the flow as committed here (run record `runs/sqm24-first-pass.rst`), and from the runs named in the source
+column.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS at every level | `sqm24_partition` PASS (28 checks), `sqm24_top` PASS (30 checks), each recorded with `--record` | `signoff run signoff/sqm24_partition.toml --record`, then the top's |
+| core clock, partition | 150 MHz at the slow corner with 5% OCV, hold at the fast corner | setup +0.482 ns (shift +13.850 ns), hold +0.088 ns, TNS 0 in every mode | partition's sign-off |
+| core clock, top | as above | setup +0.162 ns (func and bist; shift +8.499 ns), hold +0.049 ns, TNS 0 in every mode | top's sign-off |
+| sample latency, pins to pins | constant, at most 8 cycles | 7 cycles | testbench at 24 channels |
+| weight update | within 2,048 cycles | 1,543 cycles at most | testbench |
+| record throughput | ratio at least 0.999, east stream 84.4% busy | 93.75 records a kilocycle for 24 channels | testbench, virus run |
+| channels | 24 | 24 (six a partition) | testbench |
+| cells at synthesis | at most 70,500 and 96,000 (1.5 times the settings) | 59,067 and 65,048 | sign-off's structure check |
+| power at virus load | | 480.7 mW at the top, 92.98 mW in each partition | sign-off |
+| static IR drop at virus power | top 1.0%, partition 0.6% a rail | top 0.773% (VDD), 0.804% (VSS); partition 0.114%, 0.109% | sign-off |
+| static IR drop at the memory test load, 28 SRAMs at 150 MHz | as above | top 0.583%, 0.591% at 340.1 mW; partition 0.121%, 0.098% at 64.71 mW | sign-off studies (`make load-mbist VARIANT=sqm24`) |
+| static IR drop at the scan shift load, 25 MHz | as above | top 0.331%, 0.397% at 248.6 mW; partition 0.042%, 0.039% at 49.12 mW | own grid analysis (top), sign-off study (partition) |
+| summed drop at 1.25 times each load's power | 2% a rail in every partition instance and the top | virus 1.162% in `u_partition_sw`, 1.005% at the top's worst pin; memory test 0.830% in `u_partition_sw`, 0.739% at the top; shift 0.578%, 0.496% | cross-level check, load studies |
+| flat timing across the levels | as the core clock | setup +0.162 ns (shift +8.499 ns), hold +0.049 ns in every mode, 379,920 instances | `make levels VARIANT=sqm24` |
+| utilization, routed | 59% to 62% in partitions, 57% to 60% of the top's own area | 60.5% and 57.9% | `runs/sqm24-first-pass.rst` |
+| die | about 1.6:1 | 5,014.08 × 3,133.62 µm (15.71 mm², 1.600:1); partition 1,959.84 × 1,534.68 µm | sizes of the flow |
+| channels between partitions | at most 40 µm | 37.8 µm and 39.8 µm | floorplan check |
+| global routing | no overflow | 0 in the partition, 13 gcell edges at the top | flow, `runs/runs.csv` |
+| DRC, LVS | clean, no waiver | 0 markers and clean at both levels | sign-off |
+| equivalence | each layout equal to the RTL | proved at both levels | `make equivalence VARIANT=sqm24` |
+| scan chains | at most 2,000 a level chain and 8,000 at the pins, one clock domain each | 1,835 in the partition, 981 in the top's segments, 4,651 at the pins; one domain each | scan shift and domain simulations (`runs/netlist-scan-shift.rst`) |
+| memory test | March C- on every SRAM through the TAP | 28 of 28 pass, each injected stuck bit caught | memory test simulation |
+
+Closed for SQM-24: its planned size at both levels from the first synthesis, the outlines within their
+utilization bands, a routed GDS of both levels with DRC, LVS and the router's check clean, SIGNOFF PASS of both
+levels in every mode, flat timing across the levels, the drop at all three loads within each level's share and
+2% summed, the netlist simulations of scan, memory test, TAP and unknown outputs on the final netlists, the
+equivalence of both layouts with the RTL, and the testbench at 24 channels.
+
+Open for SQM-24:
+
+- Global routing of the top leaves 13 gcell edges over capacity, which detailed routing resolves without a
+  marker. The base's top has none.
+- At placement the nulled stream to the east pins misses by 0.506 ns, over the 5% of the period that the flow
+  aims at; the repairs from the clock tree on close it (+0.63 ns on the final layout).
+- The sign-off command cannot run the top's scan shift load, as for release 1.1, and the project's own grid
+  analysis stands in with the same limits. The strap bound between the levels is a hand derivation.
+- The outline is not yet locked in the limits, no `make signoff VARIANT=sqm24` has run from a clean checkout,
+  and no hand-off views of the derivative have been read back.
+- The mutant draws at six channels pass the sign-off's check, but their survivors have no better test yet
+  and are not yet reasoned as release 1.1's are: in the partition 1 of 30 (a bit of the history queue's lost
+  count) and 3 of 20 control mutants (the queue's count reset, the deformation test's clear, the memory test's
+  write enable in March), at the top 3 of 30 (the deformation test's product flag, the memory test's fail map,
+  a reciprocal mantissa bit) and 3 of 20 control mutants (a solver matrix write, the solver's start, the
+  history readout flag without its reset).
 
 ## Building
 
