@@ -66,9 +66,9 @@
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases/sqm24"
     ],
-    "seconds": 36,
+    "seconds": 76,
     "timescale": "1ns/1ps",
     "instance": "dut.u_partition_nw",
     "plusargs": [

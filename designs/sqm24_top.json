@@ -87,9 +87,9 @@
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases/sqm24"
     ],
-    "seconds": 36,
+    "seconds": 76,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=virus",

@@ -143,3 +143,53 @@ or run that covers it. A second pass over the fixed plan gave R15 to R17.
 
 The 7-cycle sample latency, the 27-bit block sums, the ring's 224 words a macro, the dump stream at 240 of 256
 cycles, the port budgets' slack and the IR drop shares were recomputed and hold.
+
+SQM-24
+------
+
+The derivative SQM-24, with six channels a partition, 24 in all and 28 SRAMs, was worked through in the same
+way against its own requirements. Its rows are D1 to D4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - Read as the requirements' estimates of 23,500 and 32,000 cells, the structure check's planned sizes would
+       fail a synthesized partition above 35,250 cells and a top above 48,000, and the six-channel partition
+       synthesized to about 59,000.
+     - none
+     - No fault as locked. The planned sizes are twice the estimates, 47,000 and 64,000 cells, so the sign-off
+       fails only above 70,500 and 96,000.
+     - the sign-off's structure check at the first synthesis of both levels, which gave the partition 59,067
+       cells, 14,677 flip-flops and 1.1436 mm² of cells, and the top's own logic 65,048 cells and 13,432
+       flip-flops
+   * - D2
+     - A first-cut partition of 1.75 × 1.66 mm left no room for two rows with 20 µm halos and the central
+       channel in a die 3.1 mm tall. At 1.32 times growth a core of 2.9 mm² lands at 62.1%.
+     - serious
+     - The core is sized at about 61%, about 1.95 × 1.52 mm and wider than tall, so the die is about
+       5.0 × 3.12 mm at 1.6:1. Heights lie on the row grid.
+     - floorplan check, utilization of the routed layouts of both levels (59% to 62% in the partition, 57% to
+       60% at the top) and the channel widths
+   * - D3
+     - The top's grid was sized for the virus load alone, but the memory test is the top's worst load (0.889%
+       against 0.828% in release 1.1). With 28 SRAMs under test the top draws about 361 mW, 301 mA a rail,
+       which scales to about 1.8%, and 2.3% at 1.25 times.
+     - serious
+     - Each tap and strap of the grid is sized for the worst of the three loads, and each load's figure is
+       stated. The south taps may move under the west block, so that the ring SRAMs are fed from both ends.
+     - memory test and shift studies of both levels with the summed drop at 1.25 times, beside the virus
+       sign-off, in the first full pass
+   * - D4
+     - The shift run filled the chains for 3,000 cycles, fewer than the longest chain of about 4,600
+       flip-flops, so about 2% of the shift load went unseen.
+     - minor
+     - The fill lasts at least the longest chain's length before the window opens, 5,000 cycles in SQM-24.
+     - shift run, which prints its fill against the longest chain of the chain report and fails when the fill
+       is shorter

@@ -107,6 +107,8 @@ class TrackingChannel:
         self.loads = []
         self.closing = None
         self.stopping = False
+        self.enable_after_stop = False
+        self.restart_due = False
         self.write(CONTROL, CONTROL_RESET)
 
     def restart(self):
@@ -141,9 +143,10 @@ class TrackingChannel:
             self.spacing = max(spacing, 1)
             self.tap_shift = (data >> 24) & 0xF
             enable = bool(data & 1)
-            if self.stopping and enable:
-                raise ValueError("channel enabled while it finishes a dump before stopping")
-            if enable and not self.enable:
+            if self.stopping:
+                # the stop still waits for the dump, and the last enable written decides the restart after it
+                self.enable_after_stop = enable
+            elif enable and not self.enable:
                 # the restart loads the shadow words, which uses up an earlier arm
                 self.enable = True
                 self.arm = False
@@ -231,6 +234,14 @@ class TrackingChannel:
             self.loads.append((time, self.carrier_word, self.code_word))
         self.local += 1
 
+        # enabled again while a dump finished before the stop, so the channel restarts before the next sample
+        if self.restart_due:
+            self.restart_due = False
+            self.enable_after_stop = False
+            self.enable = True
+            self.arm = False
+            self.restart()
+
     def close_group(self, time):
         dump = self.closing
         group = self.closing_group
@@ -254,3 +265,4 @@ class TrackingChannel:
             if self.stopping:
                 self.stopping = False
                 self.enable = False
+                self.restart_due = self.enable_after_stop

@@ -19,6 +19,9 @@ CASES = os.path.join(REPOSITORY, "tests", "cases")
 PACKAGE = os.path.join(REPOSITORY, "rtl", "sqm_pkg.sv")
 FORMAT = 1
 
+# each build's macros and case folder; SQM24 sets six channels a partition
+VARIANTS = {"sqm": ([], CASES), "sqm24": (["SQM24"], os.path.join(CASES, "sqm24"))}
+
 # one seed a case, so that every file can be made again exactly
 SEEDS = {"virus": 1, "jammer": 2, "epoch": 3, "all_zero": 4, "nco_arm": 5, "stream": 6, "reset": 7, "saturation": 8,
          "long_stall": 9}
@@ -31,10 +34,23 @@ MILLISECOND = 37500
 STEP = 1 << stimulus.FRACTION_BITS
 
 
-def package_channels():
-    text = open(PACKAGE).read()
-    match = re.search(r"CHANNELS_PER_PARTITION\s*=\s*(\d+)", text)
-    return int(match.group(1))
+def package_channels(defines):
+    """CHANNELS_PER_PARTITION as the package reads with the given macros defined."""
+    active = [True]
+    for line in open(PACKAGE):
+        words = line.split()
+        if words and words[0] in ("`ifdef", "`ifndef"):
+            wanted = (words[1] in defines) == (words[0] == "`ifdef")
+            active.append(active[-1] and wanted)
+        elif words and words[0] == "`else":
+            active[-1] = active[-2] and not active[-1]
+        elif words and words[0] == "`endif":
+            active.pop()
+        elif active[-1]:
+            match = re.search(r"CHANNELS_PER_PARTITION\s*=\s*(\d+)", line)
+            if match:
+                return int(match.group(1))
+    raise ValueError("no CHANNELS_PER_PARTITION in %s" % PACKAGE)
 
 
 def code_for(doppler):
@@ -51,6 +67,11 @@ class Case:
 
     def locate(self, number):
         return divmod(number, self.channels_per_partition)
+
+    def placed(self, number):
+        """The channel at the partition and place of channel number of the three-channel build."""
+        partition, channel = divmod(number, 3)
+        return partition * self.channels_per_partition + channel
 
     def write(self, sample, address, data):
         self.writes.append((sample, address, data))
@@ -104,10 +125,11 @@ def jammer(case):
     noise_i, noise_q = stimulus.noise(case.seed, samples, 2.0)
     sample_i, sample_q = stimulus.quantize(tone_i + signal_i + noise_i, tone_q + signal_q + noise_q)
 
-    case.setup(0, carrier, code, interval=512, prn=5, spacing=5, tap_shift=0)
-    case.setup(1, carrier, code, interval=512, prn=5, spacing=2, tap_shift=0)
-    case.setup(2, carrier, code, interval=512, prn=9, spacing=5, tap_shift=0)
-    case.setup(3, stimulus.phase_word(doppler + 20000), code, interval=512, prn=5, spacing=5, tap_shift=0)
+    at = case.placed
+    case.setup(at(0), carrier, code, interval=512, prn=5, spacing=5, tap_shift=0)
+    case.setup(at(1), carrier, code, interval=512, prn=5, spacing=2, tap_shift=0)
+    case.setup(at(2), carrier, code, interval=512, prn=9, spacing=5, tap_shift=0)
+    case.setup(at(3), stimulus.phase_word(doppler + 20000), code, interval=512, prn=5, spacing=5, tap_shift=0)
     return sample_i, sample_q, {"jammer_phases": jammer_phases, "steering": jammer_phases}
 
 
@@ -152,9 +174,53 @@ def all_zero(case):
     sample_i[BLOCK_SAMPLES:2 * BLOCK_SAMPLES] = random_i
     sample_q[BLOCK_SAMPLES:2 * BLOCK_SAMPLES] = random_q
 
-    case.setup(0, 0, stimulus.code_word(), interval=256, prn=1)
-    case.setup(1, stimulus.phase_word(3000), code_for(3000), interval=256, prn=2, tap_shift=3)
+    pair = [case.placed(0), case.placed(1)]
+    case.setup(pair[0], 0, stimulus.code_word(), interval=256, prn=1)
+    case.setup(pair[1], stimulus.phase_word(3000), code_for(3000), interval=256, prn=2, tap_shift=3)
+
+    # beyond three channels a partition, records alone in their partition at every round-robin step from the
+    # channel served before, each forced by a DUMP_INTERVAL below the count and followed by one that stops the
+    # dumps; the three-channel case stays as it was
+    if case.channels_per_partition > 3:
+        times = [256 * k + offset for k in (1, 2, 3) for offset in (80, 170)]
+        paired = [(sample, number) for sample in range(255, samples - 3, 256) for number in pair]
+        for partition in range(PARTITIONS):
+            numbers = [partition * case.channels_per_partition + channel
+                       for channel in range(case.channels_per_partition)]
+            dumps = [(sample, number) for sample, number in paired if number in numbers]
+            steps = set(range(2, case.channels_per_partition + 1))
+            for time in times:
+                last = served(case, [dump for dump in dumps if dump[0] < time])[-1:]
+                last = last[0][1] if last else numbers[-1]
+                for step in sorted(steps, reverse=True):
+                    number = numbers[(numbers.index(last) + step) % len(numbers)]
+                    earlier = [sample for sample, other in dumps if other == number]
+                    if number not in pair and (not earlier or earlier[-1] <= time - 64):
+                        case.channel_write(time, number, DUMP_INTERVAL, 64)
+                        case.channel_write(time + 8, number, DUMP_INTERVAL, 0xFFFF)
+                        dumps.append((time, number))
+                        steps.remove(step)
+                        break
     return sample_i, sample_q, {}
+
+
+def served(case, dumps):
+    """Round-robin order of one partition's dumps of (sample, number), as (sample, number, step from the channel
+    served before), where a reset leaves the partition's last channel as served before."""
+    last = case.channels_per_partition - 1
+    order = []
+    for sample in sorted({sample for sample, _ in dumps}):
+        waiting = {case.locate(number)[1] for at_sample, number in dumps if at_sample == sample}
+        partition = case.locate(dumps[0][1])[0]
+
+        # each pass serves the first waiting channel after the last one served
+        while waiting:
+            step = next(step for step in range(1, case.channels_per_partition + 1)
+                        if (last + step) % case.channels_per_partition in waiting)
+            last = (last + step) % case.channels_per_partition
+            waiting.remove(last)
+            order.append((sample, partition * case.channels_per_partition + last, step))
+    return order
 
 
 def nco_arm(case):
@@ -176,83 +242,93 @@ def nco_arm(case):
     case.write(0, TOP_CONTROL, 0)
     base = {"prn": 7, "spacing": 5, "tap_shift": 2}
     arm = control_word(enable=1, arm=1, **base)
+    at = case.placed
 
     # dumps of every channel at samples 63, 127, 191 and so on
-    scenarios = 12
-    for number in range(scenarios):
+    scenarios = [at(number) for number in range(12)]
+    for number in range(12):
         code = 0x7FF0_0000 if number == 8 else words["k0"]
-        case.setup(number, words["c0"], code, interval=64, **base)
+        case.setup(at(number), words["c0"], code, interval=64, **base)
 
     def pair(sample, number, carrier, code):
         case.channel_write(sample, number, CARRIER_WORD, words[carrier])
         case.channel_write(sample, number, CODE_WORD, words[code])
 
     # pair split by a dump, armed after it, loads at 191
-    case.channel_write(120, 0, CARRIER_WORD, words["c1"])
-    case.channel_write(130, 0, CODE_WORD, words["k1"])
-    case.channel_write(131, 0, CONTROL, arm)
+    case.channel_write(120, at(0), CARRIER_WORD, words["c1"])
+    case.channel_write(130, at(0), CODE_WORD, words["k1"])
+    case.channel_write(131, at(0), CONTROL, arm)
 
     # armed before the dump's own sample, loads at 127
-    pair(100, 1, "c1", "k1")
-    case.channel_write(127, 1, CONTROL, arm)
+    pair(100, at(1), "c1", "k1")
+    case.channel_write(127, at(1), CONTROL, arm)
 
     # armed one sample after the dump, loads at 191
-    pair(100, 2, "c1", "k1")
-    case.channel_write(128, 2, CONTROL, arm)
+    pair(100, at(2), "c1", "k1")
+    case.channel_write(128, at(2), CONTROL, arm)
 
     # pair A armed, carrier B written before the dump at 127, which loads nothing; code B and arm load pair B at 191
-    pair(100, 3, "c1", "k1")
-    case.channel_write(100, 3, CONTROL, arm)
-    case.channel_write(126, 3, CARRIER_WORD, words["c2"])
-    case.channel_write(140, 3, CODE_WORD, words["k2"])
-    case.channel_write(150, 3, CONTROL, arm)
+    pair(100, at(3), "c1", "k1")
+    case.channel_write(100, at(3), CONTROL, arm)
+    case.channel_write(126, at(3), CARRIER_WORD, words["c2"])
+    case.channel_write(140, at(3), CODE_WORD, words["k2"])
+    case.channel_write(150, at(3), CONTROL, arm)
 
     # arm with unchanged words at 63, then a new pair armed right after the dump loads at 127
-    case.channel_write(50, 4, CONTROL, arm)
-    pair(64, 4, "c1", "k1")
-    case.channel_write(64, 4, CONTROL, arm)
+    case.channel_write(50, at(4), CONTROL, arm)
+    pair(64, at(4), "c1", "k1")
+    case.channel_write(64, at(4), CONTROL, arm)
 
     # two pairs in turn at 63 and 127
-    pair(60, 5, "c1", "k1")
-    case.channel_write(60, 5, CONTROL, arm)
-    pair(64, 5, "c2", "k0")
-    case.channel_write(64, 5, CONTROL, arm)
+    pair(60, at(5), "c1", "k1")
+    case.channel_write(60, at(5), CONTROL, arm)
+    pair(64, at(5), "c2", "k0")
+    case.channel_write(64, at(5), CONTROL, arm)
 
     # prn, spacing and tap_shift changed inside a window and back
-    case.channel_write(100, 6, CONTROL, control_word(enable=1, prn=8, spacing=3, tap_shift=3))
-    case.channel_write(300, 6, CONTROL, control_word(enable=1, **base))
+    case.channel_write(100, at(6), CONTROL, control_word(enable=1, prn=8, spacing=3, tap_shift=3))
+    case.channel_write(300, at(6), CONTROL, control_word(enable=1, **base))
 
     # interval longer, shorter, and below the count already reached, which dumps at once
-    case.channel_write(100, 7, DUMP_INTERVAL, 96)
-    case.channel_write(170, 7, DUMP_INTERVAL, 64)
-    case.channel_write(230, 7, DUMP_INTERVAL, 100)
-    case.channel_write(300, 7, DUMP_INTERVAL, 64)
+    case.channel_write(100, at(7), DUMP_INTERVAL, 96)
+    case.channel_write(170, at(7), DUMP_INTERVAL, 64)
+    case.channel_write(230, at(7), DUMP_INTERVAL, 100)
+    case.channel_write(300, at(7), DUMP_INTERVAL, 64)
 
     # epoch mode for one code period at the highest code rate
-    case.channel_write(500, 8, CONTROL, control_word(enable=1, epoch_mode=1, **base))
-    case.channel_write(2200, 8, CONTROL, control_word(enable=1, **base))
+    case.channel_write(500, at(8), CONTROL, control_word(enable=1, epoch_mode=1, **base))
+    case.channel_write(2200, at(8), CONTROL, control_word(enable=1, **base))
 
     # disabled, new words, restarted at 400
-    case.channel_write(300, 9, CONTROL, control_word(enable=0, **base))
-    pair(301, 9, "c1", "k1")
-    case.channel_write(400, 9, CONTROL, control_word(enable=1, **base))
+    case.channel_write(300, at(9), CONTROL, control_word(enable=0, **base))
+    pair(301, at(9), "c1", "k1")
+    case.channel_write(400, at(9), CONTROL, control_word(enable=1, **base))
 
     # thresholds changed
-    case.channel_write(700, 10, DELTA_THRESHOLD, 0x0800)
-    case.channel_write(700, 10, RATIO_THRESHOLD, 0x4000)
+    case.channel_write(700, at(10), DELTA_THRESHOLD, 0x0800)
+    case.channel_write(700, at(10), RATIO_THRESHOLD, 0x4000)
 
     # code rewritten while armed, in the sample before the dump
-    pair(100, 11, "c1", "k1")
-    case.channel_write(100, 11, CONTROL, arm)
-    case.channel_write(127, 11, CODE_WORD, words["k2"])
-    case.channel_write(128, 11, CONTROL, arm)
+    pair(100, at(11), "c1", "k1")
+    case.channel_write(100, at(11), CONTROL, arm)
+    case.channel_write(127, at(11), CODE_WORD, words["k2"])
+    case.channel_write(128, at(11), CONTROL, arm)
 
     # stopped and restarted in the pause right after the last tap group of a dump closed, before another sample
-    restarts = {number: 1091 for number in (0, 1, 2, 3, 4, 5, 6, 10, 11)}
-    restarts.update({7: 1072, 9: 1171})
+    restarts = {at(number): 1091 for number in (0, 1, 2, 3, 4, 5, 6, 10, 11)}
+    restarts.update({at(7): 1072, at(9): 1171})
     for number, sample in restarts.items():
         case.channel_write(sample, number, CONTROL, control_word(enable=0, **base))
         case.channel_write(sample, number, CONTROL, control_word(enable=1, **base))
+
+    # channels beyond the third of a partition: stopped during the dump at 511 and enabled again before it has
+    # completed, so each restarts after the dump; the write at 515 holds the vectors until the restart is done
+    free = [number for number in range(case.channels) if case.locate(number)[1] >= 3]
+    for number in free:
+        case.setup(number, words["c0"], words["k0"], interval=256, **base)
+        case.channel_write(512, number, CONTROL, control_word(enable=0, **base))
+        case.channel_write(513, number, CONTROL, control_word(enable=1, **base))
+        case.channel_write(515, number, DELTA_THRESHOLD, 0x2000)
 
     loads = {
         0: [(191, "c1", "k1")],
@@ -263,9 +339,9 @@ def nco_arm(case):
         5: [(63, "c1", "k1"), (127, "c2", "k0")],
         11: [(191, "c1", "k2")],
     }
-    expected = {number: [(sample, words[carrier], words[code]) for sample, carrier, code in pairs]
+    expected = {at(number): [(sample, words[carrier], words[code]) for sample, carrier, code in pairs]
                 for number, pairs in loads.items()}
-    return sample_i, sample_q, {"loads": expected, "scenarios": scenarios, "restarts": restarts}
+    return sample_i, sample_q, {"loads": expected, "scenarios": scenarios, "restarts": restarts, "free": free}
 
 
 def stream(case):
@@ -304,8 +380,9 @@ def reset(case):
     return sample_i, sample_q, {}
 
 
-# saturation case: samples from the restart until the prompt's Q sum of the long windows has saturated, and the
-# delta threshold of the other channels, 1/32 of the prompt
+# saturation case: samples from the restart until the prompt's Q sum of the long windows has saturated, the
+# delta threshold of the other channels, 1/32 of the prompt, and the special channels as numbered at three a
+# partition
 SATURATED = 51900
 SATURATING = 5
 RECOVERED = 1
@@ -351,13 +428,14 @@ def saturation(case):
     # one long window closes while its sum is held at the limit, the other 40 samples into the reversed code, so
     # that only its flag keeps the saturation; the other channels dump every 4096 samples with a tight delta test,
     # except the nominal one, which runs at the reset code rate in epoch mode and dumps once, at its first code epoch
+    saturating, recovered, nominal = (case.placed(number) for number in (SATURATING, RECOVERED, NOMINAL))
     for number in range(case.channels):
-        interval = {SATURATING: SATURATED, RECOVERED: SATURATED + 43}.get(number, 4096)
-        control = {"prn": prn, "spacing": spacing, "tap_shift": 15 if interval > 4096 or number == NOMINAL else 12,
-                   "epoch_mode": int(number == NOMINAL)}
+        interval = {saturating: SATURATED, recovered: SATURATED + 43}.get(number, 4096)
+        control = {"prn": prn, "spacing": spacing, "tap_shift": 15 if interval > 4096 or number == nominal else 12,
+                   "epoch_mode": int(number == nominal)}
         case.channel_write(start, number, CONTROL, control_word(enable=0, **control))
         case.channel_write(start, number, CARRIER_WORD, carrier)
-        case.channel_write(start, number, CODE_WORD, stimulus.code_word() if number == NOMINAL else code)
+        case.channel_write(start, number, CODE_WORD, stimulus.code_word() if number == nominal else code)
         case.channel_write(start, number, DUMP_INTERVAL, interval)
         case.channel_write(start, number, DELTA_THRESHOLD, TIGHT_DELTA)
         case.channel_write(start, number, CONTROL, control_word(enable=1, **control))
@@ -521,8 +599,8 @@ def check(case, result, extra):
         assert 10 * math.log10(before / after) > 20
 
         # the tracked PRN against an absent one on the same nulled stream, once the weights have settled
-        tracked = prompt_magnitudes(result.records[0])
-        absent = prompt_magnitudes(result.records[2])
+        tracked = prompt_magnitudes(result.records[case.placed(0)])
+        absent = prompt_magnitudes(result.records[case.placed(2)])
         print("  prompt of the tracked PRN %.1f times that of an absent PRN" % (np.mean(tracked) / np.mean(absent)))
         assert len(tracked) >= 3 and np.mean(tracked) > 3 * np.mean(absent)
         assert [slot for slot, _, _ in result.blocks][13:16] == [13, 0, 1] and result.blocks[-1][1] == 14
@@ -531,6 +609,14 @@ def check(case, result, extra):
         assert [dump.sample for dump in fast] == [2046, 4093] and all(dump.epoch_dump for dump in fast)
     if case.name == "all_zero":
         assert result.updates[0].weights == combiner.UNIT_WEIGHTS
+    if case.name == "all_zero" and case.channels_per_partition > 3:
+        # records alone in their partition, within 64 samples, take every round-robin step
+        for partition in range(PARTITIONS):
+            numbers = range(partition * case.channels_per_partition, (partition + 1) * case.channels_per_partition)
+            dumps = [(record.dump.sample, number) for number in numbers for record in result.records[number]]
+            alone = {step for sample, _, step in served(case, dumps)
+                     if sum(abs(other - sample) <= 64 for other, _ in dumps) == 1}
+            assert alone >= set(range(2, case.channels_per_partition + 1)), (partition, alone)
     if case.name == "stream":
         intervals = [record.dump.sample for record in (channel[0] for channel in result.records)]
         assert len(set(intervals)) == case.channels
@@ -546,20 +632,22 @@ def check(case, result, extra):
         assert len(result.updates) == 1 and all(record.exact for record in records)
 
         # the prompt's Q sum saturated in both long windows, and came off the limit again only in the second
-        for number, pinned in ((SATURATING, True), (RECOVERED, False)):
+        saturating, recovered, nominal = (case.placed(number) for number in (SATURATING, RECOVERED, NOMINAL))
+        for number, pinned in ((saturating, True), (recovered, False)):
             dumps = [record.dump for record in result.records[number]]
             assert len(dumps) == 1 and dumps[0].saturated, number
             assert (dumps[0].words[8][1] == ((1 << 27) - 1) >> 15) == pinned, number
 
         # the nominal channel's one dump, at its first code epoch
-        nominal = [record.dump for record in result.records[NOMINAL]]
-        assert len(nominal) == 1 and nominal[0].epoch_dump and nominal[0].sample == extra["start"] + MILLISECOND - 1
-        print("  code epoch dump at sample %d" % nominal[0].sample)
+        epoch_dumps = [record.dump for record in result.records[nominal]]
+        assert len(epoch_dumps) == 1 and epoch_dumps[0].epoch_dump
+        assert epoch_dumps[0].sample == extra["start"] + MILLISECOND - 1
+        print("  code epoch dump at sample %d" % epoch_dumps[0].sample)
 
         # clean peaks that pass the tight delta test, which each late tap would fail if it were compared with its
         # late neighbour instead of its early partner
         for number in range(case.channels):
-            if number in (SATURATING, RECOVERED, NOMINAL):
+            if number in (saturating, recovered, nominal):
                 continue
             for record in result.records[number]:
                 magnitude = [abs(tap_i) + abs(tap_q) for tap_i, tap_q in record.dump.words]
@@ -572,9 +660,9 @@ def check(case, result, extra):
     if case.name in ("epoch", "nco_arm", "stream", "long_stall"):
         assert not result.updates and all(record.exact for record in records)
     if case.name == "nco_arm":
-        for number in range(extra["scenarios"]):
+        for number in extra["scenarios"]:
             assert result.channels[number].loads == extra["loads"].get(number, []), number
-        samples = [[record.dump.sample for record in result.records[number]] for number in (7, 8, 9)]
+        samples = [[record.dump.sample for record in result.records[case.placed(number)]] for number in (7, 8, 9)]
         assert samples[0][:4] == [63, 159, 223, 300]
         assert samples[1][7] > 2000 and samples[1][8] == 2200
         assert samples[2][3:6] == [255, 463, 527]
@@ -584,15 +672,24 @@ def check(case, result, extra):
             before = [record.dump.sample for record in result.records[number] if record.dump.sample < sample]
             assert len(before) >= 16 and before[-1] + 4 == sample, number
 
+        # the restart after the dump at 511 moves the next dump from 767 to 770
+        for number in extra["free"]:
+            assert [record.dump.sample for record in result.records[number]][:3] == [255, 511, 770], number
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the bench's cases into tests/cases.")
     parser.add_argument("cases", nargs="*", default=list(BUILDERS), help="cases to write (default all)")
+    parser.add_argument("--variant", choices=sorted(VARIANTS), default=os.environ.get("VARIANT") or "sqm",
+                        help="the build the cases are for, which sets the package's macros and the folder "
+                             "(default VARIANT from the environment, else sqm)")
     parser.add_argument("--channels", type=int, default=None,
-                        help="channels per partition (default from rtl/sqm_pkg.sv)")
-    parser.add_argument("--folder", default=CASES, help="folder of the case folders (default tests/cases)")
+                        help="channels per partition (default from rtl/sqm_pkg.sv with the variant's macros)")
+    parser.add_argument("--folder", default=None,
+                        help="folder of the case folders (default tests/cases, tests/cases/sqm24 for sqm24)")
     arguments = parser.parse_args()
-    channels_per_partition = arguments.channels or package_channels()
+    defines, folder = VARIANTS[arguments.variant]
+    channels_per_partition = arguments.channels or package_channels(defines)
     assert 3 <= channels_per_partition <= 6
 
     for name in arguments.cases:
@@ -605,7 +702,7 @@ def main():
             sum(len(channel) for channel in result.records),
             sum(record.exact for channel in result.records for record in channel)))
         check(case, result, extra)
-        store(case, sample_i, sample_q, result, extra, arguments.folder)
+        store(case, sample_i, sample_q, result, extra, arguments.folder or folder)
     return 0
 
 

@@ -4,6 +4,8 @@ import ca_code
 import channel
 import combiner
 import covariance
+import make_cases
+import sqm_model
 import stimulus
 from channel import CARRIER_WORD, CODE_WORD, CONTROL, DUMP_INTERVAL, TrackingChannel, control_word
 
@@ -172,6 +174,17 @@ def test_restart():
     run_channel(chan, 10, start=65)
     assert not chan.enable and len(chan.dumps) == 1 and None not in chan.dumps[0].words
 
+    # enabled again before that dump has completed: the channel restarts after it, so sample 67 is its sample 0
+    chan = restarted(interval=64)
+    run_channel(chan, 65)
+    chan.write(CONTROL, control_word(enable=0))
+    run_channel(chan, 1, start=65)
+    chan.write(CONTROL, control_word(enable=1))
+    run_channel(chan, 1, start=66)
+    assert chan.enable and chan.local == 0 and chan.count == 0
+    run_channel(chan, 70, start=67)
+    assert [dump.sample for dump in chan.dumps] == [63, 130]
+
 
 def test_epoch_dump():
     # chip 0 lasts two samples and every later chip one, so the code period ends with sample 1023
@@ -255,6 +268,34 @@ def test_deformation():
     dump.words[0] = (0, -1)
     dump.deformation(0x2000, 0x8000)
     assert dump.ratio_fail
+
+
+def test_channel_numbering():
+    # channel 2 of partition 2 is global channel 8 at three channels a partition and 14 at six
+    samples = 200
+    zeros = np.zeros((samples, 8), dtype=np.int64)
+    writes = [(0, sqm_model.channel_address(2, 2, DUMP_INTERVAL), 64)]
+    for per_partition, number in ((3, 8), (6, 14)):
+        result = sqm_model.run(zeros, zeros, writes, per_partition)
+        assert len(result.records) == 4 * per_partition
+        assert [n for n, records in enumerate(result.records) if records] == [number]
+        assert [record.beats[0] >> 56 for record in result.records[number]] == [number] * 3
+
+    # channel 5 exists only at six channels a partition
+    writes = [(0, sqm_model.channel_address(3, 5, DUMP_INTERVAL), 64)]
+    assert [record.global_channel for record in sqm_model.run(zeros, zeros, writes, 6).records[23]] == [23] * 3
+    try:
+        sqm_model.run(zeros, zeros, writes, 3)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("channel 5 accepted at three channels a partition")
+
+
+def test_package_variants():
+    # the package as each build reads it, with and without SQM24
+    assert make_cases.package_channels([]) == 3
+    assert make_cases.package_channels(["SQM24"]) == 6
 
 
 if __name__ == "__main__":

@@ -1,9 +1,15 @@
 #!/bin/sh
-# usage: tb/run.sh [test ...]   (every run of design.json by default)
-# BENCH_BUILD sets the build folder, and BENCH_CASES a case folder other than tests/cases
+# usage: tb/run.sh [test ...]   (every run of the design file by default)
+# VARIANT=sqm24 runs the six-channel derivative of designs/sqm24_top.json in build/bench_sqm24, with its cases in
+# tests/cases/sqm24; BENCH_BUILD sets another build folder, and BENCH_CASES another case folder
 set -e
 cd "$(dirname "$0")/.."
-build=${BENCH_BUILD:-build/bench}
+variant=${VARIANT:-sqm}
+case $variant in
+  sqm) design=design.json; build=${BENCH_BUILD:-build/bench} ;;
+  sqm24) design=designs/sqm24_top.json; build=${BENCH_BUILD:-build/bench_sqm24} ;;
+  *) echo "unknown VARIANT $variant (sqm or sqm24)"; exit 1 ;;
+esac
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $build
 
@@ -22,15 +28,27 @@ for cell in $(grep -ho "sg13g2_[a-z0-9_]* u_" rtl/*.sv | cut -d' ' -f1 | sort -u
   grep -q "module $cell " $build/cells.v || { echo "no model for the kit cell $cell in $build/cells.v"; exit 1; }
 done
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb +define+FUNCTIONAL \
+# sources, macros and runs of the design file
+settings=$(python3 - $design <<'READ'
+import json, sys
+design = json.load(open(sys.argv[1]))
+bench = design["bench"]
+defines = sorted(set(design["defines"] + bench.get("defines", [])))
+print("rtl='%s'" % " ".join(design["files"]))
+print("bench='%s'" % " ".join(bench["files"]))
+print("defines='%s'" % " ".join("+define+" + name for name in defines))
+print("runs='%s'" % " ".join(argument.split("=")[1] for argument in bench["plusargs"]))
+READ
+) || { echo "can't read $design"; exit 1; }
+eval "$settings"
+
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb +define+FUNCTIONAL $defines \
   --top-module sqm_top_tb --Mdir $build/obj -o sqm_top_tb \
   $rtl $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $build/cells.v $bench > $build/build.log 2>&1 || { tail -30 $build/build.log; exit 1; }
 
 if [ $# -eq 0 ]; then
-  set -- $(python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+  set -- $runs
 fi
 status=0
 for test in "$@"; do

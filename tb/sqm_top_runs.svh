@@ -35,6 +35,8 @@
     longint edge_to;
     int     counted;
     real    figure;
+    real    ratio;
+    real    share;
 
     count = int'(record_index[0][63:32]);
     first = int'(record_index[0][31:0]);
@@ -61,8 +63,12 @@
       end
     end
     figure = counted * 1000.0 / real'(edge_to - edge_from);
+    ratio = figure * 256.0 / (1000.0 * case_channels);
+    share = real'(counted * RECORD_BEATS) / real'(edge_to - edge_from);
     $display("throughput window: dumps at samples %0d to %0d, %0d records in %0d cycles (40 intervals of 256)",
              time_from, time_to, counted, edge_to - edge_from);
+    $display("east stream: %0d beats in %0d cycles, %0.1f%% (%0.1f of every 256 cycles), %0.4f of the offered records",
+             counted * RECORD_BEATS, edge_to - edge_from, 100.0 * share, 256.0 * share, ratio);
     $display("FIGURE dumps_per_kcycle %0.3f", figure);
     $display("FIGURE power_from_ns %0.1f", time_complete_ns[time_from]);
     $display("FIGURE power_to_ns %0.1f", time_complete_ns[time_to]);
@@ -1245,7 +1251,7 @@
     bist_window();
   endtask
 
-  // March C- on all 16 SRAMs at once, bounded from the ports
+  // March C- on every SRAM at once, the ring's four and one a channel, bounded from the ports
   // every controller starts after the start level has crossed into clk (at least two cycles) and after the
   // drain and quiet steps (65 and at least 1), and ends its 2,560 operations at least the result and release
   // steps (10 cycles) before done rises. A capture of MBIST_STATUS shows done as it was two tck rising edges
@@ -1266,6 +1272,8 @@
     real         spacing;
     int          polls;
 
+    $display("March C- on %0d SRAMs at once: 4 in the ring and %0d in each of the 4 partitions",
+             4 + 4 * case_per_partition, case_per_partition);
     u_jtag.scan_ir(IR_MBIST_CTRL, ir);
     u_jtag.scan_dr(64'h1, 1, captured);
 
@@ -1331,7 +1339,15 @@
   endtask
 
   // scan shift at the shift mode's clocks, with the TAP held in reset
+  // the window opens once every chain at the top pins has shifted through at least once, so the fill must cover
+  // the longest chain of the layout's chain report, which +longest_chain= can give
+`ifdef SQM24
+  localparam int SHIFT_FILL = 5000;
+  int longest_chain = 4651;
+`else
   localparam int SHIFT_FILL = 3000;
+  int longest_chain = 2982;
+`endif
   localparam int SHIFT_WINDOW = 6100;
 
   int tdo_checks = 0;
@@ -1359,6 +1375,13 @@
     load_case("virus");
     if (!case_loaded) begin
       return;
+    end
+
+    void'($value$plusargs("longest_chain=%d", longest_chain));
+    $display("shift fill %0d cycles for a longest chain of %0d flip-flops", SHIFT_FILL, longest_chain);
+    if (SHIFT_FILL < longest_chain) begin
+      fail($sformatf("a fill of %0d shift cycles leaves the longest chain of %0d only partly shifted", SHIFT_FILL,
+                     longest_chain));
     end
 
     // rst_n and hresetn stay high, so that the scan flip-flops shift

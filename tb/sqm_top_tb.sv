@@ -105,7 +105,12 @@ module sqm_top_tb;
   wire        tdi;
   wire        tdo;
 
+  // SQM24 builds the derivative of six channels a partition, which reads its own cases
+`ifdef SQM24
+  sqm24_top dut (
+`else
   sqm_top dut (
+`endif
     .clk                  (clk),
     .rst_n                (rst_n),
     .s_axis_sample_tdata  (s_axis_sample_tdata),
@@ -274,7 +279,11 @@ module sqm_top_tb;
   endtask
 
   // case files
+`ifdef SQM24
+  string        case_root = "tests/cases/sqm24/";
+`else
   string        case_root = "tests/cases/";
+`endif
   string        case_name = "";
   logic [31:0]  info [0:15];
   logic [127:0] samples [0:MAX_SAMPLES-1];
@@ -497,6 +506,7 @@ module sqm_top_tb;
   int           vectors_sent = 0;
   int           last_index_sent = -1;
   longint       close_edge [0:MAX_BLOCKS-1];
+  longint       sample_edge [int];
   int           pause_index = -1;
   int           stream_kind = MUST;
   int           segment_offset = 0;
@@ -510,6 +520,7 @@ module sqm_top_tb;
       if (scheduled_index >= 0) begin
         vectors_sent++;
         last_index_sent = scheduled_index;
+        sample_edge[scheduled_index] = cycle + 1;
         if (scheduled_index % BLOCK == BLOCK - 1) begin
           close_edge[scheduled_index / BLOCK] = cycle + 1;
         end
@@ -813,6 +824,9 @@ module sqm_top_tb;
   longint       time_complete [int];
   realtime      time_complete_ns [int];
   bit           loss_allowed = 1'b0;
+  bit           tready_dropped = 1'b0;
+  int           alone_checked = 0;
+  int           alone_latency = 0;
 
   task automatic clear_record_state();
     for (int c = 0; c < MAX_CHANNELS; c++) begin
@@ -827,6 +841,7 @@ module sqm_top_tb;
     time_complete.delete();
     time_complete_ns.delete();
     record_edges.delete();
+    tready_dropped = 1'b0;
   endtask
 
   task automatic record_error(input string text);
@@ -835,6 +850,41 @@ module sqm_top_tb;
       fail(text);
     end else begin
       errors++;
+    end
+  endtask
+
+  // a record with no other dump of its partition within ALONE_SAMPLES waits for nothing but its own read-out and
+  // the records of other partitions ahead of it, so with tready high throughout it leaves within ALONE_CYCLES of
+  // its last tap group
+  localparam int ALONE_SAMPLES = 64;
+  localparam int ALONE_CYCLES = 200;
+
+  task automatic check_alone(input int channel, input int dump_sample, input longint edge_now);
+    int first;
+    int sample;
+    int latency;
+
+    if (tready_dropped || !sample_edge.exists(dump_sample + 3)) begin
+      return;
+    end
+    first = channel - channel % case_per_partition;
+    for (int c = first; c < first + case_per_partition; c++) begin
+      for (int r = 0; r < int'(record_index[c][63:32]); r++) begin
+        sample = int'(records[(int'(record_index[c][31:0]) + r) * (RECORD_BEATS + 1) + 1][31:0]);
+        if ((c != channel || sample != dump_sample) && sample >= dump_sample - ALONE_SAMPLES
+            && sample <= dump_sample + ALONE_SAMPLES) begin
+          return;
+        end
+      end
+    end
+    latency = int'(edge_now - sample_edge[dump_sample + 3]);
+    alone_checked++;
+    if (latency > alone_latency) begin
+      alone_latency = latency;
+    end
+    if (latency > ALONE_CYCLES) begin
+      record_error($sformatf("channel %0d: the dump at sample %0d, alone in its partition, left %0d cycles after %s",
+                             channel, dump_sample, latency, "its last tap group"));
     end
   endtask
 
@@ -888,6 +938,7 @@ module sqm_top_tb;
     next_sequence[channel] = sequence_number + 1;
     delivered[channel]++;
     newest_delivered[channel] = sequence_number;
+    check_alone(channel, int'(header[31:0]), edge_now);
 
     // completion of every channel's record of one dump instant
     if (time_count.exists(int'(header[31:0]))) begin
@@ -922,6 +973,9 @@ module sqm_top_tb;
       end
     endcase
     m_axis_dump_tready = ready;
+    if (!ready) begin
+      tready_dropped = 1'b1;
+    end
 
     if (!core_reset_active && !outputs_unknown) begin
       if (m_axis_dump_tvalid) begin
@@ -1101,6 +1155,7 @@ module sqm_top_tb;
   // core reset, and the state of the checkers that follows it
   task automatic begin_segment();
     sent_vectors.delete();
+    sample_edge.delete();
     current_block = -1;
     block_pending = 1'b0;
     block_switched = 1'b0;
@@ -1247,6 +1302,8 @@ module sqm_top_tb;
              switches, weight_sets_checked, update_cycles_checked, status_probes);
     $display("checked: %0d records (%0d whole, %0d by header), %0d history words (%0d undecidable)", records_total,
              records_exact, records_header, history_checked, history_unchecked);
+    $display("checked: %0d records alone in their partition, the latest %0d cycles after its last tap group",
+             alone_checked, alone_latency);
     $display("checked: %0d register responses, %0d AHB transfers (%0d ERROR, %0d cut by hresetn)", register_checks,
              u_ahb.transfers, u_ahb.error_responses, u_ahb.aborted_transfers);
     $display("run %s: %0d cycles, %0d errors", test_name, cycle, errors);
