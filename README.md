@@ -6,7 +6,8 @@ them to the sample stream, and tracks the nulled C/A-code correlation peaks in f
 test each peak for deformation. Samples enter on the west edge, and the nulled stream and the correlator records
 leave on the east edge. The top holds the covariance accumulator, the weight solver, the combiner, the AHB-Lite
 slave and the test access port beside four instances of `sqm_partition`, three tracking channels each, so the
-block tracks 12 satellites with 16 SRAMs.
+block tracks 12 satellites with 16 SRAMs. The same sources also build the derivative SQM-24 at six channels a
+partition, 24 satellites and 28 SRAMs, whose first pass is described below.
 
 <img src="doc/images/sqm_top_routed.png" alt="Routed top level with its four partitions" width="480">
 
@@ -174,7 +175,9 @@ after its own fill.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench, mutants and coverage of both levels, the flow at full size through routing with its gate, the floorplan check, the early sign-off of each level, equivalence, the netlist simulations and the tests of the cross-level checks |
+| `make ci` | the test command: testbench, mutants and coverage of both levels, the flow at full size through routing with its gate, the floorplan check, the early sign-off of each level, equivalence, the netlist simulations and the tests of the cross-level checks; then `make ci-derivative VARIANT=sqm24`, the derivative's testbench, mutants and coverage at both levels, its flow through global routing with the gate on that stage, the floorplan check and the early sign-off (24.6 minutes on 4 threads here). Detailed routing, the sign-off's checks of layout, timing, power and drop, equivalence and the netlist simulations of the derivative are left to `make signoff VARIANT=sqm24` and `make equivalence netlist-sim levels VARIANT=sqm24` |
+| `VARIANT=sqm24` | with any target below, builds, signs off or studies the derivative SQM-24 instead of the base |
+| `make grid-estimate` | the grid's estimate on the placed top at each load's planned powers |
 | `make gds-partition views-partition gds-top` | synthesis and layout of both levels to GDS, and the partition's views that the top reads |
 | `make signoff` | both levels to GDS, each level's whole sign-off run with `--record`, then the netlist simulations and the cross-level checks; `THREADS` is 4 by default, and 8 gives the same results; the release bars are a run of their own after it (`signoff run signoff/NAME.toml --release --out build/release_NAME`), since a release run compares with the record |
 | `make load-shift`, `make load-mbist` | after `make signoff`: each level's power and IR at the scan shift and memory test loads, with the activity, the maps, the summed drop and the tap currents (`runs/test-loads.rst`) |
