@@ -110,12 +110,12 @@ target builds it with `VARIANT=sqm24` (`make signoff VARIANT=sqm24`). This is it
 routing, GDS and sign-off, on the RTL of commit 3eaaea8, which the specification declares frozen. Both of its
 levels gave SIGNOFF PASS on this pass. It is neither released nor signed off: that takes one `make signoff
 VARIANT=sqm24` from a clean checkout with the project's own checks passing after it, and the outline is still
-to be locked. Release 1.1 builds as before: the flow of this commit rebuilds both of its final DEFs byte for
+to be locked. Release 1.1 builds as before: the flow of commit 2a0b373 rebuilt both of its final DEFs byte for
 byte as released, so its sign-off stands.
 
 Figures come from the layouts that `make gds-partition views-partition gds-top VARIANT=sqm24 THREADS=8` built
-from the flow as committed here (run record `runs/sqm24-first-pass.rst`), and from the runs named in the source
-column.
+from the flow of commit 2a0b373, whose flow inputs the later commits leave unchanged (run record
+`runs/sqm24-first-pass.rst`), and from the runs named in the source column.
 
 | target | specification | measured | source |
 |---|---|---|---|
