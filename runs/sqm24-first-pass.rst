@@ -76,3 +76,30 @@ top             -0.506 ns        +0.038 ns        +0.061 ns        +0.051 ns
 
 Global routing left no overflow in the partition and 13 gcell edges over capacity at the top. Detailed routing
 of both levels ended with no marker.
+
+Sign-off and checks
+-------------------
+
+``signoff run signoff/sqm24_partition.toml --record`` gave SIGNOFF PASS with 28 checks, and the top's run 30
+checks (31.6 minutes). A first partition run without ``--record`` failed on the record alone, since
+``runs/signoff.csv`` had no row for the level yet.
+
+========================== ============================== ==============================
+figure                     partition                      top
+========================== ============================== ==============================
+setup, func and bist, slow +0.482 ns                      +0.162 ns
+setup, shift, slow         +13.850 ns                     +8.499 ns
+hold, fast                 +0.088 ns                      +0.049 ns
+power at virus load        92.98 mW                       480.7 mW
+drop at virus load         0.114% / 0.109%                0.773% / 0.804%
+mutants, all and control   29 of 30, 17 of 20             27 of 30, 17 of 20
+DRC, LVS                   0, clean                       0, clean
+========================== ============================== ==============================
+
+After the runs, ``make levels``, ``make load-figures-mbist`` and ``make load-figures-shift`` with
+``VARIANT=sqm24`` gave the flat timing across the levels (+0.162 ns and +0.049 ns, 379,920 instances), the drop
+at each load with the summed drop and tap currents (specification, First analysis), and every level target
+passed. ``make equivalence VARIANT=sqm24`` proved both layouts equal to the RTL, and ``make netlist-sim
+VARIANT=sqm24`` passed the scan shift, chain domain, memory test, TAP and four-state runs. ``make ci-derivative
+VARIANT=sqm24`` in an empty build folder passed in 24.6 minutes on 4 threads beside other runs. The full ``make
+ci`` was not run on a clean checkout in this pass.
