@@ -158,12 +158,13 @@ Open for SQM-24:
   analysis stands in with the same limits. The strap bound between the levels is a hand derivation.
 - The outline is not yet locked in the limits, no `make signoff VARIANT=sqm24` has run from a clean checkout,
   and no hand-off views of the derivative have been read back.
-- The mutant draws at six channels pass the sign-off's check, but their survivors have no better test yet
-  and are not yet reasoned as release 1.1's are: in the partition 1 of 30 (a bit of the history queue's lost
-  count) and 3 of 20 control mutants (the queue's count reset, the deformation test's clear, the memory test's
-  write enable in March), at the top 3 of 30 (the deformation test's product flag, the memory test's fail map,
-  a reciprocal mantissa bit) and 3 of 20 control mutants (a solver matrix write, the solver's start, the
-  history readout flag without its reset).
+- The mutant draws at six channels pass the sign-off's check (partition 29 of 30 and 17 of 20 control, top 27 of
+  30 and 17 of 20) after three new tests. Most survivors are release 1.1's, reasoned in `runs/mutants.rst`. Two
+  are new and not yet recorded there: a bit of a history queue's lost count, which needs 16,384 lost records on
+  one channel (over 4.2 million cycles), and the inverted fail map of a partition's memory-test controller,
+  whose output is unconnected, which nothing has proved harmless.
+- The derivative's testbench takes 67 to 76 s a pass, over the sign-off's 40 s guideline. The shift run's check
+  of its fill against the longest chain was seen to fail by hand (`+longest_chain=5200`), with no make target yet.
 
 ## Building
 
