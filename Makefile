@@ -52,7 +52,7 @@ FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 	eco-partition final-partition gds-partition views-partition \
 	floorplan-top power-top place-top clock-top route-top detail-top eco-top final-top gds-top \
 	images check-floorplan test-check-floorplan gate test-gate early-partition early-top \
-	flow-ci ci ci-derivative function-partition function-top bench cases signoff clean FORCE
+	flow-ci ci ci-derivative variant-settings test-variant-settings function-partition function-top bench cases signoff clean FORCE
 .SECONDARY:
 
 all: gds-partition gds-top views-partition images check-floorplan
@@ -106,7 +106,9 @@ PARTITION_CORE_HEIGHT_sqm := 1202.04
 # SQM-24: two rows above the height that the same growths and targets give from its first synthesis, 404 rows,
 # because at 402 rows the top's routed cells filled 60.3% of its own area
 PARTITION_CORE_HEIGHT_sqm24 := 1527.12
-PARTITION_CORE_HEIGHT ?= $(PARTITION_CORE_HEIGHT_$(VARIANT))
+# the settings of each variant are assigned here, not taken from the environment, since the make of the base
+# exports its trunks and tap depth to the make of the derivative that ci calls; make's command line still sets them
+PARTITION_CORE_HEIGHT := $(PARTITION_CORE_HEIGHT_$(VARIANT))
 
 # the top's supply trunks, each as its center across the die, its count of straps and its tapped edges
 # release 1.1: the west block draws most of the top's own current from the tap at W/6, which took 80 mA at virus
@@ -120,11 +122,11 @@ TOP_TRUNKS_sqm := 1/6 4 north 1/3 2 south 1/2 4 north 2/3 3 south 5/6 4 north
 # edge. The estimate at placement put the trunk of a south tap over the central channel 1.4% down on VDD in
 # the south-east partition, and a west trunk at 0.09 1.4% down at the covariance clock gates below it
 TOP_TRUNKS_sqm24 := 0.12 4 {north south} 0.378 5 north 0.7805 5 {north south}
-TOP_TRUNKS ?= $(TOP_TRUNKS_$(VARIANT))
+TOP_TRUNKS := $(TOP_TRUNKS_$(VARIANT))
 # depth of each tap's pin from the die's edge
 TOP_TAP_DEPTH_sqm := 2.0
 TOP_TAP_DEPTH_sqm24 := 12.0
-TOP_TAP_DEPTH ?= $(TOP_TAP_DEPTH_$(VARIANT))
+TOP_TAP_DEPTH := $(TOP_TAP_DEPTH_$(VARIANT))
 export TOP_TRUNKS TOP_TAP_DEPTH
 size_inputs = scripts/size_floorplan.py scripts/liberty_area.py
 $(P)/sizes.stamp: $(P)/synth.v FORCE
@@ -336,8 +338,21 @@ cases:
 	python3 model/test_model.py
 	python3 model/make_cases.py
 
-ci: function-top function-partition flow-ci equivalence test-equivalence netlist-sim test-netlist-sim test-levels
+ci: function-top function-partition flow-ci equivalence test-equivalence netlist-sim test-netlist-sim test-levels \
+	test-variant-settings
 	$(MAKE) ci-derivative VARIANT=sqm24
+
+# each variant's floorplan settings as the layout stages get them
+variant-settings:
+	@echo "$(VARIANT): height $(PARTITION_CORE_HEIGHT); trunks $(TOP_TRUNKS); tap depth $(TOP_TAP_DEPTH)"
+
+# a make of the derivative, called from a make of the base that exports the base's settings, must build the
+# derivative's floorplan, and the base's own make its own
+test-variant-settings:
+	test "$$($(MAKE) -s --no-print-directory variant-settings VARIANT=sqm24)" = \
+		"sqm24: height $(PARTITION_CORE_HEIGHT_sqm24); trunks $(TOP_TRUNKS_sqm24); tap depth $(TOP_TAP_DEPTH_sqm24)"
+	test "$$($(MAKE) -s --no-print-directory variant-settings VARIANT=sqm)" = \
+		"sqm: height $(PARTITION_CORE_HEIGHT_sqm); trunks $(TOP_TRUNKS_sqm); tap depth $(TOP_TAP_DEPTH_sqm)"
 
 # the derivative in continuous integration: its testbench, mutants and coverage at each level, its flow at full
 # size through global routing with the gate on that stage and the floorplan check, the partition's views taken from its global-routed
