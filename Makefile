@@ -52,7 +52,7 @@ FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 	eco-partition final-partition gds-partition views-partition \
 	floorplan-top power-top place-top clock-top route-top detail-top eco-top final-top gds-top \
 	images check-floorplan test-check-floorplan gate test-gate early-partition early-top \
-	flow-ci ci ci-derivative variant-settings test-variant-settings function-partition function-top bench cases signoff clean FORCE
+	flow-ci ci ci-derivative variant-settings test-variant-settings bench-shift-fill test-bench-shift-fill function-partition function-top bench cases signoff clean FORCE
 .SECONDARY:
 
 all: gds-partition gds-top views-partition images check-floorplan
@@ -334,12 +334,31 @@ function-top:
 bench:
 	tb/run.sh
 
+# the testbench's shift run, its fill held to the longest chain at the pins that the scan shift simulation of the
+# final netlists measured; the run fails if the fill leaves that chain partly shifted
+SCAN_TOP_RESULT = $(NETLIST_SIM)/scan_top.txt
+longest_at_pins = $$(sed -n 's/^longest chain at the pins: \([0-9][0-9]*\) flip-flops.*/\1/p' $(SCAN_TOP_RESULT))
+bench-shift-fill:
+	@longest=$(longest_at_pins); test -n "$$longest" || { echo "no longest chain at the pins in $(SCAN_TOP_RESULT)"; exit 1; }; \
+	echo "longest chain at the pins: $$longest flip-flops"; \
+	VARIANT=$(VARIANT) BENCH_PLUSARGS=+longest_chain=$$longest tb/run.sh shift
+
+# the shift run must fail on a chain one flip-flop longer than its fill, and name the miss
+test-bench-shift-fill: bench-shift-fill
+	@bench=build/bench$(if $(filter-out sqm,$(VARIANT)),_$(VARIANT)); \
+	fill=$$(sed -n 's/^shift fill \([0-9][0-9]*\) cycles.*/\1/p' $$bench/shift.log); test -n "$$fill" || exit 1; \
+	cp $$bench/shift.log $$bench/shift_passed.log; \
+	if VARIANT=$(VARIANT) BENCH_PLUSARGS=+longest_chain=$$((fill + 1)) tb/run.sh shift; then \
+		echo "FAIL test-bench-shift-fill: the shift run passed a chain of $$((fill + 1)) with a fill of $$fill"; exit 1; fi; \
+	grep -q "leaves the longest chain of $$((fill + 1)) only partly shifted" $$bench/shift.log || exit 1; \
+	echo "PASS test-bench-shift-fill: the shift run fails on a chain of $$((fill + 1)) with a fill of $$fill"
+
 cases:
 	python3 model/test_model.py
 	python3 model/make_cases.py
 
 ci: function-top function-partition flow-ci equivalence test-equivalence netlist-sim test-netlist-sim test-levels \
-	test-variant-settings
+	test-bench-shift-fill test-variant-settings
 	$(MAKE) ci-derivative VARIANT=sqm24
 
 # each variant's floorplan settings as the layout stages get them
@@ -386,7 +405,7 @@ signoff: gds-partition views-partition gds-top
 	status=0; \
 	signoff run signoff/$(PARTITION).toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) netlist-sim levels || status=1; \
+	$(MAKE) netlist-sim levels bench-shift-fill || status=1; \
 	exit $$status
 
 # the design review's 5 ms stall of tready with dumps every 1 ms, outside ci because it takes over a minute

@@ -1,7 +1,8 @@
 #!/bin/sh
 # usage: tb/run.sh [test ...]   (every run of the design file by default)
 # VARIANT=sqm24 runs the six-channel derivative of designs/sqm24_top.json in build/bench_sqm24, with its cases in
-# tests/cases/sqm24; BENCH_BUILD sets another build folder, and BENCH_CASES another case folder
+# tests/cases/sqm24; BENCH_BUILD sets another build folder, BENCH_CASES another case folder, and BENCH_PLUSARGS
+# adds arguments to every run
 set -e
 cd "$(dirname "$0")/.."
 variant=${VARIANT:-sqm}
@@ -53,7 +54,7 @@ fi
 status=0
 for test in "$@"; do
   start=$(date +%s.%N)
-  $build/obj/sqm_top_tb +test=$test +period_ns=6.666 ${BENCH_CASES:++cases=$BENCH_CASES} > $build/$test.log 2>&1 || true
+  $build/obj/sqm_top_tb +test=$test +period_ns=6.666 ${BENCH_CASES:++cases=$BENCH_CASES} $BENCH_PLUSARGS > $build/$test.log 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   result=$(grep -E "^BENCH (PASS|FAIL)" $build/$test.log | tail -1)
   printf "%-14s %-11s %6.1f s\n" "$test" "${result:-no result}" "$seconds"
