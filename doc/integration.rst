@@ -601,3 +601,32 @@ specification's 2%. At the scan shift load the top drops 0.331% and 0.400%, and 
 SRAMs 0.832% and 0.889%, with at most 1.111% summed (record Test loads). The virus workload toggles about 0.18 of
 the nets a cycle at the top and 0.16 in a partition, and scan shift about 0.43 with half the registers
 switching. Density is not checked by the sign-off's DRC run and is left to the chip after its fill.
+
+Views of SQM-24
+---------------
+
+The derivative's views are built and read back as the base's, with ``make handoff read-back-handoff
+VARIANT=sqm24``, into ``build/handoff_sqm24``. They were built at commit 50961a6 from the first-pass layouts
+of both levels, which the flow of commit 2a0b373 made, and every check of the read-back passed:
+
+============================== =============================== ===============================
+check                          ``sqm24_partition``             ``sqm24_top``
+============================== =============================== ===============================
+abstract and GDS               1,959.84 × 1,534.68 µm, 443     5,014.08 × 3,133.62 µm, 359
+                               pins labelled                   pins labelled
+ports alike in netlist,        441                             357
+abstract and three models
+setup at slow, func and bist   +0.4568 ns                      +0.0610 ns
+setup at slow, shift           +13.8270 ns                     +8.5135 ns
+hold at fast, every mode       +0.0918 ns                      +0.0508 ns
+============================== =============================== ===============================
+
+The top's netlist and GDS hold ``sqm24_partition`` four times, drawn as its own GDS. ``make test-handoff
+VARIANT=sqm24`` fed the read-back a damaged copy of the derivative's views and got exactly the four expected
+failures.
+
+The top's views give +0.061 ns of setup at the slow corner, and its sign-off run gave +0.162 ns on the same
+layout; the partition's give +0.457 ns against +0.482 ns. The spread is larger than the base's 0.071 ns at the
+top. The base's comparison of the two extractions (above) was not repeated for the derivative, so the cause of
+the larger spread is not shown. Until it is, the derivative's margin is the lower figure of each
+check: +0.061 ns of setup from the views and +0.049 ns of hold from the sign-off.
