@@ -98,7 +98,7 @@
       "+test=nco_arm",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=tap",
+      "+test=tap,mbist_fault +sram_stuck=g_channel[2],g_bank[1]",
       "+test=backpressure",
       "+test=registers",
       "+test=mbist",

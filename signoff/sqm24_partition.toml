@@ -28,8 +28,10 @@ load_ff = 10
 name = ["nulled_in_*", "cfg_req_in_*", "cfg_rsp_in_*", "dump_in_*", "dump_out_tready", "partition_id*", "bist_start", "scan_en", "test_mode", "scan_in*"]
 input_pct = [0, 60]
 
+# the project's own model of the SRAM, whose stuck bit the memory test's fault run places
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_model.v"]
 
 [[mode]]
 name = "func"

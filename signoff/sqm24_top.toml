@@ -60,8 +60,10 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# the project's own model of the SRAM, whose stuck bit the memory test's fault run places
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_model.v"]
 
 [[macro]]
 name = "sqm24_partition"

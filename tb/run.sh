@@ -12,6 +12,12 @@ case $variant in
   *) echo "unknown VARIANT $variant (sqm or sqm24)"; exit 1 ;;
 esac
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+# the SRAM's model: the kit's for the base, and for the derivative the project's own, whose stuck bit the memory
+# test's fault run places
+case $variant in
+  sqm) sram_models="$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" ;;
+  sqm24) sram_models=tb/sram_model.v ;;
+esac
 mkdir -p $build
 
 # sign-off models the kit cells of the RTL from Liberty; these models serve the bench's own runs
@@ -38,23 +44,32 @@ defines = sorted(set(design["defines"] + bench.get("defines", [])))
 print("rtl='%s'" % " ".join(design["files"]))
 print("bench='%s'" % " ".join(bench["files"]))
 print("defines='%s'" % " ".join("+define+" + name for name in defines))
-print("runs='%s'" % " ".join(argument.split("=")[1] for argument in bench["plusargs"]))
+# each run by its test name; a run with more arguments than +test= as NAME:ARGUMENT:...
+runs = []
+for argument in bench["plusargs"]:
+    words = argument.split()
+    runs.append(":".join([words[0].split("=", 1)[1]] + words[1:]))
+print("runs='%s'" % " ".join(runs))
 READ
 ) || { echo "can't read $design"; exit 1; }
 eval "$settings"
 
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb +define+FUNCTIONAL $defines \
   --top-module sqm_top_tb --Mdir $build/obj -o sqm_top_tb \
-  $rtl $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $rtl $sram_models \
   $build/cells.v $bench > $build/build.log 2>&1 || { tail -30 $build/build.log; exit 1; }
 
+# the runs' arguments hold brackets, which must not be read as file patterns
+set -f
 if [ $# -eq 0 ]; then
   set -- $runs
 fi
 status=0
 for test in "$@"; do
   start=$(date +%s.%N)
-  $build/obj/sqm_top_tb +test=$test +period_ns=6.666 ${BENCH_CASES:++cases=$BENCH_CASES} $BENCH_PLUSARGS > $build/$test.log 2>&1 || true
+  arguments=$(echo "$test" | cut -s -d: -f2- | tr : ' ')
+  test=${test%%:*}
+  $build/obj/sqm_top_tb +test=$test $arguments +period_ns=6.666 ${BENCH_CASES:++cases=$BENCH_CASES} $BENCH_PLUSARGS > $build/$test.log 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   result=$(grep -E "^BENCH (PASS|FAIL)" $build/$test.log | tail -1)
   printf "%-14s %-11s %6.1f s\n" "$test" "${result:-no result}" "$seconds"

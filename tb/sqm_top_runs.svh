@@ -1338,6 +1338,74 @@
     expect_register(SAMPLE_COUNT, 32'hFFFF_FFFF, 32'h0, "SAMPLE_COUNT after the second BIST run");
   endtask
 
+  // the memory test with stuck bits: +sram_stuck names SRAMs by part of their instance names, g_bank[s] for the
+  // ring's SRAM s and g_channel[c] for channel c's history SRAM in every partition, and the SRAM model then reads
+  // a stuck bit in each of them under test; the run expects done and fail with exactly their fail bits, in
+  // MBIST_STATUS and in STATUS[17:16]
+  task automatic run_mbist_fault();
+    logic [3:0]  ir;
+    logic [63:0] captured;
+    logic [10:0] status;
+    logic [10:0] expected;
+    string       patterns;
+    string       part;
+    int          first;
+    int          index;
+    int          polls;
+
+    watchdog_cycles = 40000;
+    load_case("reset");
+    if (!case_loaded) begin
+      return;
+    end
+    if (!$value$plusargs("sram_stuck=%s", patterns)) begin
+      fail("the memory test's fault run needs +sram_stuck= to name the SRAMs with a stuck bit");
+      return;
+    end
+    expected = 11'b000_0000_0011;
+    first = 0;
+    for (int i = 0; i <= patterns.len(); i++) begin
+      if (i < patterns.len() && patterns[i] != ",") begin
+        continue;
+      end
+      part = patterns.substr(first, i - 1);
+      first = i + 1;
+      if (part.len() == 9 && part.substr(0, 6) == "g_bank[" && part[8] == "]" && part[7] >= "0" && part[7] <= "3") begin
+        index = int'(part[7]) - int'("0");
+        expected[3 + index] = 1'b1;
+      end else if (part.len() == 12 && part.substr(0, 9) == "g_channel[" && part[11] == "]" && part[10] >= "0"
+                   && int'(part[10]) - int'("0") < case_per_partition) begin
+        expected[10:7] = 4'hF;
+      end else begin
+        fail({"+sram_stuck names ", part, ", which is no ring bank and no channel of this design"});
+        return;
+      end
+    end
+    $display("memory test with a stuck bit in %s, MBIST_STATUS 0x%03x expected", patterns, expected);
+
+    start_block();
+    u_jtag.reset_by_tms();
+    u_jtag.scan_ir(IR_MBIST_CTRL, ir);
+    u_jtag.scan_dr(64'h1, 1, captured);
+    u_jtag.scan_ir(IR_MBIST_STATUS, ir);
+    status = '0;
+    polls = 0;
+    while (!status[0] && polls < 400) begin
+      u_jtag.scan_dr(64'h0, 11, captured);
+      status = captured[10:0];
+      polls++;
+    end
+    $display("MBIST_STATUS 0x%03x after %0d polls", status, polls);
+    if (!status[0]) begin
+      fail("the memory test with stuck bits never reported done");
+    end else if (status != expected) begin
+      fail($sformatf("MBIST_STATUS 0x%03x after the memory test with stuck bits, expected 0x%03x", status, expected));
+    end
+    u_jtag.scan_ir(IR_MBIST_CTRL, ir);
+    u_jtag.scan_dr(64'h0, 1, captured);
+    expect_register(STATUS, 32'hFFFF_FFFF, 32'h0003_0000, "STATUS after the memory test with stuck bits");
+  endtask
+
   // scan shift at the shift mode's clocks, with the TAP held in reset
   // the window opens once every chain at the top pins has shifted through at least once, so the fill must cover
   // the longest chain of the layout's chain report, which +longest_chain= can give
@@ -1458,6 +1526,7 @@
         "long_stall": run_long_stall();
         "registers": run_registers();
         "mbist": run_mbist();
+        "mbist_fault": run_mbist_fault();
         "shift": run_shift();
         default: fail({"unknown test ", part});
       endcase

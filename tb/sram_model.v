@@ -1,0 +1,87 @@
+// Functional model of the kit's single-port SRAM macro RM_IHPSG13_1P_256x32_c2_bm_bist, written for the
+// derivative's testbench and sign-off simulations, with the behaviour that its datasheet gives: the BIST port
+// takes over address, data, mask, enables and clock while A_BIST_EN is high; a write stores the masked data;
+// a read, or a write with A_REN high (write-through), registers the word on the clock edge; A_DLY is ignored.
+//
+// Stuck bit for the memory test's fault run: +sram_stuck=PATTERN[,PATTERN...] makes every instance whose
+// hierarchical name holds one of the patterns read bit 7 of address 0x5a as 1 while A_BIST_EN is high, so that
+// March C- meets a fault there and the functional port sees none. Without the argument no instance has a fault.
+module RM_IHPSG13_1P_256x32_c2_bm_bist (
+  input         A_CLK,
+  input         A_MEN,
+  input         A_WEN,
+  input         A_REN,
+  input  [7:0]  A_ADDR,
+  input  [31:0] A_DIN,
+  input         A_DLY,
+  output [31:0] A_DOUT,
+  input  [31:0] A_BM,
+  input         A_BIST_CLK,
+  input         A_BIST_EN,
+  input         A_BIST_MEN,
+  input         A_BIST_WEN,
+  input         A_BIST_REN,
+  input  [7:0]  A_BIST_ADDR,
+  input  [31:0] A_BIST_DIN,
+  input  [31:0] A_BIST_BM
+);
+
+  localparam [7:0]  STUCK_ADDRESS = 8'h5a;
+  localparam [31:0] STUCK_MASK = 32'h0000_0080;
+
+  reg  [31:0] memory [0:255];
+  reg  [31:0] read_register;
+  reg         faulty;
+
+  wire [7:0]  address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  wire [31:0] data = A_BIST_EN ? A_BIST_DIN : A_DIN;
+  wire [31:0] mask = A_BIST_EN ? A_BIST_BM : A_BM;
+  wire        enable = A_BIST_EN ? A_BIST_MEN : A_MEN;
+  wire        write = A_BIST_EN ? A_BIST_WEN : A_WEN;
+  wire        read = A_BIST_EN ? A_BIST_REN : A_REN;
+  wire        clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
+  wire [31:0] written = (memory[address] & ~mask) | (data & mask);
+  wire [31:0] stuck = (faulty && A_BIST_EN && address == STUCK_ADDRESS) ? STUCK_MASK : 32'h0;
+
+  // the patterns are matched against this instance's name once, at the start
+  initial begin : find_fault
+    string patterns;
+    string name;
+    string part;
+    int    first;
+
+    faulty = 1'b0;
+    name = $sformatf("%m");
+    if ($value$plusargs("sram_stuck=%s", patterns)) begin
+      first = 0;
+      for (int i = 0; i <= patterns.len(); i++) begin
+        if (i == patterns.len() || patterns[i] == ",") begin
+          part = patterns.substr(first, i - 1);
+          first = i + 1;
+          for (int j = 0; part.len() > 0 && j + part.len() <= name.len(); j++) begin
+            if (name.substr(j, j + part.len() - 1) == part) begin
+              faulty = 1'b1;
+            end
+          end
+        end
+      end
+      if (faulty) begin
+        $display("SRAM %s: bit 7 of address 0x5a reads 1 under test", name);
+      end
+    end
+  end
+
+  always @(posedge clock) begin
+    if (enable && write) begin
+      memory[address] <= written;
+      if (read) begin
+        read_register <= written | stuck;
+      end
+    end else if (enable && read) begin
+      read_register <= memory[address] | stuck;
+    end
+  end
+
+  assign A_DOUT = read_register;
+
+endmodule
