@@ -1338,72 +1338,82 @@
     expect_register(SAMPLE_COUNT, 32'hFFFF_FFFF, 32'h0, "SAMPLE_COUNT after the second BIST run");
   endtask
 
-  // the memory test with stuck bits: +sram_stuck names SRAMs by part of their instance names, g_bank[s] for the
-  // ring's SRAM s and g_channel[c] for channel c's history SRAM in every partition, and the SRAM model then reads
-  // a stuck bit in each of them under test; the run expects done and fail with exactly their fail bits, in
-  // MBIST_STATUS and in STATUS[17:16]
+  // memory tests with stuck bits: +sram_stuck lists for each test, separated by /, the SRAMs that the SRAM model
+  // then gives a stuck bit, by part of their instance names: g_bank[s] for the ring's SRAM s, g_channel[c] for
+  // channel c's history SRAM in every partition. One test a list, each started through the TAP from an idle core,
+  // and each must end with done and fail and exactly those SRAMs' fail bits, in MBIST_STATUS and STATUS[17:16]
   task automatic run_mbist_fault();
     logic [3:0]  ir;
     logic [63:0] captured;
     logic [10:0] status;
-    logic [10:0] expected;
-    string       patterns;
+    logic [10:0] expected [$];
+    logic [10:0] current;
+    string       sessions;
     string       part;
     int          first;
     int          index;
     int          polls;
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 120000;
     load_case("reset");
     if (!case_loaded) begin
       return;
     end
-    if (!$value$plusargs("sram_stuck=%s", patterns)) begin
+    if (!$value$plusargs("sram_stuck=%s", sessions)) begin
       fail("the memory test's fault run needs +sram_stuck= to name the SRAMs with a stuck bit");
       return;
     end
-    expected = 11'b000_0000_0011;
+    current = 11'b000_0000_0011;
     first = 0;
-    for (int i = 0; i <= patterns.len(); i++) begin
-      if (i < patterns.len() && patterns[i] != ",") begin
+    for (int i = 0; i <= sessions.len(); i++) begin
+      if (i < sessions.len() && sessions[i] != "," && sessions[i] != "/") begin
         continue;
       end
-      part = patterns.substr(first, i - 1);
+      part = sessions.substr(first, i - 1);
       first = i + 1;
       if (part.len() == 9 && part.substr(0, 6) == "g_bank[" && part[8] == "]" && part[7] >= "0" && part[7] <= "3") begin
         index = int'(part[7]) - int'("0");
-        expected[3 + index] = 1'b1;
+        current[3 + index] = 1'b1;
       end else if (part.len() == 12 && part.substr(0, 9) == "g_channel[" && part[11] == "]" && part[10] >= "0"
                    && int'(part[10]) - int'("0") < case_per_partition) begin
-        expected[10:7] = 4'hF;
+        current[10:7] = 4'hF;
       end else begin
         fail({"+sram_stuck names ", part, ", which is no ring bank and no channel of this design"});
         return;
       end
+      if (i == sessions.len() || sessions[i] == "/") begin
+        expected.push_back(current);
+        current = 11'b000_0000_0011;
+      end
     end
-    $display("memory test with a stuck bit in %s, MBIST_STATUS 0x%03x expected", patterns, expected);
 
     start_block();
     u_jtag.reset_by_tms();
-    u_jtag.scan_ir(IR_MBIST_CTRL, ir);
-    u_jtag.scan_dr(64'h1, 1, captured);
-    u_jtag.scan_ir(IR_MBIST_STATUS, ir);
-    status = '0;
-    polls = 0;
-    while (!status[0] && polls < 400) begin
-      u_jtag.scan_dr(64'h0, 11, captured);
-      status = captured[10:0];
-      polls++;
+    foreach (expected[test]) begin
+      u_jtag.scan_ir(IR_MBIST_CTRL, ir);
+      u_jtag.scan_dr(64'h1, 1, captured);
+      u_jtag.scan_ir(IR_MBIST_STATUS, ir);
+      status = '0;
+      polls = 0;
+      while (!status[0] && polls < 400) begin
+        u_jtag.scan_dr(64'h0, 11, captured);
+        status = captured[10:0];
+        polls++;
+      end
+      $display("memory test %0d with stuck bits: MBIST_STATUS 0x%03x after %0d polls, 0x%03x expected", test + 1,
+               status, polls, expected[test]);
+      if (!status[0]) begin
+        fail($sformatf("memory test %0d with stuck bits never reported done", test + 1));
+        return;
+      end else if (status != expected[test]) begin
+        fail($sformatf("MBIST_STATUS 0x%03x after memory test %0d with stuck bits, expected 0x%03x", status, test + 1,
+                       expected[test]));
+      end
+      u_jtag.scan_ir(IR_MBIST_CTRL, ir);
+      u_jtag.scan_dr(64'h0, 1, captured);
+      expect_register(STATUS, 32'hFFFF_FFFF, 32'h0003_0000,
+                      $sformatf("STATUS after memory test %0d with stuck bits", test + 1));
     end
-    $display("MBIST_STATUS 0x%03x after %0d polls", status, polls);
-    if (!status[0]) begin
-      fail("the memory test with stuck bits never reported done");
-    end else if (status != expected) begin
-      fail($sformatf("MBIST_STATUS 0x%03x after the memory test with stuck bits, expected 0x%03x", status, expected));
-    end
-    u_jtag.scan_ir(IR_MBIST_CTRL, ir);
-    u_jtag.scan_dr(64'h0, 1, captured);
-    expect_register(STATUS, 32'hFFFF_FFFF, 32'h0003_0000, "STATUS after the memory test with stuck bits");
   endtask
 
   // scan shift at the shift mode's clocks, with the TAP held in reset

@@ -3,9 +3,11 @@
 // takes over address, data, mask, enables and clock while A_BIST_EN is high; a write stores the masked data;
 // a read, or a write with A_REN high (write-through), registers the word on the clock edge; A_DLY is ignored.
 //
-// Stuck bit for the memory test's fault run: +sram_stuck=PATTERN[,PATTERN...] makes every instance whose
-// hierarchical name holds one of the patterns read bit 7 of address 0x5a as 1 while A_BIST_EN is high, so that
-// March C- meets a fault there and the functional port sees none. Without the argument no instance has a fault.
+// Stuck bits for the memory test's fault run: +sram_stuck=SESSION[/SESSION...] lists, for each memory test in
+// the order of the runs, the patterns PATTERN[,PATTERN...] of the instances that have a stuck bit in it. Each
+// such instance reads bit 7 of address 0x5a as 1 while A_BIST_EN is high, so that March C- meets a fault there
+// and the functional port sees none. A test counts from the rise of A_BIST_EN; without the argument, or past
+// its list, no instance has a fault.
 module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -43,32 +45,46 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   wire [31:0] written = (memory[address] & ~mask) | (data & mask);
   wire [31:0] stuck = (faulty && A_BIST_EN && address == STUCK_ADDRESS) ? STUCK_MASK : 32'h0;
 
-  // the patterns are matched against this instance's name once, at the start
-  initial begin : find_fault
-    string patterns;
+  // at the start of each memory test, this instance's name is matched against that test's patterns
+  integer session = 0;
+
+  initial begin
+    faulty = 1'b0;
+  end
+
+  always @(posedge A_BIST_EN) begin : find_fault
+    string sessions;
     string name;
     string part;
+    int    count;
     int    first;
 
     faulty = 1'b0;
     name = $sformatf("%m");
-    if ($value$plusargs("sram_stuck=%s", patterns)) begin
+    if ($value$plusargs("sram_stuck=%s", sessions)) begin
+      count = 0;
       first = 0;
-      for (int i = 0; i <= patterns.len(); i++) begin
-        if (i == patterns.len() || patterns[i] == ",") begin
-          part = patterns.substr(first, i - 1);
+      for (int i = 0; i <= sessions.len(); i++) begin
+        if (i == sessions.len() || sessions[i] == "," || sessions[i] == "/") begin
+          part = sessions.substr(first, i - 1);
           first = i + 1;
-          for (int j = 0; part.len() > 0 && j + part.len() <= name.len(); j++) begin
-            if (name.substr(j, j + part.len() - 1) == part) begin
-              faulty = 1'b1;
+          if (count == session) begin
+            for (int j = 0; part.len() > 0 && j + part.len() <= name.len(); j++) begin
+              if (name.substr(j, j + part.len() - 1) == part) begin
+                faulty = 1'b1;
+              end
             end
+          end
+          if (i < sessions.len() && sessions[i] == "/") begin
+            count++;
           end
         end
       end
       if (faulty) begin
-        $display("SRAM %s: bit 7 of address 0x5a reads 1 under test", name);
+        $display("SRAM %s: bit 7 of address 0x5a reads 1 in memory test %0d", name, session + 1);
       end
     end
+    session = session + 1;
   end
 
   always @(posedge clock) begin
