@@ -98,7 +98,7 @@
       "+test=nco_arm",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=tap,mbist_fault +sram_stuck=g_channel[0],g_bank[0]/g_channel[1],g_bank[1]/g_channel[2],g_bank[2]/g_channel[3],g_bank[3]/g_channel[4]/g_channel[5]",
+      "+test=tap,mbist_fault +sram_stuck=g_channel[0],g_bank[0]/g_channel[0],g_bank[0]/g_channel[1],g_bank[1]/g_channel[1],g_bank[1]/g_channel[2],g_bank[2]/g_channel[2],g_bank[2]/g_channel[3],g_bank[3]/g_channel[3],g_bank[3]/g_channel[4]/g_channel[4]/g_channel[5]/g_channel[5]",
       "+test=backpressure",
       "+test=registers",
       "+test=mbist",

@@ -5,8 +5,10 @@
 //
 // Stuck bits for the memory test's fault run: +sram_stuck=SESSION[/SESSION...] lists, for each memory test in
 // the order of the runs, the patterns PATTERN[,PATTERN...] of the instances that have a stuck bit in it. Each
-// such instance reads bit 7 of address 0x5a as 1 while A_BIST_EN is high, so that March C- meets a fault there
-// and the functional port sees none. A test counts from the rise of A_BIST_EN; without the argument, or past
+// such instance reads bit 7 of one address as 1 while A_BIST_EN is high, so that March C- meets a fault there
+// and the functional port sees none. The address is 0x5a in the first test, 0x5b in the second, and so on in
+// turn, so that of two tests in a row the last mismatch of one ends an odd and the other's an even number of
+// cycles before done. A test counts from the rise of A_BIST_EN; without the argument, or past
 // its list, no instance has a fault.
 module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input         A_CLK,
@@ -29,6 +31,7 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
 );
 
   localparam [7:0]  STUCK_ADDRESS = 8'h5a;
+  reg  [7:0]  stuck_address;
   localparam [31:0] STUCK_MASK = 32'h0000_0080;
 
   reg  [31:0] memory [0:255];
@@ -43,13 +46,14 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   wire        read = A_BIST_EN ? A_BIST_REN : A_REN;
   wire        clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
   wire [31:0] written = (memory[address] & ~mask) | (data & mask);
-  wire [31:0] stuck = (faulty && A_BIST_EN && address == STUCK_ADDRESS) ? STUCK_MASK : 32'h0;
+  wire [31:0] stuck = (faulty && A_BIST_EN && address == stuck_address) ? STUCK_MASK : 32'h0;
 
   // at the start of each memory test, this instance's name is matched against that test's patterns
   integer session = 0;
 
   initial begin
     faulty = 1'b0;
+    stuck_address = STUCK_ADDRESS;
   end
 
   always @(posedge A_BIST_EN) begin : find_fault
@@ -60,6 +64,7 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     int    first;
 
     faulty = 1'b0;
+    stuck_address = STUCK_ADDRESS + 8'(session % 2);
     name = $sformatf("%m");
     if ($value$plusargs("sram_stuck=%s", sessions)) begin
       count = 0;
@@ -81,7 +86,7 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
         end
       end
       if (faulty) begin
-        $display("SRAM %s: bit 7 of address 0x5a reads 1 in memory test %0d", name, session + 1);
+        $display("SRAM %s: bit 7 of address 0x%02x reads 1 in memory test %0d", name, stuck_address, session + 1);
       end
     end
     session = session + 1;
