@@ -110,3 +110,73 @@ The margin is one edge and holds only at the specified clocks. With ``hclk`` at 
 12 ns, and none did at 7, 7.5 or 8 ns. No bench
 run asserts a core reset during a read-out, and the bench runs at the specified clocks only, so no test was
 added.
+
+SQM-24 at six channels
+----------------------
+
+The derivative's draws are the sign-off's own, with ``--only design,bench,coverage,mutants`` on its
+configurations, whose bench instance is the top and ``dut.u_partition_nw``. In the CI run of commit fd6da47
+(a clean clone, empty build folder) they gave:
+
+============ ====================== ====================== ============ ========================
+level        all modules            control logic          bench time   lines, branches covered
+============ ====================== ====================== ============ ========================
+partition    29 of 30               17 of 20               276.8 s      97.18%, 93.35%
+top          27 of 30               17 of 20               216.7 s      97.91%, 93.77%
+============ ====================== ====================== ============ ========================
+
+The bench time is the sign-off's bench check, with the build of the bench, on a machine running other jobs.
+The same CI run gave the base's draws as recorded above for release 1.1: the partition 30 of 30 and 17 of 20,
+the top 28 of 30 and 17 of 20, with 96.48% and 91.89%, and 97.64% and 93.18%, covered.
+
+Two of the survivors are new at six channels:
+
+- Top, a partition's memory-test controller whose fail bit for one SRAM is never set (``u_partition_se``,
+  the value after ``fail_map[memory] <= 1'b1`` inverted). No run met a failing SRAM, so nothing could show it.
+  The testbench gained a memory test with stuck bits (below).
+- Partition, bit 14 of a history queue's lost count held at 0 below saturation (``lost_sum[14]`` stuck at 0
+  in channel 3). It shows only once one channel has lost 16,384 records. A channel dumps at most every 64
+  accepted samples, and samples are accepted at most every fourth cycle, so a channel loses at most one record
+  in 256 cycles, and the count reaches bit 14 after at least 4.19 million cycles. That is about 100 times the
+  longest run, so no test was added, and the survivor stands.
+
+The other survivors are release 1.1's, reasoned in the list above: at the top the product-ready flag, the
+reciprocal's bit 14, the solver's imaginary-part select, the held snapshot count and the read-out flag's reset;
+in the partition the header queue's count during the flush, the restart clear of the magnitude valid flag, and
+the March read that also writes.
+
+With the memory test with stuck bits (below) the draws ran again on commit 10cb274, each with ``--only
+design,bench,coverage,mutants`` under its own output folder, beside other runs:
+
+============ ====================== ====================== ============ ========================
+level        all modules            control logic          bench time   lines, branches covered
+============ ====================== ====================== ============ ========================
+partition    29 of 30               17 of 20               305.5 s      97.38%, 93.56%
+top          28 of 30               17 of 20               483.8 s      97.98%, 93.86%
+============ ====================== ====================== ============ ========================
+
+The top's memory-test survivor is caught; the CI run of the same commit gave the top 28 of 30 too. The
+partition's survivors are those above, the lost count among them.
+
+Memory test with stuck bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's bench and sign-off configurations use the project's own model of the SRAM macro
+(``tb/sram_model.v``), written from its datasheet's behaviour. With ``+sram_stuck`` it gives the named
+instances a stuck bit (bit 7 reads 1) while they are under test, one list of instances for each memory test in
+turn, at address 0x5a in odd-numbered tests and 0x5b in even-numbered ones. The run ``+test=tap,mbist_fault``
+runs twelve memory tests after the TAP part: tests 2c + 1 and 2c + 2 have channel c's SRAM faulty in all four
+partitions, and ring bank c for c up to 3, and each must end with exactly those fail bits in ``MBIST_STATUS``
+and both result bits of ``STATUS``.
+
+Two earlier versions left the survivor standing in the sign-off's draw of the top, each seen in a draw with
+``--only design,bench,coverage,mutants``. With channel 2 alone faulty the mutant sat at SRAM 4. With six tests,
+one an index, at 0x5a, it still stood: as the sign-off builds it, the mutated fail bit turns over in every cycle
+outside the clear, so the value that the sequencer samples depends on the number of cycles from the last
+mismatch to done, and at 0x5a that count gave the expected value both with and without the fault. The fault at
+0x5b moves the last mismatch by one cycle.
+
+The part failed, as it must, on copies of the RTL whose controllers never set the fail bit of SRAM 4 (test 5 of
+the six read 0x001 against 0x783), and whose fail bit of SRAM 4 turns over as the sign-off's mutant does (test
+10 of the twelve read 0x001 against 0x783), without ``+sram_stuck``, and on a channel that the design lacks.
+The base keeps the kit's model and has no such run.

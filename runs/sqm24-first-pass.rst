@@ -103,3 +103,34 @@ passed. ``make equivalence VARIANT=sqm24`` proved both layouts equal to the RTL,
 VARIANT=sqm24`` passed the scan shift, chain domain, memory test, TAP and four-state runs. ``make ci-derivative
 VARIANT=sqm24`` in an empty build folder passed in 24.6 minutes on 4 threads beside other runs. The full ``make
 ci`` was not run on a clean checkout in this pass.
+
+Continuous integration and a clean checkout
+-------------------------------------------
+
+The first CI run with the derivative in it failed at the derivative's gate: its top read -0.370 ns of setup and
+6 overflowed gcell edges at global routing, where ``make ci-derivative VARIANT=sqm24`` alone had given +0.078 ns
+and 1. The partitions of both runs were equal, figure for figure. The make of the base exports the top's supply
+trunks and tap depth, and the derivative's make, which ``make ci`` calls, kept them, since they were assigned
+with ``?=``. The derivative's top built here with the base's trunks in the environment gave the same -0.370 ns and
+6 edges, and every stage's DEF of the derivative's top built twice at 4 threads was equal byte for byte, so the
+flow itself repeats. Commit fd6da47 assigns each variant's settings in the Makefile, and ``make
+test-variant-settings`` in ``make ci`` fails on the old assignments.
+
+``make ci`` on a clean clone of fd6da47 with an empty build folder and an empty HOME then passed in 56.8 minutes on
+4 threads, beside other runs. The derivative's top gave +0.078 ns and 1 edge at global routing, and the mutant
+draws are those of ``runs/mutants.rst``.
+
+A clean checkout of 4895184 ran ``make signoff VARIANT=sqm24 THREADS=8`` in 135 minutes beside other runs. Both
+final DEFs equal those of the first pass byte for byte (partition 1b9a8d01a9d5…, top 1c8ff3c2f583…), both levels
+gave SIGNOFF PASS (28 and 30 checks) with the same figures (setup +0.482 and +0.162 ns, hold +0.088 and
++0.049 ns, 92.98 and 480.73 mW, 0.114% and 0.804% of drop), and the netlist simulations, flat timing, level
+targets, tap currents and the shift run's fill (4,651 flip-flops against 5,000 cycles) passed after them. Its
+testbench had the first version of the memory test with stuck bits, under which the top's draw was 27 of 30.
+
+``make handoff read-back-handoff VARIANT=sqm24`` at 50961a6 built the derivative's views from the first-pass
+layouts and passed every read-back check, and ``make test-handoff VARIANT=sqm24`` got exactly its expected
+failures (``doc/integration.rst``, Views of SQM-24).
+
+The sign-off's study of the top's shift load was run again with sign-off 1.6d on the first-pass layout: it gave
+221.79 mW with 0.405% of the top's registers switching a cycle, as before, so the project's own grid analysis
+still stands in for it.

@@ -108,10 +108,13 @@ SQM-24 is the block at its planned size: four instances of `sqm24_partition`, si
 tracks 24 satellites with 28 SRAMs. It is built from the same sources with the macro `SQM24`, and every make
 target builds it with `VARIANT=sqm24` (`make signoff VARIANT=sqm24`). This is its first full pass, through
 routing, GDS and sign-off, on the RTL of commit 3eaaea8, which the specification declares frozen. Both of its
-levels gave SIGNOFF PASS on this pass. It is neither released nor signed off: that takes one `make signoff
-VARIANT=sqm24` from a clean checkout with the project's own checks passing after it, and the outline is still
-to be locked. Release 1.1 builds as before: the flow of commit 2a0b373 rebuilt both of its final DEFs byte for
-byte as released, so its sign-off stands.
+levels gave SIGNOFF PASS on this pass, and again from a clean checkout of commit 4895184, where one `make signoff
+VARIANT=sqm24 THREADS=8` built the same final DEFs byte for byte, gave SIGNOFF PASS for `sqm24_partition` (28
+checks) and `sqm24_top` (30 checks) with the same figures, and the project's checks after it (netlist
+simulations, flat timing, level targets, tap currents, the shift run's fill) passed, in 135 minutes beside other
+runs. It is not released: its outline is still to be locked, and it has had no release run. Release 1.1 builds
+as before: the flow of commit 2a0b373 rebuilt both of its final DEFs byte for byte as released, so its sign-off
+stands.
 
 Figures come from the layouts that `make gds-partition views-partition gds-top VARIANT=sqm24 THREADS=8` built
 from the flow of commit 2a0b373, whose flow inputs the later commits leave unchanged (run record
@@ -141,12 +144,18 @@ from the flow of commit 2a0b373, whose flow inputs the later commits leave uncha
 | equivalence | each layout equal to the RTL | proved at both levels | `make equivalence VARIANT=sqm24` |
 | scan chains | at most 2,000 a level chain and 8,000 at the pins, one clock domain each | 1,835 in the partition, 981 in the top's segments, 4,651 at the pins; one domain each | scan shift and domain simulations (`runs/netlist-scan-shift.rst`) |
 | memory test | March C- on every SRAM through the TAP | 28 of 28 pass, each injected stuck bit caught | memory test simulation |
+| hand-off views | read back as the chip reads them | every check passes at both levels; the top's views give setup +0.061 ns, the sign-off +0.162 ns | `make handoff read-back-handoff VARIANT=sqm24`, `doc/integration.rst` |
+| mutants | 26 of 30 and 14 of 20 | partition 29 of 30 and 17 of 20, top 28 of 30 and 17 of 20 (draws of 10cb274) | `runs/mutants.rst` |
 
 Closed for SQM-24: its planned size at both levels from the first synthesis, the outlines within their
 utilization bands, a routed GDS of both levels with DRC, LVS and the router's check clean, SIGNOFF PASS of both
 levels in every mode, flat timing across the levels, the drop at all three loads within each level's share and
 2% summed, the netlist simulations of scan, memory test, TAP and unknown outputs on the final netlists, the
-equivalence of both layouts with the RTL, and the testbench at 24 channels.
+equivalence of both layouts with the RTL, the testbench at 24 channels, the hand-off views of both levels built
+and read back, and one clean-checkout `make signoff VARIANT=sqm24` that passed. CI passes with the derivative in
+it: the first CI run failed at the derivative's gate, because the base's make exported its supply trunks to the
+derivative's make, which built the top on the base's trunks (-0.370 ns at global routing); each variant's
+settings are now assigned in the Makefile, and `make test-variant-settings` fails on the old assignments.
 
 Open for SQM-24:
 
@@ -154,17 +163,20 @@ Open for SQM-24:
   marker. The base's top has none.
 - At placement the nulled stream to the east pins misses by 0.506 ns, over the 5% of the period that the flow
   aims at; the repairs from the clock tree on close it (+0.63 ns on the final layout).
+- The top's hand-off views give +0.061 ns of setup, 0.101 ns under the sign-off's +0.162 ns, a wider spread than
+  the base's 0.071 ns. Its cause has not been traced, so the views' figure is the margin (`doc/integration.rst`).
 - The sign-off command cannot run the top's scan shift load, as for release 1.1, and the project's own grid
-  analysis stands in with the same limits. The strap bound between the levels is a hand derivation.
-- The outline is not yet locked in the limits, no `make signoff VARIANT=sqm24` has run from a clean checkout,
-  and no hand-off views of the derivative have been read back.
-- The mutant draws at six channels pass the sign-off's check (partition 29 of 30 and 17 of 20 control, top 27 of
-  30 and 17 of 20) after three new tests. Most survivors are release 1.1's, reasoned in `runs/mutants.rst`. Two
-  are new and not yet recorded there: a bit of a history queue's lost count, which needs 16,384 lost records on
-  one channel (over 4.2 million cycles), and the inverted fail map of a partition's memory-test controller,
-  whose output is unconnected, which nothing has proved harmless.
-- The derivative's testbench takes 67 to 76 s a pass, over the sign-off's 40 s guideline. The shift run's check
-  of its fill against the longest chain was seen to fail by hand (`+longest_chain=5200`), with no make target yet.
+  analysis stands in with the same limits. Tried again with sign-off 1.6d on the derivative, its study still
+  counts 0.4% of the top's registers switching a cycle (221.8 mW), as before. The strap bound between the levels
+  is a hand derivation.
+- The outline is not yet locked in the limits, and no release run has been made.
+- The mutant draws pass the sign-off's bars. One new survivor stands: a bit of a history queue's lost count,
+  which needs 16,384 lost records on one channel, over 4.19 million cycles (`runs/mutants.rst`). The other,
+  a partition's memory-test fail bit, is now caught by a memory test with stuck bits in the testbench, which
+  uses the project's own model of the SRAM for the derivative. The clean-checkout sign-off ran with an earlier
+  version of that test, under which the top's draw was 27 of 30; the draw with the current test ran on its own
+  (`--only design,bench,coverage,mutants`), and the sign-off's gate simulations have not yet run with it.
+- The derivative's testbench takes about 77 to 83 s a pass in the sign-off, over its 40 s guideline.
 
 ## Building
 
@@ -176,7 +188,7 @@ after its own fill.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench, mutants and coverage of both levels, the flow at full size through routing with its gate, the floorplan check, the early sign-off of each level, equivalence, the netlist simulations and the tests of the cross-level checks; then `make ci-derivative VARIANT=sqm24`, the derivative's testbench, mutants and coverage at both levels, its flow through global routing with the gate on that stage, the floorplan check and the early sign-off (24.6 minutes on 4 threads here). Detailed routing, the sign-off's checks of layout, timing, power and drop, equivalence and the netlist simulations of the derivative are left to `make signoff VARIANT=sqm24` and `make equivalence netlist-sim levels VARIANT=sqm24` |
+| `make ci` | the test command: testbench, mutants and coverage of both levels, the flow at full size through routing with its gate, the floorplan check, the early sign-off of each level, equivalence, the netlist simulations and the tests of the cross-level checks; then `make ci-derivative VARIANT=sqm24`, the derivative's testbench, mutants and coverage at both levels, its flow through global routing with the gate on that stage, the floorplan check and the early sign-off; the shift run's fill against the longest chain, and the check that each variant's make builds its own floorplan (57 minutes in all on 4 threads here, beside other runs, for commit fd6da47). Detailed routing, the sign-off's checks of layout, timing, power and drop, equivalence and the netlist simulations of the derivative are left to `make signoff VARIANT=sqm24` and `make equivalence netlist-sim levels VARIANT=sqm24` |
 | `VARIANT=sqm24` | with any target below, builds, signs off or studies the derivative SQM-24 instead of the base |
 | `make grid-estimate` | the grid's estimate on the placed top at each load's planned powers |
 | `make gds-partition views-partition gds-top` | synthesis and layout of both levels to GDS, and the partition's views that the top reads |
@@ -185,6 +197,7 @@ after its own fill.
 | `make handoff`, `make read-back-handoff` | the views for chip integration, and their read-back as an integrator reads them (see `doc/integration.rst`) |
 | `make images` | the layout pictures in `doc/images` |
 | `make bench`, `make cases` | the testbench's runs on the RTL, and the model's tests with the cases it writes |
+| `make bench-shift-fill` | after the netlist simulations: the testbench's shift run held to the longest chain at the pins that they measured |
 | `make netlist-sim` | scan shift, memory test, TAP and unknown-output simulations on the final netlists |
 | `make levels` | flat timing across the levels, the IR maps, the targets that the sign-off does not measure and the tap currents |
 | `make long-stall` | the 5 ms backpressure case of the design review, outside CI |
