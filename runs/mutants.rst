@@ -176,6 +176,11 @@ outside the clear, so the value that the sequencer samples depends on the number
 mismatch to done, and at 0x5a that count gave the expected value both with and without the fault. The fault at
 0x5b moves the last mismatch by one cycle.
 
+A test counts from its first access through the BIST port to the fall of ``A_BIST_EN``. Counted from each rise
+of ``A_BIST_EN``, as first written, the sign-off's gate simulation of the partition's final netlist failed the
+run from a random start (``--only gatesim`` at commit 10cb274): one instance counted a rise before the first
+test and placed each later fault one test late.
+
 The part failed, as it must, on copies of the RTL whose controllers never set the fail bit of SRAM 4 (test 5 of
 the six read 0x001 against 0x783), and whose fail bit of SRAM 4 turns over as the sign-off's mutant does (test
 10 of the twelve read 0x001 against 0x783), without ``+sram_stuck``, and on a channel that the design lacks.

@@ -8,8 +8,8 @@
 // such instance reads bit 7 of one address as 1 while A_BIST_EN is high, so that March C- meets a fault there
 // and the functional port sees none. The address is 0x5a in the first test, 0x5b in the second, and so on in
 // turn, so that of two tests in a row the last mismatch of one ends an odd and the other's an even number of
-// cycles before done. A test counts from the rise of A_BIST_EN; without the argument, or past
-// its list, no instance has a fault.
+// cycles before done. A test counts from its first access through the BIST port to the fall of A_BIST_EN;
+// without the argument, or past its list, no instance has a fault.
 module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -48,48 +48,63 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   wire [31:0] written = (memory[address] & ~mask) | (data & mask);
   wire [31:0] stuck = (faulty && A_BIST_EN && address == stuck_address) ? STUCK_MASK : 32'h0;
 
-  // at the start of each memory test, this instance's name is matched against that test's patterns
+  // a memory test begins with the first access through the BIST port and ends when A_BIST_EN falls; at its
+  // first access this instance's name is matched against that test's patterns, so that a rise of A_BIST_EN
+  // with no access, as from a random start before reset, counts no test
   integer session = 0;
+  reg     testing;
 
   initial begin
     faulty = 1'b0;
+    testing = 1'b0;
     stuck_address = STUCK_ADDRESS;
   end
 
-  always @(posedge A_BIST_EN) begin : find_fault
+  always @(negedge A_BIST_EN) begin
+    if (testing) begin
+      session = session + 1;
+    end
+    testing = 1'b0;
+    faulty = 1'b0;
+  end
+
+  always @(posedge clock) begin : find_fault
     string sessions;
     string name;
     string part;
     int    count;
     int    first;
 
-    faulty = 1'b0;
-    stuck_address = STUCK_ADDRESS + 8'(session % 2);
-    name = $sformatf("%m");
-    if ($value$plusargs("sram_stuck=%s", sessions)) begin
-      count = 0;
-      first = 0;
-      for (int i = 0; i <= sessions.len(); i++) begin
-        if (i == sessions.len() || sessions[i] == "," || sessions[i] == "/") begin
-          part = sessions.substr(first, i - 1);
-          first = i + 1;
-          if (count == session) begin
-            for (int j = 0; part.len() > 0 && j + part.len() <= name.len(); j++) begin
-              if (name.substr(j, j + part.len() - 1) == part) begin
-                faulty = 1'b1;
+    if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && !testing) begin
+      testing = 1'b1;
+      faulty = 1'b0;
+      stuck_address = STUCK_ADDRESS + 8'(session % 2);
+      name = $sformatf("%m");
+      if ($value$plusargs("sram_stuck=%s", sessions)) begin
+        count = 0;
+        first = 0;
+        for (int i = 0; i <= sessions.len(); i++) begin
+          if (i == sessions.len() || sessions[i] == "," || sessions[i] == "/") begin
+            part = sessions.substr(first, i - 1);
+            first = i + 1;
+            if (count == session) begin
+              for (int j = 0; part.len() > 0 && j + part.len() <= name.len(); j++) begin
+                if (name.substr(j, j + part.len() - 1) == part) begin
+                  faulty = 1'b1;
+                end
               end
             end
-          end
-          if (i < sessions.len() && sessions[i] == "/") begin
-            count++;
+            if (i < sessions.len() && sessions[i] == "/") begin
+              count++;
+            end
           end
         end
-      end
-      if (faulty) begin
-        $display("SRAM %s: bit 7 of address 0x%02x reads 1 in memory test %0d", name, stuck_address, session + 1);
+        if (faulty) begin
+          $display("SRAM %s: bit 7 of address 0x%02x reads 1 in memory test %0d", name, stuck_address,
+                   session + 1);
+        end
       end
     end
-    session = session + 1;
   end
 
   always @(posedge clock) begin
