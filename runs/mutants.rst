@@ -176,10 +176,12 @@ outside the clear, so the value that the sequencer samples depends on the number
 mismatch to done, and at 0x5a that count gave the expected value both with and without the fault. The fault at
 0x5b moves the last mismatch by one cycle.
 
-A test counts from its first access through the BIST port to the fall of ``A_BIST_EN``. Counted from each rise
-of ``A_BIST_EN``, as first written, the sign-off's gate simulation of the partition's final netlist failed the
-run from a random start (``--only gatesim`` at commit 10cb274): one instance counted a rise before the first
-test and placed each later fault one test late.
+A test counts from its first access through the BIST port to the fall of ``A_BIST_EN``, if it made at least 256
+accesses. Counted from each rise of ``A_BIST_EN``, as first written, the sign-off's gate simulation of the
+partition's final netlist failed the run from a random start (``--only gatesim`` at commit 10cb274): one
+instance counted a rise before the first test and placed each later fault one test late. Counted from the
+first access alone, the top's gate simulations failed the same way from another random start, on the
+synthesized and the final netlist, since a random start can make a few accesses before reset.
 
 The part failed, as it must, on copies of the RTL whose controllers never set the fail bit of SRAM 4 (test 5 of
 the six read 0x001 against 0x783), and whose fail bit of SRAM 4 turns over as the sign-off's mutant does (test

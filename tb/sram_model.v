@@ -8,8 +8,8 @@
 // such instance reads bit 7 of one address as 1 while A_BIST_EN is high, so that March C- meets a fault there
 // and the functional port sees none. The address is 0x5a in the first test, 0x5b in the second, and so on in
 // turn, so that of two tests in a row the last mismatch of one ends an odd and the other's an even number of
-// cycles before done. A test counts from its first access through the BIST port to the fall of A_BIST_EN;
-// without the argument, or past its list, no instance has a fault.
+// cycles before done. A test counts from its first access through the BIST port to the fall of A_BIST_EN,
+// if it made at least 256 accesses; without the argument, or past its list, no instance has a fault.
 module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -49,9 +49,10 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   wire [31:0] stuck = (faulty && A_BIST_EN && address == stuck_address) ? STUCK_MASK : 32'h0;
 
   // a memory test begins with the first access through the BIST port and ends when A_BIST_EN falls; at its
-  // first access this instance's name is matched against that test's patterns, so that a rise of A_BIST_EN
-  // with no access, as from a random start before reset, counts no test
+  // first access this instance's name is matched against that test's patterns. Only a test of at least 256
+  // accesses counts (March C- makes 2,560), so that the few that a random start makes before reset do not
   integer session = 0;
+  integer accesses = 0;
   reg     testing;
 
   initial begin
@@ -61,10 +62,11 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   end
 
   always @(negedge A_BIST_EN) begin
-    if (testing) begin
+    if (testing && accesses >= 256) begin
       session = session + 1;
     end
     testing = 1'b0;
+    accesses = 0;
     faulty = 1'b0;
   end
 
@@ -75,6 +77,9 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     int    count;
     int    first;
 
+    if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1) begin
+      accesses = accesses + 1;
+    end
     if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && !testing) begin
       testing = 1'b1;
       faulty = 1'b0;
