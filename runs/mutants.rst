@@ -181,7 +181,9 @@ accesses. Counted from each rise of ``A_BIST_EN``, as first written, the sign-of
 partition's final netlist failed the run from a random start (``--only gatesim`` at commit 10cb274): one
 instance counted a rise before the first test and placed each later fault one test late. Counted from the
 first access alone, the top's gate simulations failed the same way from another random start, on the
-synthesized and the final netlist, since a random start can make a few accesses before reset.
+synthesized and the final netlist, since a random start can make a few accesses before reset. A test now counts
+only with at least 256 accesses, and at commit f7277bd the sign-off's gate simulations passed at both levels
+(``--only gatesim``, 24 of 24 items each), with the fault run on both netlists from every start.
 
 The part failed, as it must, on copies of the RTL whose controllers never set the fail bit of SRAM 4 (test 5 of
 the six read 0x001 against 0x783), and whose fail bit of SRAM 4 turns over as the sign-off's mutant does (test

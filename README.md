@@ -174,8 +174,10 @@ Open for SQM-24:
   which needs 16,384 lost records on one channel, over 4.19 million cycles (`runs/mutants.rst`). The other,
   a partition's memory-test fail bit, is now caught by a memory test with stuck bits in the testbench, which
   uses the project's own model of the SRAM for the derivative. The clean-checkout sign-off ran with an earlier
-  version of that test, under which the top's draw was 27 of 30; the draw with the current test ran on its own
-  (`--only design,bench,coverage,mutants`), and the sign-off's gate simulations have not yet run with it.
+  version of that test, under which the top's draw was 27 of 30. With the test as it now stands, the draws ran on
+  their own (`--only design,bench,coverage,mutants`, commit 10cb274) and the sign-off's gate simulations of both
+  levels passed, 24 of 24 each (`--only gatesim`, commit f7277bd), but no whole sign-off run has been made with
+  it.
 - The derivative's testbench takes about 77 to 83 s a pass in the sign-off, over its 40 s guideline.
 
 ## Building
