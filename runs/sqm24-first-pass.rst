@@ -118,7 +118,9 @@ test-variant-settings`` in ``make ci`` fails on the old assignments.
 
 ``make ci`` on a clean clone of fd6da47 with an empty build folder and an empty HOME then passed in 56.8 minutes on
 4 threads, beside other runs. The derivative's top gave +0.078 ns and 1 edge at global routing, and the mutant
-draws are those of ``runs/mutants.rst``.
+draws are those of ``runs/mutants.rst``. After the memory test with stuck bits, ``make ci`` on a clean clone of
+f7277bd passed in 66.7 minutes beside other runs, with the same figures at the derivative's gate and the draws
+at 28 of 30 (top) and 29 of 30 (partition), 17 of 20 in control logic at both levels.
 
 A clean checkout of 4895184 ran ``make signoff VARIANT=sqm24 THREADS=8`` in 135 minutes beside other runs. Both
 final DEFs equal those of the first pass byte for byte (partition 1b9a8d01a9d5…, top 1c8ff3c2f583…), both levels

@@ -190,7 +190,7 @@ after its own fill.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench, mutants and coverage of both levels, the flow at full size through routing with its gate, the floorplan check, the early sign-off of each level, equivalence, the netlist simulations and the tests of the cross-level checks; then `make ci-derivative VARIANT=sqm24`, the derivative's testbench, mutants and coverage at both levels, its flow through global routing with the gate on that stage, the floorplan check and the early sign-off; the shift run's fill against the longest chain, and the check that each variant's make builds its own floorplan (57 minutes in all on 4 threads here, beside other runs, for commit fd6da47). Detailed routing, the sign-off's checks of layout, timing, power and drop, equivalence and the netlist simulations of the derivative are left to `make signoff VARIANT=sqm24` and `make equivalence netlist-sim levels VARIANT=sqm24` |
+| `make ci` | the test command: testbench, mutants and coverage of both levels, the flow at full size through routing with its gate, the floorplan check, the early sign-off of each level, equivalence, the netlist simulations and the tests of the cross-level checks; then `make ci-derivative VARIANT=sqm24`, the derivative's testbench, mutants and coverage at both levels, its flow through global routing with the gate on that stage, the floorplan check and the early sign-off; the shift run's fill against the longest chain, and the check that each variant's make builds its own floorplan (66.7 minutes in all on 4 threads here, beside other runs, on a clean clone of f7277bd). Detailed routing, the sign-off's checks of layout, timing, power and drop, equivalence and the netlist simulations of the derivative are left to `make signoff VARIANT=sqm24` and `make equivalence netlist-sim levels VARIANT=sqm24` |
 | `VARIANT=sqm24` | with any target below, builds, signs off or studies the derivative SQM-24 instead of the base |
 | `make grid-estimate` | the grid's estimate on the placed top at each load's planned powers |
 | `make gds-partition views-partition gds-top` | synthesis and layout of both levels to GDS, and the partition's views that the top reads |
