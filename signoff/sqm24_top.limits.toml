@@ -76,3 +76,10 @@ max = 2048
 [[goal]]
 figure = "bench_max_sample_latency_cycles"
 max = 8
+
+# outline at 60% utilization of the top's own placeable area and 62% in the partitions, both on the routed
+# layouts, at 1.6:1, 2% added for row and site rounding, rounded up to three significant figures: the first
+# pass's routed top held 1,594,221 um2 of its own cells at 57.9% on a 5,014.08 x 3,133.62 um die
+[[goal]]
+figure = "die_area_um2"
+max = 15700000
