@@ -103,9 +103,10 @@ SIZE_GROWTH := --partition-growth 1.12 --top-growth 1.13 --partition-utilization
 # at 60.3% in run t12, with the setup repair that the covariance products need at global routing; one row
 # more (3.78 um) gives the top 61,000 um2 more and keeps both dies within their goals
 PARTITION_CORE_HEIGHT_sqm := 1202.04
-# SQM-24: two rows above the height that the same growths and targets give from its first synthesis, 404 rows,
-# because at 402 rows the top's routed cells filled 60.3% of its own area
-PARTITION_CORE_HEIGHT_sqm24 := 1527.12
+# SQM-24: 403 rows, one above the height that the same growths and targets give from its first synthesis; at
+# 402 rows the top's routed cells filled 60.3% of its own area, and at 404 the top's die was 0.08% over the
+# specification's outline goal
+PARTITION_CORE_HEIGHT_sqm24 := 1523.34
 # the settings of each variant are assigned here, not taken from the environment, since the make of the base
 # exports its trunks and tap depth to the make of the derivative that ci calls; make's command line still sets them
 PARTITION_CORE_HEIGHT := $(PARTITION_CORE_HEIGHT_$(VARIANT))
@@ -127,7 +128,22 @@ TOP_TRUNKS := $(TOP_TRUNKS_$(VARIANT))
 TOP_TAP_DEPTH_sqm := 2.0
 TOP_TAP_DEPTH_sqm24 := 12.0
 TOP_TAP_DEPTH := $(TOP_TAP_DEPTH_$(VARIANT))
-export TOP_TRUNKS TOP_TAP_DEPTH
+# placement fences: release 1.1 keeps them through the layout; SQM-24 drops them after global placement (see
+# the record of release 2.0 for the channel mouths that they filled)
+TOP_FENCES_sqm := layout
+TOP_FENCES_sqm24 := placement
+TOP_FENCES := $(TOP_FENCES_$(VARIANT))
+# the ring SRAMs' orientations, the lower and the upper SRAM of each pair; SQM-24 turns them so that their
+# data pins face the west block
+TOP_SRAM_ORIENTATIONS_sqm := MX R0
+TOP_SRAM_ORIENTATIONS_sqm24 := R180 MY
+TOP_SRAM_ORIENTATIONS := $(TOP_SRAM_ORIENTATIONS_$(VARIANT))
+# options of the clock tree's rules; SQM-24 keeps the wide rule to the roots
+TOP_CLOCK_RULES_sqm :=
+TOP_CLOCK_RULES_sqm24 := -apply_ndr root_only
+TOP_CLOCK_RULES := $(TOP_CLOCK_RULES_$(VARIANT))
+export TOP_TRUNKS TOP_TAP_DEPTH TOP_FENCES TOP_SRAM_ORIENTATIONS TOP_CLOCK_RULES
+TOP_SETTINGS = $(TOP_TRUNKS) $(TOP_TAP_DEPTH) $(TOP_FENCES) $(TOP_SRAM_ORIENTATIONS) $(TOP_CLOCK_RULES)
 size_inputs = scripts/size_floorplan.py scripts/liberty_area.py
 $(P)/sizes.stamp: $(P)/synth.v FORCE
 	@$(STAMP) $@ $(P)/synth.v $(size_inputs) -- $(PARTITION_CORE_HEIGHT) $(SIZE_GROWTH)
@@ -154,7 +170,7 @@ stage_inputs = $(FLOW_COMMON) flow/$(level_$(1))/setup.tcl flow/$(level_$(1))/$(
 
 define layout_stage
 $(BUILD)/%/$(2).stamp: $(BUILD)/%/$(1) $(3) FORCE
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(call stage_inputs,$$*,$(4)) $$(if $$(findstring _top,$$*),-- $$(TOP_TRUNKS) $$(TOP_TAP_DEPTH))
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(call stage_inputs,$$*,$(4)) $$(if $$(findstring _top,$$*),-- $$(TOP_SETTINGS))
 
 $(BUILD)/%/$(2).odb: $(BUILD)/%/$(2).stamp
 	DESIGN=$$* LEVEL=$$(level_$$*) BUILD_DIR=$(BUILD)/$$* INPUT=$(BUILD)/$$*/$(1) STAGE=$(2) \
@@ -363,15 +379,15 @@ ci: function-top function-partition flow-ci equivalence test-equivalence netlist
 
 # each variant's floorplan settings as the layout stages get them
 variant-settings:
-	@echo "$(VARIANT): height $(PARTITION_CORE_HEIGHT); trunks $(TOP_TRUNKS); tap depth $(TOP_TAP_DEPTH)"
+	@echo "$(VARIANT): height $(PARTITION_CORE_HEIGHT); trunks $(TOP_TRUNKS); tap depth $(TOP_TAP_DEPTH); fences $(TOP_FENCES); SRAMs $(TOP_SRAM_ORIENTATIONS); clock rules $(TOP_CLOCK_RULES)"
 
 # a make of the derivative, called from a make of the base that exports the base's settings, must build the
 # derivative's floorplan, and the base's own make its own
 test-variant-settings:
 	test "$$($(MAKE) -s --no-print-directory variant-settings VARIANT=sqm24)" = \
-		"sqm24: height $(PARTITION_CORE_HEIGHT_sqm24); trunks $(TOP_TRUNKS_sqm24); tap depth $(TOP_TAP_DEPTH_sqm24)"
+		"sqm24: height $(PARTITION_CORE_HEIGHT_sqm24); trunks $(TOP_TRUNKS_sqm24); tap depth $(TOP_TAP_DEPTH_sqm24); fences $(TOP_FENCES_sqm24); SRAMs $(TOP_SRAM_ORIENTATIONS_sqm24); clock rules $(TOP_CLOCK_RULES_sqm24)"
 	test "$$($(MAKE) -s --no-print-directory variant-settings VARIANT=sqm)" = \
-		"sqm: height $(PARTITION_CORE_HEIGHT_sqm); trunks $(TOP_TRUNKS_sqm); tap depth $(TOP_TAP_DEPTH_sqm)"
+		"sqm: height $(PARTITION_CORE_HEIGHT_sqm); trunks $(TOP_TRUNKS_sqm); tap depth $(TOP_TAP_DEPTH_sqm); fences $(TOP_FENCES_sqm); SRAMs $(TOP_SRAM_ORIENTATIONS_sqm); clock rules $(TOP_CLOCK_RULES_sqm)"
 
 # the derivative in continuous integration: its testbench, mutants and coverage at each level, its flow at full
 # size through global routing with the gate on that stage and the floorplan check, the partition's views taken from its global-routed

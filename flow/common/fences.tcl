@@ -77,6 +77,7 @@ proc place_ties_at_loads {} {
 proc join_fences {} {
   place_ties_at_loads
   set block [ord::get_db_block]
+  if {![llength [$block getRegions]]} return
   set fences {}
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
@@ -141,4 +142,20 @@ proc join_fences {} {
     incr joined
   }
   puts "fences: $joined cells joined by place, $freed left free in the channels"
+}
+
+# repairs put the cells that they add, which no fence holds, only where no fence is, and at the top that was
+# the mouth of the central channel, up to 2 mm from their nets; so a level may drop its fences once global
+# placement has put each side's cells in place
+proc drop_fences {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
 }

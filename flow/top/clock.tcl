@@ -4,10 +4,12 @@ source flow/common/fences.tcl
 
 # clock tree
 # the kit's fanout limit of 8 binds the tree too, so leaves are clustered by eight
+# TOP_CLOCK_RULES can hold the wide rule to the roots of the trees: in the solver's matrix the inner levels
+# of its many gated trees, each at double spacing, overflowed global routing
 set srams [detach_macro_clocks RM_IHPSG13_1P_256x32_c2_bm_bist]
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 120 -max_skew 0.1
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 120 -max_skew 0.1 {*}$::env(TOP_CLOCK_RULES)
 attach_macro_clocks $srams
 connect_supplies
 set_propagated_clock [all_clocks]

@@ -60,12 +60,16 @@ set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 set pin_channel 120.0
 set pair_gap 40.0
+# TOP_SRAM_ORIENTATIONS gives the lower and the upper SRAM of each pair; the data pins lie at one end of the
+# pin edge, and turned so that this end faces the west block, the wires between the two pin channels pass
+# the SRAMs on their open east side, where at the west end they overflowed the strip beside the die's edge
+lassign $::env(TOP_SRAM_ORIENTATIONS) lower_orientation upper_orientation
 set y $margin_y
-foreach inst $srams orientation {MX R0 MX R0} {
+foreach inst $srams orientation [list $lower_orientation $upper_orientation $lower_orientation $upper_orientation] {
   set y_on_grid [expr {$margin_y + [on_grid [expr {$y - $margin_y}] $row_height]}]
   place_macro -macro_name [$inst getName] -location [list $margin_x $y_on_grid] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
-  if {$orientation eq "MX"} {
+  if {$orientation eq $lower_orientation} {
     set y [expr {$y_on_grid + $sram_height + $pin_channel}]
   } else {
     set y [expr {$y_on_grid + $sram_height + $pair_gap}]
@@ -257,7 +261,7 @@ fence east_strip [list $partitions_east $margin_y $core_right $core_top] $east_c
 
 write_settings [dict create \
   level top utilization 0.60 sram_halo [list $sram_halo_x $sram_halo_y] partition_halo $halo \
-  channel_limit 40 sram_orientations {MX R0} partition_orientation R0 \
+  channel_limit 40 sram_orientations $::env(TOP_SRAM_ORIENTATIONS) partition_orientation R0 \
   west {rst_n clk s_axis_sample_*} east {m_axis_nulled_* m_axis_dump_*} north {h* scan_* test_mode tck tms tdi tdo trst_n} \
   pin_layers {Metal2 Metal3} top_routing_layer $top_routing_layer aspect 1.6 chains 17 chain_limit 8000 \
   bus_chain {scan_in[16] hclk}]

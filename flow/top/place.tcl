@@ -5,7 +5,15 @@ set block [ord::get_db_block]
 
 # placement, timed
 set density 0.68
-global_placement -skip_io -density $density -routability_driven -timing_driven
+# TOP_FENCES=layout keeps release 1.1's placement, whose -skip_io turns the timing and routability aims of
+# the placer off; with placement, the placer aims at both, adds no cells of its own, since the fences would
+# keep them in the channels and its spreading then stalled, and the fences go after it
+if {$::env(TOP_FENCES) eq "layout"} {
+  global_placement -skip_io -density $density -routability_driven -timing_driven
+} else {
+  global_placement -density $density -routability_driven -timing_driven -keep_resize_below_overflow 0
+  drop_fences
+}
 
 # chains 0 to 15: the two partitions of a row (north row k, south row k - 8) from scan_in[k], then a top
 # segment of clk flip-flops to scan_out[k]. The partitions' scan inputs stay on the pins as in the RTL, so

@@ -381,6 +381,25 @@ proc via_free {spans x} {
   return 1
 }
 
+# a bridge that would end within TopMetal1's spacing of a strap of its own rail runs on to join it, since
+# the gap between the two is a spacing error of the net with itself
+proc bridge_span {net x_min y_min x_max y_max} {
+  set reach [expr {2 * [$::top_metal1 getSpacing]}]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $::top_metal1} continue
+      if {[$box yMax] <= $y_min || [$box yMin] >= $y_max} continue
+      if {[$box xMin] > $x_max && [$box xMin] - $x_max < $reach} {
+        set x_max [$box xMax]
+      }
+      if {[$box xMax] < $x_min && $x_min - [$box xMax] < $reach} {
+        set x_min [$box xMin]
+      }
+    }
+  }
+  return [list $x_min $x_max]
+}
+
 set bridges 0
 foreach cut $cuts {
   lassign $cut net low high
@@ -397,8 +416,7 @@ foreach cut $cuts {
   }
   foreach row $rows {
     lassign $row y_min y_max
-    set x_min [expr {$low - $bridge_overlap}]
-    set x_max [expr {$high + $bridge_overlap}]
+    lassign [bridge_span $net [expr {$low - $bridge_overlap}] $y_min [expr {$high + $bridge_overlap}] $y_max] x_min x_max
     clear_under_bridge $other $x_min $y_min $x_max $y_max
     odb::dbSBox_create $swire $top_metal1 $x_min $y_min $x_max $y_max STRIPE
     set y [expr {($y_min + $y_max) / 2}]
