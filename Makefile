@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/netlist_sim.mk
 include tools/equivalence.mk
+include tools/unit_bench.mk
 
 BUILD ?= build
 STAMP := python3 scripts/content_stamp.py
@@ -374,7 +375,7 @@ cases:
 	python3 model/make_cases.py
 
 ci: function-top function-partition flow-ci equivalence test-equivalence netlist-sim test-netlist-sim test-levels \
-	test-bench-shift-fill test-variant-settings
+	test-bench-shift-fill test-variant-settings test-unit-history-queue
 	$(MAKE) ci-derivative VARIANT=sqm24
 
 # each variant's floorplan settings as the layout stages get them
