@@ -68,7 +68,7 @@
     "data": [
       "tests/cases/sqm24"
     ],
-    "seconds": 76,
+    "seconds": 68,
     "timescale": "1ns/1ps",
     "instance": "dut.u_partition_nw",
     "plusargs": [

@@ -89,7 +89,7 @@
     "data": [
       "tests/cases/sqm24"
     ],
-    "seconds": 76,
+    "seconds": 67,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=virus",
