@@ -11,3 +11,6 @@ lay_out = LAYOUT_HOOKS=tools/hooks/layout.tcl laypnr -exit $(1) > $(2) 2>&1
 
 # $(call draw,SCRIPT,LOG)
 draw = QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(1) > $(2) 2>&1
+
+# $(call draw_maps,SCRIPT,LOG): heat maps need the window, drawn off screen
+draw_maps = QT_QPA_PLATFORM=offscreen openroad -gui -no_init $(1) > $(2) 2>&1
