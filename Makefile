@@ -52,7 +52,7 @@ FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 	floorplan-partition power-partition place-partition clock-partition route-partition detail-partition \
 	eco-partition final-partition gds-partition views-partition \
 	floorplan-top power-top place-top clock-top route-top detail-top eco-top final-top gds-top \
-	images check-floorplan test-check-floorplan gate test-gate early-partition early-top \
+	images heatmaps check-floorplan test-check-floorplan gate test-gate early-partition early-top \
 	flow-ci ci ci-derivative variant-settings test-variant-settings bench-shift-fill test-bench-shift-fill function-partition function-top bench cases signoff clean FORCE
 .SECONDARY:
 
@@ -231,6 +231,24 @@ doc/images/%_placed.png: $(BUILD)/%/3_place.def flow/common/picture.tcl
 doc/images/%_routed.png: $(BUILD)/%/final.def flow/common/picture.tcl
 	DESIGN=$* DEF=$< IMAGE=$@ PARTITION_VIEWS=$(P)/views $(call draw,flow/common/picture.tcl,$(BUILD)/$*/logs/picture_routed.log)
 	convert $@ -colors 16 $@
+
+# the top's placement density and its west block at a scale that shows the cells, and the congestion of global
+# routing, which the picture's own router finds again on the global-routed placement with the flow's capacities
+heatmaps: doc/images/$(TOP)_density.png doc/images/$(TOP)_congestion.png
+
+doc/images/$(TOP)_density.png: $(T)/3_place.def scripts/heatmaps.tcl
+	DESIGN=$(TOP) MAP=placed DEF=$< PARTITION_VIEWS=$(P)/views IMAGE_DENSITY=$@ IMAGE_WEST=doc/images/$(TOP)_west_placed.png \
+		$(call draw_maps,scripts/heatmaps.tcl,$(T)/logs/heatmap_placed.log)
+	convert $@ -colors 16 $@
+	convert doc/images/$(TOP)_west_placed.png -colors 16 doc/images/$(TOP)_west_placed.png
+
+doc/images/$(TOP)_congestion.png: $(T)/5_route.def scripts/heatmaps.tcl
+	DESIGN=$(TOP) MAP=congestion DEF=$< PARTITION_VIEWS=$(P)/views IMAGE_CONGESTION=$@ \
+		$(call draw_maps,scripts/heatmaps.tcl,$(T)/logs/heatmap_congestion.log)
+	convert $@ -colors 16 $@
+
+$(BUILD)/%/5_route.def: $(BUILD)/%/5_route.odb
+	@test -f $@
 
 $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.odb
 	@test -f $@
