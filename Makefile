@@ -143,8 +143,14 @@ TOP_SRAM_ORIENTATIONS := $(TOP_SRAM_ORIENTATIONS_$(VARIANT))
 TOP_CLOCK_RULES_sqm :=
 TOP_CLOCK_RULES_sqm24 := -apply_ndr root_only
 TOP_CLOCK_RULES := $(TOP_CLOCK_RULES_$(VARIANT))
-export TOP_TRUNKS TOP_TAP_DEPTH TOP_FENCES TOP_SRAM_ORIENTATIONS TOP_CLOCK_RULES
-TOP_SETTINGS = $(TOP_TRUNKS) $(TOP_TAP_DEPTH) $(TOP_FENCES) $(TOP_SRAM_ORIENTATIONS) $(TOP_CLOCK_RULES)
+# offset of the top's TopMetal2 straps; SQM-24's central channel lies at 1,542.24 to 1,580.04 um, and at 20 um
+# only a VDD strap crossed it, which left the channel's VSS rails on the strap ends alone (1.354% of drop at its
+# clock buffers); at 4.8 um VDD stands at 1,536.14 to 1,556.14 um and VSS at 1,566.14 to 1,586.14 um
+TOP_STRAP_OFFSET_sqm := 20.0
+TOP_STRAP_OFFSET_sqm24 := 4.8
+TOP_STRAP_OFFSET := $(TOP_STRAP_OFFSET_$(VARIANT))
+export TOP_TRUNKS TOP_TAP_DEPTH TOP_FENCES TOP_SRAM_ORIENTATIONS TOP_CLOCK_RULES TOP_STRAP_OFFSET
+TOP_SETTINGS = $(TOP_TRUNKS) $(TOP_TAP_DEPTH) $(TOP_FENCES) $(TOP_SRAM_ORIENTATIONS) $(TOP_CLOCK_RULES) $(TOP_STRAP_OFFSET)
 size_inputs = scripts/size_floorplan.py scripts/liberty_area.py
 $(P)/sizes.stamp: $(P)/synth.v FORCE
 	@$(STAMP) $@ $(P)/synth.v $(size_inputs) -- $(PARTITION_CORE_HEIGHT) $(SIZE_GROWTH)
@@ -398,15 +404,15 @@ ci: function-top function-partition flow-ci equivalence test-equivalence netlist
 
 # each variant's floorplan settings as the layout stages get them
 variant-settings:
-	@echo "$(VARIANT): height $(PARTITION_CORE_HEIGHT); trunks $(TOP_TRUNKS); tap depth $(TOP_TAP_DEPTH); fences $(TOP_FENCES); SRAMs $(TOP_SRAM_ORIENTATIONS); clock rules $(TOP_CLOCK_RULES)"
+	@echo "$(VARIANT): height $(PARTITION_CORE_HEIGHT); trunks $(TOP_TRUNKS); tap depth $(TOP_TAP_DEPTH); fences $(TOP_FENCES); SRAMs $(TOP_SRAM_ORIENTATIONS); clock rules $(TOP_CLOCK_RULES); strap offset $(TOP_STRAP_OFFSET)"
 
 # a make of the derivative, called from a make of the base that exports the base's settings, must build the
 # derivative's floorplan, and the base's own make its own
 test-variant-settings:
 	test "$$($(MAKE) -s --no-print-directory variant-settings VARIANT=sqm24)" = \
-		"sqm24: height $(PARTITION_CORE_HEIGHT_sqm24); trunks $(TOP_TRUNKS_sqm24); tap depth $(TOP_TAP_DEPTH_sqm24); fences $(TOP_FENCES_sqm24); SRAMs $(TOP_SRAM_ORIENTATIONS_sqm24); clock rules $(TOP_CLOCK_RULES_sqm24)"
+		"sqm24: height $(PARTITION_CORE_HEIGHT_sqm24); trunks $(TOP_TRUNKS_sqm24); tap depth $(TOP_TAP_DEPTH_sqm24); fences $(TOP_FENCES_sqm24); SRAMs $(TOP_SRAM_ORIENTATIONS_sqm24); clock rules $(TOP_CLOCK_RULES_sqm24); strap offset $(TOP_STRAP_OFFSET_sqm24)"
 	test "$$($(MAKE) -s --no-print-directory variant-settings VARIANT=sqm)" = \
-		"sqm: height $(PARTITION_CORE_HEIGHT_sqm); trunks $(TOP_TRUNKS_sqm); tap depth $(TOP_TAP_DEPTH_sqm); fences $(TOP_FENCES_sqm); SRAMs $(TOP_SRAM_ORIENTATIONS_sqm); clock rules $(TOP_CLOCK_RULES_sqm)"
+		"sqm: height $(PARTITION_CORE_HEIGHT_sqm); trunks $(TOP_TRUNKS_sqm); tap depth $(TOP_TAP_DEPTH_sqm); fences $(TOP_FENCES_sqm); SRAMs $(TOP_SRAM_ORIENTATIONS_sqm); clock rules $(TOP_CLOCK_RULES_sqm); strap offset $(TOP_STRAP_OFFSET_sqm)"
 
 # the derivative in continuous integration: its testbench, mutants and coverage at each level, its flow at full
 # size through global routing with the gate on that stage and the floorplan check, the partition's views taken from its global-routed

@@ -15,7 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 49.2 -offset 16.4 -spacing 8.2
-add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -pitch 60.0 -offset 20.0 -spacing 10.0
+# TOP_STRAP_OFFSET places the pairs so that the central channel between the partitions holds a strap of
+# each rail, which its rows' rails reach through the channel's TopMetal1 pieces
+add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -pitch 60.0 -offset $::env(TOP_STRAP_OFFSET) -spacing 10.0
 # two columns of cuts in each rail's via stack, as in the partition, so that the stacks leave the vertical
 # tracks beside them open
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
