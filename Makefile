@@ -295,9 +295,10 @@ test-check-floorplan: $(T)/3_place.def
 # routed nets, each mode's worst paths, and slack and router markers unless signoff/pending lists them;
 # GATE_STAGE=5_route judges the global-routed databases, which have no wires, markers or mode reports to judge
 GATE_STAGE ?= 8_final
+GATE_PENDING ?= signoff/pending
 gate: $(P)/$(GATE_STAGE).odb $(T)/$(GATE_STAGE).odb
 	python3 scripts/flow_gate.py --level $(PARTITION)=$(P) --level $(TOP)=$(T) --stage $(GATE_STAGE) \
-		--pending signoff/pending
+		--pending $(GATE_PENDING)
 
 # the gate must fail on a hold miss that the pending list does not name, in the stage's figures and in a mode's
 # report, and on an unconstrained endpoint; pass the router markers and the mode's miss that the list names; fail on
@@ -418,8 +419,11 @@ test-variant-settings:
 # size through global routing with the gate on that stage and the floorplan check, the partition's views taken from its global-routed
 # database, and the early sign-off of each placed level; detailed routing, the equivalence of its layouts and its
 # netlist simulations are left to make signoff VARIANT=sqm24
+# the gate there reads its own list of misses, which the sign-off must not read: a row under which the sign-off
+# finds nothing failing fails its check
 ci-derivative: function-top function-partition
-	$(MAKE) gate check-floorplan early-partition early-top GATE_STAGE=5_route PARTITION_VIEW_STAGE=5_route
+	$(MAKE) gate check-floorplan early-partition early-top GATE_STAGE=5_route PARTITION_VIEW_STAGE=5_route \
+		GATE_PENDING=flow/ci_derivative.pending
 
 # the newest layout of each level against the RTL, after the flow
 equivalence: equivalence-$(PARTITION) equivalence-$(TOP)
