@@ -602,31 +602,140 @@ SRAMs 0.832% and 0.889%, with at most 1.111% summed (record Test loads). The vir
 the nets a cycle at the top and 0.16 in a partition, and scan shift about 0.43 with half the registers
 switching. Density is not checked by the sign-off's DRC run and is left to the chip after its fill.
 
-Views of SQM-24
----------------
+SQM-24
+------
 
-The derivative's views are built and read back as the base's, with ``make handoff read-back-handoff
-VARIANT=sqm24``, into ``build/handoff_sqm24``. They were built at commit 50961a6 from the first-pass layouts
-of both levels, which the flow of commit 2a0b373 made, and every check of the read-back passed:
+SQM-24 is delivered as ``sqm24_top`` with four instances of ``sqm24_partition``, six tracking channels each, 24
+satellites and 28 SRAMs. Its ports, registers, clocks, resets, modes, port budgets and tie-offs are those of the
+base, its constraint files source the base's, and the ``CHANNELS`` register reads 6 and 24. What differs is
+given here, from the release 2.0 layouts (design commit 8b9ccd9).
 
-============================== =============================== ===============================
-check                          ``sqm24_partition``             ``sqm24_top``
-============================== =============================== ===============================
-abstract and GDS               1,959.84 × 1,534.68 µm, 443     5,014.08 × 3,133.62 µm, 359
-                               pins labelled                   pins labelled
-ports alike in netlist,        441                             357
-abstract and three models
-setup at slow, func and bist   +0.4568 ns                      +0.0610 ns
-setup at slow, shift           +13.8270 ns                     +8.5135 ns
-hold at fast, every mode       +0.0918 ns                      +0.0508 ns
-============================== =============================== ===============================
+Die and pins
+~~~~~~~~~~~~
 
-The top's netlist and GDS hold ``sqm24_partition`` four times, drawn as its own GDS. ``make test-handoff
-VARIANT=sqm24`` fed the read-back a damaged copy of the derivative's views and got exactly the four expected
-failures.
+The die is 5,002.08 × 3,126.06 µm (15.64 mm², 1.600:1), with its origin at the south-west corner, and each
+partition 1,964.64 × 1,530.90 µm. The positions below were read from the PINS section of
+``build/sqm24_top/final.def``. North pins are Metal2 at y = 3,125.66 µm, west and east pins Metal3 at x = 0.4 µm
+and x = 5,001.68 µm, and bit 0 of every bus lies at its west or south end. The layout holds 357 signal pins.
 
-The top's views give +0.061 ns of setup at the slow corner, and its sign-off run gave +0.162 ns on the same
-layout; the partition's give +0.457 ns against +0.482 ns. The spread is larger than the base's 0.071 ns at the
-top. The base's comparison of the two extractions (above) was not repeated for the derivative, so the cause of
-the larger spread is not shown. Until it is, the derivative's margin is the lower figure of each
-check: +0.061 ns of setup from the views and +0.049 ns of hold from the sign-off.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - edge
+     - pins, in order
+     - position (µm)
+   * - west
+     - ``rst_n``, ``clk``, ``s_axis_sample_tvalid``
+     - 845.04, 862.26, 879.48
+   * - west
+     - ``s_axis_sample_tdata[127:0]``
+     - 896.70 to 3,074.82
+   * - east
+     - ``m_axis_nulled_tdata[23:0]``, ``m_axis_nulled_tuser``, ``m_axis_nulled_tvalid``
+     - 937.86 to 1,250.34, 1,264.20, 1,277.64
+   * - east
+     - ``m_axis_dump_tdata[63:0]``, ``m_axis_dump_tlast``, ``m_axis_dump_tready``, ``m_axis_dump_tvalid``
+     - 1,291.08 to 2,147.46, 2,160.90, 2,174.76, 2,188.20
+   * - north
+     - ``haddr[15:0]``, ``hclk``, ``hrdata[31:0]``, ``hready``, ``hreadyout``, ``hresetn``, ``hresp``, ``hsel``,
+       ``hsize[2:0]``, ``htrans[1:0]``, ``hwdata[31:0]``, ``hwrite``
+     - 30.24 to 617.76, in this order
+   * - north
+     - ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``, ``test_mode``, ``tck``, ``tms``, ``tdi``, ``tdo``,
+       ``trst_n``
+     - 624.48 to 882.72, in this order (``test_mode`` at 850.56, ``tck`` 856.80, ``tms`` 863.52, ``tdi``
+       869.76, ``tdo`` 876.48)
+
+The block uses every routing layer up to TopMetal2.
+
+Power
+~~~~~
+
+VDD and VSS each enter at five TopMetal2 taps, 12 µm deep: on both edges at 0.12 W (600.25 µm), on the north edge
+at 0.378 W (1,890.79 µm), and on both edges at 0.7805 W (3,904.12 µm), each rail's trunk beside the other's. The
+table gives each tap's current at each load, from the sign-off's runs and studies of the release layouts (virus
+load and memory test) and the project's own grid analysis (scan shift). The chip's supply should be sized for
+1.25 times the largest figure of each tap.
+
+.. list-table:: Tap currents, mA, VDD and VSS
+   :header-rows: 1
+
+   * - tap
+     - virus load, 485.5 mW
+     - scan shift, 250.8 mW
+     - memory test, 340.3 mW
+   * - 0.12 W, north
+     - 62.6, 73.2
+     - 33.4, 38.5
+     - 44.4, 52.1
+   * - 0.12 W, south
+     - 77.7, 84.5
+     - 38.7, 42.3
+     - 57.1, 60.9
+   * - 0.378 W, north
+     - 77.4, 96.9
+     - 39.7, 50.0
+     - 53.9, 67.0
+   * - 0.7805 W, north
+     - 98.1, 85.5
+     - 51.1, 44.6
+     - 67.7, 59.0
+   * - 0.7805 W, south
+     - 88.7, 62.8
+     - 46.0, 32.7
+     - 60.5, 43.1
+   * - all five
+     - 404.5, 402.8
+     - 209.0, 208.1
+     - 283.5, 282.0
+
+Scan
+~~~~
+
+The 17 chains run as in the base. Each partition chain holds 1,834 or 1,835 flip-flops, and the top's segments
+818, 819 or, on chain 7 with the east strip, 981. Chains 0 to 15 hold 4,486 to 4,651 flip-flops at the pins and
+chain 16 holds the 110 ``hclk`` flip-flops, 72,072 in all. A full load takes 4,651 shift cycles (186.0 µs at
+25 MHz). The scan shift simulation on the release's final netlists passed through every chain with these
+lengths, and each chain holds flip-flops of one clock domain (record SQM-24 release 2.0).
+
+Memory BIST
+~~~~~~~~~~~
+
+The memory test covers 28 SRAMs, the four ring SRAMs and six history SRAMs in each partition, with the
+instructions and ``MBIST_STATUS`` bits of the base: bit 7+p is set when any SRAM of partition p fails. In the
+memory test simulation through the TAP on the release's final netlists ``done`` was read 2,868 cycles after the
+start level was set, the same as the base, because the partitions' SRAMs are tested side by side. The clean run
+and one run with a stuck bit in each named SRAM passed, each fault setting ``fail`` and exactly its bit.
+
+Slack of the views and of the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's views give +0.2406 ns of setup at the slow corner and +0.0839 ns of hold at the fast corner, the
+sign-off +0.2340 ns and +0.0825 ns on the same layout, on the same paths: the ring SRAM of bank 1 to its read
+register ``u_snapshot_ring.g_bank[1].u_sram.rdata[2]``, and ``u_ring_mbist.bist_addr[0]`` to the ring SRAM of
+bank 0. Timed in OpenSTA one corner a session on the views' netlist with each SPEF
+(``scripts/handoff/compare_extractions.tcl``), the views' extraction holds 1.1% more capacitance, which delays
+both clock branches of the setup path by about 19 ps, and the data path and the setup time give the 6.6 ps
+between the two figures. The spread is thus 0.007 ns, against 0.071 ns in the base, and the views read the
+higher figure. The partition's views give +0.3906 ns and +0.0925 ns, its sign-off +0.4090 ns and +0.0853 ns.
+The chip should take the lower figure of each check, the sign-off's: +0.2340 ns of setup and +0.0825 ns of hold
+at the top.
+
+The read-back fails one check of the partition's views. It compares them with the flow's final report, whose
+worst hold at the fast corner is the output ``nulled_out_q[4]`` at +0.0840 ns: the layout tool times that port
+against the late clock latency of its budget's reference register, where OpenSTA and the sign-off take the early
+latency and give it +0.134 ns. The views' worst hold, +0.0925 ns on a history SRAM's data pin, is 8.5 ps from
+the final report's, against the read-back's 5 ps. The views agree with the sign-off at that port.
+
+Sign-off status
+~~~~~~~~~~~~~~~
+
+Release 2.0 is signed off. Both levels passed the sign-off's release runs (``signoff run --release``, SIGNOFF
+PASS with 29 checks for the partition and 31 for the top), with setup +0.409 ns and +0.234 ns at the slow corner
+and hold +0.085 ns and +0.082 ns at the fast corner in every mode, and flat timing across the levels gives
++0.234 ns and +0.083 ns over 383,412 instances. At the virus load the top drops 0.870% (VDD) and 0.876% (VSS) and
+a partition 0.115% and 0.104%, and the summed drop at 1.25 times the load's power is at most 1.095%. Under the
+memory test of all 28 SRAMs the top drops 0.664% and 0.676%, and at the scan shift load 0.374% and 0.371%, with at
+most 1.095% summed at 1.25 times a load. The virus workload toggles 0.176 of the nets a cycle at the top and
+0.172 in a partition. Density is not checked by the sign-off's DRC run and is left to the chip after its fill.

@@ -1321,7 +1321,10 @@ and six in each partition. It is built from the same sources as release 1.1. Wit
 The top instantiates ``u_partition_nw``, ``u_partition_ne``, ``u_partition_sw`` and ``u_partition_se`` without
 parameter overrides. Ports, clocks, modes, resets and registers are those of the base, and the ``CHANNELS``
 register reads 6 and 24. The derivative's constraint files source the base's. The flow builds it with
-``VARIANT=sqm24``, and every other setting of the flow is shared.
+``VARIANT=sqm24``. Its own settings are the partition's height, the top's supply trunks and taps, the ring SRAMs'
+orientations, placement fences that hold only during global placement, the clock tree's wide rule on the
+roots alone, and the offset of the TopMetal2 straps, which puts one strap of each rail across the central
+channel; every other setting of the flow is shared.
 
 Without ``SQM24`` the synthesized netlists of both levels are byte for byte those of release 1.1, and the flow at
 commit ae83b4c rebuilds both final DEFs of release 1.1 byte for byte (sha256 957237cdc73887c5… for the
@@ -1330,7 +1333,7 @@ partition and f87d025f625a489f… for the top).
 Sizes
 ~~~~~
 
-.. list-table:: First synthesis and the routed layouts of the first pass
+.. list-table:: First synthesis and the routed layouts of release 2.0
    :header-rows: 1
 
    * - figure
@@ -1346,35 +1349,38 @@ Sizes
      - 59,067, 14,677, 1,143,589 µm²
      - 65,048, 13,432, 1,160,041 µm² of its own
    * - placed: cells, cell area
-     - 69,558, 1,445,190 µm²
-     - 76,737, 1,446,732 µm²
+     - 69,153, 1,441,385 µm²
+     - 75,528, 1,448,702 µm²
    * - routed: cells, cell area
-     - 72,994, 1,505,876 µm²
-     - 87,912, 1,594,221 µm²
+     - 74,379, 1,520,064 µm²
+     - 85,864, 1,588,734 µm²
    * - SRAM area
      - 6 × 49,488.5 = 296,931 µm²
      - 4 × 49,488.5 = 197,954 µm²
    * - area they are placed in
-     - the core, 1,950.24 × 1,527.12 µm = 2,978,250 µm²
-     - 3,093,021 µm², the core of 4,993.92 × 3,110.94 µm less the partitions, their 20 µm halos and the
-       channels
+     - the core, 1,955.04 × 1,523.34 µm = 2,978,191 µm²
+     - 3,018,785 µm², the core less the partitions, their 20 µm halos and the channels
    * - utilization, placed and routed
-     - 58.5%, 60.5%
-     - 53.2%, 57.9%
+     - 58.4%, 61.0%
+     - 54.5%, 59.2%
    * - target
-     - 59% to 62%
-     - 57% to 60%
-   * - die
-     - 1,959.84 × 1,534.68 µm
-     - 5,014.08 × 3,133.62 µm = 15.71 mm², 1.600:1
+     - 62%
+     - 60%
+   * - die, and the outline goal
+     - 1,964.64 × 1,530.90 µm = 3,007,667 µm², at most 3,010,000 µm²
+     - 5,002.08 × 3,126.06 µm = 15,636,802 µm², 1.600:1, at most 15,700,000 µm²
 
 The partition's largest units are its six channels, about 8,800 cells each at synthesis, then the record packer
 (2,133), the dump chain (1,804) and the configuration node (1,802). The flow sizes the core as for the base, from
 the scan netlist's cell area grown by 1.12 with the SRAMs at 61%. The height that this gives with the top's die at
-1.6:1 is 402 rows, 1,519.56 µm, and at that height the top's routed cells filled 60.3% of its own area. The core
-is two rows taller, 404 rows, which widens the die by 24 µm and the west block with it, and the top's routed cells
-then fill 57.9%. The west block is 914.40 µm wide, the east strip 80 µm, and the channels between the partitions
-are 40 µm.
+1.6:1 is 402 rows, and at that height the top's routed cells filled 60.3% of its own area. The core is one row
+taller, 403 rows or 1,523.34 µm, which meets both outline goals; at 404 rows the top's die was 0.08% over its
+goal. The west block is 892.80 µm wide, the east strip 80 µm, and the channels between the partitions are
+37.8 µm and 39.8 µm.
+
+The ring SRAMs stand in two facing pairs, the lower SRAM of each pair turned R180 and the upper one MY, so that
+the end of each pin edge that holds the data pins faces the west block. Placement fences hold the west block's
+and the east strip's cells during global placement only.
 
 Scan chains
 ~~~~~~~~~~~

@@ -49,4 +49,7 @@ signoff-release.rst             both levels' sign-off from a clean checkout, the
 mode-paths.rst                  the worst paths of each mode at both levels and their classes
 test-loads.rst                  scan shift and the memory test as loads, their drop, and the taps fed on
                                 every strap
+sqm24-first-pass.rst            SQM-24 at its planned size through sign-off, the variant's settings in CI
+sqm24-release.rst               SQM-24 release 2.0: the outline, the top's placement and grid, the views
+                                against the sign-off, the release runs
 =============================== ===========================================================================

@@ -138,7 +138,8 @@ Two of the survivors are new at six channels:
   in channel 3). It shows only once one channel has lost 16,384 records. A channel dumps at most every 64
   accepted samples, and samples are accepted at most every fourth cycle, so a channel loses at most one record
   in 256 cycles, and the count reaches bit 14 after at least 4.19 million cycles. That is about 100 times the
-  longest run, so no test was added, and the survivor stands.
+  longest run of the top-level bench, which therefore cannot reach it. A unit bench of the queue kills it
+  (below), and it remains a survivor of the sign-off's draw, which runs only the top-level bench.
 
 The other survivors are release 1.1's, reasoned in the list above: at the top the product-ready flag, the
 reciprocal's bit 14, the solver's imaginary-part select, the held snapshot count and the read-out flag's reset;
@@ -189,3 +190,35 @@ The part failed, as it must, on copies of the RTL whose controllers never set th
 the six read 0x001 against 0x783), and whose fail bit of SRAM 4 turns over as the sign-off's mutant does (test
 10 of the twelve read 0x001 against 0x783), without ``+sram_stuck``, and on a channel that the design lacks.
 The base keeps the kit's model and has no such run.
+
+Unit bench of the history queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/unit/history_queue_tb.sv`` drives one ``history_queue`` (channel 3 of partition 2) at its ports. The
+record read-out is held off so that the four-entry queue stays full, and a dump arrives every cycle, so every
+further dump loses the oldest header. After each dump the bench reads STATUS through the register port and
+compares the lost count (bits 31:16, saturating at 65,535) and the newest sequence (bits 15:0) with its own
+model of the queue, and it checks the head header, ``record_pending`` and the single ``record_drop`` of a
+read-out that a dump overwrites. The run goes through 65,681 dumps and 65,675 lost records, past bit 14 and
+into saturation, in 262,231 cycles. It ends with ``UNIT PASS`` or the first mismatch as ``UNIT FAIL``.
+
+``make test-unit-history-queue`` (in ``make ci``) runs it on the RTL and on two edited copies of the queue, each
+differing from the RTL in one line, and requires each copy to fail with its message. The two targets took 2.6 s
+together on commit 498879c::
+
+    UNIT PASS history_queue: 65681 dumps, 65675 records lost, count held at 65535, 65513 STATUS reads in 262231 cycles
+    UNIT FAIL after 16390 dumps: lost count 0, expected 16384 (STATUS 0x00004005)
+    PASS test-unit-history-queue: lost_bit14 fails the bench
+    UNIT FAIL after 32774 dumps: lost count 65535, expected 32768 (STATUS 0xffff8005)
+    PASS test-unit-history-queue: lost_early_saturation fails the bench
+
+The first copy is the survivor (bit 14 of ``lost_sum`` cleared below saturation), the second a count that
+saturates at 32,768. Trial copies with an off-by-one sequence, a head that does not advance on a drop,
+``record_pending`` taken from the full flag, no register acknowledge, ``record_drop`` held low, an uncounted
+overwrite and a drop counted while a header leaves each failed the bench with their own message, as did a
+watchdog of 5,000 cycles. Not exercised: the count during the memory test's flush, a drop and an overwrite in
+the same cycle, and single reads of counts 65,516 to 65,574, which fall in the back-to-back burst. Dumps every
+cycle are faster than a channel ever dumps (at most one in 256 cycles), which the RTL handles but the
+specification does not ask for. The edit was written from the description of the survivor; the sign-off's own
+mutant was not applied to the bench, since the sign-off runs its mutants through the top-level bench only.
+

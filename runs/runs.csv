@@ -110,3 +110,16 @@ d2-final,partition,3eaaea8 (SQM-24),fill and GDS,72994,,1505876,0.605,0.455,0.00
 d2-place,top,3eaaea8 (SQM-24),placement,76737,,1446732,0.532,-0.506,-0.506,-0.469,,,sqm24-first-pass.rst
 d2-route,top,3eaaea8 (SQM-24),global route,87892,,1592791,,0.038,0.00,0.069,13,,sqm24-first-pass.rst
 d2-final,top,3eaaea8 (SQM-24),fill and GDS,87912,,1594221,0.579,0.061,0.00,0.051,13,0,sqm24-first-pass.rst
+r0-place,partition,3eaaea8 (SQM-24),placement (403 rows),69153,,1441385,0.584,0.305,0.00,-0.533,,,sqm24-release.rst
+r0-route,partition,3eaaea8 (SQM-24),global route (403 rows),74259,,1519186,,0.112,0.00,0.078,0,,sqm24-release.rst
+r0-final,partition,3eaaea8 (SQM-24),fill and GDS (403 rows),74379,,1520064,0.610,0.391,0.00,0.084,0,0,sqm24-release.rst
+r1-final,top,3eaaea8 (SQM-24),fill and GDS (403 rows; first pass's flow),86829,,1597352,,0.020,0.00,0.046,0,53,sqm24-release.rst
+r2-final,top,3eaaea8 (SQM-24),fill and GDS (bridge joins its strap),86291,,1584848,,0.046,0.00,0.030,7,0,sqm24-release.rst
+r3-route,top,3eaaea8 (SQM-24),global route (placer's aims on),86634,,1579442,,0.010,0.00,0.079,3,,sqm24-release.rst
+r4-final,top,3eaaea8 (SQM-24),fill and GDS (fences dropped after global placement),83465,,1564612,,0.030,0.00,0.095,3,0,sqm24-release.rst
+r5-final,top,3eaaea8 (SQM-24),fill and GDS (ring SRAMs turned),87820,,1613141,,0.295,0.00,0.089,3,0,sqm24-release.rst
+r6-place,top,3eaaea8 (SQM-24),placement (wide clock rule on roots),75788,,1451037,0.546,0.188,0.00,-0.512,,,sqm24-release.rst
+r6-final,top,3eaaea8 (SQM-24),fill and GDS (wide clock rule on roots),87977,,1604093,0.597,0.231,0.00,0.085,0,0,sqm24-release.rst
+r7-place,top,3eaaea8 (SQM-24),placement (TopMetal2 offset 4.8 um; release 2.0),75528,,1448702,0.545,0.433,0.00,-0.457,,,sqm24-release.rst
+r7-route,top,3eaaea8 (SQM-24),global route (release 2.0),85111,,1583271,,0.022,0.00,0.072,1,,sqm24-release.rst
+r7-final,top,3eaaea8 (SQM-24),fill and GDS (release 2.0),85864,,1588734,0.592,0.240,0.00,0.084,1,0,sqm24-release.rst

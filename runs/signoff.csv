@@ -9,18 +9,18 @@ sqm24_partition,bench_sample_latency_cycles,7
 sqm24_partition,bench_shift_from_ns,199980
 sqm24_partition,bench_shift_to_ns,443980
 sqm24_partition,bench_weight_update_cycles,1183
-sqm24_partition,cell_area_um2,1.50588e+06
-sqm24_partition,core_area_um2,2.97825e+06
-sqm24_partition,die_area_um2,3.00773e+06
+sqm24_partition,cell_area_um2,1.52006e+06
+sqm24_partition,core_area_um2,2.97819e+06
+sqm24_partition,die_area_um2,3.00767e+06
 sqm24_partition,excepted_endpoints,0
 sqm24_partition,exceptions,4
-sqm24_partition,hold_slack_ns,0.087867
+sqm24_partition,hold_slack_ns,0.085314
 sqm24_partition,period_ns,6.666
-sqm24_partition,power_mw,92.984
-sqm24_partition,setup_slack_ns,0.481637
+sqm24_partition,power_mw,93.7282
+sqm24_partition,setup_slack_ns,0.409008
 sqm24_partition,synth_cells,59067
 sqm24_partition,timed_endpoints,134553
-sqm24_partition,wire_length_um,4.12264e+06
+sqm24_partition,wire_length_um,4.12862e+06
 sqm24_top,bench_channels,24
 sqm24_top,bench_dumps_per_kcycle,93.75
 sqm24_top,bench_mbist_from_ns,223212
@@ -31,20 +31,20 @@ sqm24_top,bench_sample_latency_cycles,7
 sqm24_top,bench_shift_from_ns,199980
 sqm24_top,bench_shift_to_ns,443980
 sqm24_top,bench_weight_update_cycles,1183
-sqm24_top,cell_area_um2,1.59422e+06
-sqm24_top,core_area_um2,1.55358e+07
-sqm24_top,die_area_um2,1.57122e+07
+sqm24_top,cell_area_um2,1.58873e+06
+sqm24_top,core_area_um2,1.54608e+07
+sqm24_top,die_area_um2,1.56368e+07
 sqm24_top,dump_throughput_ratio,1
 sqm24_top,excepted_endpoints,9760
 sqm24_top,exceptions,17
-sqm24_top,hold_slack_ns,0.049225
+sqm24_top,hold_slack_ns,0.082477
 sqm24_top,max_delays_ns,46.666
 sqm24_top,period_ns,6.666
-sqm24_top,power_mw,480.729
-sqm24_top,setup_slack_ns,0.162278
+sqm24_top,power_mw,485.512
+sqm24_top,setup_slack_ns,0.233958
 sqm24_top,synth_cells,65048
 sqm24_top,timed_endpoints,96993
-sqm24_top,wire_length_um,5.48205e+06
+sqm24_top,wire_length_um,5.42247e+06
 sqm_partition,bench_channels,12
 sqm_partition,bench_dumps_per_kcycle,46.875
 sqm_partition,bench_mbist_from_ns,204652
