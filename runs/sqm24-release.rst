@@ -293,6 +293,20 @@ was in place. The first of these counted the partitions at no power (110.6 mW) a
 lock against the locked limits and the record (26 of 26 figures within 2%) among them. Its DRC and LVS take the
 partition as a black box that passed in the partition's own run.
 
+The last lines of the two release runs::
+
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS sqm24_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 1524 s
+    PASS  lvs          11 of 11 items passed, 1524 s
+    PASS  ir           2 of 2 items passed, 1543 s
+    PASS  mutants      2 of 2 items passed, 1941 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS sqm24_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 ================================ ================================ ================================
 figure                           partition                        top
 ================================ ================================ ================================
