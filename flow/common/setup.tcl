@@ -95,19 +95,30 @@ proc extract_corners {} {
   file delete $nominal
 }
 
-# gcell edges over their capacity, as the last congestion report of the stage lists them
-proc global_route_overflow {} {
-  set count 0
-  foreach name {5_route_congestion_incremental 5_route_congestion} {
-    set path $::build_dir/reports/$name.rpt
-    if {[file exists $path]} {
-      set file [open $path]
-      set count [regexp -all -line {^violation type:} [read $file]]
-      close $file
-      break
+# gcell edges over their capacity, as a route's congestion report lists them; a route that leaves none writes
+# no report
+proc global_route_overflow {name} {
+  set path $::build_dir/reports/$name.rpt
+  if {![file exists $path]} {
+    return 0
+  }
+  set file [open $path]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# the router keeps a route's congestion markers in the database, and a later route that stores none of its own
+# writes those earlier markers into its report and warns that it did; the stage's overflow then counted the edges
+# of its first route, which the route after repair had cleared. So once a route's report is written its markers
+# go, and each report holds only the edges of its own route
+proc clear_route_markers {} {
+  set block [ord::get_db_block]
+  foreach category [$block getMarkerCategories] {
+    if {[$category getName] eq "Global route"} {
+      odb::dbMarkerCategory_destroy $category
     }
   }
-  return $count
 }
 
 proc save_stage {} {

@@ -15,6 +15,7 @@ set_global_routing_layer_adjustment Metal4-$top_routing_layer 0.15
 # a congestion report is written only where congestion is left, so an old one goes first
 file delete -force $build_dir/reports/5_route_congestion.rpt $build_dir/reports/5_route_congestion_incremental.rpt
 global_route -congestion_report_file $build_dir/reports/5_route_congestion.rpt
+clear_route_markers
 
 # repair on routed estimates: the routes that go round the macros are longer than placement foresaw
 estimate_parasitics -global_routing
@@ -26,5 +27,8 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_route
 connect_supplies
 estimate_parasitics -global_routing
 
-report_stage [dict create overflow [global_route_overflow]]
+# the overflow is that of the route that detailed routing goes on from, after repair; the first route's is
+# reported beside it
+report_stage [dict create overflow [global_route_overflow 5_route_congestion_incremental] \
+  overflow_first_route [global_route_overflow 5_route_congestion]]
 save_stage
