@@ -121,5 +121,8 @@ r5-final,top,3eaaea8 (SQM-24),fill and GDS (ring SRAMs turned),87820,,1613141,,0
 r6-place,top,3eaaea8 (SQM-24),placement (wide clock rule on roots),75788,,1451037,0.546,0.188,0.00,-0.512,,,sqm24-release.rst
 r6-final,top,3eaaea8 (SQM-24),fill and GDS (wide clock rule on roots),87977,,1604093,0.597,0.231,0.00,0.085,0,0,sqm24-release.rst
 r7-place,top,3eaaea8 (SQM-24),placement (TopMetal2 offset 4.8 um; release 2.0),75528,,1448702,0.545,0.433,0.00,-0.457,,,sqm24-release.rst
-r7-route,top,3eaaea8 (SQM-24),global route (release 2.0),85111,,1583271,,0.022,0.00,0.072,1,,sqm24-release.rst
-r7-final,top,3eaaea8 (SQM-24),fill and GDS (release 2.0),85864,,1588734,0.592,0.240,0.00,0.084,1,0,sqm24-release.rst
+r7-route,top,3eaaea8 (SQM-24),global route (release 2.0; after repair: 1 edge in the first route),85111,,1583271,,0.022,0.00,0.072,0,,sqm24-release.rst
+r7-final,top,3eaaea8 (SQM-24),fill and GDS (release 2.0),85864,,1588734,0.592,0.240,0.00,0.084,0,0,sqm24-release.rst
+q1-route,top,3eaaea8 (SQM-24),global route (read registers held at their SRAMs' pins through global placement; trial),87068,,1584133,,0.194,0.00,0.082,1,,sqm24-release.rst
+q2-route,top,3eaaea8 (SQM-24),global route (read registers moved to their SRAMs' pins after global placement; trial),92140,,1640530,,0.078,0.00,0.079,0,,sqm24-release.rst
+q2-final,top,3eaaea8 (SQM-24),fill and GDS (read registers moved to their SRAMs' pins after global placement; trial),92463,,1642829,0.610,0.319,0.00,0.095,0,0,sqm24-release.rst

@@ -55,6 +55,10 @@ r7: r6, TopMetal2 straps offset (release)    +0.433   +0.022     1          +0.2
                                                                             +0.084
 ============================================ ======== ========== ========== =========== =========
 
+The overflow column is the flow's count at the time of each run, which read the congestion report of the route
+after repair and could repeat there the edges of the first route (Overflow after repair, below). r7 has 0 edges
+after repair and 1 in its first route by the count of commit 90710dd.
+
 r4 and r5 also repaired hold over rounds that moved stray delay cells back to their nets, a step that r6
 showed to be needless once the fences are dropped and that the release's flow does not hold.
 
@@ -104,11 +108,24 @@ stayed under 10 mV. The top's TopMetal2 straps come in pairs at a pitch of 60 µ
 only a VDD strap (1,551.34 to 1,571.34 µm) crossed the 37.8 µm channel (1,542.24 to 1,580.04 µm), while the VSS
 straps ended 0.9 µm below and 1.3 µm above it. The channel's VSS TopMetal1 pieces thus had no via up, and its
 rows' VSS rails were fed from the channel's ends. An offset of 4.8 µm puts VDD at 1,536.14 to 1,556.14 µm and
-VSS at 1,566.14 to 1,586.14 µm, and both rails' pieces in the channel get their vias. The grid changed the
-placement a little, and global routing leaves one gcell edge over its adjusted capacity (24 wires against 23
-at x of 0 to 7.2 µm, y of 504.0 to 511.2 µm, beside the ring SRAM of bank 2, with free tracks left), which
-detailed routing resolves without a marker. Trials on r7 that closed the strip to signals below TopMetal1 gave
-30 edges over the SRAMs instead, and the overflow of one edge stands as an open item.
+VSS at 1,566.14 to 1,586.14 µm, and both rails' pieces in the channel get their vias. The grid
+changed the placement a little, and the first global route leaves one gcell edge over its adjusted capacity (24
+wires against 23 at x of 0 to 7.2 µm, y of 504.0 to 511.2 µm, beside the ring SRAM of bank 2, with free tracks
+left). Trials on r7 that closed the strip to signals below TopMetal1 gave 30 edges over the SRAMs instead. The
+route after repair, from which detailed routing goes on, has no overflow.
+
+Overflow after repair. The flow counted a stage's overflow from the congestion report of its last route, the
+incremental route after repair, and the top of r7 read one edge there, the edge of its first route. The layout
+tool's log of the route after repair says that this route stored no congestion markers of its own, and that its
+report holds the markers of the earlier route: the router keeps a route's markers in the database and writes
+them again into the report of a later route that has none. Since commit 90710dd the flow removes the markers
+once the first route's report is written, each report holds the edges of its own route, and the stage reports
+both counts, ``overflow`` after repair and ``overflow_first_route``. The release's top has 0 edges after repair
+and 1 in its first route, and the partition 0 and 0. With that flow the final DEFs of all four levels are byte
+for byte those of releases 1.1 and 2.0 (957237cd…, f87d025f…, 5ca7ef1f…, 1d94230f…). The count still finds an
+edge that the route after repair leaves: on trial q1 (Worst paths of each mode) it gives 1 after repair (x of
+432.0 to 439.2 µm, y of 244.8 to 252.0 µm, 20 wires against 19, beside bank 1) and 0 for the first route, and
+the router's log of that route names the same edge.
 
 These settings are the derivative's: the Makefile assigns release 1.1 its own (fences through the layout,
 ``MX R0``, the tree builder's default rules, the straps' offset of 20 µm), and release 1.1's final DEFs are
@@ -221,9 +238,30 @@ The top's worst setup path is the SRAM's read. Of its 5.76 ns from ``A_CLK`` to 
 the SRAM's own clock to output at the slow corner, and 0.33 ns a buffer beside the pin (``max_cap70880``) and
 its wire of 0.088 pF to the read register, which the placer put about 340 µm away in the other pin channel at
 (347.9, 561.3 µm), beside the read-out logic. The SRAM's clock pin is also reached 0.36 ns after the read
-register's, since the SRAMs hang on the register tree once it is built. Read registers placed at their SRAMs'
-pins would gain most of the 0.33 ns. That change was not made in this release, because it would have meant a
-new layout and sign-off of the top after the release runs had started, and it is listed as open.
+register's, since the SRAMs hang on the register tree once it is built. Read registers placed at their SRAMs' pins would gain most of the 0.33 ns.
+
+Two trials on the flow of c236929, from the top's floorplan, placed the 128 read registers at their SRAMs'
+data pins, 21 µm from the SRAM's edge in its pin channel, the rest of the flow as released:
+
+========================================= ============ ============ ============ ============ ==========
+top, trial                                setup at     overflow     final        cells,       cell area
+                                          global route after repair setup, hold  routed       µm²
+========================================= ============ ============ ============ ============ ==========
+r7, release                               +0.022       0            +0.240,      85,864       1,588,734
+                                                                    +0.084
+q1: registers held at the pins through    +0.194       1            --           --           --
+global placement, then free
+q2: registers moved to the pins after     +0.078       0            +0.319,      92,463       1,642,829
+global placement                                                    +0.095
+========================================= ============ ============ ============ ============ ==========
+
+In q2 the SRAM reads leave the worst paths, and the worst setup path is a reset's recovery check at +0.319 ns,
+but repair at global routing rebuilt more logic than in the release (23,043 cells resized against 15,328, and
+370 buffers removed against 1,592), and the top's cells grew by 3.4%. That puts its routed utilization at
+61.0% of its own area, against 59.2% and the target of 60%, and its power up with the cells. In q1 the
+registers' outputs, which go to the read-out logic in the other pin channel, cross between the channels on the
+SRAMs' east side and leave one edge over capacity there after repair. Neither trial was taken into the release,
+and the read registers' placement stays open with these figures.
 
 Tests
 -----

@@ -54,7 +54,7 @@ in `runs/sqm24-release.rst` and `runs/signoff.csv` at the commit that adds this 
 | utilization, routed | 62% in the partitions, 60% of the top's own area | 61.0% and 59.2% | floorplan check's measure, `runs/sqm24-release.rst` |
 | die | at most 3,010,000 µm² and 15,700,000 µm², about 1.6:1 | 3,007,667 µm² (1,964.64 × 1,530.90 µm) and 15,636,802 µm² (5,002.08 × 3,126.06 µm, 1.600:1) | sign-off goals |
 | channels between partitions | at most 40 µm | 37.8 µm and 39.8 µm | floorplan check |
-| global routing | no overflow | 0 in the partition; 1 gcell edge at the top, beside a ring SRAM (24 wires against an adjusted 23) | flow, `runs/runs.csv` |
+| global routing | no overflow | 0 at both levels after repair, where detailed routing goes on; the top's first route leaves 1 gcell edge beside a ring SRAM (24 wires against an adjusted 23), which the route after repair clears | flow, `runs/runs.csv` |
 | placed timing | within about 5% of the period | partition +0.305 ns, top +0.433 ns (final +0.391 and +0.240 ns, flow) | flow, `runs/runs.csv` |
 | DRC, LVS | clean, no waiver | 0 markers and clean at both levels | sign-off |
 | equivalence | each layout equal to the RTL | proved at both levels | `make equivalence VARIANT=sqm24` |
@@ -72,9 +72,12 @@ Closed for release 2.0:
 - Both levels pass the sign-off's release runs with nothing pending, DRC, LVS, antennas and the router's check
   clean and no waiver, and the outline goals among the checks. The top's drop is 0.870% (VDD) and 0.876% (VSS)
   at virus load after its TopMetal2 straps were offset across the central channel, where 1.354% had failed.
-- The partition routes globally without overflow, and the top's placed timing is within 3% of the period of its
-  final figure; the nulled stream reads +0.878 ns placed and +1.002 ns routed, where the first pass read
-  -0.506 ns placed.
+- Both levels route globally without overflow: the route after repair, from which detailed routing goes on, has
+  no gcell edge over its adjusted capacity. The top's one edge of the release record was its first route's,
+  which the layout tool wrote again into the report of the route after repair; the flow now counts each route's
+  own edges (commit 90710dd) and builds the same final DEFs at all four levels.
+- The top's placed timing is within 3% of the period of its final figure; the nulled stream reads +0.878 ns
+  placed and +1.002 ns routed, where the first pass read -0.506 ns placed.
 - The spread between the top's views and its sign-off is 0.007 ns and traced to the extraction's capacitance on
   the clock tree; the chip should take the sign-off's lower figures (`doc/integration.rst`). The worst paths of
   each mode are listed at both levels (`runs/sqm24-release.rst`).
@@ -90,15 +93,15 @@ Closed for release 2.0:
 
 Open for release 2.0:
 
-- Global routing of the top leaves one gcell edge over its adjusted capacity, at the die's west edge beside the
-  ring SRAM of bank 2 (24 wires against 23, with free tracks); detailed routing resolves it without a marker.
-  Closing that strip to signals, or moving the SRAMs 10 µm in, gave more overflow elsewhere.
 - The read-back of the views fails one check: the partition's hold at the fast corner reads +0.0925 ns in the
   views and +0.0840 ns in the flow's final report. The layout tool times the output `nulled_out_q[4]` against its
   port budget's reference register's late clock latency, OpenSTA and the sign-off against its early one, and
   both of those give +0.134 ns there.
-- The top's worst setup path, a ring SRAM's read, loses 0.33 ns to a read register placed 340 µm from the SRAM;
-  placing the read registers at their SRAMs' pins was not done in this release.
+- The top's worst setup path, a ring SRAM's read, loses 0.33 ns to a read register placed 340 µm from the SRAM.
+  Two trials placed the read registers at their SRAMs' pins: moved there after global placement, the top reached
+  +0.319 ns but with 3.4% more cells (routed utilization 61.0% against the target of 60%); held there through
+  global placement, the route after repair left one edge over capacity. Neither was taken
+  (`runs/sqm24-release.rst`, Worst paths of each mode).
 - The derivative's testbench takes 67 to 78 s a pass in the sign-off, over its 40 s guideline. The simulation
   runs at about 9,000 cycles a second, and the specification's sample rate and the saturation run (220,000
   cycles, the correlator's 28-bit saturation) hold most of it; no check could be shortened (`runs/sqm24-release.rst`).
