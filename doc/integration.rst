@@ -731,11 +731,13 @@ the final report's, against the read-back's 5 ps. The views agree with the sign-
 Sign-off status
 ~~~~~~~~~~~~~~~
 
-Release 2.0 is signed off. Both levels passed the sign-off's release runs (``signoff run --release``, SIGNOFF
-PASS with 29 checks for the partition and 31 for the top), with setup +0.409 ns and +0.234 ns at the slow corner
-and hold +0.085 ns and +0.082 ns at the fast corner in every mode, and flat timing across the levels gives
-+0.234 ns and +0.083 ns over 383,412 instances. At the virus load the top drops 0.870% (VDD) and 0.876% (VSS) and
-a partition 0.115% and 0.104%, and the summed drop at 1.25 times the load's power is at most 1.095%. Under the
-memory test of all 28 SRAMs the top drops 0.664% and 0.676%, and at the scan shift load 0.374% and 0.371%, with at
-most 1.095% summed at 1.25 times a load. The virus workload toggles 0.176 of the nets a cycle at the top and
-0.172 in a partition. Density is not checked by the sign-off's DRC run and is left to the chip after its fill.
+Release 2.0 is signed off. One ``make signoff VARIANT=sqm24`` from a clean checkout of 90710dd rebuilt both levels
+byte for byte as released and passed, and both levels then passed the sign-off's release runs in that checkout
+(``signoff run --release``, SIGNOFF PASS with 30 checks for the partition and 31 for the top), with setup +0.409 ns
+and +0.234 ns at the slow corner and hold +0.085 ns and +0.082 ns at the fast corner in every mode, and flat timing
+across the levels gives +0.234 ns and +0.083 ns over 383,412 instances. At the virus load the top drops 0.870%
+(VDD) and 0.876% (VSS) and a partition 0.115% and 0.104%, and the summed drop at 1.25 times the load's power is at
+most 1.095%. Under the memory test of all 28 SRAMs the top drops 0.664% and 0.676%, and at the scan shift load
+0.374% and 0.371%, with at most 1.095% summed at 1.25 times a load. The virus workload toggles 0.176 of the nets a
+cycle at the top and 0.172 in a partition. Density is not checked by the sign-off's DRC run and is left to the chip
+after its fill.

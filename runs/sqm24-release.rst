@@ -203,7 +203,10 @@ the sign-off's. The final report is thus 50 ps pessimistic at that port, and the
 it. A trial that timed the final report one corner a session gave the same +0.084 ns, so the corners loaded
 together are not the cause. The failing check stays as it is and is listed. Every other check of the read-back
 passed on the release layouts, and ``make test-handoff VARIANT=sqm24`` fed it a damaged copy of the views and
-got exactly the four expected failures beside the one of the intact views.
+got exactly the four expected failures beside the one of the intact views. After the flow of 90710dd rebuilt the layouts in the
+working checkout, ``make handoff read-back-handoff test-handoff VARIANT=sqm24`` wrote the 22 views of LEF,
+Liberty, SPEF, Verilog and SDC byte for byte as before, the read-back failed the same one check, and the test of
+the read-back passed.
 
 Worst paths of each mode
 ------------------------
@@ -313,6 +316,28 @@ requirement expects of the run, for the reasons given for the base.
 Sign-off and release runs
 -------------------------
 
+Whole run from a clean checkout. A clean clone of 90710dd (the flow of 8b9ccd9 with the overflow counted after
+repair), with an empty build folder, ran ``make signoff VARIANT=sqm24 THREADS=8`` in 98.8 minutes, with nothing
+else running beside it for most of that time. It synthesized and laid out both levels, and their final DEFs are
+byte for byte the release's: partition 5ca7ef1f4d40f7d9…, top 1d94230ff167492f…. The partition's run with
+``--record`` gave SIGNOFF PASS with 29 checks (DRC 2,374 s of its time), the lock against the locked limits among
+them, and the top's SIGNOFF PASS with 30 checks, the record not applicable in a recording run. The figures that
+both runs wrote to ``runs/signoff.csv`` equal those already committed, line for line. The make then ran the netlist
+simulations, the cross-level checks and the shift run's fill, and all passed: the scan shift through all 8 chains
+of the partition and 17 of the top with one clock domain a chain, the memory test of all 28 SRAMs through the TAP
+(29 runs, a stuck bit caught in each SRAM, done by 2,868 cycles), the TAP's instructions (87 scans), no control
+output unknown after reset at either level, flat timing across the levels (+0.234 ns of setup and +0.083 ns of hold
+at worst over 383,412 instances in every mode), the routed utilization (61.0% and 59.2%), the channels, the
+outline, the partitions' clock arrival (at most 0.082 ns before the top's), the summed drop at 1.25 times virus
+power (at most 1.031% in ``u_partition_sw`` and 1.095% at the top's worst VSS pin) and the fill for the longest
+chain at the pins (4,651 flip-flops). Then, in the same clone, ``signoff run signoff/sqm24_partition.toml
+--release`` gave SIGNOFF PASS with 30 checks in 21 minutes, lock and record among them (24 of 24 figures within
+2%), and ``signoff run signoff/sqm24_top.toml --release`` gave SIGNOFF PASS with 31 checks in 25 minutes, lock,
+levels and record among them (26 of 26 figures within 2%). Nothing was pending in either run.
+
+The runs below came first and are kept as they were made; the whole run above supersedes them as the release's
+sign-off.
+
 Partition. A clean clone of 159d6d7 with an empty build folder ran ``make signoff VARIANT=sqm24 THREADS=8``. It
 built both levels, and the partition's run with ``--record`` gave SIGNOFF PASS with 28 checks in 43 minutes
 (the record check not applicable until a record exists). The partition's layout is the release's: its final DEF
@@ -331,16 +356,20 @@ was in place. The first of these counted the partitions at no power (110.6 mW) a
 lock against the locked limits and the record (26 of 26 figures within 2%) among them. Its DRC and LVS take the
 partition as a black box that passed in the partition's own run.
 
-The last lines of the two release runs::
+The last lines of the two release runs in the clean checkout of 90710dd::
 
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 645 s
     PASS  goals        1 of 1 items passed, 0 s
     PASS  record       24 of 24 items passed, 0 s
-    SIGNOFF PASS sqm24_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS sqm24_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-    PASS  drc          3 of 3 items passed, 1524 s
-    PASS  lvs          11 of 11 items passed, 1524 s
-    PASS  ir           2 of 2 items passed, 1543 s
-    PASS  mutants      2 of 2 items passed, 1941 s
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  ir           2 of 2 items passed, 1060 s
+    PASS  lvs          11 of 11 items passed, 1073 s
+    PASS  drc          3 of 3 items passed, 1146 s
+    PASS  mutants      2 of 2 items passed, 1528 s
+    PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        6 of 6 items passed, 0 s
     PASS  record       26 of 26 items passed, 0 s
     SIGNOFF PASS sqm24_top: 31 passed; not applicable: frozen, rebuilt, faults
@@ -401,7 +430,5 @@ load are in ``doc/images``.
 Clean checkout. A clean clone of c5d0615 (flow of 8b9ccd9) with an empty build folder ran ``make gds-partition
 views-partition gds-top VARIANT=sqm24 THREADS=8`` in 5.9 minutes beside other runs and built both final DEFs
 byte for byte as the release's: partition 5ca7ef1f4d40f7d9…, top 1d94230ff167492f…. Its GDS files differ in
-their timestamps only. A whole ``make signoff VARIANT=sqm24`` of these layouts from a clean checkout was not run
-in this release; the partition's whole runs come from the clone of 159d6d7, whose partition layout is the same,
-and the top's release run from the working checkout.
+their timestamps only. The whole run from a clean checkout of 90710dd (Sign-off and release runs) built them again.
 

@@ -16,9 +16,11 @@ partition build the base of releases 1.0 and 1.1, with 12 satellites and 16 SRAM
 Release 2.0 is SQM-24 at its planned size on the outline that the specification locks. It is built with
 `VARIANT=sqm24` (`make signoff VARIANT=sqm24`) from the sources of the base with the macro `SQM24`, and its
 levels are `sqm24_top` and `sqm24_partition`. Its RTL is that of the first pass (3eaaea8), and its layouts come
-from the flow of commit 8b9ccd9, the release's design commit. Both levels passed the sign-off's release runs
-(`signoff run --release`) with nothing pending: SIGNOFF PASS for `sqm24_partition` (29 checks) and `sqm24_top`
-(31 checks). Every release is listed in
+from the flow of commit 8b9ccd9, the release's design commit. One `make signoff VARIANT=sqm24 THREADS=8` from
+a clean checkout of 90710dd, whose flow builds the same layouts byte for byte, rebuilt both levels and gave
+SIGNOFF PASS for both with the project's own checks after it, and the sign-off's release runs in that checkout
+(`signoff run --release`) gave SIGNOFF PASS for `sqm24_partition` (30 checks) and `sqm24_top` (31
+checks) with nothing pending. Every release is listed in
 `RELEASES.rst` with its commits, verdicts and run records, and the release's runs are recorded in
 `runs/sqm24-release.rst`.
 
@@ -32,12 +34,13 @@ channel holds one of each rail, which brought the top's worst VSS drop from 1.35
 
 ### Targets and results
 
-Figures come from the release layouts (design commit 8b9ccd9) and the runs named in the source column, recorded
-in `runs/sqm24-release.rst` and `runs/signoff.csv` at the commit that adds this section.
+Figures come from the release layouts (design commit 8b9ccd9, rebuilt byte for byte from a clean checkout of
+90710dd) and the runs named in the source column, recorded in `runs/sqm24-release.rst` and `runs/signoff.csv`;
+this table was last brought up to date at the commit that records the clean checkout's runs.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level, then the release bars | `sqm24_partition` SIGNOFF PASS (28 checks, recorded), then PASS with `--release` (29 checks); `sqm24_top` figures recorded with `--record --only`, then PASS with `--release` (31 checks) | `signoff run signoff/NAME.toml` |
+| sign-off | SIGNOFF PASS at every level, then the release bars | from a clean checkout of 90710dd: `sqm24_partition` SIGNOFF PASS (29 checks, recorded), then PASS with `--release` (30 checks); `sqm24_top` SIGNOFF PASS (30 checks, recorded), then PASS with `--release` (31 checks) | `make signoff VARIANT=sqm24`, `signoff run signoff/NAME.toml --release` |
 | core clock, partition | 150 MHz at the slow corner with 5% OCV, hold at the fast corner | setup +0.409 ns (shift +13.743 ns), hold +0.085 ns, TNS 0 in every mode | partition's sign-off |
 | core clock, top | as above | setup +0.234 ns (shift +8.432 ns), hold +0.082 ns, TNS 0 in every mode; the hand-off views give +0.241 ns and +0.084 ns | top's sign-off, `doc/integration.rst` |
 | core clock, flat across the levels | as above | setup +0.234 ns (shift +8.432 ns), hold +0.083 ns in every mode, 383,412 instances | `make levels VARIANT=sqm24` |
@@ -88,11 +91,16 @@ Closed for release 2.0:
   the memory test of all 28 SRAMs with every stuck bit caught, the TAP, no unknown control output), the
   equivalence of both layouts with the RTL, flat timing across the levels, the hand-off views built and read
   back (one check fails, listed below), and the virus run's activity beside the base's.
-- A clean checkout of c5d0615 rebuilt both final DEFs of the release byte for byte (partition 5ca7ef1f…, top
-  1d94230f…). Release 1.1's final DEFs are unchanged at 8b9ccd9.
+- One `make signoff VARIANT=sqm24 THREADS=8` from a clean checkout of 90710dd, with an empty build folder, took
+  98.8 minutes: it rebuilt both final DEFs of the release byte for byte (partition 5ca7ef1f…, top 1d94230f…),
+  both levels passed their recorded sign-off runs with the figures already committed, and the netlist
+  simulations, the cross-level checks and the shift run's fill passed. Both release runs followed in the same
+  checkout. Release 1.1's final DEFs are unchanged at 90710dd.
 
 Open for release 2.0:
 
+- The top's first global route, before repair, leaves one gcell edge over its adjusted capacity at the die's west
+  edge beside the ring SRAM of bank 2 (24 wires against 23, with free tracks); the route after repair clears it.
 - The read-back of the views fails one check: the partition's hold at the fast corner reads +0.0925 ns in the
   views and +0.0840 ns in the flow's final report. The layout tool times the output `nulled_out_q[4]` against its
   port budget's reference register's late clock latency, OpenSTA and the sign-off against its early one, and
@@ -107,15 +115,12 @@ Open for release 2.0:
   cycles, the correlator's 28-bit saturation) hold most of it; no check could be shortened (`runs/sqm24-release.rst`).
 - The sign-off command cannot run the top's scan shift load, as for release 1.1, and the project's own grid
   analysis stands in. The strap bound between the levels is a hand derivation.
-- No single `make signoff VARIANT=sqm24` from a clean checkout covers the release: the partition's whole runs
-  come from a clean checkout of 159d6d7, whose partition layout is the release's, and the top's figures were
-  recorded with `--record --only` and its release run made in the working checkout on the layouts of 8b9ccd9,
-  after the clean checkout's top had failed the drop check.
 - `make ci` on a clean clone of 8b9ccd9 (71.6 minutes) passed every part of the base and failed at the
   derivative's gate: the top that CI builds on the partition's global-routed views at 4 threads misses setup
   by 0.128 ns at global routing on `scan_in[15]` to `u_partition_sw/scan_in[7]`. The miss is now listed for
-  that gate in `flow/ci_derivative.pending`, and the rest of `make ci-derivative` passed with it; a whole
-  `make ci` at the final commit has not been run here.
+  that gate in `flow/ci_derivative.pending`, and the rest of `make ci-derivative` passed with it. The project's
+  CI then ran the whole `make ci` at c236929 and passed in 72 minutes; it has not been run on a later commit
+  here.
 
 ## Release 1.1, the base
 
@@ -123,8 +128,9 @@ Release 1.1 adds the static drop at the tester's two loads, scan shift and the a
 virus load of release 1.0. Its RTL is that of release 1.0. The testbench gained the shift run and a memory test
 of all 16 SRAMs at once, both levels now measure power over the same virus window, and the top's supply taps
 feed every strap of their trunks, which cleared the memory test's drop. Its design commit is e72df96. Later
-commits change the flow only through settings that the Makefile assigns to SQM-24, and at 8b9ccd9 the base's
-final DEFs are still those of release 1.1 byte for byte (957237cd… and f87d025f…).
+commits change the flow only through settings that the Makefile assigns to SQM-24 and through the count of
+global-routing overflow, and at 90710dd the base's final DEFs are still those of release 1.1 byte for byte
+(957237cd… and f87d025f…).
 
 Both levels are signed off. One `make signoff THREADS=8` from a clean checkout of e72df96 gave SIGNOFF PASS
 for `sqm_partition` (29 checks) and `sqm_top` (30 checks), and the project's own checks after it passed. A
@@ -222,7 +228,7 @@ kit's DRC deck without its density rules, so metal and active density are left t
 after its own fill.
 
 Each release is rebuilt from a clean checkout. Release 2.0: `make signoff VARIANT=sqm24 THREADS=8` at 8b9ccd9 or
-later. Release 1.1: `make signoff THREADS=8` at e72df96 or later, since the later flow builds its final DEFs
+later (done at 90710dd). Release 1.1: `make signoff THREADS=8` at e72df96 or later, since the later flow builds its final DEFs
 byte for byte as released (checked at 8b9ccd9). Release 1.0: `make signoff THREADS=8` at 65e1af9. The release
 bars are a run of their own after the recorded run, `signoff run signoff/NAME.toml --release`.
 
