@@ -14,10 +14,12 @@ that copy was never part of the repository. After the fix (commit 81efd96) the r
 both levels from the repository's RTL, the partition sized together with the top.
 
 From the runs named p3d and td on, every stage is repaired and timed at both corners: slow with the wire
-capacitance 12% over the platform's values, and fast (1.32 V, -40 C) with it 12% under. Routed stages are
-timed on extracted parasitics. The hold column then gives the worse of the two corners, overflow counts the
-gcell edges over their adjusted capacity after global routing, and drc the markers of the router's own
-check on the routed database. The figures of a stage stand in ``build/LEVEL/reports/STAGE.metrics``.
+capacitance 12% over the platform's values, and fast (1.32 V, -40 C) with it 12% under. Routed stages are timed
+on extracted parasitics. The hold column then gives the worse of the two corners, overflow counts the gcell
+edges over their adjusted capacity after global routing (from commit 90710dd, those of the route after repair,
+from which detailed routing goes on; before it, those of the stage's last congestion report, which could repeat
+the first route's edges where the route after repair left none), and drc the markers of the router's own check
+on the routed database. The figures of a stage stand in ``build/LEVEL/reports/STAGE.metrics``.
 
 Records
 -------
