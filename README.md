@@ -119,8 +119,9 @@ Open for release 2.0:
   derivative's gate: the top that CI builds on the partition's global-routed views at 4 threads misses setup
   by 0.128 ns at global routing on `scan_in[15]` to `u_partition_sw/scan_in[7]`. The miss is now listed for
   that gate in `flow/ci_derivative.pending`, and the rest of `make ci-derivative` passed with it. The project's
-  CI then ran the whole `make ci` at c236929 and passed in 72 minutes; it has not been run on a later commit
-  here.
+  CI then ran the whole `make ci` at c236929 and passed in 72 minutes, and a clean clone of 368653b with an
+  empty build folder and an empty HOME passed `make ci` here in 63.6 minutes on 4 threads, with the
+  derivative's gate passing on that listed miss.
 
 ## Release 1.1, the base
 
@@ -234,7 +235,7 @@ bars are a run of their own after the recorded run, `signoff run signoff/NAME.to
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench, mutants and coverage of both levels, the flow at full size through routing with its gate, the floorplan check, the early sign-off of each level, equivalence, the netlist simulations and the tests of the cross-level checks; the shift run's fill against the longest chain, the check that each variant's make builds its own floorplan, and the history queue's unit bench; then `make ci-derivative VARIANT=sqm24`, the derivative's testbench, mutants and coverage at both levels, its flow through global routing with the gate on that stage, the floorplan check and the early sign-off (71.6 minutes on 4 threads here, beside other runs, on a clean clone of 8b9ccd9, where the derivative's gate failed as listed above). Detailed routing, the sign-off's checks of layout, timing, power and drop, equivalence and the netlist simulations of the derivative are left to `make signoff VARIANT=sqm24` and `make equivalence netlist-sim levels VARIANT=sqm24` |
+| `make ci` | the test command: testbench, mutants and coverage of both levels, the flow at full size through routing with its gate, the floorplan check, the early sign-off of each level, equivalence, the netlist simulations and the tests of the cross-level checks; the shift run's fill against the longest chain, the check that each variant's make builds its own floorplan, and the history queue's unit bench; then `make ci-derivative VARIANT=sqm24`, the derivative's testbench, mutants and coverage at both levels, its flow through global routing with the gate on that stage, the floorplan check and the early sign-off (63.6 minutes on 4 threads here on a clean clone of 368653b with an empty build folder and an empty HOME; 71.6 minutes beside other runs on a clean clone of 8b9ccd9, where the derivative's gate failed before its miss was listed). Detailed routing, the sign-off's checks of layout, timing, power and drop, equivalence and the netlist simulations of the derivative are left to `make signoff VARIANT=sqm24` and `make equivalence netlist-sim levels VARIANT=sqm24` |
 | `VARIANT=sqm24` | with any target below, builds, signs off or studies the derivative SQM-24 instead of the base |
 | `make grid-estimate` | the grid's estimate on the placed top at each load's planned powers |
 | `make gds-partition views-partition gds-top` | synthesis and layout of both levels to GDS, and the partition's views that the top reads |
