@@ -83,7 +83,8 @@
       "+test=registers",
       "+test=mbist",
       "+test=saturation",
-      "+test=shift"
+      "+test=shift",
+      "+test=threshold_write"
     ]
   },
   "spec": "doc/specification.rst",

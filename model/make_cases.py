@@ -24,7 +24,7 @@ VARIANTS = {"sqm": ([], CASES), "sqm24": (["SQM24"], os.path.join(CASES, "sqm24"
 
 # one seed a case, so that every file can be made again exactly
 SEEDS = {"virus": 1, "jammer": 2, "epoch": 3, "all_zero": 4, "nco_arm": 5, "stream": 6, "reset": 7, "saturation": 8,
-         "long_stall": 9}
+         "long_stall": 9, "threshold_write": 10}
 
 # long enough after the last closed block for its weight switch
 TAIL = sqm_model.SWITCH_LAST + 9
@@ -459,8 +459,54 @@ def long_stall(case):
     return sample_i, sample_q, {}
 
 
+# threshold_write: the dumps of channel B whose write of 5 the bench places, and its cycle from the dump's test;
+# tb/threshold_write.svh holds the same lists
+PLACED_DUMPS = list(range(3, 15)) + [15, 17, 18, 19]
+PLACED_OFFSETS = list(range(-8, 4)) + [1, 0, -1, 2]
+THRESHOLD_DUMPS = 21
+
+
+def threshold_write(case):
+    # element 0 alone, 127 + 0j, except 126 at sample n + 2 of every other dump
+    samples = 63 + 64 * (THRESHOLD_DUMPS - 1) + 9
+    sample_i = np.zeros((samples, 8), dtype=np.int64)
+    sample_q = np.zeros((samples, 8), dtype=np.int64)
+    sample_i[:, 0] = 127
+    sample_i[65:samples:128, 0] = 126
+
+    # weights stay e0, so every record is exact
+    case.write(0, TOP_CONTROL, 0)
+
+    # channel A: both thresholds 0 until the pause after sample 193, n + 2 of its third dump
+    coded = case.placed(10)
+    control = {"prn": 22, "spacing": 5, "tap_shift": 0}
+    case.channel_write(0, coded, DELTA_THRESHOLD, 0)
+    case.channel_write(0, coded, RATIO_THRESHOLD, 0)
+    case.setup(coded, 0, 0x2AAA_AAAA, interval=64, **control)
+    case.channel_write(194, coded, DELTA_THRESHOLD, 0xFFFF)
+    case.channel_write(194, coded, RATIO_THRESHOLD, 0xFFFF)
+
+    # channel B: carrier and code words 0, so that from the third dump on every tap word is 32,256 or 32,252 in
+    # magnitude and every delta term is 4, which a threshold of 5 passes and 4 fails
+    steady = case.placed(6)
+    control = {"prn": 1, "spacing": 5, "tap_shift": 0}
+    case.channel_write(0, steady, DELTA_THRESHOLD, 0xFFF0)
+    case.channel_write(0, steady, RATIO_THRESHOLD, 0xFFFF)
+    case.setup(steady, 0, 0, interval=64, **control)
+
+    # 5 at each placed cycle, and before it in mid-interval 0xFFF0, which passes too, or from dump 15 on 4
+    for dump, offset in zip(PLACED_DUMPS, PLACED_OFFSETS):
+        sample = 63 + 64 * dump
+        if dump != 17:
+            case.channel_write(sample - 32, steady, DELTA_THRESHOLD, 0xFFF0 if dump < 15 else 4)
+        case.channel_write(sample + (3 if offset <= 0 else 4), steady, DELTA_THRESHOLD, 5)
+        if dump == 15:
+            case.channel_write(sample + 64 + 32, steady, DELTA_THRESHOLD, 4)
+    return sample_i, sample_q, {"coded": coded, "steady": steady}
+
+
 BUILDERS = {"virus": virus, "jammer": jammer, "epoch": epoch, "all_zero": all_zero, "nco_arm": nco_arm,
-            "stream": stream, "reset": reset, "saturation": saturation}
+            "stream": stream, "reset": reset, "saturation": saturation, "threshold_write": threshold_write}
 
 # too long for the committed cases, so written into a build folder by its own make target
 LONG_BUILDERS = {"long_stall": long_stall}
@@ -657,7 +703,27 @@ def check(case, result, extra):
     if case.name == "long_stall":
         assert all([record.dump.sample for record in channel] == [MILLISECOND * (k + 1) - 1 for k in range(6)]
                    for channel in result.records)
-    if case.name in ("epoch", "nco_arm", "stream", "long_stall"):
+    if case.name == "threshold_write":
+        # channel A's third dump fails only the ratio test at 0xFFFF, and would fail both at 0
+        coded = [record.dump for record in result.records[extra["coded"]]]
+        assert len(coded) == THRESHOLD_DUMPS and coded[2].sample == 191 and coded[2].flags == 2
+        magnitude = [abs(tap_i) + abs(tap_q) for tap_i, tap_q in coded[2].words]
+        assert any(abs(magnitude[8 - k] - magnitude[8 + k]) > 0 for k in range(1, 8))
+        assert any(magnitude[j] > 0 for j in range(16) if j != 8)
+        print("  channel %d, dump at sample 191: header 0x%016x" % (extra["coded"],
+                                                                    result.records[extra["coded"]][2].beats[0]))
+
+        # channel B's delta term is 4 from the third dump on, so 5 passes and 4 fails; a dump whose write of 5
+        # lands after its test is formed fails with 4, and every other one passes
+        steady = [record.dump for record in result.records[extra["steady"]]]
+        assert len(steady) == THRESHOLD_DUMPS
+        failing = {dump for dump, offset in zip(PLACED_DUMPS, PLACED_OFFSETS) if dump >= 15 and offset > 0}
+        for number, dump in enumerate(steady[2:], 2):
+            magnitude = [abs(tap_i) + abs(tap_q) for tap_i, tap_q in dump.words]
+            assert set(magnitude) <= {32256, 32252}
+            assert all(abs(magnitude[8 - k] - magnitude[8 + k]) == 4 for k in range(1, 8))
+            assert dump.flags == (1 if number in failing else 0), number
+    if case.name in ("epoch", "nco_arm", "stream", "long_stall", "threshold_write"):
         assert not result.updates and all(record.exact for record in records)
     if case.name == "nco_arm":
         for number in extra["scenarios"]:

@@ -12,6 +12,7 @@ module correlator (
   input  logic [1:0]         close_lane,
   input  logic               close_emit,
   input  logic [3:0]         tap_shift,
+  output logic               tap_forming_last,
   output logic               tap_valid,
   output logic [3:0]         tap_index,
   output logic [31:0]        tap_data,
@@ -165,6 +166,9 @@ module correlator (
       capture_valid <= emit_now & ~clear;
     end
   end
+
+  // the dump's last tap word is formed in this cycle, with the tap_shift in force now
+  assign tap_forming_last = capture_valid & ~clear & (capture_index == 4'd15);
 
   // tap word, scaled and limited to 16 bits
   // the group's flag, registered as its window closed, goes with its last word

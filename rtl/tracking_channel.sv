@@ -82,6 +82,7 @@ module tracking_channel #(
   logic [2:0]  dump_history;
   logic [2:0]  start_history;
   logic        sample_close;
+  logic        tap_forming_last;
   logic [1:0]  sample_lane;
   logic        sample_emit;
   logic [2:0]  close_valid;
@@ -406,23 +407,24 @@ module tracking_channel #(
   assign accumulate_phase = {stage[8] | stage[9], stage[7] | stage[9]};
 
   correlator u_correlator (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .test_mode     (test_mode),
-    .clear         (start_now),
-    .accumulate    (accumulate),
-    .phase         (accumulate_phase),
-    .baseband_i    (baseband_i),
-    .baseband_q    (baseband_q),
-    .lane_chips    (lane_chips),
-    .close         (close_valid[2]),
-    .close_lane    (close_lane[2]),
-    .close_emit    (close_emit[2]),
-    .tap_shift     (tap_shift),
-    .tap_valid     (tap_valid),
-    .tap_index     (tap_index),
-    .tap_data      (tap_data),
-    .tap_saturated (tap_saturated)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .clear            (start_now),
+    .accumulate       (accumulate),
+    .phase            (accumulate_phase),
+    .baseband_i       (baseband_i),
+    .baseband_q       (baseband_q),
+    .lane_chips       (lane_chips),
+    .close            (close_valid[2]),
+    .close_lane       (close_lane[2]),
+    .close_emit       (close_emit[2]),
+    .tap_shift        (tap_shift),
+    .tap_forming_last (tap_forming_last),
+    .tap_valid        (tap_valid),
+    .tap_index        (tap_index),
+    .tap_data         (tap_data),
+    .tap_saturated    (tap_saturated)
   );
 
   // deformation test
@@ -434,6 +436,7 @@ module tracking_channel #(
     .word_valid      (tap_valid),
     .word_index      (tap_index),
     .word_data       (tap_data),
+    .take_thresholds (tap_forming_last),
     .delta_threshold (delta_threshold),
     .ratio_threshold (ratio_threshold),
     .result_valid    (dump_done),

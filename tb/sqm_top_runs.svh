@@ -1538,6 +1538,7 @@
         "mbist": run_mbist();
         "mbist_fault": run_mbist_fault();
         "shift": run_shift();
+        "threshold_write": run_threshold_write();
         default: fail({"unknown test ", part});
       endcase
     end

@@ -827,6 +827,7 @@ module sqm_top_tb;
   bit           tready_dropped = 1'b0;
   int           alone_checked = 0;
   int           alone_latency = 0;
+  bit           threshold_watch = 1'b0;
 
   task automatic clear_record_state();
     for (int c = 0; c < MAX_CHANNELS; c++) begin
@@ -901,6 +902,9 @@ module sqm_top_tb;
     sequence_number = int'(header[47:32]);
     records_total++;
     record_edges.push_back(edge_now);
+    if (threshold_watch) begin
+      keep_threshold_record();
+    end
     if (!case_loaded || channel >= case_channels) begin
       record_error($sformatf("record header 0x%016x names channel %0d of %0d", header, channel, case_channels));
       return;
@@ -1288,6 +1292,7 @@ module sqm_top_tb;
   endtask
 
   // runs
+  `include "threshold_write.svh"
   `include "sqm_top_runs.svh"
 
   // watchdog and result, counted from the start of each part of a run
