@@ -305,8 +305,9 @@ gate: $(P)/$(GATE_STAGE).odb $(T)/$(GATE_STAGE).odb
 # a report that it can't read, a mode's report that is missing or cut short, and at global routing on a name in
 # the constraints that matches nothing and on a hold miss, or on a stage that the flow did not reach
 # the final stage's check of each mode's constraints runs on the top's final database: with the real constraints
-# every list is empty and shift times every scan_out port, and with shift constraints that leave scan_out without
-# an output delay the shift list names exactly those ports
+# every list is empty, shift times every scan_out and scan_in port, and func and bist hold scan_in to more than a
+# clk cycle, and with shift constraints that leave scan_out without an output delay the shift list names exactly
+# those ports
 GATE_CASES := tests/cases/flow_gate
 GATE_WORK := $(BUILD)/flow_gate_cases
 FINAL_CASE := tests/cases/final_constraints
@@ -346,6 +347,12 @@ test-gate: $(T)/8_final.odb
 	$(call final_case,intact,)
 	ports=$$(sed -n 's/^CASE 8_final_shift: \([0-9]*\) of \1 scan_out ports timed$$/\1/p' $(FINAL_CASE_WORK)/intact.log); \
 		test -n "$$ports" && test "$$ports" -gt 0
+	ports=$$(sed -n 's/^CASE 8_final_shift: \([0-9]*\) of \1 scan_in ports timed$$/\1/p' $(FINAL_CASE_WORK)/intact.log); \
+		test -n "$$ports" && test "$$ports" -gt 0
+	for mode in func bist; do \
+		slack=$$(sed -n "s/^CASE 8_final_$$mode: worst scan_in slack \(-*[0-9.]*\) ns$$/\1/p" $(FINAL_CASE_WORK)/intact.log); \
+		test -n "$$slack" && python3 -c "import sys; sys.exit(not $$slack > 6.666)" || \
+			{ echo "FAIL $$mode holds scan_in to a clk cycle: worst slack '$$slack' ns"; exit 1; }; done
 	test "$$(cat $(FINAL_CASE_WORK)/intact/reports/8_final_*_unconstrained.txt | wc -l)" -eq 0
 	$(call final_case,bad,FINAL_CASE_SHIFT=$(FINAL_CASE)/shift_without_scan_out.sdc)
 	test -s $(FINAL_CASE_WORK)/bad/reports/8_final_shift_unconstrained.txt
@@ -419,11 +426,8 @@ test-variant-settings:
 # size through global routing with the gate on that stage and the floorplan check, the partition's views taken from its global-routed
 # database, and the early sign-off of each placed level; detailed routing, the equivalence of its layouts and its
 # netlist simulations are left to make signoff VARIANT=sqm24
-# the gate there reads its own list of misses, which the sign-off must not read: a row under which the sign-off
-# finds nothing failing fails its check
 ci-derivative: function-top function-partition
-	$(MAKE) gate check-floorplan early-partition early-top GATE_STAGE=5_route PARTITION_VIEW_STAGE=5_route \
-		GATE_PENDING=flow/ci_derivative.pending
+	$(MAKE) gate check-floorplan early-partition early-top GATE_STAGE=5_route PARTITION_VIEW_STAGE=5_route
 
 # the newest layout of each level against the RTL, after the flow
 equivalence: equivalence-$(PARTITION) equivalence-$(TOP)

@@ -119,8 +119,13 @@ set_output_delay {*}$bus_outside -max $bus_scan_delay [get_ports {scan_out[16]}]
 set_output_delay {*}$bus_outside -min 0.0 [get_ports {scan_out[16]}]
 # the tester reads scan_out only while scan_en shifts the chains, which the shift mode times; in the other
 # modes the last flip-flop of each chain still switches, and its wire to the north edge is not a path
+# scan_in reaches only scan data pins, of the top's own chain segments and of the partitions, which the scan
+# multiplexers pass only while scan_en shifts. With scan_en held low, the equivalence proof of each level shows
+# that no register or output depends on scan_in, so in the other modes its paths are held only to the shift
+# clock's period, which keeps their endpoints timed.
 if {$sdc_mode ne "shift"} {
   set_false_path -to [get_ports scan_out*]
+  set_max_delay 40.0 -from [get_ports scan_in*]
 }
 
 # test access port, north

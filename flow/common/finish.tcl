@@ -123,11 +123,12 @@ proc finish_level {} {
 
   # constraints of every mode, each checked alone for unconstrained endpoints
   # a name that matches nothing shows in the log as the constraints are read
-  # func and bist cut the paths to scan_out, and reading shift on top of them would keep the cut, so it is
-  # taken back first
+  # func and bist cut the paths to scan_out and from scan_in, and reading shift on top of them would keep the
+  # cuts, so they are taken back first
   foreach mode {shift bist func} {
     if {$mode eq "shift"} {
       unset_path_exceptions -to [get_ports scan_out*]
+      unset_path_exceptions -setup -from [get_ports scan_in*]
     }
     read_mode $mode
     check_constraints ${::stage}_$mode

@@ -25,6 +25,9 @@ estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin 0.1
 
 # hold on the shift paths, which only the shift mode's case analysis opens
+# func cuts the paths to scan_out and from scan_in, and reading shift on top of it would keep the cuts
+unset_path_exceptions -to [get_ports scan_out*]
+unset_path_exceptions -setup -from [get_ports scan_in*]
 read_mode shift
 repair_timing -hold -hold_margin 0.05
 read_mode func

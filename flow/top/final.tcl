@@ -4,11 +4,12 @@ source flow/common/finish.tcl
 finish_level
 
 # worst setup and hold paths of each mode at each corner, a report a mode
-# the cut of the paths to scan_out is taken back before shift is read, because func and bist make it and
-# reading shift on top of them keeps it
+# the cuts of the paths to scan_out and from scan_in are taken back before shift is read, because func and
+# bist make them and reading shift on top of them keeps them
 foreach mode {func shift bist} {
   if {$mode eq "shift"} {
     unset_path_exceptions -to [get_ports scan_out*]
+    unset_path_exceptions -setup -from [get_ports scan_in*]
   }
   read_mode $mode
   set file $::build_dir/reports/${::stage}_${mode}_paths.txt

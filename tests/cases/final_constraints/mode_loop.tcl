@@ -12,13 +12,17 @@ proc read_mode {mode} {
   }
 }
 
-# beside each mode's list, how many scan_out ports the mode times, to show where a cut stays in force
+# beside each mode's list, how many scan_out and scan_in ports the mode times, to show where a cut stays in
+# force, and the worst setup slack from scan_in, to show which bound holds it
 rename check_constraints check_constraints_of_flow
 proc check_constraints {name} {
   check_constraints_of_flow $name
-  set ports [get_ports scan_out*]
-  set timed [llength [lsearch -all -inline -not [lmap port $ports {get_property $port slack_max}] INF]]
-  puts "CASE $name: $timed of [llength $ports] scan_out ports timed"
+  foreach pattern {scan_out* scan_in*} {
+    set ports [get_ports $pattern]
+    set slacks [lsearch -all -inline -not [lmap port $ports {get_property $port slack_max}] INF]
+    puts "CASE $name: [llength $slacks] of [llength $ports] [string trimright $pattern *] ports timed"
+  }
+  puts "CASE $name: worst scan_in slack [format %.3f [tcl::mathfunc::min {*}$slacks]] ns"
 }
 
 # the final stage's other steps are left out, so that the session runs only its mode loop on the final
