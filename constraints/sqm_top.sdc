@@ -50,6 +50,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # tck to clk: memory test start level into the sequencer
 set_max_delay $clk_tck_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+# hresetn into clk: the register bridge's reset epoch, its synchronized reset acknowledge and its response reset
+# only while the core reset is low too. hresetn can then rise at any time, but the bridge is still in reset,
+# so none of those registers loads and the acknowledge is low on both sides of its synchronizer, and its
+# release meets no change. It is bounded to hclk's period from its bus budget.
+set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

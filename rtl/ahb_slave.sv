@@ -13,12 +13,15 @@ module ahb_slave (
   output logic        hresp,
   output logic [31:0] hrdata,
   output logic        request,
+  output logic        request_tag,
   output logic        request_write,
   output logic [15:0] request_addr,
   output logic [31:0] request_wdata,
   input  logic        core_acknowledge,
   input  logic        core_idle,
   input  logic        core_down,
+  input  logic        core_epoch,
+  output logic        reset_acknowledge,
   input  logic        response_error,
   input  logic [31:0] response_rdata
 );
@@ -40,6 +43,7 @@ module ahb_slave (
   logic        acknowledge_sync;
   logic        idle_sync;
   logic        down_sync;
+  logic        epoch_sync;
   logic        accept;
   logic        word_access;
   logic        issue;
@@ -49,19 +53,32 @@ module ahb_slave (
   logic [15:0] phase_addr;
 
   // core status into hclk
-  // each bit resets to the side that holds a transfer back: no acknowledge and core busy
+  // each bit resets to the side that holds a transfer back: no acknowledge and core busy; the epoch is
+  // taken only while core_down is seen
   sync_2ff #(
-    .WIDTH (3)
+    .WIDTH (4)
   ) u_core_sync (
     .clk   (hclk),
     .rst_n (hresetn),
-    .d     ({core_acknowledge, core_idle, core_down}),
-    .q     ({acknowledge_sync, idle_sync, down_sync})
+    .d     ({core_acknowledge, core_idle, core_down, core_epoch}),
+    .q     ({acknowledge_sync, idle_sync, down_sync, epoch_sync})
   );
 
-  // the payload is reset only while both domains are in reset, so that no reset can change it while
-  // the slave loads it or the bridge copies it
+  // the payload and the reset acknowledge are reset only while both domains are in reset, so that no reset
+  // can change the payload while the slave loads it or the bridge copies it, and hresetn alone does not
+  // take back an acknowledge
   assign payload_rst_n = hresetn | core_rst_n;
+
+  // a core reset is acknowledged with the epoch that the bridge shows while the slave sees core_down and holds
+  // no request up; every request carries the epoch last acknowledged, and the bridge carries out only those
+  // that carry its own
+  always_ff @(posedge hclk or negedge payload_rst_n) begin
+    if (!payload_rst_n) begin
+      reset_acknowledge <= 1'b0;
+    end else if (down_sync & ~request) begin
+      reset_acknowledge <= epoch_sync;
+    end
+  end
 
   // address phase
   assign accept = hsel & hready & ((htrans == NONSEQ) | (htrans == SEQ)) & hreadyout;
@@ -154,10 +171,12 @@ module ahb_slave (
   // so it is loaded only while the core side is idle
   always_ff @(posedge hclk or negedge payload_rst_n) begin
     if (!payload_rst_n) begin
+      request_tag <= 1'b0;
       request_write <= 1'b0;
       request_addr <= '0;
       request_wdata <= '0;
     end else if (issue) begin
+      request_tag <= reset_acknowledge;
       request_write <= phase_write;
       request_addr <= phase_addr;
       request_wdata <= hwdata;

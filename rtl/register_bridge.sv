@@ -1,13 +1,17 @@
 module register_bridge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        hresetn,
   input  logic        request,
+  input  logic        request_tag,
   input  logic        request_write,
   input  logic [15:0] request_addr,
   input  logic [31:0] request_wdata,
+  input  logic        reset_acknowledge,
   output logic        core_acknowledge,
   output logic        core_idle,
   output logic        core_down,
+  output logic        core_epoch,
   output logic        response_error,
   output logic [31:0] response_rdata,
   output logic        req_valid,
@@ -27,16 +31,22 @@ module register_bridge (
 
   state_t state;
   state_t state_next;
+  logic   keep_rst_n;
   logic   request_low_sync;
   logic   request_seen;
-  logic   stale;
-  logic   stale_next;
+  logic   acknowledge_sync;
+  logic   acknowledged;
+  logic   released;
+  logic   settled;
+  logic   down_next;
   logic   start;
-  logic   answer_stale;
+
+  // the reset epoch, the slave's acknowledge of it and the response outlive a core reset, and reset only
+  // while hresetn is low too
+  assign keep_rst_n = hresetn | rst_n;
 
   // request level into clk
-  // a request that was up across a core reset is answered with ERROR and never executed,
-  // because the synchronizer resets to request present
+  // it resets to request present, so that a core reset is cleared only once the level has been seen low
   sync_2ff #(
     .WIDTH (1)
   ) u_request_sync (
@@ -48,17 +58,54 @@ module register_bridge (
 
   assign request_seen = ~request_low_sync;
 
-  // a request is stale until the level has been seen low once after reset
-  assign stale_next = stale & request_seen;
-  assign start = (state == IDLE) & request_seen & ~stale;
-  assign answer_stale = (state == IDLE) & request_seen & stale;
+  // the slave's acknowledge of a core reset: a copy of the epoch, taken while it sees core_down with no
+  // request up
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_acknowledge_sync (
+    .clk   (clk),
+    .rst_n (keep_rst_n),
+    .d     (reset_acknowledge),
+    .q     (acknowledge_sync)
+  );
+
+  assign acknowledged = acknowledge_sync == core_epoch;
+
+  // each core reset ends with a new epoch, at the second edge after its release; a reset while the slave
+  // has not acknowledged the last epoch keeps that epoch, so the slave acknowledges both at once
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released <= 1'b0;
+      settled <= 1'b0;
+    end else begin
+      released <= 1'b1;
+      settled <= released;
+    end
+  end
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      core_epoch <= 1'b0;
+    end else if (released & ~settled & acknowledged) begin
+      core_epoch <= ~core_epoch;
+    end
+  end
+
+  // core_down rises with the core reset and falls only once the slave has acknowledged the new epoch and
+  // its request is seen low, so the slave sees every core reset
+  assign down_next = core_down & ~(settled & acknowledged & ~request_seen);
+
+  // a request is carried out only when it carries the epoch in force, so that no request raised before the
+  // slave saw a core reset is carried out after it; such a request is never answered, and the slave ends it
+  // with ERROR once it sees core_down
+  assign start = (state == IDLE) & request_seen & ~core_down & (request_tag == core_epoch);
 
   always_comb begin
     state_next = state;
     case (state)
       IDLE: begin
-        if (answer_stale | start) begin
-          state_next = answer_stale ? ACKNOWLEDGE : ACTIVE;
+        if (start) begin
+          state_next = ACTIVE;
         end
       end
       ACTIVE: begin
@@ -80,16 +127,14 @@ module register_bridge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      stale <= 1'b1;
       core_acknowledge <= 1'b0;
       core_idle <= 1'b0;
       core_down <= 1'b1;
     end else begin
       state <= state_next;
-      stale <= stale_next;
       core_acknowledge <= (state_next == ACKNOWLEDGE);
-      core_idle <= (state_next == IDLE) & ~stale_next;
-      core_down <= 1'b0;
+      core_idle <= (state_next == IDLE) & ~down_next & ~request_seen;
+      core_down <= down_next;
     end
   end
 
@@ -114,13 +159,10 @@ module register_bridge (
     end
   end
 
-  // response, held while the acknowledge is up
-  // the error flag resets to 1, so a core reset that lands before the slave samples it gives ERROR
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      response_error <= 1'b1;
-      response_rdata <= '0;
-    end else if (answer_stale) begin
+  // response, loaded only with the core's answer to a request that the slave still holds up, and held
+  // while the acknowledge is up and across a core reset
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
       response_error <= 1'b1;
       response_rdata <= '0;
     end else if ((state == ACTIVE) & rsp_valid) begin

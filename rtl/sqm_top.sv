@@ -63,6 +63,9 @@ module sqm_top (
   logic         core_acknowledge;
   logic         core_idle;
   logic         core_down;
+  logic         core_epoch;
+  logic         reset_acknowledge;
+  logic         request_tag;
   logic         response_error;
   logic [31:0]  response_rdata;
   logic         req_valid;
@@ -281,49 +284,56 @@ module sqm_top (
 
   // register access
   ahb_slave u_ahb_slave (
-    .hclk             (hclk),
-    .hresetn          (hresetn),
-    .core_rst_n       (core_rst_n),
-    .hsel             (hsel),
-    .haddr            (haddr),
-    .htrans           (htrans),
-    .hwrite           (hwrite),
-    .hsize            (hsize),
-    .hwdata           (hwdata),
-    .hready           (hready),
-    .hreadyout        (hreadyout),
-    .hresp            (hresp),
-    .hrdata           (hrdata),
-    .request          (request),
-    .request_write    (request_write),
-    .request_addr     (request_addr),
-    .request_wdata    (request_wdata),
-    .core_acknowledge (core_acknowledge),
-    .core_idle        (core_idle),
-    .core_down        (core_down),
-    .response_error   (response_error),
-    .response_rdata   (response_rdata)
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .core_rst_n        (core_rst_n),
+    .hsel              (hsel),
+    .haddr             (haddr),
+    .htrans            (htrans),
+    .hwrite            (hwrite),
+    .hsize             (hsize),
+    .hwdata            (hwdata),
+    .hready            (hready),
+    .hreadyout         (hreadyout),
+    .hresp             (hresp),
+    .hrdata            (hrdata),
+    .request           (request),
+    .request_tag       (request_tag),
+    .request_write     (request_write),
+    .request_addr      (request_addr),
+    .request_wdata     (request_wdata),
+    .core_acknowledge  (core_acknowledge),
+    .core_idle         (core_idle),
+    .core_down         (core_down),
+    .core_epoch        (core_epoch),
+    .reset_acknowledge (reset_acknowledge),
+    .response_error    (response_error),
+    .response_rdata    (response_rdata)
   );
 
   register_bridge u_register_bridge (
-    .clk              (clk),
-    .rst_n            (register_rst_n),
-    .request          (request),
-    .request_write    (request_write),
-    .request_addr     (request_addr),
-    .request_wdata    (request_wdata),
-    .core_acknowledge (core_acknowledge),
-    .core_idle        (core_idle),
-    .core_down        (core_down),
-    .response_error   (response_error),
-    .response_rdata   (response_rdata),
-    .req_valid        (req_valid),
-    .req_write        (req_write),
-    .req_addr         (req_addr),
-    .req_wdata        (req_wdata),
-    .rsp_valid        (rsp_valid),
-    .rsp_error        (rsp_error),
-    .rsp_rdata        (rsp_rdata)
+    .clk               (clk),
+    .rst_n             (register_rst_n),
+    .hresetn           (hresetn),
+    .request           (request),
+    .request_tag       (request_tag),
+    .request_write     (request_write),
+    .request_addr      (request_addr),
+    .request_wdata     (request_wdata),
+    .reset_acknowledge (reset_acknowledge),
+    .core_acknowledge  (core_acknowledge),
+    .core_idle         (core_idle),
+    .core_down         (core_down),
+    .core_epoch        (core_epoch),
+    .response_error    (response_error),
+    .response_rdata    (response_rdata),
+    .req_valid         (req_valid),
+    .req_write         (req_write),
+    .req_addr          (req_addr),
+    .req_wdata         (req_wdata),
+    .rsp_valid         (rsp_valid),
+    .rsp_error         (rsp_error),
+    .rsp_rdata         (rsp_rdata)
   );
 
   config_master u_config_master (

@@ -103,20 +103,20 @@ reason = "AHB-Lite slaves treat BUSY as IDLE, so htrans[1] alone tells whether a
 # crossings between clk, hclk and tck
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.request", "u_jtag_tap.mbist_start", "u_mbist_sequencer.done", "u_mbist_sequencer.fail", "u_mbist_sequencer.partition_fails", "u_mbist_sequencer.quiesce", "u_mbist_sequencer.ring_fails", "u_register_bridge.core_acknowledge", "u_register_bridge.core_idle", "u_register_bridge.core_down"]
-reason = "request and acknowledge levels of the register bridge, the core state seen by the slave, and the memory test's start and results, each through a two-flop synchronizer"
+from = ["u_ahb_slave.request", "u_jtag_tap.mbist_start", "u_mbist_sequencer.done", "u_mbist_sequencer.fail", "u_mbist_sequencer.partition_fails", "u_mbist_sequencer.quiesce", "u_mbist_sequencer.ring_fails", "u_register_bridge.core_acknowledge", "u_register_bridge.core_idle", "u_register_bridge.core_down", "u_register_bridge.core_epoch", "u_ahb_slave.reset_acknowledge"]
+reason = "request and acknowledge levels of the register bridge, the core state and reset epoch seen by the slave, the slave's acknowledge of a core reset, and the memory test's start and results, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_slave.request_write", "u_ahb_slave.request_wdata", "u_ahb_slave.request_addr"]
-to = ["u_register_bridge.req_write", "u_register_bridge.req_wdata", "u_register_bridge.req_addr"]
-reason = "the request payload is held while the request level crosses, and the bridge takes it only after the synchronized request"
+from = ["u_ahb_slave.request_tag", "u_ahb_slave.request_write", "u_ahb_slave.request_wdata", "u_ahb_slave.request_addr"]
+to = ["u_register_bridge.req_write", "u_register_bridge.req_wdata", "u_register_bridge.req_addr", "u_register_bridge.req_valid", "u_register_bridge.state"]
+reason = "the request payload and its epoch are held while the request level crosses, and the bridge takes them only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_bridge.response_error", "u_register_bridge.response_rdata"]
 to = ["u_ahb_slave.hrdata", "u_ahb_slave.hreadyout", "u_ahb_slave.hresp", "u_ahb_slave.state"]
-reason = "the response is held while the acknowledge level crosses, and the slave takes it only after the synchronized acknowledge"
+reason = "the response is loaded only with the core's answer to a request that the slave holds up, before the acknowledge rises, and no core reset changes it, so it is held while the acknowledge level crosses and the slave takes it only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
@@ -128,8 +128,21 @@ reason = "the core reset pin is released through the two-flop reset synchronizer
 [[crossing]]
 scheme = "other"
 from = ["u_core_reset_sync.released"]
-to = ["u_ahb_slave.request_addr", "u_ahb_slave.request_wdata", "u_ahb_slave.request_write"]
-reason = "the payload registers reset only while both hresetn and the core reset are low, and load only on an accepted transfer, which needs hresetn high, so the release of the core reset never meets a load"
+to = ["u_ahb_slave.request_addr", "u_ahb_slave.request_wdata", "u_ahb_slave.request_write", "u_ahb_slave.request_tag", "u_ahb_slave.reset_acknowledge"]
+reason = "the payload registers and the reset acknowledge reset only while both hresetn and the core reset are low, and load only on an accepted transfer or while the slave sees core_down, both of which need hresetn high, so the release of the core reset never meets a load"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_register_bridge.core_epoch", "u_register_bridge.u_acknowledge_sync.meta", "u_register_bridge.u_acknowledge_sync.q", "u_register_bridge.response_error", "u_register_bridge.response_rdata"]
+reason = "the reset epoch, the synchronized reset acknowledge and the response reset only while both hresetn and the core reset are low. When hresetn rises alone, the bridge is still in reset, so the epoch and the response hold, and the acknowledge is low on both sides of its synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "bist"]
+from = ["scan_in"]
+to = ["u_partition_nw.scan_in", "u_partition_sw.scan_in"]
+reason = "scan_in reaches only scan data pins, which the scan multiplexers pass only while scan_en shifts, so outside shift it changes no register, as the equivalence proof with scan_en held low shows. The constraints hold it there only to the shift clock's period"
 
 [[crossing]]
 scheme = "other"

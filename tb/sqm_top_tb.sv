@@ -1211,7 +1211,10 @@ module sqm_top_tb;
     #5.0;
     trst_n = 1'b1;
     #40.0;
+    // the slave serves again once the bridge has seen its acknowledge of the reset, which takes cycles of both
+    // clocks, and the shift run slows clk
     release_core_reset();
+    clk_wait(8);
     repeat (8) begin
       @(negedge hclk);
     end
