@@ -402,12 +402,20 @@ test-bench-shift-fill: bench-shift-fill
 	grep -q "leaves the longest chain of $$((fill + 1)) only partly shifted" $$bench/shift.log || exit 1; \
 	echo "PASS test-bench-shift-fill: the shift run fails on a chain of $$((fill + 1)) with a fill of $$fill"
 
+# the testbench's runs that watch inside the design, built with its probes at both sizes; they stay out of the
+# sign-off's bench, which must not reach inside the design
+PROBE_RUNS := reset_pulse threshold_write
+PROBE_BUILD := BENCH_DEFINES=REGISTER_PROBES BENCH_FILES=tb/reset_probes.sv
+test-bench-probes:
+	$(PROBE_BUILD) BENCH_BUILD=$(BUILD)/bench_probes tb/run.sh $(PROBE_RUNS)
+	$(PROBE_BUILD) VARIANT=sqm24 BENCH_BUILD=$(BUILD)/bench_probes_sqm24 tb/run.sh $(PROBE_RUNS)
+
 cases:
 	python3 model/test_model.py
 	python3 model/make_cases.py
 
 ci: function-top function-partition flow-ci equivalence test-equivalence netlist-sim test-netlist-sim test-levels \
-	test-bench-shift-fill test-variant-settings test-unit-history-queue
+	test-bench-shift-fill test-variant-settings test-unit-history-queue test-bench-probes
 	$(MAKE) ci-derivative VARIANT=sqm24
 
 # each variant's floorplan settings as the layout stages get them

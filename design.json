@@ -103,8 +103,7 @@
       "+test=registers",
       "+test=mbist",
       "+test=saturation",
-      "+test=shift",
-      "+test=threshold_write"
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -83,8 +83,7 @@
       "+test=registers",
       "+test=mbist",
       "+test=saturation",
-      "+test=shift",
-      "+test=threshold_write"
+      "+test=shift"
     ],
     "defines": [
       "SQM24"

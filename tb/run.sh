@@ -1,8 +1,8 @@
 #!/bin/sh
 # usage: tb/run.sh [test ...]   (every run of the design file by default)
 # VARIANT=sqm24 runs the six-channel derivative of designs/sqm24_top.json in build/bench_sqm24, with its cases in
-# tests/cases/sqm24; BENCH_BUILD sets another build folder, BENCH_CASES another case folder, and BENCH_PLUSARGS
-# adds arguments to every run
+# tests/cases/sqm24; BENCH_BUILD sets another build folder, BENCH_CASES another case folder, BENCH_PLUSARGS
+# adds arguments to every run, and BENCH_DEFINES and BENCH_FILES add macros and files to the build
 set -e
 cd "$(dirname "$0")/.."
 variant=${VARIANT:-sqm}
@@ -36,13 +36,14 @@ for cell in $(grep -ho "sg13g2_[a-z0-9_]* u_" rtl/*.sv | cut -d' ' -f1 | sort -u
 done
 
 # sources, macros and runs of the design file
-settings=$(python3 - $design <<'READ'
+settings=$(python3 - $design "${BENCH_DEFINES:-}" "${BENCH_FILES:-}" <<'READ'
 import json, sys
 design = json.load(open(sys.argv[1]))
 bench = design["bench"]
 defines = sorted(set(design["defines"] + bench.get("defines", [])))
 print("rtl='%s'" % " ".join(design["files"]))
-print("bench='%s'" % " ".join(bench["files"]))
+print("bench='%s'" % " ".join(bench["files"][:-1] + sys.argv[3].split() + bench["files"][-1:]))
+defines += sys.argv[2].split()
 print("defines='%s'" % " ".join("+define+" + name for name in defines))
 # each run by its test name; a run with more arguments than +test= as NAME:ARGUMENT:...
 runs = []

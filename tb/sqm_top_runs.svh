@@ -1538,7 +1538,10 @@
         "mbist": run_mbist();
         "mbist_fault": run_mbist_fault();
         "shift": run_shift();
+`ifdef REGISTER_PROBES
         "threshold_write": run_threshold_write();
+        "reset_pulse": run_reset_pulse();
+`endif
         default: fail({"unknown test ", part});
       endcase
     end

@@ -902,9 +902,11 @@ module sqm_top_tb;
     sequence_number = int'(header[47:32]);
     records_total++;
     record_edges.push_back(edge_now);
+`ifdef REGISTER_PROBES
     if (threshold_watch) begin
       keep_threshold_record();
     end
+`endif
     if (!case_loaded || channel >= case_channels) begin
       record_error($sformatf("record header 0x%016x names channel %0d of %0d", header, channel, case_channels));
       return;
@@ -1295,8 +1297,13 @@ module sqm_top_tb;
   endtask
 
   // runs
+`ifdef REGISTER_PROBES
   `include "threshold_write.svh"
+`endif
   `include "sqm_top_runs.svh"
+`ifdef REGISTER_PROBES
+  `include "reset_pulse.svh"
+`endif
 
   // watchdog and result, counted from the start of each part of a run
   longint watchdog_cycles = 400000;
