@@ -214,7 +214,8 @@ Block b contains the vectors with ``sample_time`` 1024b to 1024b+1023. When ``CO
 closed block starts a weight update, and its weights are in use within 2,048 cycles. The figure is measured from
 the cycle in which the block's last vector is on ``s_axis_sample`` to the cycle in which the first nulled sample
 with ``tuser`` is on ``m_axis_nulled``, with vectors arriving every fourth cycle. ``UPDATE_CYCLES`` holds the
-figure of the last update. A block that closes while an update is running starts no update.
+figure of the last update, measured the same way at any vector spacing. A block that closes while an update is
+running starts no update.
 
 ``adapt_enable``, ``LAMBDA`` and ``DIAG_LOAD`` are sampled when the block's snapshot has been written to the
 ring, 24 cycles after the block's last vector is on the pins. When every valid snapshot is zero, the new set is
@@ -326,7 +327,7 @@ The wait states depend on the phase between ``hclk`` and ``clk`` and can vary by
      - 5, then the two ERROR cycles
    * - ``hsize`` or alignment error, or the core in reset
      - 0, then the two ERROR cycles
-   * - a transfer that follows an OKAY at once
+   * - a transfer that follows at once one that the core answered, with OKAY or ERROR
      - 6, because the handshake first returns to idle
 
 .. list-table::
@@ -348,7 +349,7 @@ The wait states depend on the phase between ``hclk`` and ``clk`` and can vary by
    * - any transfer while BIST is active
      - ERROR
    * - a transfer in progress when the core reset asserts
-     - ERROR
+     - ERROR, or OKAY when the core had completed the request before the reset
 
 An ERROR response takes two cycles, ``hresp`` high in both, ``hreadyout`` low in the first and high in the
 second. Wait states can come before it. A transfer that ends with ERROR has no lasting effect, and one that ends
@@ -497,7 +498,8 @@ Other offsets in page 15 are unmapped. Channel registers sit at offset c × 0x10
      - ``STATUS``
      - RO
      - 0
-     - [15:0] sequence of the newest dump (0 before the first), [31:16] lost records, saturating at 65,535
+     - [15:0] sequence of the newest dump, shown once its 16 tap words and flags are complete (0 before the
+       first), [31:16] lost records, saturating at 65,535
    * - 7
      - ``HISTORY_INDEX``
      - RW
@@ -548,9 +550,9 @@ A write to ``prn`` takes effect with the next sample's chip and changes the gene
 restarting the generator or rewriting the delay line. A write to ``epoch_mode`` takes effect at the next dump
 decision. A write to ``spacing`` takes effect from the next sample, and a sample already in the accumulation
 can use the old spacing for some taps and the new one for others. ``tap_shift`` applies to the tap words formed
-after the write, and the thresholds to the tests formed after it. The host changes ``spacing``, ``tap_shift``
-and the thresholds while the channel is disabled or between dumps, so that every dump is formed with one set of
-values.
+after the write, and the thresholds to the tests formed after it. A dump's test is formed with its last tap word,
+when group 3 closes at sample n+3. The host changes ``spacing``, ``tap_shift`` and the thresholds while the
+channel is disabled or between dumps, so that every dump is formed with one set of values.
 
 Tracking channel
 ----------------
@@ -569,7 +571,9 @@ is the channel's sample 0.
 
 A write of ``enable`` 0 stops the channel at once, or, while a dump is in progress, after the dump has
 completed with all 16 words. A stopped channel takes no samples and holds its registers. Enabling it again
-during a dump restarts it once the dump has completed.
+during a dump restarts it once the dump has completed. That restart takes place 17 cycles after the channel takes
+the dump's sample n+3. A vector accepted 17 or fewer cycles after sample n+3 is not taken by the restarted
+channel, the next vector is its sample 0, and the restart clears ``arm``.
 
 The NCO words are double-buffered. A dump (the close of tap group 0 at sample n) that finds ``arm`` set loads
 both shadow words into the active words, which are used from sample n+1 on, and clears ``arm``. A dump that
@@ -774,16 +778,16 @@ request is on the partition's west pins, its response is on ``cfg_rsp_out`` afte
 
    * - request
      - ``clk`` cycles
-   * - channel register write
+   * - other channel register write
      - 3
    * - channel register read
      - 4
    * - ``INFO``, or an unmapped address
      - 3
-   * - channel ``STATUS`` or ``HISTORY_INDEX``
+   * - channel ``STATUS`` or ``HISTORY_INDEX``, read or write
      - 5
-   * - ``HISTORY_DATA`` with the SRAM free
-     - 9, and about 20 under full dump load
+   * - ``HISTORY_DATA``
+     - 9 with the SRAM free, and at most 41 when a dump's tap writes and a whole record read-out go first
    * - any request to the east partition of a row
      - 4 more than the above
 
@@ -797,10 +801,13 @@ AHB access against resets, BIST and a request in flight
    * - case
      - outcome
    * - core reset asserts while a request is in the core
-     - ERROR. The request is never carried out after the reset, even when the reset pulse is too short for the
-       slave to see it. A write leaves nothing behind, because the core reset clears every register.
+     - ERROR. The request is never carried out after the reset. A write leaves nothing behind, because the core
+       reset clears every register.
    * - core reset asserts after a transfer is accepted and before its request reaches the core
-     - the order is free. The transfer ends with ERROR, or it is carried out once after the reset.
+     - ERROR. The request is never carried out, because the slave raised it before it saw the reset.
+   * - core reset asserts after the core has completed the request and before the transfer ends
+     - OKAY or ERROR. A write answered OKAY took effect before the reset cleared it, and a read answered OKAY
+       returns the value from before the reset.
    * - transfer while the slave sees the core in reset
      - ERROR with no wait states
    * - ``hresetn`` asserts during a transfer
@@ -883,15 +890,20 @@ after the sample input, which no port shows, because the first vector, the first
 register request reach them later. In ``test_mode`` the synchronizer and the reset registers are bypassed and
 ``rst_n`` resets the core directly.
 
-The end of the core reset reaches the AHB slave from the register bridge through a two-stage synchronizer in
-``hclk``. Counting the rising ``hclk`` edges after ``rst_n`` rises, a transfer accepted at the first to third edge
-ends with ERROR, one accepted at the fourth or fifth ends with ERROR or is served normally, and one accepted from
-the sixth on is served normally.
+The core reset reaches the AHB slave from the register bridge through a two-stage synchronizer in ``hclk``,
+and the bridge shows it until the slave has acknowledged it, so the slave sees every core reset, however short.
+Counting the rising ``hclk`` edges after ``rst_n`` rises, a transfer accepted at the first to sixth edge ends with
+ERROR, with no wait states when the slave saw the reset before taking the transfer and after wait states
+otherwise. One accepted at the seventh or eighth ends with ERROR or is served normally, and one accepted from the
+ninth on is served normally. These counts hold for ``clk`` at 150 MHz.
 
 ``hresetn`` resets the slave directly. A transfer in the first ``hclk`` cycle after the release is accepted.
 The slave holds ``hreadyout`` low until a synchronized core-idle flag, which resets to busy, shows the register
 bridge idle. That takes at least two ``hclk`` cycles, and longer while a request from before the reset is still
-in the core. The transfer is then served normally.
+in the core. The transfer is then served normally. When ``hresetn`` rises while ``rst_n`` is low, or less than
+nine ``hclk`` cycles after ``rst_n`` rises, a transfer accepted before the slave serves again waits at least two
+cycles and then ends with ERROR while the slave sees the core in reset, or is served normally once the core has
+left it.
 
 ``trst_n`` resets the TAP directly. The TAP is in Test-Logic-Reset at the release and takes ``tms`` from the
 first rising ``tck`` edge after it.

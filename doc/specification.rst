@@ -112,10 +112,12 @@ interface document gives.
      - resets
      - released at ``clk`` edge
    * - ``core_rst_n`` (``u_core_reset_sync``)
-     - ``sample_ingress``, and the request registers of ``ahb_slave`` while ``hresetn`` is asserted too
+     - ``sample_ingress``, and the request registers and reset acknowledge of ``ahb_slave`` while ``hresetn`` is
+       asserted too
      - 2
    * - ``u_register_reset``
-     - ``register_bridge``, ``config_master`` and the registered partition responses
+     - ``register_bridge``, ``config_master`` and the registered partition responses. The bridge's reset epoch,
+       its synchronized reset acknowledge and its response are reset only while ``hresetn`` is asserted too.
      - 3
    * - ``u_covariance_reset``
      - ``covariance_accumulator``
@@ -212,6 +214,14 @@ The domain crossings are few and each goes through ``sync_2ff``:
      - ``clk``
      - ``hclk``
      - the slave answers ERROR
+   * - reset epoch
+     - ``clk``
+     - ``hclk``
+     - the slave acknowledges a core reset
+   * - reset acknowledge
+     - ``hclk``
+     - ``clk``
+     - ends the core-in-reset level
    * - core busy
      - ``clk``
      - ``hclk``
@@ -236,7 +246,16 @@ The domain crossings are few and each goes through ``sync_2ff``:
 The request's address and data, and the response's data, are held in registers that stay unchanged while the
 handshake crosses, so they are sampled without a synchronizer. The request registers are not reset by ``hresetn``
 alone, because the core may copy them at any time while a request is in flight, and they are loaded only while the
-core side is idle.
+core side is idle. The response registers are loaded only with the core's answer to a request that the slave
+still holds up, and no core reset changes them.
+
+Every core reset is seen by the slave. The bridge's core-in-reset level rises with the reset and falls only after
+the slave has acknowledged it, which the slave does by copying the bridge's reset epoch, a bit that the bridge
+inverts once after each core reset ends. Each request carries the epoch that the slave last acknowledged, and the
+bridge carries out only a request that carries its own epoch. A request that the slave raised before it saw a core
+reset is therefore never carried out, and the slave ends its transfer with ERROR once it sees the reset. A core
+reset that comes before the slave has acknowledged the previous one leaves the epoch as it is, so one
+acknowledge covers both.
 
 Data flow
 ---------
@@ -323,7 +342,9 @@ across a dump.
 
 The deformation test checks the 16 tap words against the prompt. The delta test compares the early-minus-late
 differences of the seven symmetric pairs with a threshold times the prompt, and the ratio test compares each tap
-with a threshold times the prompt. Both use multiplication, so no divider is needed.
+with a threshold times the prompt. Both use multiplication, so no divider is needed. Both thresholds are taken
+in the cycle in which the dump's last tap word is formed, and the products follow over the next four cycles,
+four bits a cycle, while that word reaches the spread, so the result is ready as early as before.
 
 Records
 ~~~~~~~
@@ -1220,20 +1241,22 @@ Every rotation runs through one CORDIC pipeline.
    * - vectoring direction
      - up (x − y 2⁻ˢ, y + x 2⁻ˢ) when y < 0, else down
    * - gain correction
-     - 2⁻¹ + 2⁻³ − 2⁻⁶ − 2⁻⁹, corrected gain 1.000278
+     - 2⁻¹ + 2⁻³ − 2⁻⁶ − 2⁻⁹, corrected gain 1.000278. The 24-bit value is shifted right by 1 and by 3, less the
+       value shifted right by 6 and by 9, each an arithmetic shift that truncates. The sum is rounded half up to
+       20 bits.
    * - result
      - rounded half up to 20 bits, symmetric saturation
 
 A phase operation makes a complex entry real and not negative. Its vectoring pass first turns the entry by −90°
 when its imaginary part is not negative, and by +90° otherwise, and then vectors it. The rotation passes of the
 group apply the same turn and micro-rotation directions to the other entries of the row. A Givens operation
-vectors (pivot, entry to clear), both real, and rotates the real parts and then the imaginary parts of the two
+vectors (pivot, entry to clear), both real, with no pre-rotation, and rotates the real parts and then the imaginary parts of the two
 rows in the following columns with the same directions. Every vectoring pass writes its y entry as exactly 0. A
 phase group is skipped when the entry is already real and not negative, and a Givens group when the entry to
 clear is 0, so untouched entries keep their values exactly.
 
 For column k from 0 to 6, rows k to 7 get a phase operation on column k, and Givens operations with pivot row k
-then clear rows k+1 to 7. Columns k+1 to 8 rotate along in both. Row 7 finally gets a phase operation on its
+then clear rows k+1 to 7, in that order. Columns k+1 to 8 rotate along in both. Row 7 finally gets a phase operation on its
 right-hand side entry z₇, with column 7 rotating along. T₀₀ to T₆₆ and z₇ are then real and not negative, and
 T₇₇ is complex.
 
@@ -1262,7 +1285,8 @@ T₇₇ / z₇. For rows i from 6 down to 0, with w₇ = 4096 + 0j and weights i
    num = floor(acc * 2^(8 - b_i)), saturated to 32 bits signed            each part
    w_i = floor((num * m_i + 2^23) / 2^24), saturated to 16 bits signed     each part
 
-where (m_i, b_i) is the reciprocal of T_ii. The weight of element e is w₇₋ₑ, so element 0 is exactly 0x1000
+where (m_i, b_i) is the reciprocal of T_ii. Saturation to N bits signed is to the two's complement range, and
+each floor applies to each part of a complex value. The weight of element e is w₇₋ₑ, so element 0 is exactly 0x1000
 with imaginary part 0. Element e is delivered in bits [32e+31:32e] as {Q[15:0], I[15:0]}.
 
 .. list-table::
