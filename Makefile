@@ -98,7 +98,13 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 # the routed layouts of runs p3d and ti5 hold 1.136 and 1.146 times the scan netlists' cell area, less about
 # 0.02 that the clock tree no longer takes; each core is sized one point under its utilization target, which
 # holds on the routed layout
-SIZE_GROWTH := --partition-growth 1.12 --top-growth 1.13 --partition-utilization 0.61 --top-utilization 0.59
+# SQM-24's partition is sized at 61.6%: the deformation test's copy of the thresholds added 1.0% to its
+# synthesized cells, which at 61% put its die 0.9% over the specification's goal, and its release routed at 61.0%
+# from 61%, so 0.6 points more stays under the 62% target
+PARTITION_SIZING_sqm := 0.61
+PARTITION_SIZING_sqm24 := 0.616
+SIZE_GROWTH := --partition-growth 1.12 --top-growth 1.13 --partition-utilization $(PARTITION_SIZING_$(VARIANT)) \
+	--top-utilization 0.59
 # the partition's core height sets the top's die at 1.6:1, and so the top's placeable area; it is fixed, so that
 # changes of the top leave the partition be. 1198.26 um, found from those growths, left the top's routed cells
 # at 60.3% in run t12, with the setup repair that the covariance products need at global routing; one row
@@ -420,15 +426,15 @@ ci: function-top function-partition flow-ci equivalence test-equivalence netlist
 
 # each variant's floorplan settings as the layout stages get them
 variant-settings:
-	@echo "$(VARIANT): height $(PARTITION_CORE_HEIGHT); trunks $(TOP_TRUNKS); tap depth $(TOP_TAP_DEPTH); fences $(TOP_FENCES); SRAMs $(TOP_SRAM_ORIENTATIONS); clock rules $(TOP_CLOCK_RULES); strap offset $(TOP_STRAP_OFFSET)"
+	@echo "$(VARIANT): height $(PARTITION_CORE_HEIGHT); sizing $(PARTITION_SIZING_$(VARIANT)); trunks $(TOP_TRUNKS); tap depth $(TOP_TAP_DEPTH); fences $(TOP_FENCES); SRAMs $(TOP_SRAM_ORIENTATIONS); clock rules $(TOP_CLOCK_RULES); strap offset $(TOP_STRAP_OFFSET)"
 
 # a make of the derivative, called from a make of the base that exports the base's settings, must build the
 # derivative's floorplan, and the base's own make its own
 test-variant-settings:
 	test "$$($(MAKE) -s --no-print-directory variant-settings VARIANT=sqm24)" = \
-		"sqm24: height $(PARTITION_CORE_HEIGHT_sqm24); trunks $(TOP_TRUNKS_sqm24); tap depth $(TOP_TAP_DEPTH_sqm24); fences $(TOP_FENCES_sqm24); SRAMs $(TOP_SRAM_ORIENTATIONS_sqm24); clock rules $(TOP_CLOCK_RULES_sqm24); strap offset $(TOP_STRAP_OFFSET_sqm24)"
+		"sqm24: height $(PARTITION_CORE_HEIGHT_sqm24); sizing $(PARTITION_SIZING_sqm24); trunks $(TOP_TRUNKS_sqm24); tap depth $(TOP_TAP_DEPTH_sqm24); fences $(TOP_FENCES_sqm24); SRAMs $(TOP_SRAM_ORIENTATIONS_sqm24); clock rules $(TOP_CLOCK_RULES_sqm24); strap offset $(TOP_STRAP_OFFSET_sqm24)"
 	test "$$($(MAKE) -s --no-print-directory variant-settings VARIANT=sqm)" = \
-		"sqm: height $(PARTITION_CORE_HEIGHT_sqm); trunks $(TOP_TRUNKS_sqm); tap depth $(TOP_TAP_DEPTH_sqm); fences $(TOP_FENCES_sqm); SRAMs $(TOP_SRAM_ORIENTATIONS_sqm); clock rules $(TOP_CLOCK_RULES_sqm); strap offset $(TOP_STRAP_OFFSET_sqm)"
+		"sqm: height $(PARTITION_CORE_HEIGHT_sqm); sizing $(PARTITION_SIZING_sqm); trunks $(TOP_TRUNKS_sqm); tap depth $(TOP_TAP_DEPTH_sqm); fences $(TOP_FENCES_sqm); SRAMs $(TOP_SRAM_ORIENTATIONS_sqm); clock rules $(TOP_CLOCK_RULES_sqm); strap offset $(TOP_STRAP_OFFSET_sqm)"
 
 # the derivative in continuous integration: its testbench, mutants and coverage at each level, its flow at full
 # size through global routing with the gate on that stage and the floorplan check, the partition's views taken from its global-routed

@@ -551,7 +551,8 @@ restarting the generator or rewriting the delay line. A write to ``epoch_mode`` 
 decision. A write to ``spacing`` takes effect from the next sample, and a sample already in the accumulation
 can use the old spacing for some taps and the new one for others. ``tap_shift`` applies to the tap words formed
 after the write, and the thresholds to the tests formed after it. A dump's test is formed with its last tap word,
-when group 3 closes at sample n+3. The host changes ``spacing``, ``tap_shift`` and the thresholds while the
+when group 3 closes at sample n+3, and a threshold write that lands after the prompt word and before that word
+delays the dump's record by five cycles. The host changes ``spacing``, ``tap_shift`` and the thresholds while the
 channel is disabled or between dumps, so that every dump is formed with one set of values.
 
 Tracking channel

@@ -342,9 +342,10 @@ across a dump.
 
 The deformation test checks the 16 tap words against the prompt. The delta test compares the early-minus-late
 differences of the seven symmetric pairs with a threshold times the prompt, and the ratio test compares each tap
-with a threshold times the prompt. Both use multiplication, so no divider is needed. Both thresholds are taken
-in the cycle in which the dump's last tap word is formed, and the products follow over the next four cycles,
-four bits a cycle, while that word reaches the spread, so the result is ready as early as before.
+with a threshold times the prompt. Both use multiplication, so no divider is needed. Both thresholds are copied
+as the prompt word arrives, and the products are formed from the copies two bits a cycle. A write of either
+threshold before the dump's last tap word is formed starts both products again from the values then in force,
+which delays that dump's result by five cycles.
 
 Records
 ~~~~~~~

@@ -7,6 +7,7 @@ module deformation_test (
   input  logic [3:0]  word_index,
   input  logic [31:0] word_data,
   input  logic        take_thresholds,
+  input  logic        threshold_write,
   input  logic [15:0] delta_threshold,
   input  logic [15:0] ratio_threshold,
   output logic        result_valid,
@@ -34,20 +35,21 @@ module deformation_test (
   logic [16:0] spread;
   logic        spread_final;
   logic        multiply_busy;
-  logic [1:0]  multiply_count;
-  logic [11:0] delta_rest;
-  logic [11:0] ratio_rest;
-  logic [3:0]  delta_digits;
-  logic [3:0]  ratio_digits;
+  logic [2:0]  multiply_count;
+  logic [2:0]  next_count;
+  logic        multiply_start;
+  logic        threshold_written;
+  logic [13:0] delta_rest;
+  logic [13:0] ratio_rest;
+  logic [1:0]  delta_digit;
+  logic [1:0]  ratio_digit;
   logic        product_ready;
   logic [16:0] delta_high;
   logic        delta_bit;
   logic [16:0] ratio_high;
   logic        ratio_bit;
-  logic [16:0] delta_from;
-  logic [16:0] ratio_from;
-  logic [17:0] delta_step;
-  logic [17:0] ratio_step;
+  logic [18:0] delta_sum;
+  logic [18:0] ratio_sum;
   logic        fire;
 
   function automatic logic [18:0] multiple(input logic [1:0] digit, input logic [16:0] single, input logic [18:0] three);
@@ -57,17 +59,6 @@ module deformation_test (
       2'd2: multiple = {1'b0, single, 1'b0};
       default: multiple = three;
     endcase
-  endfunction
-
-  // two digits of the product over 2^15, from the low end: each adds its multiple of the prompt and drops two
-  // bits, and the result keeps the last bit dropped
-  function automatic logic [17:0] two_digits(input logic [16:0] high, input logic [3:0] digits, input logic [16:0] single,
-                                             input logic [18:0] three);
-    logic [18:0] first;
-    logic [18:0] second;
-    first = {2'b0, high} + multiple(digits[1:0], single, three);
-    second = {2'b0, first[18:2]} + multiple(digits[3:2], single, three);
-    two_digits = {second[18:2], second[1]};
   endfunction
 
   // magnitude |i| + |q|
@@ -170,16 +161,24 @@ module deformation_test (
     end
   end
 
-  // threshold times prompt, four bits a cycle from the low end, over the four cycles in which the last tap word
-  // reaches the spread; each test takes both thresholds as they stand when its last tap word is formed, the
-  // low four bits at once and the rest from a copy
+  // threshold times prompt, two bits a cycle from the low end, with each digit taken a cycle ahead
   // only the product over 2^15 is kept, since x * 2^15 > t * p holds exactly when x > floor(t * p / 2^15)
-  assign delta_from = take_thresholds ? 17'd0 : delta_high;
-  assign ratio_from = take_thresholds ? 17'd0 : ratio_high;
-  assign delta_digits = take_thresholds ? delta_threshold[3:0] : delta_rest[4 * multiply_count +: 4];
-  assign ratio_digits = take_thresholds ? ratio_threshold[3:0] : ratio_rest[4 * multiply_count +: 4];
-  assign delta_step = two_digits(delta_from, delta_digits, prompt, triple);
-  assign ratio_step = two_digits(ratio_from, ratio_digits, prompt, triple);
+  // both thresholds are copied as the prompt word arrives; a write of either before the dump's last tap word is
+  // formed starts the products again from the values in force then, and delays the result by five cycles
+  assign next_count = multiply_count + 3'd1;
+  assign multiply_start = (magnitude_valid && magnitude_index == 4'd8) || (take_thresholds && threshold_written);
+  assign delta_sum = {2'b0, delta_high} + multiple(delta_digit, prompt, triple);
+  assign ratio_sum = {2'b0, ratio_high} + multiple(ratio_digit, prompt, triple);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_written <= 1'b0;
+    end else if (multiply_start) begin
+      threshold_written <= threshold_write;
+    end else begin
+      threshold_written <= threshold_written | threshold_write;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,6 +186,8 @@ module deformation_test (
       multiply_count <= '0;
       delta_rest <= '0;
       ratio_rest <= '0;
+      delta_digit <= '0;
+      ratio_digit <= '0;
       product_ready <= 1'b0;
       delta_high <= '0;
       delta_bit <= 1'b0;
@@ -195,19 +196,25 @@ module deformation_test (
     end else if (clear) begin
       multiply_busy <= 1'b0;
       product_ready <= 1'b0;
-    end else if (take_thresholds) begin
+    end else if (multiply_start) begin
       multiply_busy <= 1'b1;
       multiply_count <= '0;
-      delta_rest <= delta_threshold[15:4];
-      ratio_rest <= ratio_threshold[15:4];
+      delta_rest <= delta_threshold[15:2];
+      ratio_rest <= ratio_threshold[15:2];
+      delta_digit <= delta_threshold[1:0];
+      ratio_digit <= ratio_threshold[1:0];
       product_ready <= 1'b0;
-      {delta_high, delta_bit} <= delta_step;
-      {ratio_high, ratio_bit} <= ratio_step;
+      delta_high <= '0;
+      ratio_high <= '0;
     end else if (multiply_busy) begin
-      multiply_count <= multiply_count + 2'd1;
-      {delta_high, delta_bit} <= delta_step;
-      {ratio_high, ratio_bit} <= ratio_step;
-      if (multiply_count == 2'd2) begin
+      multiply_count <= next_count;
+      delta_digit <= delta_rest[2 * multiply_count +: 2];
+      ratio_digit <= ratio_rest[2 * multiply_count +: 2];
+      delta_high <= 17'(delta_sum >> 2);
+      delta_bit <= delta_sum[1];
+      ratio_high <= 17'(ratio_sum >> 2);
+      ratio_bit <= ratio_sum[1];
+      if (multiply_count == 3'd7) begin
         multiply_busy <= 1'b0;
         product_ready <= 1'b1;
       end

@@ -437,6 +437,7 @@ module tracking_channel #(
     .word_index      (tap_index),
     .word_data       (tap_data),
     .take_thresholds (tap_forming_last),
+    .threshold_write (reg_write & ((reg_index == DELTA_THRESHOLD) | (reg_index == RATIO_THRESHOLD))),
     .delta_threshold (delta_threshold),
     .ratio_threshold (ratio_threshold),
     .result_valid    (dump_done),
