@@ -208,8 +208,8 @@ module deformation_test (
       ratio_high <= '0;
     end else if (multiply_busy) begin
       multiply_count <= next_count;
-      delta_digit <= delta_rest[2 * multiply_count +: 2];
-      ratio_digit <= ratio_rest[2 * multiply_count +: 2];
+      delta_digit <= (multiply_count == 3'd7) ? 2'd0 : delta_rest[2 * multiply_count +: 2];
+      ratio_digit <= (multiply_count == 3'd7) ? 2'd0 : ratio_rest[2 * multiply_count +: 2];
       delta_high <= 17'(delta_sum >> 2);
       delta_bit <= delta_sum[1];
       ratio_high <= 17'(ratio_sum >> 2);
