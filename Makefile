@@ -98,10 +98,11 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 # the routed layouts of runs p3d and ti5 hold 1.136 and 1.146 times the scan netlists' cell area, less about
 # 0.02 that the clock tree no longer takes; each core is sized one point under its utilization target, which
 # holds on the routed layout
-# SQM-24's partition is sized at 61.6%: the deformation test's copy of the thresholds added 1.0% to its
-# synthesized cells, which at 61% put its die 0.9% over the specification's goal, and its release routed at 61.0%
-# from 61%, so 0.6 points more stays under the 62% target
-PARTITION_SIZING_sqm := 0.61
+# both partitions are sized at 61.6%: the deformation test's copy of the thresholds added 1.0% to their
+# synthesized cells, which at 61% put SQM-24's die 0.9% over the specification's goal and left the base's top
+# with 6 gcell edges over capacity at the mouth of the central channel after repair; their releases routed at
+# 61.0% and 60.6% from 61%, so 0.6 points more stays under the 62% target and keeps both outlines
+PARTITION_SIZING_sqm := 0.616
 PARTITION_SIZING_sqm24 := 0.616
 SIZE_GROWTH := --partition-growth 1.12 --top-growth 1.13 --partition-utilization $(PARTITION_SIZING_$(VARIANT)) \
 	--top-utilization 0.59
