@@ -437,12 +437,14 @@ test-variant-settings:
 	test "$$($(MAKE) -s --no-print-directory variant-settings VARIANT=sqm)" = \
 		"sqm: height $(PARTITION_CORE_HEIGHT_sqm); sizing $(PARTITION_SIZING_sqm); trunks $(TOP_TRUNKS_sqm); tap depth $(TOP_TAP_DEPTH_sqm); fences $(TOP_FENCES_sqm); SRAMs $(TOP_SRAM_ORIENTATIONS_sqm); clock rules $(TOP_CLOCK_RULES_sqm); strap offset $(TOP_STRAP_OFFSET_sqm)"
 
-# the derivative in continuous integration: its testbench, mutants and coverage at each level, its flow at full
-# size through global routing with the gate on that stage and the floorplan check, the partition's views taken from its global-routed
-# database, and the early sign-off of each placed level; detailed routing, the equivalence of its layouts and its
-# netlist simulations are left to make signoff VARIANT=sqm24
+# the derivative in continuous integration: its testbench, mutants and coverage at each level, the partition's flow
+# to its final database and its views, the top's flow at full size through global routing with the gate on that
+# stage, the floorplan check, and the early sign-off of each placed level; the top's detailed routing, the
+# equivalence of the layouts and the netlist simulations are left to make signoff VARIANT=sqm24
+# the top reads the routed partition's views as the release does: on views of the partition's global routing it
+# missed setup at global routing on a ring SRAM's read by 0.267 ns, where it has +0.062 ns on the routed ones
 ci-derivative: function-top function-partition
-	$(MAKE) gate check-floorplan early-partition early-top GATE_STAGE=5_route PARTITION_VIEW_STAGE=5_route
+	$(MAKE) gate check-floorplan early-partition early-top GATE_STAGE=5_route
 
 # the newest layout of each level against the RTL, after the flow
 equivalence: equivalence-$(PARTITION) equivalence-$(TOP)
