@@ -126,3 +126,11 @@ r7-final,top,3eaaea8 (SQM-24),fill and GDS (release 2.0),85864,,1588734,0.592,0.
 q1-route,top,3eaaea8 (SQM-24),global route (read registers held at their SRAMs' pins through global placement; trial),87068,,1584133,,0.194,0.00,0.082,1,,sqm24-release.rst
 q2-route,top,3eaaea8 (SQM-24),global route (read registers moved to their SRAMs' pins after global placement; trial),92140,,1640530,,0.078,0.00,0.079,0,,sqm24-release.rst
 q2-final,top,3eaaea8 (SQM-24),fill and GDS (read registers moved to their SRAMs' pins after global placement; trial),92463,,1642829,0.610,0.319,0.00,0.095,0,0,sqm24-release.rst
+m3-final,partition,19155e8 (base),fill and GDS (register path and thresholds repaired; sized at 61.6%),38796,,816228,,0.487,0.00,0.091,0,0,register-reset-repair.rst
+m3-final,top,19155e8 (base),fill and GDS (register path and thresholds repaired; first route 1 edge),84463,,1554052,,0.115,0.00,0.052,0,0,register-reset-repair.rst
+m3-final,partition,19155e8 (SQM-24),fill and GDS (register path and thresholds repaired; sized at 61.6%),73339,,1527774,,0.574,0.00,0.085,0,0,register-reset-repair.rst
+m3-final,top,19155e8 (SQM-24),fill and GDS (register path and thresholds repaired; first route 1 edge),87848,,1594146,,0.016,0.00,0.098,0,0,register-reset-repair.rst
+m1-final,top,19155e8 (base),fill and GDS (partition sized at 61%; not taken),81066,,1528471,,0.234,0.00,0.038,6,0,register-reset-repair.rst
+m2-ci-route,top,4e56a92 (SQM-24),global route at 4 threads on the partition's global-routed views (CI; RTL before 92d42bd),,,,,0.055,0.00,0.077,0,,register-reset-repair.rst
+m3-ci-route,top,19155e8 (SQM-24),global route at 4 threads on the partition's global-routed views (CI before e158730),,,,,-0.267,-0.44,0.083,,,register-reset-repair.rst
+m3-ci-route-routed-views,top,19155e8 (SQM-24),global route at 4 threads on the routed partition's views (CI from e158730),,,,,0.062,0.00,0.083,0,,register-reset-repair.rst

@@ -1,0 +1,145 @@
+Register path, deformation thresholds and the SQM-24 setup gate
+===============================================================
+
+Five faults in the sources that both sizes share, and in the derivative's CI gate, were repaired together, and
+all four levels were laid out once more from the repaired sources. The RTL commits are 455a210 and 92d42bd
+(thresholds) and 4e56a92 (register path), the constraints commit c4bd6a9, and the testbench commit 849450a. The
+runs are the lines named m in ``runs.csv``, and the sign-off's figures stand in ``runs/signoff.csv``.
+
+Register path around a core reset
+---------------------------------
+
+The register bridge held ``core_down`` for three ``clk`` cycles after the core reset, whatever the slave had
+seen, and treated as stale only a request that was up across its own reset. A pulse on ``rst_n`` shorter than
+about a nanosecond could therefore end before the slave's two-stage synchronizer sampled it, and a write that
+the slave raised on its view from before the pulse was carried out and then answered with ERROR once the slave
+caught up (LAMBDA read back 0x0000_C5BD after an ERROR). The bridge's response registers were reset by the core
+reset as well, so a reset that arrived while the slave was taking a response could clear some of its bits or
+leave ``hresp`` high without the first ERROR cycle.
+
+The bridge now keeps ``core_down`` up until the slave has acknowledged the reset and its request is seen low.
+The slave acknowledges by copying a reset epoch, a bit that the bridge inverts at the second ``clk`` edge after
+each core reset ends, and every request carries the epoch that the slave last acknowledged. The bridge starts
+only a request that carries its own epoch, so a request raised before the slave saw a reset is never carried
+out, and the slave ends its transfer with ERROR once it sees the reset. A reset that comes before the previous
+one is acknowledged keeps the epoch, so the slave cannot miss two resets in a row. The epoch, its
+synchronized acknowledge and the response reset only while ``hresetn`` is low too, and the response loads only
+with the core's answer to a request that is still up. The release of ``hresetn`` into those ``clk`` registers
+meets no load, since the bridge is still in reset then, and the constraints bound it to ``hclk``'s period.
+
+The acknowledge's round trip makes the slave serve later after a core reset. The testbench's start waited eight
+``hclk`` cycles after ``rst_n``, which the shift run, with ``clk`` at 40 ns, no longer met: its first ID read
+ended with ERROR. The start now waits eight ``clk`` cycles before them.
+
+Deformation thresholds
+----------------------
+
+The deformation test read both thresholds from the live registers two bits a cycle during the eight cycles
+after the prompt word, so a write after group 2 closed missed the dump, and one inside those cycles gave a
+threshold made of both values. The first repair (455a210) took the thresholds when the last tap word was
+formed and formed both products over the next four cycles, four bits a cycle, which kept the result's cycle but
+chained two adders a cycle for each threshold. Its layouts failed the sign-off's outline goal:
+
+=================== ================= ================= =================
+partition die       release           455a210           92d42bd
+=================== ================= ================= =================
+base                1,605,381 µm²     1,637,895 µm²     1,621,638 µm²
+                                      (goal 1,630,000)
+SQM-24              3,007,667 µm²     3,070,863 µm²     3,007,667 µm²
+                                      (goal 3,010,000)  (sized at 61.6%)
+=================== ================= ================= =================
+
+The repair of 92d42bd forms the products two bits a cycle from the prompt word on, as before, but from a copy of
+both thresholds taken then. A write of either threshold between the prompt word and the cycle in which the last
+tap word is formed (the correlator marks that cycle) marks the copy stale, and the products then start again
+from the values in force in that cycle, which delays that dump's result, and so its record, by five cycles.
+Without such a write the result leaves in the same cycle as before the repair. The copy adds 1.0% to SQM-24's
+partition cells, so that partition is now sized at 61.6% instead of 61%, which puts its die back at release
+2.0's size. The virus and jammer runs give the same records on the previous and the repaired RTL, nine cycles
+later in both runs from the testbench's longer start. The restart of a channel enabled inside a dump whose
+record a threshold write delayed was not measured.
+
+SQM-24 setup gate in CI
+-----------------------
+
+The top timed ``scan_in`` into the partitions in func and bist as a one-cycle path, and the CI gate's row for
+the derivative's miss on ``scan_in[15]`` matched the stage's worst functional setup slack whatever its path.
+Outside shift ``scan_in`` now has only the shift clock's period, which keeps its endpoints timed as the
+sign-off's constraint check asks, and the crossing check lists it with its reason. The row and its file are
+gone. The derivative built as CI then built it, at 4 threads with the partition's views from global routing,
+read +0.055 ns at the top's global routing on the sources of 4e56a92, and the gate passed with no row. On the
+final sources it read -0.267 ns there, on a ring SRAM's read (``u_snapshot_ring.g_bank[2].u_sram.rdata[17]``),
+and the gate failed as it should. The same top on the routed partition's views, which the release flow reads,
+gives +0.062 ns at 4 threads as at 8, so CI now routes the partition and builds the top on its final views
+(e158730), and the gate passes.
+
+Tests
+-----
+
+The two register runs watch signals inside the design, which the sign-off's bench must not do, and it takes at
+most twelve runs, so they build only with the probes (``make test-bench-probes``, in ``make ci``).
+
+=================================== =============================================== ==========================
+test                                previous sources                                repaired sources
+=================================== =============================================== ==========================
+``reset_pulse``, both sizes         FAIL, 1,410 errors: 931 response changes        PASS, 1.9 s and 3.5 s
+                                    without a core answer, 392 falls of
+                                    ``core_down`` before the slave showed the
+                                    reset, 61 stale requests started, 26 writes
+                                    answered ERROR and carried out
+``threshold_write``, both sizes     FAIL, 10 errors (case a's header 0x0A03_...     PASS, 0.2 s and 0.3 s
+                                    against 0x0A02_..., the 0xFFF0 to 5 write
+                                    giving delta_fail, the boundary cycles)
+``make test-gate``, scan_in case    FAIL on the previous constraints: worst         PASS, 26.892 ns
+                                    slack from ``scan_in`` 1.372 ns in func and
+                                    bist, a one-cycle check
+=================================== =============================================== ==========================
+
+``reset_pulse`` pulses ``rst_n`` from 0.3 ns to 212 ns wide at 630 points around writes, reads and
+back-to-back pairs, and takes 300 writes at the first ten ``hclk`` edges after ``rst_n`` rises. Of 2,608
+requests, 160 rose before the slave saw the reset; none was started and each ended with ERROR. The edges after
+``rst_n`` rises gave:
+
+======= === === === === === === ===== =====
+edge    1   2   3   4   5   6   7     8-10
+======= === === === === === === ===== =====
+ERROR   64  39  30  30  30  30  14    0
+served  0   0   0   0   0   0   16    30
+======= === === === === === === ===== =====
+
+In 84 trials the core had completed a write before ``rst_n`` fell and the transfer ended with OKAY, after which
+the reset had cleared LAMBDA. The interface document now gives that case its own row.
+
+Weaknesses of the tests. The simulation has no delays, so it cannot show a synchronizer that resolves late; each
+crossing can take one edge more on silicon, and the document gives edge 8 as either for that reason. ``clk`` and
+``hclk`` keep a nearly fixed phase, so each phase was covered about twice. The threshold run finds the forming
+cycle one register after the correlator, tests RATIO_THRESHOLD only through case a, and covers two channel
+positions. Neither run is in the sign-off's bench or its mutant draw.
+
+Layouts
+-------
+
+Every level was laid out again from synthesis with the repaired sources (19155e8, flow of 1fbce3b), at 8 threads;
+the base's layouts at 4 threads are the same byte for byte. Figures are the flow's, at the slow corner for setup
+and the fast one for hold.
+
+=================== ========= ========= ========= ========= ====== ========== ========= ======== =========
+level               placed    global    final     final     cells  cell area  overflow  overflow router
+                    setup, ns routing   setup, ns hold, ns         µm²        after     first    markers
+                              setup, ns                                       repair    route
+=================== ========= ========= ========= ========= ====== ========== ========= ======== =========
+``sqm_partition``   +0.449    +0.140    +0.487    +0.091    38,796 816,228    0         0        0
+``sqm_top``         +0.507    +0.023    +0.115    +0.052    84,463 1,554,052  0         1        0
+``sqm24_partition`` +0.311    +0.225    +0.574    +0.085    73,339 1,527,774  0         0        0
+``sqm24_top``       +0.293    +0.062    +0.016    +0.098    87,848 1,594,146  0         1        0
+=================== ========= ========= ========= ========= ====== ========== ========= ======== =========
+
+Both partitions are sized at 61.6% (1fbce3b). At 61% the base's partition grew 1.0% with the copy of the
+thresholds, and its top then left 6 gcell edges over capacity after repair at the west mouth of the central
+channel (9 in the first route), where the release's outline had none. Dropping the base top's fences after
+placement, as SQM-24 does, gave 8 edges and -0.480 ns at global routing, and was not taken. At 61.6% the base's
+partition die is 1,605,962 µm², within 0.04% of release 1.1's, and SQM-24's is 3,005,463 µm². The placed
+utilization is 58.6% and 54.4% for the base and 58.8% and 54.0% for SQM-24.
+
+The SQM-24 top's worst path is again a ring SRAM's read in bank 2 (``u_snapshot_ring.g_bank[2].u_sram.rdata[5]``),
+the release's open item, now with +0.016 ns in the flow.
