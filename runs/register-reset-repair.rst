@@ -87,10 +87,11 @@ test                                previous sources                            
                                     ``core_down`` before the slave showed the
                                     reset, 61 stale requests started, 26 writes
                                     answered ERROR and carried out
-``threshold_write``, both sizes     FAIL, 10 errors (case a's header 0x0A03_...     PASS, 0.2 s and 0.3 s
-                                    against 0x0A02_..., the 0xFFF0 to 5 write
-                                    giving delta_fail, the boundary cycles)
-``make test-gate``, scan_in case    FAIL on the previous constraints: worst         PASS, 26.892 ns
+``threshold_write``, both sizes     FAIL, 10 errors: case a's header with both      PASS, 0.2 s and 0.3 s
+                                    flags where ratio_fail alone is due, the
+                                    0xFFF0 to 5 write giving delta_fail, the
+                                    boundary cycles
+``make test-gate``, scan_in case    FAIL on the previous constraints: worst         PASS, 26.877 ns
                                     slack from ``scan_in`` 1.372 ns in func and
                                     bist, a one-cycle check
 =================================== =============================================== ==========================
@@ -143,3 +144,34 @@ utilization is 58.6% and 54.4% for the base and 58.8% and 54.0% for SQM-24.
 
 The SQM-24 top's worst path is again a ring SRAM's read in bank 2 (``u_snapshot_ring.g_bank[2].u_sram.rdata[5]``),
 the release's open item, now with +0.016 ns in the flow.
+
+Project's own checks on the final layouts
+-----------------------------------------
+
+These ran in this checkout on the layouts above, outside a clean clone.
+
+=========================================== ==================================================================
+check                                       result
+=========================================== ==================================================================
+``make equivalence test-equivalence``       both levels of the base proved equal to the RTL, and the changed
+                                            gate caught; SQM-24's both levels proved (``make equivalence
+                                            VARIANT=sqm24``). Before 19155e8 the partition's proof of synthesis
+                                            against the RTL stopped undecided, on a digit read past the copy of
+                                            the thresholds.
+``make netlist-sim``, both sizes            scan shift through every chain, one clock domain a chain, the memory
+                                            test through the TAP with every stuck bit caught (16 and 28 SRAMs),
+                                            the TAP, and no control output unknown after reset
+``make handoff read-back-handoff``, both    every check passes at both sizes, the partition's hold at the fast
+sizes                                       corner included, which failed for release 2.0 (SQM-24 partition
+                                            +0.0852 ns in the views and the final report; top +0.0182 ns setup,
+                                            +0.0975 ns hold)
+``make test-gate``,                         pass; the worst slack from ``scan_in`` is 26.877 ns in func and bist
+``make test-variant-settings``,             and 14.704 ns in shift on the base's final top
+``make test-bench-probes``
+``make gate`` at global routing, SQM-24,    passes with no listed miss on the routed partition's views (+0.062 ns)
+4 threads, as ``make ci-derivative``
+=========================================== ==================================================================
+
+``make ci`` was not run whole on these sources, and neither was a clean-checkout ``make signoff``. The load
+studies (``make load-shift``, ``make load-mbist``) were not run again, so the drop at the test loads stands as
+measured for the releases.
