@@ -1,26 +1,26 @@
 name,figure,value
 sqm24_partition,bench_channels,24
 sqm24_partition,bench_dumps_per_kcycle,93.75
-sqm24_partition,bench_mbist_from_ns,223212
-sqm24_partition,bench_mbist_to_ns,239862
-sqm24_partition,bench_power_from_ns,75169.1
-sqm24_partition,bench_power_to_ns,143429
+sqm24_partition,bench_mbist_from_ns,223332
+sqm24_partition,bench_mbist_to_ns,239982
+sqm24_partition,bench_power_from_ns,75229.1
+sqm24_partition,bench_power_to_ns,143489
 sqm24_partition,bench_sample_latency_cycles,7
 sqm24_partition,bench_shift_from_ns,199980
 sqm24_partition,bench_shift_to_ns,443980
 sqm24_partition,bench_weight_update_cycles,1183
-sqm24_partition,cell_area_um2,1.52006e+06
-sqm24_partition,core_area_um2,2.97819e+06
-sqm24_partition,die_area_um2,3.00767e+06
+sqm24_partition,cell_area_um2,1.52777e+06
+sqm24_partition,core_area_um2,2.976e+06
+sqm24_partition,die_area_um2,3.00546e+06
 sqm24_partition,excepted_endpoints,0
 sqm24_partition,exceptions,4
-sqm24_partition,hold_slack_ns,0.085314
+sqm24_partition,hold_slack_ns,0.083085
 sqm24_partition,period_ns,6.666
-sqm24_partition,power_mw,93.7282
-sqm24_partition,setup_slack_ns,0.409008
-sqm24_partition,synth_cells,59067
-sqm24_partition,timed_endpoints,134553
-sqm24_partition,wire_length_um,4.12862e+06
+sqm24_partition,power_mw,94.5458
+sqm24_partition,setup_slack_ns,0.580629
+sqm24_partition,synth_cells,59683
+sqm24_partition,timed_endpoints,136119
+sqm24_partition,wire_length_um,4.12628e+06
 sqm24_top,bench_channels,24
 sqm24_top,bench_dumps_per_kcycle,93.75
 sqm24_top,bench_mbist_from_ns,223212
