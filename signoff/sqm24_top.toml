@@ -109,7 +109,7 @@ reason = "request and acknowledge levels of the register bridge, the core state 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.request_tag", "u_ahb_slave.request_write", "u_ahb_slave.request_wdata", "u_ahb_slave.request_addr"]
-to = ["u_register_bridge.req_write", "u_register_bridge.req_wdata", "u_register_bridge.req_addr", "u_register_bridge.req_valid", "u_register_bridge.state"]
+to = ["u_register_bridge.req_write", "u_register_bridge.req_wdata", "u_register_bridge.req_addr", "u_register_bridge.req_valid", "u_register_bridge.state", "u_register_bridge.core_idle"]
 reason = "the request payload and its epoch are held while the request level crosses, and the bridge takes them only after the synchronized request"
 
 [[crossing]]
