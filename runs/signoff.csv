@@ -23,28 +23,28 @@ sqm24_partition,timed_endpoints,136119
 sqm24_partition,wire_length_um,4.12628e+06
 sqm24_top,bench_channels,24
 sqm24_top,bench_dumps_per_kcycle,93.75
-sqm24_top,bench_mbist_from_ns,223212
-sqm24_top,bench_mbist_to_ns,239862
-sqm24_top,bench_power_from_ns,75169.1
-sqm24_top,bench_power_to_ns,143429
+sqm24_top,bench_mbist_from_ns,223332
+sqm24_top,bench_mbist_to_ns,239982
+sqm24_top,bench_power_from_ns,75229.1
+sqm24_top,bench_power_to_ns,143489
 sqm24_top,bench_sample_latency_cycles,7
 sqm24_top,bench_shift_from_ns,199980
 sqm24_top,bench_shift_to_ns,443980
 sqm24_top,bench_weight_update_cycles,1183
-sqm24_top,cell_area_um2,1.58873e+06
+sqm24_top,cell_area_um2,1.59415e+06
 sqm24_top,core_area_um2,1.54608e+07
 sqm24_top,die_area_um2,1.56368e+07
 sqm24_top,dump_throughput_ratio,1
-sqm24_top,excepted_endpoints,9760
-sqm24_top,exceptions,17
-sqm24_top,hold_slack_ns,0.082477
-sqm24_top,max_delays_ns,46.666
+sqm24_top,excepted_endpoints,10276
+sqm24_top,exceptions,20
+sqm24_top,hold_slack_ns,0.094437
+sqm24_top,max_delays_ns,66.666
 sqm24_top,period_ns,6.666
-sqm24_top,power_mw,485.512
-sqm24_top,setup_slack_ns,0.233958
-sqm24_top,synth_cells,65048
-sqm24_top,timed_endpoints,96993
-sqm24_top,wire_length_um,5.42247e+06
+sqm24_top,power_mw,487.913
+sqm24_top,setup_slack_ns,0.053034
+sqm24_top,synth_cells,64337
+sqm24_top,timed_endpoints,97065
+sqm24_top,wire_length_um,5.55322e+06
 sqm_partition,bench_channels,12
 sqm_partition,bench_dumps_per_kcycle,46.875
 sqm_partition,bench_mbist_from_ns,204652
