@@ -11,6 +11,79 @@ partition build the base of releases 1.0 and 1.1, with 12 satellites and 16 SRAM
 
 <img src="doc/images/sqm24_top_routed.png" alt="Routed SQM-24 top level with its four partitions" width="480">
 
+## Repaired sources, both sizes
+
+The sources after release 2.0 repair three faults that both sizes share and the derivative's CI gate, and all
+four levels were laid out again from them. Their design commit is 19155e8; the records of their runs are in
+`runs/register-reset-repair.rst`, with the sign-off's figures in `runs/signoff.csv`.
+
+- The register path sees every core reset. The register bridge keeps the core-in-reset level up until the AHB
+  slave has acknowledged the reset with a copy of the bridge's reset epoch, and it carries out only a request
+  that carries the epoch in force, so a request raised before the slave saw a reset is never carried out. No
+  core reset changes the bridge's response any more, since the response, the epoch and its acknowledge reset
+  only while `hresetn` is low too.
+- Each deformation test uses one value of each threshold, the one in force when the dump's last tap word is
+  formed. The thresholds are copied at the prompt word, and a write between then and the last tap word starts
+  the products again, which delays that dump's record by five cycles.
+- Outside shift, `scan_in` is held only to the shift clock's period, since it reaches only scan data pins, and
+  the derivative's CI gate lists no miss.
+
+The testbench's runs for the reset handshake and the thresholds watch signals inside the design, so they build
+with probes outside the sign-off's bench (`make test-bench-probes`, in `make ci`). Both fail on the previous
+sources and pass on these, at both sizes.
+
+Each level's recorded sign-off run on the final layouts, in this checkout at 36016a7 (sources of 19155e8, flow of
+e158730), with the cross-level checks of `make levels` (routed utilization, and the drop at the level's worst pin
+that the summed drop takes):
+
+| level | sign-off, recorded | setup, ns | hold, ns | die, µm² | routed utilization | power at virus load, mW | drop, VDD and VSS | mutants |
+|---|---|---|---|---|---|---|---|---|
+| `sqm24_partition` | SIGNOFF PASS (29 checks) | +0.581 (shift +13.914) | +0.083 | 3,005,463 | 61.3% | 94.55 | 0.116% and 0.102% | 29 of 30, 17 of 20 |
+| `sqm24_top` | SIGNOFF PASS (30 checks) | +0.053 (shift +8.441) | +0.094 | 15,636,802 | 59.2% | 487.91 | 0.904% and 0.777% | 28 of 30, 16 of 20 |
+| `sqm_partition` | not finished at this commit | | | | | | | |
+| `sqm_top` | not finished at this commit | | | | | | | |
+
+The release's worst path at the SQM-24 top, a ring SRAM's read, keeps +0.053 ns in the sign-off (release 2.0: +0.234
+ns), and its drop at virus load is 0.904% on VDD against the top's share of 1.0%. Flat timing across the SQM-24
+levels gives +0.053 ns and +0.088 ns over 381,236 instances in every mode, and the summed drop at 1.25 times virus
+power is at most 1.130% (the top's worst VDD pin) against 2%.
+
+Closed:
+
+- The five faults, each with a test that fails on the previous sources and passes on these: `reset_pulse`
+  (1,410 errors before), `threshold_write` (10 errors before) and the final stage's constraint case in `make
+  test-gate` (a one-cycle check of 1.372 ns on `scan_in` before).
+- The derivative's top at global routing, built as CI builds it at 4 threads, meets setup with no row in the
+  gate's list, and any functional setup miss fails the gate.
+- Each layout is proved equal to the RTL (`make equivalence`, both sizes), the netlist simulations pass at both
+  sizes, and both partitions' dies are within their goals.
+- The hand-off views of both sizes are built and read back with every check passing, the partition's hold at
+  the fast corner included, which release 2.0's views missed.
+- The interface document's reset rows and the crossing entries describe the mended handshake, and the port rules
+  that the documents left open or stated falsely are written.
+
+Open:
+
+- The base's two levels were laid out again but their recorded sign-off runs had not finished at this commit,
+  so the base is not signed off on the repaired sources; its partition passed the sign-off (29 checks) on an
+  earlier layout sized at 61%, which missed the die goal before and was replaced.
+- Both tops' first global route leaves one gcell edge over its adjusted capacity, which the route after repair
+  clears. The base's top needed its partition sized at 61.6%, as SQM-24's, to route globally without overflow
+  after repair (`runs/register-reset-repair.rst`, Layouts).
+- The SQM-24 top's worst setup path is again a ring SRAM's read in bank 2, release 2.0's open item, now with
+  +0.016 ns in the flow's final report.
+- The runs `reset_pulse` and `threshold_write` are outside the sign-off's bench, which takes at most twelve runs
+  and never reaches inside the design, so they count in neither its mutant draws nor its coverage. Both run
+  without delays, so a synchronizer that resolves late is not shown, and `clk` and `hclk` keep a nearly fixed
+  phase. The threshold run covers two channel positions and places RATIO_THRESHOLD's write only through its
+  first case. The restart of a channel enabled inside a dump whose record a threshold write delayed was not
+  measured.
+- No clean-checkout `make signoff`, no release run (`--release`) and no whole `make ci` were run on these
+  sources; the sign-off runs above were made in the working checkout, and the parts of `make ci` that changed
+  were run alone. The drop at the tester's loads was not measured again.
+- Carried over from the releases: the sign-off cannot run the top's scan shift load, the strap bound between the
+  levels is a hand derivation, and the kit's DRC deck runs without its density rules.
+
 ## Release 2.0, SQM-24
 
 Release 2.0 is SQM-24 at its planned size on the outline that the specification locks. It is built with
@@ -116,22 +189,18 @@ Open for release 2.0:
 - The sign-off command cannot run the top's scan shift load, as for release 1.1, and the project's own grid
   analysis stands in. The strap bound between the levels is a hand derivation.
 - `make ci` on a clean clone of 8b9ccd9 (71.6 minutes) passed every part of the base and failed at the
-  derivative's gate: the top that CI builds on the partition's global-routed views at 4 threads misses setup
-  by 0.128 ns at global routing on `scan_in[15]` to `u_partition_sw/scan_in[7]`. The miss is now listed for
-  that gate in `flow/ci_derivative.pending`, and the rest of `make ci-derivative` passed with it. The project's
-  CI then ran the whole `make ci` at c236929 and passed in 72 minutes, and a clean clone of 368653b with an
-  empty build folder and an empty HOME passed `make ci` here in 63.6 minutes on 4 threads, with the
-  derivative's gate passing on that listed miss.
+  derivative's gate, by 0.128 ns at global routing on `scan_in[15]` to `u_partition_sw/scan_in[7]`. Release 2.0
+  listed that miss for the gate alone; the repaired sources remove its cause and the row.
 
 ## Release 1.1, the base
 
 Release 1.1 adds the static drop at the tester's two loads, scan shift and the at-speed memory test, to the
 virus load of release 1.0. Its RTL is that of release 1.0. The testbench gained the shift run and a memory test
 of all 16 SRAMs at once, both levels now measure power over the same virus window, and the top's supply taps
-feed every strap of their trunks, which cleared the memory test's drop. Its design commit is e72df96. Later
-commits change the flow only through settings that the Makefile assigns to SQM-24 and through the count of
+feed every strap of their trunks, which cleared the memory test's drop. Its design commit is e72df96. Commits up
+to da5b7df change the flow only through settings that the Makefile assigns to SQM-24 and through the count of
 global-routing overflow, and at 90710dd the base's final DEFs are still those of release 1.1 byte for byte
-(957237cd… and f87d025f…).
+(957237cd… and f87d025f…). The repaired sources above change both.
 
 Both levels are signed off. One `make signoff THREADS=8` from a clean checkout of e72df96 gave SIGNOFF PASS
 for `sqm_partition` (29 checks) and `sqm_top` (30 checks), and the project's own checks after it passed. A
@@ -228,14 +297,15 @@ Verilator, Yosys, OpenROAD, OpenSTA and KLayout, with the IHP SG13G2 kit from `$
 kit's DRC deck without its density rules, so metal and active density are left to the chip, which checks them
 after its own fill.
 
-Each release is rebuilt from a clean checkout. Release 2.0: `make signoff VARIANT=sqm24 THREADS=8` at 8b9ccd9 or
-later (done at 90710dd). Release 1.1: `make signoff THREADS=8` at e72df96 or later, since the later flow builds its final DEFs
-byte for byte as released (checked at 8b9ccd9). Release 1.0: `make signoff THREADS=8` at 65e1af9. The release
+Each release is rebuilt from a clean checkout. Release 2.0: `make signoff VARIANT=sqm24 THREADS=8` at 8b9ccd9 to
+da5b7df (done at 90710dd). Release 1.1: `make signoff THREADS=8` at e72df96 to da5b7df, since that flow builds its
+final DEFs byte for byte as released (checked at 8b9ccd9). Release 1.0: `make signoff THREADS=8` at 65e1af9. The
+repaired sources: `make signoff THREADS=8` and `make signoff VARIANT=sqm24 THREADS=8` at 19155e8 or later. The release
 bars are a run of their own after the recorded run, `signoff run signoff/NAME.toml --release`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench, mutants and coverage of both levels, the flow at full size through routing with its gate, the floorplan check, the early sign-off of each level, equivalence, the netlist simulations and the tests of the cross-level checks; the shift run's fill against the longest chain, the check that each variant's make builds its own floorplan, and the history queue's unit bench; then `make ci-derivative VARIANT=sqm24`, the derivative's testbench, mutants and coverage at both levels, its flow through global routing with the gate on that stage, the floorplan check and the early sign-off (63.6 minutes on 4 threads here on a clean clone of 368653b with an empty build folder and an empty HOME; 71.6 minutes beside other runs on a clean clone of 8b9ccd9, where the derivative's gate failed before its miss was listed). Detailed routing, the sign-off's checks of layout, timing, power and drop, equivalence and the netlist simulations of the derivative are left to `make signoff VARIANT=sqm24` and `make equivalence netlist-sim levels VARIANT=sqm24` |
+| `make ci` | the test command: testbench, mutants and coverage of both levels, the flow at full size through routing with its gate, the floorplan check, the early sign-off of each level, equivalence, the netlist simulations and the tests of the cross-level checks; the shift run's fill against the longest chain, the check that each variant's make builds its own floorplan, the history queue's unit bench, and the testbench's probe runs (`make test-bench-probes`); then `make ci-derivative VARIANT=sqm24`, the derivative's testbench, mutants and coverage at both levels, the partition's flow to its final views, the top's flow through global routing with the gate on that stage, the floorplan check and the early sign-off (63.6 minutes on 4 threads here on a clean clone of 368653b with an empty build folder and an empty HOME; not run whole on the repaired sources, whose parts are listed in `runs/register-reset-repair.rst`). Detailed routing, the sign-off's checks of layout, timing, power and drop, equivalence and the netlist simulations of the derivative are left to `make signoff VARIANT=sqm24` and `make equivalence netlist-sim levels VARIANT=sqm24` |
 | `VARIANT=sqm24` | with any target below, builds, signs off or studies the derivative SQM-24 instead of the base |
 | `make grid-estimate` | the grid's estimate on the placed top at each load's planned powers |
 | `make gds-partition views-partition gds-top` | synthesis and layout of both levels to GDS, and the partition's views that the top reads |
@@ -245,6 +315,7 @@ bars are a run of their own after the recorded run, `signoff run signoff/NAME.to
 | `make images` | the layout pictures in `doc/images` |
 | `make heatmaps VARIANT=sqm24` | the top's placement density, its west block at a readable scale and its congestion at global routing |
 | `make test-unit-history-queue` | the history queue's unit bench on the RTL and on two edited copies that it must fail |
+| `make test-bench-probes` | the testbench's runs that watch inside the design (`reset_pulse`, `threshold_write`), built with their probes at both sizes |
 | `make bench`, `make cases` | the testbench's runs on the RTL, and the model's tests with the cases it writes |
 | `make bench-shift-fill` | after the netlist simulations: the testbench's shift run held to the longest chain at the pins that they measured |
 | `make netlist-sim` | scan shift, memory test, TAP and unknown-output simulations on the final netlists |
