@@ -175,3 +175,28 @@ sizes                                       corner included, which failed for re
 ``make ci`` was not run whole on these sources, and neither was a clean-checkout ``make signoff``. The load
 studies (``make load-shift``, ``make load-mbist``) were not run again, so the drop at the test loads stands as
 measured for the releases.
+
+Sign-off
+--------
+
+Each level's recorded run (``signoff run signoff/NAME.toml --record``) on the final layouts, one at a time in
+this checkout. The first run of ``sqm24_top`` failed its crossing check alone: the derivative's synthesis keeps a
+path from the request's epoch to the bridge's idle flag, which the base's does not, and the entry now names it
+(36016a7).
+
+=================== ============= ========== ========= ========== ========== ====== ============ =========
+level               verdict       setup, ns  shift     hold, ns   die, µm²   power, virus load    mutants
+                                             setup, ns                       mW     drop VDD,
+                                                                                    VSS
+=================== ============= ========== ========= ========== ========== ====== ============ =========
+``sqm24_partition`` PASS, 29      +0.581     +13.914   +0.083     3,005,463  94.55  0.116%,      29/30,
+                                                                                    0.102%       17/20
+``sqm24_top``       PASS, 30      +0.053     +8.441    +0.094     15,636,802 487.91 0.904%,      28/30,
+                                                                                    0.777%       16/20
+=================== ============= ========== ========= ========== ========== ====== ============ =========
+
+``make levels bench-shift-fill VARIANT=sqm24`` passed: flat timing +0.053 ns and +0.088 ns over 381,236
+instances in every mode, routed utilization 61.3% and 59.2% of the top's own area, channels of 37.8 and 39.8 µm,
+the summed drop at 1.25 times virus power at most 1.130% (VDD at the top's worst pin) against 2%, and tap currents
+of 406.5 mA over five taps. Against release 2.0 the top's setup fell from +0.234 to +0.053 ns on the same ring
+SRAM's read, and its VDD drop rose from 0.870% to 0.904%.
