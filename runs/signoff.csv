@@ -47,26 +47,26 @@ sqm24_top,timed_endpoints,97065
 sqm24_top,wire_length_um,5.55322e+06
 sqm_partition,bench_channels,12
 sqm_partition,bench_dumps_per_kcycle,46.875
-sqm_partition,bench_mbist_from_ns,204652
-sqm_partition,bench_mbist_to_ns,221302
-sqm_partition,bench_power_from_ns,52691.4
-sqm_partition,bench_power_to_ns,120951
+sqm_partition,bench_mbist_from_ns,204692
+sqm_partition,bench_mbist_to_ns,221342
+sqm_partition,bench_power_from_ns,52751.4
+sqm_partition,bench_power_to_ns,121011
 sqm_partition,bench_sample_latency_cycles,7
 sqm_partition,bench_shift_from_ns,119980
 sqm_partition,bench_shift_to_ns,363980
 sqm_partition,bench_weight_update_cycles,1183
-sqm_partition,cell_area_um2,811089
-sqm_partition,core_area_um2,1.58381e+06
-sqm_partition,die_area_um2,1.60538e+06
+sqm_partition,cell_area_um2,816228
+sqm_partition,core_area_um2,1.58438e+06
+sqm_partition,die_area_um2,1.60596e+06
 sqm_partition,excepted_endpoints,0
 sqm_partition,exceptions,4
-sqm_partition,hold_slack_ns,0.082965
+sqm_partition,hold_slack_ns,0.090055
 sqm_partition,period_ns,6.666
-sqm_partition,power_mw,49.5753
-sqm_partition,setup_slack_ns,0.706014
-sqm_partition,synth_cells,31046
-sqm_partition,timed_endpoints,73593
-sqm_partition,wire_length_um,2.06139e+06
+sqm_partition,power_mw,49.3225
+sqm_partition,setup_slack_ns,0.495836
+sqm_partition,synth_cells,31744
+sqm_partition,timed_endpoints,74376
+sqm_partition,wire_length_um,2.06915e+06
 sqm_top,bench_channels,12
 sqm_top,bench_dumps_per_kcycle,46.875
 sqm_top,bench_mbist_from_ns,204652

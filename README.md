@@ -40,7 +40,7 @@ that the summed drop takes):
 |---|---|---|---|---|---|---|---|---|
 | `sqm24_partition` | SIGNOFF PASS (29 checks) | +0.581 (shift +13.914) | +0.083 | 3,005,463 | 61.3% | 94.55 | 0.116% and 0.102% | 29 of 30, 17 of 20 |
 | `sqm24_top` | SIGNOFF PASS (30 checks) | +0.053 (shift +8.441) | +0.094 | 15,636,802 | 59.2% | 487.91 | 0.904% and 0.777% | 28 of 30, 16 of 20 |
-| `sqm_partition` | not finished at this commit | | | | | | | |
+| `sqm_partition` | SIGNOFF PASS (29 checks) | +0.496 (shift +13.829) | +0.090 | 1,605,962 | 60.9% (sign-off's figure) | 49.32 | 0.109% (worst) | 30 of 30, 17 of 20 |
 | `sqm_top` | SIGNOFF FAIL (27 checks passed): LVS and the level check need the partition's own run first, and a DRC process was killed | | | | | | | |
 
 The release's worst path at the SQM-24 top, a ring SRAM's read, keeps +0.053 ns in the sign-off (release 2.0: +0.234
@@ -67,8 +67,7 @@ Open:
 - The base is not signed off on the repaired sources. Its top's recorded run, made before its partition's, failed
   LVS and the level check, which need a run of the partition's own on its GDS first, and its DRC, whose KLayout
   process was killed after 73 minutes; its other 27 checks passed. The partition's recorded run on its final
-  layout had not finished at this commit, and it passed the sign-off (29 checks) on an earlier layout sized at
-  61%, which was replaced.
+  layout passed (29 checks); the top's must be run again after it.
 - Both tops' first global route leaves one gcell edge over its adjusted capacity, which the route after repair
   clears. The base's top needed its partition sized at 61.6%, as SQM-24's, to route globally without overflow
   after repair (`runs/register-reset-repair.rst`, Layouts).
