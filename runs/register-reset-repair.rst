@@ -200,3 +200,25 @@ instances in every mode, routed utilization 61.3% and 59.2% of the top's own are
 the summed drop at 1.25 times virus power at most 1.130% (VDD at the top's worst pin) against 2%, and tap currents
 of 406.5 mA over five taps. Against release 2.0 the top's setup fell from +0.234 to +0.053 ns on the same ring
 SRAM's read, and its VDD drop rose from 0.870% to 0.904%.
+
+The base's levels followed. Its top's first recorded run was made before its partition's and failed LVS and the
+level check, which need a run of the partition's own on its GDS, and its DRC, whose KLayout process was killed
+(exit -9) after 73 minutes; its other 27 checks passed. After the partition's run, the top's second run passed.
+
+=================== ============= ========== ========= ========== ========== ====== ============ =========
+level               verdict       setup, ns  shift     hold, ns   die, µm²   power, virus load    mutants
+                                             setup, ns                       mW     drop VDD,
+                                                                                    VSS
+=================== ============= ========== ========= ========== ========== ====== ============ =========
+``sqm_partition``   PASS, 29      +0.496     +13.829   +0.090     1,605,962  49.32  0.109%,      30/30,
+                                                                                    0.091%       17/20
+``sqm_top``         PASS, 30      +0.198     +8.547    +0.050     9,869,071  302.46 0.737%,      28/30,
+                                                                                    0.822%       17/20
+=================== ============= ========== ========= ========== ========== ====== ============ =========
+
+``make levels`` passed at the base: flat timing +0.198 ns and +0.050 ns over 239,667 instances, routed
+utilization 60.9% and 58.4%, and the summed drop at 1.25 times virus power at most 1.027% (VSS at the top's worst
+pin). ``make bench-shift-fill`` failed: the longest chain at the pins holds 3,005 flip-flops and the shift run
+fills 3,000 cycles ("a fill of 3000 shift cycles leaves the longest chain of 3005 only partly shifted"). The fill
+was not raised, since that changes the bench that the recorded runs used, so the base is not signed off on these
+sources.

@@ -69,25 +69,25 @@ sqm_partition,timed_endpoints,74376
 sqm_partition,wire_length_um,2.06915e+06
 sqm_top,bench_channels,12
 sqm_top,bench_dumps_per_kcycle,46.875
-sqm_top,bench_mbist_from_ns,204652
-sqm_top,bench_mbist_to_ns,221302
-sqm_top,bench_power_from_ns,52691.4
-sqm_top,bench_power_to_ns,120951
+sqm_top,bench_mbist_from_ns,204692
+sqm_top,bench_mbist_to_ns,221342
+sqm_top,bench_power_from_ns,52751.4
+sqm_top,bench_power_to_ns,121011
 sqm_top,bench_sample_latency_cycles,7
 sqm_top,bench_shift_from_ns,119980
 sqm_top,bench_shift_to_ns,363980
 sqm_top,bench_weight_update_cycles,1183
-sqm_top,cell_area_um2,1.55895e+06
+sqm_top,cell_area_um2,1.55405e+06
 sqm_top,core_area_um2,9.72933e+06
 sqm_top,die_area_um2,9.86907e+06
 sqm_top,dump_throughput_ratio,1
-sqm_top,excepted_endpoints,9760
-sqm_top,exceptions,17
-sqm_top,hold_slack_ns,0.048129
-sqm_top,max_delays_ns,46.666
+sqm_top,excepted_endpoints,10270
+sqm_top,exceptions,20
+sqm_top,hold_slack_ns,0.050421
+sqm_top,max_delays_ns,66.666
 sqm_top,period_ns,6.666
-sqm_top,power_mw,303.019
-sqm_top,setup_slack_ns,0.351873
-sqm_top,synth_cells,64081
-sqm_top,timed_endpoints,96993
-sqm_top,wire_length_um,4.89533e+06
+sqm_top,power_mw,302.465
+sqm_top,setup_slack_ns,0.197908
+sqm_top,synth_cells,64304
+sqm_top,timed_endpoints,97065
+sqm_top,wire_length_um,5.13518e+06

@@ -32,21 +32,22 @@ The testbench's runs for the reset handshake and the thresholds watch signals in
 with probes outside the sign-off's bench (`make test-bench-probes`, in `make ci`). Both fail on the previous
 sources and pass on these, at both sizes.
 
-Each level's recorded sign-off run on the final layouts, in this checkout at 36016a7 (sources of 19155e8, flow of
-e158730), with the cross-level checks of `make levels` (routed utilization, and the drop at the level's worst pin
+Each level's recorded sign-off run on the final layouts, in this checkout at 36016a7 to dcb77d5 (sources of
+19155e8, flow of e158730), with the cross-level checks of `make levels` (routed utilization, and the drop at the level's worst pin
 that the summed drop takes):
 
 | level | sign-off, recorded | setup, ns | hold, ns | die, µm² | routed utilization | power at virus load, mW | drop, VDD and VSS | mutants |
 |---|---|---|---|---|---|---|---|---|
 | `sqm24_partition` | SIGNOFF PASS (29 checks) | +0.581 (shift +13.914) | +0.083 | 3,005,463 | 61.3% | 94.55 | 0.116% and 0.102% | 29 of 30, 17 of 20 |
 | `sqm24_top` | SIGNOFF PASS (30 checks) | +0.053 (shift +8.441) | +0.094 | 15,636,802 | 59.2% | 487.91 | 0.904% and 0.777% | 28 of 30, 16 of 20 |
-| `sqm_partition` | SIGNOFF PASS (29 checks) | +0.496 (shift +13.829) | +0.090 | 1,605,962 | 60.9% (sign-off's figure) | 49.32 | 0.109% (worst) | 30 of 30, 17 of 20 |
-| `sqm_top` | SIGNOFF FAIL (27 checks passed): LVS and the level check need the partition's own run first, and a DRC process was killed | | | | | | | |
+| `sqm_partition` | SIGNOFF PASS (29 checks) | +0.496 (shift +13.829) | +0.090 | 1,605,962 | 60.9% | 49.32 | 0.109% and 0.091% | 30 of 30, 17 of 20 |
+| `sqm_top` | SIGNOFF PASS (30 checks) | +0.198 (shift +8.547) | +0.050 | 9,869,071 | 58.4% | 302.46 | 0.737% and 0.822% | 28 of 30, 17 of 20 |
 
 The release's worst path at the SQM-24 top, a ring SRAM's read, keeps +0.053 ns in the sign-off (release 2.0: +0.234
 ns), and its drop at virus load is 0.904% on VDD against the top's share of 1.0%. Flat timing across the SQM-24
 levels gives +0.053 ns and +0.088 ns over 381,236 instances in every mode, and the summed drop at 1.25 times virus
-power is at most 1.130% (the top's worst VDD pin) against 2%.
+power is at most 1.130% (the top's worst VDD pin) against 2%. At the base, flat timing gives +0.198 ns and +0.050 ns over 239,667
+instances, and the summed drop at 1.25 times virus power is at most 1.027% (VSS at the top's worst pin).
 
 Closed:
 
@@ -64,10 +65,12 @@ Closed:
 
 Open:
 
-- The base is not signed off on the repaired sources. Its top's recorded run, made before its partition's, failed
-  LVS and the level check, which need a run of the partition's own on its GDS first, and its DRC, whose KLayout
-  process was killed after 73 minutes; its other 27 checks passed. The partition's recorded run on its final
-  layout passed (29 checks); the top's must be run again after it.
+- The base's own check of the shift run's fill fails (`make bench-shift-fill`): its repaired layout's longest
+  chain at the pins holds 3,005 flip-flops, which the shift run's fill of 3,000 cycles does not cover, so the
+  base is not signed off on the repaired sources although both its levels pass the sign-off. The fill must be
+  raised in the testbench, which moves the shift load's window, and both base levels run again. The first
+  recorded run of the base's top, made before its partition's, had failed LVS and the level check for that
+  order and its DRC for a killed KLayout process; the second passed.
 - Both tops' first global route leaves one gcell edge over its adjusted capacity, which the route after repair
   clears. The base's top needed its partition sized at 61.6%, as SQM-24's, to route globally without overflow
   after repair (`runs/register-reset-repair.rst`, Layouts).
