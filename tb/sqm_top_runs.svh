@@ -1421,10 +1421,10 @@
   // the longest chain of the layout's chain report, which +longest_chain= can give
 `ifdef SQM24
   localparam int SHIFT_FILL = 5000;
-  int longest_chain = 4651;
+  int longest_chain = 4695;
 `else
-  localparam int SHIFT_FILL = 3000;
-  int longest_chain = 2982;
+  localparam int SHIFT_FILL = 3200;
+  int longest_chain = 3005;
 `endif
   localparam int SHIFT_WINDOW = 6100;
 
