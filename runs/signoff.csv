@@ -52,8 +52,8 @@ sqm_partition,bench_mbist_to_ns,221342
 sqm_partition,bench_power_from_ns,52751.4
 sqm_partition,bench_power_to_ns,121011
 sqm_partition,bench_sample_latency_cycles,7
-sqm_partition,bench_shift_from_ns,119980
-sqm_partition,bench_shift_to_ns,363980
+sqm_partition,bench_shift_from_ns,127980
+sqm_partition,bench_shift_to_ns,371980
 sqm_partition,bench_weight_update_cycles,1183
 sqm_partition,cell_area_um2,816228
 sqm_partition,core_area_um2,1.58438e+06
