@@ -74,8 +74,8 @@ sqm_top,bench_mbist_to_ns,221342
 sqm_top,bench_power_from_ns,52751.4
 sqm_top,bench_power_to_ns,121011
 sqm_top,bench_sample_latency_cycles,7
-sqm_top,bench_shift_from_ns,119980
-sqm_top,bench_shift_to_ns,363980
+sqm_top,bench_shift_from_ns,127980
+sqm_top,bench_shift_to_ns,371980
 sqm_top,bench_weight_update_cycles,1183
 sqm_top,cell_area_um2,1.55405e+06
 sqm_top,core_area_um2,9.72933e+06
