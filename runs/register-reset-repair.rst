@@ -172,9 +172,8 @@ sizes                                       corner included, which failed for re
 4 threads, as ``make ci-derivative``
 =========================================== ==================================================================
 
-``make ci`` was not run whole on these sources, and neither was a clean-checkout ``make signoff``. The load
-studies (``make load-shift``, ``make load-mbist``) were not run again, so the drop at the test loads stands as
-measured for the releases.
+Up to the first sign-off below, ``make ci`` had not run whole on these sources, nor a clean-checkout ``make
+signoff``, nor the load studies; those runs are in the section on the shift fill at the end.
 
 Sign-off
 --------
@@ -222,3 +221,65 @@ pin). ``make bench-shift-fill`` failed: the longest chain at the pins holds 3,00
 fills 3,000 cycles ("a fill of 3000 shift cycles leaves the longest chain of 3005 only partly shifted"). The fill
 was not raised, since that changes the bench that the recorded runs used, so the base is not signed off on these
 sources.
+
+Shift fill and the second sign-off
+----------------------------------
+
+The testbench's shift run now fills 3,200 cycles at the base (37fcb00), over the longest chain at the pins of
+3,005 flip-flops, and each size's default chain length is that of its repaired layout (3,005 and 4,695). ``make
+test-bench-shift-fill`` passes at both sizes: the run passes on the layout's chain and fails on a chain one
+flip-flop longer than its fill (3,201 and 5,001). The fill moves the base's shift window from 119,980 to
+363,980 ns to 127,980 to 371,980 ns.
+
+All four levels ran their recorded sign-off again on the same layouts with that testbench, one at a time, each
+partition before its top. Every figure equals the first runs' but the base's shift window, so the tables above
+stand for both. The minutes are each run's wall time, and for the clean checkout's runs the time at which their
+last check ended.
+
+=================== ============================== ============================================ ==========
+level               where                          verdict                                      minutes
+=================== ============================== ============================================ ==========
+``sqm_partition``   this checkout, 37fcb00         SIGNOFF PASS, 29 checks                      15.9
+``sqm_top``         this checkout, 9c948a4         SIGNOFF PASS, 30 checks                      25.7
+``sqm24_partition`` clean checkout of 9c948a4,     SIGNOFF PASS, 28 checks; the lock comparison 30.7
+                    ``make signoff VARIANT=sqm24`` does not apply outside this checkout
+``sqm24_top``       as above                       SIGNOFF PASS, 29 checks, the same            28.5
+``sqm24_partition`` this checkout, 40dddd2         SIGNOFF PASS, 29 checks                      29.3
+``sqm24_top``       this checkout, 40dddd2         SIGNOFF PASS, 30 checks                      26.0
+=================== ============================== ============================================ ==========
+
+The clean checkout's ``make signoff VARIANT=sqm24 THREADS=4`` began from an empty build folder. Its layouts
+took 5.5 minutes and rebuilt both final DEFs byte for byte; the sign-off, netlist simulations, cross-level
+checks and shift fill that followed took 71.2 minutes, beside other runs. Its recorded figures equal those
+already in ``runs/signoff.csv``, so the file did not change. Its netlist simulations, ``make levels`` (flat
+timing +0.053 ns and +0.088 ns over 381,236 instances, summed drop at most 1.130%) and ``make bench-shift-fill``
+passed. At the base, ``make netlist-sim levels bench-shift-fill`` passed in this checkout after the top's run,
+with the figures of the first runs (flat +0.198 ns and +0.050 ns over 239,667 instances, summed drop at most
+1.027%).
+
+``make ci`` on a clean clone of 37fcb00 passed in 63.0 minutes, beside the sign-off runs above.
+
+Test loads
+~~~~~~~~~~
+
+``make loads`` ran at both sizes on these layouts, the base in this checkout and SQM-24 in the clean
+checkout above, with the maps written to the build folder and not committed (39.8 and 57.6 minutes). The top's
+shift figure is the project's grid analysis, which stands in for the sign-off there; the others are the sign-off's
+studies, and the top's memory test counts each partition instance at the partition's studied power.
+
+============= =========== ========== ========== ========== ==================================
+size, load    level       power, mW  drop VDD   drop VSS   summed at 1.25 times, worst
+============= =========== ========== ========== ========== ==================================
+base, shift   partition   26.62      0.040%     0.038%     0.423% (VSS, ``u_partition_sw``)
+base, shift   top         155.88     0.330%     0.398%     0.498% (VSS, top's worst pin)
+base, mbist   partition   35.31      0.190%     0.167%     0.771% (VSS, ``u_partition_sw``)
+base, mbist   top         220.49     0.776%     0.874%     1.093% (VSS, top's worst pin)
+SQM-24, shift partition   50.36      0.045%     0.043%     0.509% (VSS, ``u_partition_se``)
+SQM-24, shift top         252.51     0.336%     0.337%     0.421% (VSS, top's worst pin)
+SQM-24, mbist partition   65.99      0.123%     0.128%     0.760% (VSS, ``u_partition_se``)
+SQM-24, mbist top         344.47     0.567%     0.523%     0.709% (VDD, top's worst pin)
+============= =========== ========== ========== ========== ==================================
+
+Every drop is within its level's share (0.6% a rail in the partition, 1.0% at the top) and every summed drop
+within 2%. Against the releases, the base's memory test at the top fell from 0.832% and 0.889% to 0.776% and
+0.874%, and SQM-24's from 0.664% and 0.676% to 0.567% and 0.523%.

@@ -32,9 +32,10 @@ The testbench's runs for the reset handshake and the thresholds watch signals in
 with probes outside the sign-off's bench (`make test-bench-probes`, in `make ci`). Both fail on the previous
 sources and pass on these, at both sizes.
 
-Each level's recorded sign-off run on the final layouts, in this checkout at 36016a7 to dcb77d5 (sources of
-19155e8, flow of e158730), with the cross-level checks of `make levels` (routed utilization, and the drop at the level's worst pin
-that the summed drop takes):
+Each level's recorded sign-off run on the final layouts, in this checkout at 37fcb00 to 40dddd2 (sources of
+19155e8, testbench of 37fcb00, flow of e158730), with the cross-level checks of `make levels` (routed
+utilization, and the drop at the level's worst pin that the summed drop takes). The runs before the shift fill
+was raised, at 36016a7 to dcb77d5, gave the same figures:
 
 | level | sign-off, recorded | setup, ns | hold, ns | die, µm² | routed utilization | power at virus load, mW | drop, VDD and VSS | mutants |
 |---|---|---|---|---|---|---|---|---|
@@ -48,6 +49,9 @@ ns), and its drop at virus load is 0.904% on VDD against the top's share of 1.0%
 levels gives +0.053 ns and +0.088 ns over 381,236 instances in every mode, and the summed drop at 1.25 times virus
 power is at most 1.130% (the top's worst VDD pin) against 2%. At the base, flat timing gives +0.198 ns and +0.050 ns over 239,667
 instances, and the summed drop at 1.25 times virus power is at most 1.027% (VSS at the top's worst pin).
+At the tester's loads (`make loads`, both sizes) every level's drop is within its share, the largest being the
+base top's 0.874% on VSS under the memory test, and the summed drop is at most 1.093% there
+(`runs/register-reset-repair.rst`, Test loads).
 
 Closed:
 
@@ -62,15 +66,19 @@ Closed:
   the fast corner included, which release 2.0's views missed.
 - The interface document's reset rows and the crossing entries describe the mended handshake, and the port rules
   that the documents left open or stated falsely are written.
+- The base's shift run fills 3,200 cycles, over its longest chain at the pins of 3,005 flip-flops, and `make
+  bench-shift-fill` passes at both sizes. All four levels passed their recorded runs again with that
+  testbench, and `make netlist-sim levels bench-shift-fill` passed at both sizes, so both sizes are signed off
+  on the repaired sources with the project's own checks passing.
+- `make ci` on a clean clone of 37fcb00 passed in 63.0 minutes.
+- `make signoff VARIANT=sqm24 THREADS=4` from a clean checkout of 9c948a4, with an empty build folder, rebuilt
+  both final DEFs byte for byte and passed at both levels with the recorded figures unchanged, and its
+  netlist simulations, cross-level checks and shift fill passed. Its sign-off runs did not compare the locked
+  limits, which apply only in this checkout (28 and 29 checks); the runs of this checkout did.
+- The load studies at the scan shift and memory test loads ran on the repaired layouts at both sizes.
 
 Open:
 
-- The base's own check of the shift run's fill fails (`make bench-shift-fill`): its repaired layout's longest
-  chain at the pins holds 3,005 flip-flops, which the shift run's fill of 3,000 cycles does not cover, so the
-  base is not signed off on the repaired sources although both its levels pass the sign-off. The fill must be
-  raised in the testbench, which moves the shift load's window, and both base levels run again. The first
-  recorded run of the base's top, made before its partition's, had failed LVS and the level check for that
-  order and its DRC for a killed KLayout process; the second passed.
 - Both tops' first global route leaves one gcell edge over its adjusted capacity, which the route after repair
   clears. The base's top needed its partition sized at 61.6%, as SQM-24's, to route globally without overflow
   after repair (`runs/register-reset-repair.rst`, Layouts).
@@ -82,9 +90,8 @@ Open:
   phase. The threshold run covers two channel positions and places RATIO_THRESHOLD's write only through its
   first case. The restart of a channel enabled inside a dump whose record a threshold write delayed was not
   measured.
-- No clean-checkout `make signoff`, no release run (`--release`) and no whole `make ci` were run on these
-  sources; the sign-off runs above were made in the working checkout, and the parts of `make ci` that changed
-  were run alone. The drop at the tester's loads was not measured again.
+- No release run (`--release`) was made on these sources, and no clean-checkout `make signoff` at the base,
+  whose recorded runs were made in this checkout.
 - Carried over from the releases: the sign-off cannot run the top's scan shift load, the strap bound between the
   levels is a hand derivation, and the kit's DRC deck runs without its density rules.
 
