@@ -283,3 +283,23 @@ SQM-24, mbist top         344.47     0.567%     0.523%     0.709% (VDD, top's wo
 Every drop is within its level's share (0.6% a rail in the partition, 1.0% at the top) and every summed drop
 within 2%. Against the releases, the base's memory test at the top fell from 0.832% and 0.889% to 0.776% and
 0.874%, and SQM-24's from 0.664% and 0.676% to 0.567% and 0.523%.
+
+Release runs
+~~~~~~~~~~~~
+
+The sign-off's release runs followed, one at a time. ``make signoff SIGNOFF_FLAGS=--release THREADS=4`` from a
+clean checkout of 985d48c, with an empty build folder, rebuilt the base's final DEFs byte for byte (partition
+a8b4b007…, top cb13dc4e… by MD5), gave SIGNOFF PASS for ``sqm_partition`` (30 checks) and ``sqm_top`` (31
+checks) with the lock and the recorded figures matched, and passed its netlist simulations, ``make levels`` and
+``make bench-shift-fill``, in 37.1 minutes. In this checkout at 985d48c, ``signoff run --release`` gave SIGNOFF
+PASS for ``sqm24_partition`` (30 checks, 19.7 minutes) and ``sqm24_top`` (31 checks, 17.7 minutes), each with its
+recorded figures matched.
+
+The verdict lines of the four release runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS sqm_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sqm_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS sqm24_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sqm24_top: 31 passed; not applicable: frozen, rebuilt, faults

@@ -76,6 +76,11 @@ Closed:
   netlist simulations, cross-level checks and shift fill passed. Its sign-off runs did not compare the locked
   limits, which apply only in this checkout (28 and 29 checks); the runs of this checkout did.
 - The load studies at the scan shift and memory test loads ran on the repaired layouts at both sizes.
+- The sign-off's release runs (`signoff run --release`) pass at all four levels with nothing pending and the
+  recorded figures matched. The base's ran in `make signoff SIGNOFF_FLAGS=--release THREADS=4` from a clean
+  checkout of 985d48c with an empty build folder, which rebuilt both final DEFs byte for byte and passed its
+  netlist simulations, cross-level checks and shift fill in 37.1 minutes (`sqm_partition` 30 checks, `sqm_top`
+  31); SQM-24's ran in this checkout at 985d48c (`sqm24_partition` 30 checks, `sqm24_top` 31).
 
 Open:
 
@@ -90,8 +95,6 @@ Open:
   phase. The threshold run covers two channel positions and places RATIO_THRESHOLD's write only through its
   first case. The restart of a channel enabled inside a dump whose record a threshold write delayed was not
   measured.
-- No release run (`--release`) was made on these sources, and no clean-checkout `make signoff` at the base,
-  whose recorded runs were made in this checkout.
 - Carried over from the releases: the sign-off cannot run the top's scan shift load, the strap bound between the
   levels is a hand derivation, and the kit's DRC deck runs without its density rules.
 
