@@ -573,8 +573,8 @@ is the channel's sample 0.
 A write of ``enable`` 0 stops the channel at once, or, while a dump is in progress, after the dump has
 completed with all 16 words. A stopped channel takes no samples and holds its registers. Enabling it again
 during a dump restarts it once the dump has completed. That restart takes place 17 cycles after the channel takes
-the dump's sample n+3. A vector accepted 17 or fewer cycles after sample n+3 is not taken by the restarted
-channel, the next vector is its sample 0, and the restart clears ``arm``.
+the dump's sample n+3, or 22 when a threshold write delayed the dump's record. A vector accepted up to that
+cycle is not taken by the restarted channel, the next vector is its sample 0, and the restart clears ``arm``.
 
 The NCO words are double-buffered. A dump (the close of tap group 0 at sample n) that finds ``arm`` set loads
 both shadow words into the active words, which are used from sample n+1 on, and clears ``arm``. A dump that
@@ -901,10 +901,13 @@ ninth on is served normally. These counts hold for ``clk`` at 150 MHz.
 ``hresetn`` resets the slave directly. A transfer in the first ``hclk`` cycle after the release is accepted.
 The slave holds ``hreadyout`` low until a synchronized core-idle flag, which resets to busy, shows the register
 bridge idle. That takes at least two ``hclk`` cycles, and longer while a request from before the reset is still
-in the core. The transfer is then served normally. When ``hresetn`` rises while ``rst_n`` is low, or less than
-nine ``hclk`` cycles after ``rst_n`` rises, a transfer accepted before the slave serves again waits at least two
-cycles and then ends with ERROR while the slave sees the core in reset, or is served normally once the core has
-left it.
+in the core. The transfer is then served normally. When ``hresetn`` rises while ``rst_n`` is low, or, after
+resets that were not low together, less than nine ``hclk`` cycles after ``rst_n`` rises, a transfer accepted
+before the slave serves again waits at least two cycles and then ends with ERROR while the slave sees the core in
+reset, or is served normally once the core has left it. When both resets have been low together and ``hresetn``
+rises after ``rst_n``, however long after, a transfer accepted at the first to fifth ``hclk`` edge after
+``hresetn`` rises ends with ERROR, after wait states at the first two, one accepted at the sixth ends with ERROR
+or is served normally, and one accepted from the seventh on is served normally.
 
 ``trst_n`` resets the TAP directly. The TAP is in Test-Logic-Reset at the release and takes ``tms`` from the
 first rising ``tck`` edge after it.

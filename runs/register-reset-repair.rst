@@ -57,7 +57,7 @@ Without such a write the result leaves in the same cycle as before the repair. T
 partition cells, so that partition is now sized at 61.6% instead of 61%, which puts its die back at release
 2.0's size. The virus and jammer runs give the same records on the previous and the repaired RTL, nine cycles
 later in both runs from the testbench's longer start. The restart of a channel enabled inside a dump whose
-record a threshold write delayed was not measured.
+record a threshold write delayed is given under Interface document corrections.
 
 SQM-24 setup gate in CI
 -----------------------
@@ -303,3 +303,27 @@ The verdict lines of the four release runs:
    SIGNOFF PASS sqm_top: 31 passed; not applicable: frozen, rebuilt, faults
    SIGNOFF PASS sqm24_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS sqm24_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Interface document corrections
+------------------------------
+
+Two passages of the interface document were false of the repaired RTL at both sizes, and the document now gives
+what the design does; the RTL is unchanged. The figures below come from zero-delay runs of the RTL at
+``clk`` 150 MHz and ``hclk`` 50 MHz that are not among the repository's tests; no test, layout or sign-off was
+run for this change.
+
+Restart after a threshold-delayed record. A channel at DUMP_INTERVAL 64 and spacing 5 took vectors every fourth
+cycle up to the dump's sample n+2, ``CONTROL`` was written with ``enable`` 0 and then 1, a threshold was written,
+and the vectors resumed with sample n+3 at edge c. The restarted channel did not take the vectors at c+20 and
+c+22 and took the one at c+23 as its sample 0: the restart came 22 cycles after sample n+3, against 17 without
+the threshold write, and later dumps carried ``dump_time`` 0x87 where the 17-cycle rule gives 0x86. The deferred
+stop waits for the dump's result, which the threshold write delays by five cycles, so the restart still follows
+the completed dump and the records carry the true ``dump_time``.
+
+First transfers after ``hresetn`` when both resets were low together. With ``hresetn`` released 1 to 15
+``hclk`` edges after ``rst_n`` and the address phase at each of the first 14 edges after ``hresetn`` rises,
+transfers ended with ERROR at the first to fifth edge (wait states at the first two), ERROR or OKAY at the sixth,
+and OKAY from the seventh on, whatever the distance. While both resets are low, the register bridge's reset
+epoch and the slave's copy of it are both reset; the epoch turns when the core reset ends, and the bridge shows
+the core in reset until the slave, itself still in reset, acknowledges it after ``hresetn`` rises. Nothing is
+taken while the register path is in reset, and an ERROR there has no lasting effect.

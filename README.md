@@ -93,8 +93,7 @@ Open:
   and never reaches inside the design, so they count in neither its mutant draws nor its coverage. Both run
   without delays, so a synchronizer that resolves late is not shown, and `clk` and `hclk` keep a nearly fixed
   phase. The threshold run covers two channel positions and places RATIO_THRESHOLD's write only through its
-  first case. The restart of a channel enabled inside a dump whose record a threshold write delayed was not
-  measured.
+  first case.
 - Carried over from the releases: the sign-off cannot run the top's scan shift load, the strap bound between the
   levels is a hand derivation, and the kit's DRC deck runs without its density rules.
 
